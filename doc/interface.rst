@@ -1,0 +1,289 @@
+Harissa-BDE ports and registers
+===============================
+
+The block has four groups of ports: the AXI4-Lite register slave, the result stream, the receive PHY's pass-through pins, and clocks, resets and scan. Everything a user sees is specified here. The numeric format of each result is defined in the plan (Numerics).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz (1.111 ns); ``scan_clk`` at 100 MHz in mode ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI clock, 450 MHz, divided from the core clock outside the block; its rising edges coincide with every second core edge
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low, asserted asynchronously
+   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - 18, 1, 1
+     - ``axi_clk``
+     - Write address channel (byte address)
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``axi_clk``
+     - Write data channel
+   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``axi_clk``
+     - Write response channel
+   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - 18, 1, 1
+     - ``axi_clk``
+     - Read address channel
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``axi_clk``
+     - Read data channel
+   * - ``m_axis_res_tdata``, ``m_axis_res_tvalid``, ``m_axis_res_tlast``
+     - out
+     - 64, 1, 1
+     - ``core_clk``
+     - Result stream, two beats per ray, ``tlast`` on the second
+   * - ``m_axis_res_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - Result stream ready
+   * - ``phy_refclk``, ``phy_rxp``, ``phy_rxn``
+     - in
+     - 1, 1, 1
+     - analog
+     - 125 MHz reference clock and serial pair, straight to the PHY
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - static
+     - Scan shift enable and scan mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``scan_clk``
+     - Scan chain inputs and outputs
+
+Port timing: AXI inputs and outputs have 1.0 ns of delay outside the block against ``axi_clk``, the result stream 0.610 ns against ``core_clk``, and the scan ports 2.5 ns against ``scan_clk``. The AXI and core clock ports may arrive up to 30 ps apart in either direction; integration must hold that skew, because the core and AXI domains exchange data through timed paths without synchronizers.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one access at a time. A write is taken when both its address and its data have been accepted, in either order; a read and a write that are both waiting are served in turn, starting with the write. Every access is carried to the core domain by a request that is held until the core acknowledges it, so an access takes about six ``axi_clk`` cycles to a register and longer to the calibration store. Accesses to unmapped addresses complete with DECERR (read data 0). Writes that the design refuses complete with SLVERR and have no effect. Only word accesses are defined: the two low address bits are ignored. ``wstrb`` is honoured on the calibration store and ignored on registers.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00000
+     - ``ID``
+     - RO
+     - 0x4244_4531
+     - Block identifier
+   * - 0x00004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run``: 1 starts processing of full count buffers; 0 stops after the view in progress
+   * - 0x00008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``busy`` (a view is in progress), [1] ``idle`` (``run`` is 0 and no view is in progress), [2] ``sweep_done``, [3] ``rx_ready``, [4] ``link_locked``, [5] ``late_update`` (copy of the sticky bit), [7:6] number of full count buffers waiting
+   * - 0x0000C
+     - ``BASIS_COUNT``
+     - RW
+     - 3
+     - [1:0] 3 for three-basis fits, 2 for two-basis fits. Other values, and any write while the engine is not idle, complete with SLVERR.
+   * - 0x00010
+     - ``LOOP_STATUS``
+     - RW
+     - 0
+     - [7:0] ``loop_max``: largest Newton loop time since cleared, in core cycles; [8] ``late_update``: sticky, set when a pass would have issued before its update landed. A write of any value clears both.
+   * - 0x00014
+     - ``VIEW_COUNT``
+     - RW
+     - 0
+     - [15:0] views completed, wrapping. A write clears it.
+   * - 0x00018
+     - ``FRAMES_DROPPED``
+     - RW
+     - 0
+     - [15:0] frames discarded because no count buffer was free, saturating. A write clears it.
+   * - 0x0001C
+     - ``FRAMES_SHORT``
+     - RW
+     - 0
+     - [15:0] frames cut short by a new SOF before 2,048 words, saturating. A write clears it.
+   * - 0x00020
+     - ``FRAMES_LONG``
+     - RW
+     - 0
+     - [15:0] frames with more than 2,048 words, saturating. A write clears it.
+   * - 0x00024
+     - ``LOCK_LOSS``
+     - RW
+     - 0
+     - [15:0] falling edges of the PHY lock seen while the link runs, saturating. A write clears it.
+   * - 0x00040
+     - ``PHY_CTRL``
+     - RW
+     - 0
+     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset
+   * - 0x00044
+     - ``PHY_CFG``
+     - RW
+     - 0
+     - [15:0] drives the PHY's ``cfg``. Writes while ``link_run`` is 1 complete with SLVERR.
+   * - 0x00048
+     - ``PHY_STATUS``
+     - RO
+     - 0
+     - [3:0] PHY ``status`` and [4] ``rx_lock``, each through a two-stage synchronizer
+   * - 0x01000 to 0x0117C
+     - ``BASIS[k][e]``
+     - RW
+     - 0
+     - [15:0] basis value ``m`` of basis k (0 to 2) at energy sample e (0 to 31), at 0x01000 + 4 (32 k + e). Writes while the engine is not idle complete with SLVERR.
+   * - 0x20000 to 0x3FFFC
+     - ``CAL``
+     - RW
+     - unknown
+     - Calibration store: see below
+
+The engine is idle when ``run`` is 0 and no view is in progress. Clearing ``run`` lets the view in progress finish, and ``idle`` rises after its last ray has left the loop datapath.
+
+Calibration store
+~~~~~~~~~~~~~~~~~
+
+The calibration response of pixel p at energy sample e for bin b is a 16-bit unsigned value in units of 1/16 count. It lies at byte address 0x20000 + 256 p + 8 e + 2 b: the word at offset 0 holds bins 0 and 1 (bin 0 in bits 15:0), the word at offset 4 holds bins 2 and 3. Reads and writes are allowed at any time, also while the engine runs. A write is merged into the 256-bit memory line of its pixel and energy group by a read-modify-write in a cycle where that calibration channel is not needed by the engine, so its order against the engine's reads of the same line is free: a ray in flight sees either the old or the new value of each energy group, never a mixture within one line. The store is not initialised by reset; pixels that are processed must be written first.
+
+Result stream
+-------------
+
+Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the second beat. ``tdata``, ``tvalid`` and ``tlast`` come from flip-flops at the port, and ``tready`` only enables them and a two-entry skid buffer behind them, so a beat is transferred exactly once in every cycle where ``tvalid`` and ``tready`` are both 1. While ``tready`` is low the results wait in an eight-beat buffer. The sequencer starts a new ray pair only when four beats of that buffer are free, so a long stall holds the engine at the next ray-pair boundary and no result is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 19:0, 39:20, 59:40
+     - Coefficients a0, a1, a2 after the third pass, signed, 13 fraction bits
+   * - 0
+     - 60
+     - ``failed``: the determinant was zero or negative in some pass of this ray
+   * - 0
+     - 61
+     - ``two_basis``: the ray was fitted with two bases (a2 and its variance are 0)
+   * - 0
+     - 62
+     - ``saturated``: some count of the ray was 65,535
+   * - 0
+     - 63
+     - 0
+   * - 1
+     - 15:0, 31:16, 47:32
+     - Variances of a0, a1, a2 as 16-bit codes (plan, Numerics)
+   * - 1
+     - 56:48
+     - Pixel index
+   * - 1
+     - 63:57
+     - View index: the number of views started since the core reset, modulo 128
+
+Count frames
+------------
+
+The PHY delivers 16-bit words on its recovered clock, with ``rx_valid`` marking each word and ``rx_sof`` marking the first word of a frame. A frame holds 2,048 words in pixel order: word 4 p + b is the count of bin b of pixel p. Frames are stored in one of two count buffers.
+
+- At SOF the frame claims a free buffer. If neither buffer is free, the frame is discarded up to the next SOF and ``FRAMES_DROPPED`` counts it.
+- The buffer becomes full at the 2,048th word and is queued for the engine. Any further words before the next SOF are discarded and ``FRAMES_LONG`` counts the frame once. A full buffer is never released before the engine's last read of it.
+- A SOF before the 2,048th word ends the open frame as short: ``FRAMES_SHORT`` counts it, its buffer is released, and the new SOF claims a buffer as usual.
+- A loss of lock while a frame is open releases its buffer and the frame is dropped; ``LOCK_LOSS`` counts every falling edge of the lock. Words that arrive while the lock is low are not written, and the receiver waits for the next SOF.
+- The engine takes full buffers in the order in which they filled, and releases each after reading the counts of its last pixel pair.
+
+Views
+-----
+
+A view starts when ``run`` is 1, ``sweep_done`` is 1 and a full buffer is waiting. The engine fits the 512 rays of the view as 256 pairs (pixels 2 j and 2 j + 1), starting each ray from the pixel's previous result, and starts the next view's first pair right behind the last pair of the current one when another full buffer is waiting. One ray leaves every 192 core cycles at full rate. After a core reset the previous-result store is set to zero by a sweep of 256 cycles, and no view starts before it ends.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI calibration write and the engine's read of the same line
+     - Order free. The write waits for a cycle where its channel is not in use, so the engine reads the whole line either before or after the write.
+   * - AXI calibration read while the engine runs
+     - Returns the stored value; waits for a free cycle of its channel.
+   * - ``BASIS``, ``BASIS_COUNT`` write while the engine is not idle
+     - SLVERR, no effect
+   * - ``PHY_CFG`` write while ``link_run`` is 1
+     - SLVERR, no effect. After ``link_run`` is cleared, a following write changes ``cfg`` while ``link_rst_n`` is low.
+   * - SOF while both buffers are full or being read
+     - Frame discarded and counted in ``FRAMES_DROPPED``
+   * - Engine reaches a view's end while the receiver fills the other buffer
+     - The engine waits for that buffer to become full; the previous view's buffer is already released
+   * - Previous-result sweep after reset and the first rays
+     - The first view waits for ``sweep_done``
+   * - Result stream stall
+     - Results wait in the buffer; the engine holds at the next ray-pair boundary and the count buffers fill, after which new frames are dropped and counted
+   * - ``LOOP_STATUS`` clear and a loop measurement in the same cycle
+     - The clear wins; the measurement is lost
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer and a registered tree in its own domain. Every ready and valid output of a port is also forced low directly by its domain's raw reset, so no port accepts or offers a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - ``core_rst_n`` alone
+     - All core registers (``CTRL``, ``BASIS_COUNT``, ``PHY_CTRL`` and ``PHY_CFG`` included), the basis table, the engine and result stream, the count buffers' state (both become free), the previous-result store (by the sweep). The link is held in reset through ``link_run``, so the receiver domain is reset too. An AXI access that is waiting for the core, and every access during the reset, completes with SLVERR; a calibration write that was in progress may or may not have been written.
+     - The calibration store and the AXI slave's state
+   * - ``axi_rst_n`` alone
+     - The AXI slave. An access that the core has already taken completes inside the core (a write takes effect) and its response is dropped; an access that the core has not taken is withdrawn.
+     - Every core register, the engine and the link
+   * - Link reset (``link_run`` = 0)
+     - The receiver and the write side of its FIFO. The core drops an open frame and empties the read side.
+     - Full count buffers, which the engine still processes
+
+Neither reset alone makes the hand-over between the AXI and core domains issue an access. While one side is in reset, the other side ignores its request and acknowledge toggles, and the side in reset copies the other side's toggle, so both agree when the reset ends. An access can be started in the first ``axi_clk`` cycle after either reset ends.

@@ -1,0 +1,225 @@
+Harissa-BDE plan
+================
+
+Harissa-BDE fits two or three basis line integrals to every ray of a 512-pixel photon-counting detector module. A ray is one pixel in one view and arrives as four 16-bit energy-bin counts. We fit the basis coefficients by Poisson maximum-likelihood Fisher scoring (a Newton iteration with the expected Fisher matrix), three passes per ray, starting from the pixel's result of the previous view. The block is ``harissa_bde``, one flat level in ASAP7 at 900 MHz, with sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories and the receive PHY ``serdes_rx_phy`` as a black box.
+
+The bit-exact reference model (``model/bde_model.py``) is the numeric part of this specification. Every rounding below is written out there in integer arithmetic, and the RTL, the testbench vectors and the model agree to the bit.
+
+Function
+--------
+
+For coefficients a\ :sub:`k` (k = 0 to 2) and energy samples e (0 to 31), the expected count of bin b (0 to 3) is
+
+    λ\ :sub:`b` = Σ\ :sub:`e` S\ :sub:`b`\ (e) · 2^(−Σ\ :sub:`k` a\ :sub:`k` m\ :sub:`k`\ (e))
+
+where S is the pixel's calibrated spectral response and m\ :sub:`k`\ (e) = μ\ :sub:`k`\ (e) log\ :sub:`2` e is the basis table. A pass evaluates λ\ :sub:`b` and D\ :sub:`bk` = Σ\ :sub:`e` S\ :sub:`b` m\ :sub:`k` 2^(−A) for the current coefficients, forms the gradient and Fisher matrix of the Poisson log-likelihood
+
+    g\ :sub:`k` = Σ\ :sub:`b` (n\ :sub:`b` − λ\ :sub:`b`) D\ :sub:`bk` / λ\ :sub:`b`,   F\ :sub:`kl` = Σ\ :sub:`b` D\ :sub:`bk` D\ :sub:`bl` / λ\ :sub:`b`
+
+and updates a ← a − F\ :sup:`−1` g / ln 2, because ∂λ\ :sub:`b`/∂a\ :sub:`k` = −ln 2 · D\ :sub:`bk`. After the third pass the coefficients leave with the diagonal of the inverse Fisher information, (F\ :sup:`−1`)\ :sub:`kk` / ln² 2, as variances.
+
+Pipeline and slot order
+-----------------------
+
+``PRODUCTS_PER_CYCLE`` (P) is 8. One energy sample needs 16 response products (four bins by the expected count and three derivatives), so the lane issues one sample every two cycles and a pass of 32 samples takes 64 cycles. Two rays are in flight, A (even pixel) and B (odd pixel). A slot is two cycles, and the lane issues the slots of a pair in this order:
+
+    A0 ... A30, B0, A31, B1 ... B31, A'0 ... A'30, B'0, A'31, B'1 ... B'31, A''0 ...
+
+where Ai is sample i of A's pass and a prime marks the next pass. A's last sample of a pass is in slot 32 and its next pass starts in slot 64; B's last is in slot 63 and its next starts in slot 95. Each ray therefore issues its next pass exactly 64 cycles after its last sample, which is the specification's loop limit. Three passes of both rays take 192 slots, so a pair takes 384 cycles and one ray leaves every 192 cycles. A view of 256 pairs takes 98,304 cycles (109.2 µs), against 111.1 µs per view at 9 kHz.
+
+The two rays' passes overlap by one slot, so the lane keeps one set of 16 accumulators for each ray. The loop datapath reads a ray's finished set while the lane works on the other ray.
+
+Newton loop budget
+~~~~~~~~~~~~~~~~~~
+
+The coefficients of a pass must be in the ray's context register when its first sample issues. We count every stage from the issue of the ray's last sample (cycle 0), with a stage per row of the dependency chain below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Chain
+     - Cycles
+   * - Lane drain
+     - issue register, a·m products (2), attenuation sum and clamp, exponential table, interpolation, shift, weights t·m (2), response products (2), accumulate, second half of the sample (1)
+     - 13
+   * - Bin stage
+     - block shift (OR, encode, shift: 2), residual and normalisation (1), reciprocal seed and interpolation (2), ratios E (2 issue + 2), Fisher and gradient products (5 issue + 2), four-term sums (1)
+     - 17
+   * - Solver
+     - two-basis force (1), cofactor products (2 issue + 2), differences (1), cofactor block shift (2), determinant and adjugate products (2 issue + 2), three-term sums (1), normalisation (2), reciprocal (2), step products (2), shift and clamp (1), add and clamp (1)
+     - 21
+   * - Hand-off
+     - solver output register to the ray's context register
+     - 2
+   * - Margin
+     -
+     - 11
+   * - Total
+     -
+     - 64
+
+The testbench reads the measured figure from ``LOOP_STATUS`` at the end of the workload. The bin stage and the solver of one ray run between cycles 13 and 51 after its last issue, and the other ray's last issue comes 62 or 66 cycles later, so the two rays never need the shared multipliers at once.
+
+Numerics
+--------
+
+Stored and computed quantities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Values are unsigned (U) or two's complement (S) with the given number of integer and fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Count n\ :sub:`b`
+     - U16.0
+     - 65,535 flags the ray as saturated
+   * - Response S\ :sub:`b`\ (e)
+     - U12.4
+     - counts per energy sample
+   * - Basis value m\ :sub:`k`\ (e)
+     - U4.12
+     - μ log\ :sub:`2` e in the coefficients' unit
+   * - Coefficient a\ :sub:`k`
+     - S7.13 (20 bits)
+     - saturates at the format's range
+   * - Attenuation A
+     - U5.16
+     - Σ a m, floored to 16 fraction bits, clamped to [0, 32)
+   * - Transmission t
+     - U1.23
+     - 2^(−A)
+   * - Weights w
+     - U1.23
+     - w\ :sub:`0` = t, w\ :sub:`k+1` = ⌊t m\ :sub:`k` / 2\ :sup:`16`⌋ (t m / 16)
+   * - Accumulators
+     - U17.27 (44 bits)
+     - 16 per ray: λ\ :sub:`b` and D\ :sub:`bk`/16
+   * - Block-scaled λ, n, D
+     - U23 with a shared shift s
+     - s makes the largest of all λ\ :sub:`b` and n\ :sub:`b` fit in 23 bits
+   * - Ratio E\ :sub:`bk`
+     - U0.24
+     - D\ :sub:`bk` / (16 λ\ :sub:`b`), always below 1
+   * - Fisher F, gradient g
+     - S24 each
+     - the same block scale, so the step is scale-free
+   * - Cofactors
+     - S48, then S24 with a shared shift
+     -
+   * - Determinant, adjugate times gradient
+     - S50
+     -
+   * - Step
+     - S7.13, clamped to ±4.0
+     -
+   * - Variance code
+     - 16 bits: exponent [15:10], mantissa [9:0]
+     - value (1024 + mantissa) · 2^(exponent − 48); code 0 is zero, 0xFFFF is saturated or failed
+
+Exponential
+~~~~~~~~~~~
+
+t = 2^(−A) is split into the integer part I (A bits 20:16), a table index i (bits 15:9) and an interpolation fraction f (bits 8:0). A table holds T[i] = round(2\ :sup:`23` · 2^(−i/128)) for i = 0 to 128, and t = (T[i] − ⌊((T[i] − T[i+1]) f + 256) / 512⌋) >> I. Linear interpolation over steps of 1/128 has a relative error below (ln 2 / 128)\ :sup:`2` / 8 = 3.7·10\ :sup:`−6`, about one LSB of the 23-bit result, which is well below the Poisson noise of any count. A ≥ 24 gives t = 0.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal unit takes a value normalised to [2\ :sup:`23`, 2\ :sup:`24`) and returns y ≈ 2\ :sup:`47` / x from a 129-entry table R[i] = min(2\ :sup:`24` − 1, round(2\ :sup:`47` / (2\ :sup:`23` + 2\ :sup:`16` i))) with linear interpolation on bits 15:7 of x. The chord overestimates 1/x by at most 2\ :sup:`−16` relative. We take no Newton-Raphson step after the seed. A relative error ε in E or in the step scales each gradient term and the step length by 1 + ε. The fixed point of the iteration (g = 0) then moves by about ε times the noise-limited standard deviation of the coefficients, and the step length error only slows convergence by ε. At ε = 2\ :sup:`−16` both are negligible, and the two Newton-Raphson steps that a 24-bit result would need would add 10 cycles to the loop.
+
+Lane
+~~~~
+
+For each sample the lane forms A from the ray's coefficients (a\ :sub:`2` taken as 0 in two-basis mode), t, the three weights (w\ :sub:`3` = 0 in two-basis mode) and the 16 products S\ :sub:`b` · w\ :sub:`j`, and adds them to the ray's accumulators, which the first sample of a pass overwrites. The products are 40 bits and 32 of them stay below 2\ :sup:`44`. The accumulator adders are Brent-Kung prefix adders (``bde_adder``). Parallel Prefix Networks (Classic Prefix Network Architectures) gives Brent-Kung 2 log\ :sub:`2` n − 1 levels and about 2n operators with minimum wiring, against log\ :sub:`2` n levels and n log\ :sub:`2` n operators with maximum wiring for Kogge-Stone. Brent-Kung Adder: Principles and Applications (Principles and Mechanisms) notes that Kogge-Stone's long wires dominate its delay at large widths. Each accumulator is updated once every two cycles, so the 11 prefix levels of a 44-bit Brent-Kung tree fit with room, and 16 accumulators per ray under the calibration field's edge favour the tree with the fewest wires.
+
+Bin stage
+~~~~~~~~~
+
+1. s = max(0, bitlength(OR of all λ\ :sub:`b` and n\ :sub:`b` · 2\ :sup:`27`) − 23). λ, n · 2\ :sup:`27` and D are shifted right by s.
+2. Residual r\ :sub:`b` = ⌊(n\ :sub:`b` − λ\ :sub:`b`) · 94,548 / 2\ :sup:`17`⌋, which carries the factor 1/(2 ln 2) of the step.
+3. A bin whose shifted λ is 0 is left out: its ratios are 0. This is the zero-divisor rule.
+4. Otherwise λ is normalised by a left shift z to [2\ :sup:`23`, 2\ :sup:`24`), y is its reciprocal, and E\ :sub:`bk` = min(2\ :sup:`24` − 1, ⌊(D\ :sub:`bk` · 2\ :sup:`z`) · y / 2\ :sup:`23`⌋).
+5. F\ :sub:`kl` = ⌊Σ\ :sub:`b` D\ :sub:`bk` E\ :sub:`bl` / 2\ :sup:`26`⌋ for k ≤ l, and g\ :sub:`k` = ⌊Σ\ :sub:`b` E\ :sub:`bk` r\ :sub:`b` / 2\ :sup:`26`⌋.
+
+That is 12 ratio products, 24 Fisher products and 12 gradient products, with 4 residual products.
+
+Solver
+~~~~~~
+
+1. In two-basis mode F\ :sub:`02` = F\ :sub:`12` = 0, F\ :sub:`22` = 2\ :sup:`22` and g\ :sub:`2` = 0, so the top-left block of the adjugate is the 2 by 2 inverse and the third step is 0.
+2. The six cofactors of the symmetric matrix (12 products) are shifted right by a shared amount so that the largest fits in 24 signed bits.
+3. det = Σ\ :sub:`j` F\ :sub:`0j` C\ :sub:`0j` and u\ :sub:`k` = Σ\ :sub:`j` C\ :sub:`kj` g\ :sub:`j` (12 products).
+4. If det ≤ 0 the pass fails: the coefficients are kept and the ray is marked ``failed``.
+5. det is normalised to 24 bits (length L), u to 24 signed bits by a shared shift v, and y is the reciprocal of the normalised det. The step is −⌊u\ :sub:`k` y / 2\ :sup:`13 + L − v`⌋, clamped to ±4.0 (±2\ :sup:`15`), and saturates with the sign of the product when the shift is negative.
+6. a\ :sub:`k` + step saturates to the S7.13 range; in two-basis mode a\ :sub:`2` is 0.
+7. Variances: v = C\ :sub:`kk` y is normalised to 24 bits and multiplied by round(2\ :sup:`22` / ln² 2) = 8,729,894, and the 11 leading bits of that product give the mantissa. The exponent follows from the lengths of both products, the bin shift and L, as in the model. A non-positive C\ :sub:`kk` gives code 0.
+
+Failed rays and bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel whose counts are all zero (beam off or fully shadowed) is pushed towards high attenuation by every step, at most 4.0 per pass. Once the transmission underflows for every energy, all bins are left out, F is zero, det is zero and the ray is marked ``failed``. A failed ray reports its last coefficients with the ``failed`` flag and variance codes 0xFFFF, and its previous-result entry is written as zero, so the pixel starts again from zero in the next view instead of keeping a state from which no step can leave. The step clamp and the coefficient range keep A within the exponential's input range, where the attenuation clamp at 32 applies.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+     - Organisation
+   * - Spectral response
+     - ``fakeram7_256x256``
+     - 16
+     - energy group g (4 energies) by pixel half h; word = pixel / 2; 256 bits = 4 energies × 4 bins × 16 bits, energy j of the group in bits 64 j + 63 : 64 j, bin b in bits 16 b + 15 : 16 b of that
+   * - Counts
+     - ``fakeram_256x64``
+     - 4
+     - two buffers by two halves; word = pixel / 2, bin b in bits 16 b + 15 : 16 b
+   * - Previous results
+     - ``fakeram_256x64``
+     - 2
+     - two halves; word = pixel / 2, a0 in bits 19:0, a1 in 39:20, a2 in 59:40
+
+The pixel half is bit 0 of the pixel index, so the two rays of a pair always use different macros. Calibration channel c (0 to 3) owns groups c and c + 4 in both halves. Consecutive groups of a pass fall in different channels: a channel loads its 256-bit line register once per group, the lane reads one energy (64 bits) from it every two cycles, and the next group's line is read by the next channel while the current one is consumed. A new line leaves some channel every eight cycles, and only the four channels' 64-bit buses leave the field. A channel's line register is in use from its load to the last read of its group, about 12 cycles out of every 32 while the engine runs. AXI reads and writes use it as a read-modify-write buffer in the remaining cycles (at least 18 free cycles per 32), because the macros have no write mask. A macro's read data is unknown in a cycle without a read, so it is captured in the cycle after each read and never used later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - port ``core_clk``
+     - 1.111 ns
+     - engine, registers, every memory
+   * - ``axi_clk``
+     - port ``axi_clk``
+     - 2.222 ns
+     - AXI slave; timed with ``core_clk``, no synchronizers
+   * - ``phy_rx_clk``
+     - pin ``u_phy/rx_clk``
+     - 16 ns
+     - receiver and FIFO write side; asynchronous
+   * - ``scan_clk``
+     - port ``core_clk`` in mode ``shift``
+     - 10 ns
+     - every scan flip-flop; ``bde_clk_mux`` puts the AXI and receiver domains on it when ``scan_mode`` is 1
+
+The core and AXI domains exchange every access through a request toggle held until acknowledged, so neither side needs to know which core edge is aligned with ``axi_clk``. Each side ignores the other's toggle while the other is in reset and copies it while it is itself in reset. The receiver domain is reset by the core reset and by ``link_run`` = 0, through a reset synchronizer on ``phy_rx_clk``. The PHY runs ``rx_clk`` from its reference clock whether or not it is locked. The core keeps the FIFO's read side empty until the receiver's "ready" flag arrives through a synchronizer, so the two pointers are never reset apart. A loss of lock does not reset the receiver: the words are gated with the synchronized lock and an abort mark tells the core to drop the open frame.
+
+Modes are ``func`` and ``shift``. In ``shift`` the 16 chains shift at 100 MHz with every domain on ``scan_clk``; the PHY is not scanned. Flip-flops use synchronous reset from their domain's tree, because ASAP7 has no scan flip-flop with an asynchronous reset; only the reset synchronizers have asynchronous resets, and they are not scanned.
+
+Floorplan
+---------
+
+The outline follows from the synthesized cell area: free area = cell area / 0.52, die area = free area + macros + halos + the PHY keep-out, width = 1.25 × height. Halos are counted as drawn, clipped to the die and merged where they overlap, by the same script that checks the placed design. The calibration field, two rows of eight 256x256 macros, lies flush with the west, north and east edges in four channels. In each channel the west column (MY) holds group c and the east column (R0) group c + 4, with the strip between them, and the upper row is mirrored in y (R180 and MX) so that the clock and address pins meet near the field's mid-line. The logic band below the field holds, from west to east, the PHY and its 8 µm keep-out, the receiver and FIFO, the four count macros and the AXI block, the lane, the bin stage and solver with the two previous-result macros, and the result port registers at the east edge. The die size, strip width and band height are recorded in runs/ from the first floorplan.
