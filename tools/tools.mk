@@ -1,0 +1,91 @@
+# SYNTHESIS, EQUIVALENCE AND EARLY SIGN-OFF
+# A stage runs again when the content of its inputs changes, not their dates: each keeps a sum of its inputs,
+# rewritten only when it differs, and the stage depends on that file.
+
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/harissa_bde.toml
+TOOL_THREADS ?= 4
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT SLVT, \
+	$(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(PLATFORM_LIB)/fakeram7_256x256.lib $(PLATFORM_LIB)/fakeram_256x64.lib views/serdes_rx_phy_ss.lib
+
+design_top = $(shell tclsh tools/design.tcl top $(DESIGN_JSON))
+design_files = $(shell tclsh tools/design.tcl files $(DESIGN_JSON))
+design_clocks = $(shell tclsh tools/design.tcl clocks $(DESIGN_JSON))
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth synth-p4 eqcheck early FORCE
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_INPUTS = $(DESIGN_JSON) $(design_files) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) views/serdes_rx_phy.lef
+
+synth: $(SYNTH_DIR)/$(design_top).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_PARAMETERS))
+
+# The flow's copy of the constraints leaves scan_en free, so that the shift paths get hold repair too.
+$(SYNTH_DIR)/$(design_top).v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl -top $(design_top) -out $(SYNTH_DIR) -sdc constraints/func.sdc -threads $(TOOL_THREADS) \
+		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) $(addprefix -parameter ,$(SYNTH_PARAMETERS)) \
+		-- $(design_files) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -v 'set_case_analysis .* scan_en' constraints/func.sdc > $(SYNTH_DIR)/$(design_top).sdc
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log | sed 's/^/estimate: /' >> $(SYNTH_DIR)/summary.txt
+	@cat $(SYNTH_DIR)/summary.txt
+
+# A count at four products a cycle, for the record; the RTL is left as it is.
+synth-p4:
+	$(MAKE) synth SYNTH_DIR=build/synth-p4 SYNTH_PARAMETERS=PRODUCTS_PER_CYCLE=4
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs below it.
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(design_top).v
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_DIR ?= build/eqcheck
+EQCHECK_WALL_S ?= 3600
+EQCHECK_INPUTS = $(EQCHECK_NETLIST) $(DESIGN_JSON) $(design_files) tools/eqcheck.yaml tools/drop_ports.tcl $(MACRO_LIBS)
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+$(EQCHECK_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(EQCHECK_INPUTS),$(shell eqcheck --version) $(EQCHECK_WALL_S))
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/passed
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(design_top) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --blackbox serdes_rx_phy --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(design_files) > $(EQCHECK_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	tclsh tools/drop_ports.tcl $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v scan_out
+	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
+	sed -e 's|@TOP@|$(design_top)|g' -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(design_clocks))|' \
+		-e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(abspath $(MACRO_LIBS))))|' \
+		-e 's|@WALL@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; tail -15 eqcheck.log; test $$status -eq 0
+	touch $@
+
+
+# EARLY SIGN-OFF
+EARLY_INPUT ?= $(SYNTH_DIR)/$(design_top).v
+EARLY_DIR ?= build/signoff-early
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)
