@@ -1,0 +1,109 @@
+Harissa-BDE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With strictly alternating passes, ray A's next pass issues 66 cycles after its last sample, against the 64-cycle limit.
+     - serious
+     - Slot order A0..A30, B0, A31, B1..B31: each ray issues its next pass exactly 64 cycles after its last sample.
+     - ``test=workload`` (interval assertion in the sequencer, ``newton_loop_cycles``)
+   * - DR-2
+     - A status counter of the window length reads 64 by construction and cannot show a late update.
+     - serious
+     - The loop time is measured per pass up to the update's arrival in the ray's context; ``late_update`` is sticky and an RTL assertion fires if a pass issues first.
+     - ``test=workload``; the planted fault ``tests/faults/late_update.patch``
+   * - DR-3
+     - Four multipliers each in the bin stage and the solver leave 2 cycles of margin or less.
+     - moderate
+     - One pool of eight two-stage multipliers shared in turn; the budget table in the plan is derived from the dependency chains.
+     - runs/ record of the first synthesis (stage depths)
+   * - DR-4
+     - At P = 4 a ray takes 384 cycles and the loop window is 128 cycles, which misses throughput and the loop limit.
+     - moderate
+     - P = 8 is built; P = 4 is counted at the first synthesis only.
+     - runs/ record of the first synthesis (cell counts at P = 8 and 4)
+   * - DR-5
+     - Zeroing the third row and column in two-basis mode gives a zero determinant.
+     - moderate
+     - The solver forces F22 to 2\ :sup:`22` and g2 to 0; the third step and variance are 0.
+     - ``test=two_basis``
+   * - DR-6
+     - A one-cycle pulse between the AXI and core domains can be missed or taken twice.
+     - serious
+     - Every transfer is a request toggle held until acknowledged.
+     - ``test=axi`` (calibration accesses while running, both core-edge phases)
+   * - DR-7
+     - A registered ``tready`` duplicates stream beats.
+     - serious
+     - ``tdata``, ``tvalid``, ``tlast`` from port flip-flops; ``tready`` enables them and a two-entry skid buffer.
+     - ``test=workload`` (random ``tready``, beat order and ``tlast``)
+   * - DR-8
+     - During a long result stall a new frame overwrites a buffer still being fitted.
+     - serious
+     - Claim at SOF or discard; full at exactly 2,048 words; freed after the engine's last read.
+     - ``test=frames`` (stalls of 100 and 150 µs, scaled)
+   * - DR-9
+     - FIFO pointers reset in two domains at different times produce phantom words.
+     - serious
+     - The read side waits for a synchronized "ready"; lock loss gates writes and sends an abort mark.
+     - ``test=resets``, ``test=frames``
+   * - DR-10
+     - Ready and valid outputs stay high for cycles after their reset is asserted.
+     - moderate
+     - Each is forced low after its port register by the raw reset.
+     - ``test=resets``
+   * - DR-11
+     - An AXI reset alone clears the live configuration.
+     - moderate
+     - Live registers are in the core domain; basis writes only while idle, PHY configuration only while the link is in reset.
+     - ``test=resets``, ``test=axi``
+   * - DR-12
+     - The plan's outline counted full halo rings and started at 44% utilization.
+     - serious
+     - Outline from the synthesized area with halos as drawn; the strip width and band height are outputs.
+     - runs/ record of the first floorplan; ``scripts/check_layout``
+   * - DR-13
+     - Rows of 4 to 9 µm between facing macros get no well taps.
+     - serious
+     - The floorplan places a tap in every strip row and every narrow row.
+     - ``signoff run --early`` in CI
+   * - DR-14
+     - The west edge has room for about 80 M4 pins against 154 ports.
+     - moderate
+     - These pins use M6 over the macro column; scan may go south.
+     - ``scripts/check_layout`` (pin sides)
+   * - DR-15
+     - A reset of one domain alone makes the toggle pair issue an access: the request and the core's copy disagree after an odd number of accesses.
+     - serious
+     - Each side ignores the other's toggle while the other is in reset and copies it while itself in reset.
+     - ``test=resets`` (both resets after odd and even access counts)
+   * - DR-16
+     - Zero counts drive the coefficients to a state where the transmission underflows, all derivatives vanish and no step can leave it.
+     - serious
+     - Zero-divisor rule (a bin with zero expected count is left out), det ≤ 0 marks the ray failed, and a failed ray's previous result is written as zero.
+     - ``test=numeric`` (zero counts over several views)
+   * - DR-17
+     - A long frame releases a buffer that the engine is reading, so one view mixes two frames.
+     - serious
+     - The buffer is full at word 2,048 and never released before the engine's last read; further words are discarded to the next SOF and the frame is counted once.
+     - ``test=frames`` (long frame)
+   * - DR-18
+     - Core-to-AXI paths are timed with no skew between the two clock ports, so a 60 ps late ``axi_clk`` breaks hold.
+     - moderate
+     - A port-to-port skew budget of 30 ps of either sign is added as inter-clock uncertainty on all core-AXI paths and stated in the integration notes.
+     - ``constraints/func.sdc``; sign-off timing
+   * - DR-19
+     - With 350 ps of insertion the result outputs keep about 99 ps for clock-to-output, the reset gate and the port buffer.
+     - moderate
+     - Not built yet: the clock tree will tap the result port registers early (about 270 ps) with every other sink within 80 ps of them; the reset gate is in the output budget.
+     - not yet covered (clock tree stage)
