@@ -1,0 +1,132 @@
+
+include tools/tools.mk
+include tools/layout.mk
+
+# LAYOUT
+# Each stage keeps a sum of its inputs (the database it starts from, its
+# scripts and its part of flow/config.mk) and runs again only when that sum
+# changes. The flow writes a database after every stage.
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 4
+FLOW_NETLIST ?= $(SYNTH_DIR)/harissa_bde.v
+FLOW_SDC ?= $(SYNTH_DIR)/harissa_bde.sdc
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/harissa_bde/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/harissa_bde/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_RESULTS)/outline.mk
+ORFS_RUN = $(ORFS) run RUN_SCRIPT
+
+# Lines of flow/config.mk above its first section and in the named sections.
+settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = ($$0 ~ want) } !seen || on' flow/config.mk)
+
+VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
+
+.PHONY: outline floorplan place layout-picture check-layout
+
+$(FLOW_STAMPS)/%.sha256: FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
+
+# SYNTHESIZED NETLIST
+$(FLOW_STAMPS)/1_synth.sha256: $(FLOW_NETLIST) $(FLOW_SDC) $(VIEWS)
+$(FLOW_STAMPS)/1_synth.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/1_synth.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# OUTLINE
+$(FLOW_STAMPS)/outline.sha256: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/area.tcl flow/macros.tcl
+$(FLOW_STAMPS)/outline.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|OUTLINE|FLOORPLAN)
+$(FLOW_RESULTS)/outline.mk: $(FLOW_STAMPS)/outline.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+
+outline: $(FLOW_RESULTS)/outline.mk
+	@cat $(FLOW_REPORTS)/outline.txt
+
+# FLOORPLAN
+$(FLOW_STAMPS)/2_1_floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.mk
+$(FLOW_STAMPS)/2_1_floorplan.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/2_1_floorplan.sha256
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_STAMPS)/2_2_floorplan_macro.sha256: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(FLOW_STAMPS)/2_2_floorplan_macro.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN)
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_STAMPS)/2_2_floorplan_macro.sha256
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_STAMPS)/2_3_floorplan_tapcell.sha256: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/taps.tcl
+$(FLOW_STAMPS)/2_3_floorplan_tapcell.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN)
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_STAMPS)/2_3_floorplan_tapcell.sha256
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_STAMPS)/2_4_floorplan_pdn.sha256: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pins.tcl
+$(FLOW_STAMPS)/2_4_floorplan_pdn.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|POWER GRID|SCAN)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/2_4_floorplan_pdn.sha256
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# SCAN AND PLACEMENT
+$(FLOW_STAMPS)/2_5_scan_swap.sha256: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_swap.tcl flow/area.tcl
+$(FLOW_STAMPS)/2_5_scan_swap.sha256: STAGE_SETTINGS = $(call settings,SCAN)
+$(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_STAMPS)/2_5_scan_swap.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan_swap
+	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_scan_swap_def
+
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,PLACEMENT)
+$(FLOW_RESULTS)/3_1_place_gp_first.odb: $(FLOW_STAMPS)/3_1_place_gp_first.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/place_first.tcl RUN_LOG_NAME_STEM=3_1_place_gp_first
+
+$(FLOW_STAMPS)/3_2_place_stitch.sha256: $(FLOW_RESULTS)/3_1_place_gp_first.odb flow/scan_stitch.tcl
+$(FLOW_STAMPS)/3_2_place_stitch.sha256: STAGE_SETTINGS = $(call settings,SCAN)
+$(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
+	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
+
+$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc
+$(FLOW_STAMPS)/3_place.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|PLACEMENT|ROUTING)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+# LAYOUT CHECK
+# The placed design and the flow's settings against the floorplan and scan
+# targets. check-layout-fails turns one field macro in a copy of the placed
+# design and passes only if the check then fails on that macro.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeram_256x64.lef views/serdes_rx_phy.lef
+CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECK_START_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_START_DEF=$(CHECK_START_DEF) CHECK_CONFIG=flow/config.mk \
+	openroad -no_splash -exit scripts/check_layout.tcl
+
+check-layout: place
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
+
+check-layout-fails: place
+	mkdir -p $(FLOW_WORK)/check
+	sed -E '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' $(CHECK_DEF) > $(FLOW_WORK)/check/turned.def
+	! grep -q 'u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256 .*) FS' $(FLOW_WORK)/check/turned.def
+	status=0; CHECK_DEF=$(FLOW_WORK)/check/turned.def $(CHECK_RUN) > $(FLOW_WORK)/check/turned.log || status=$$?; \
+		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/turned.log; test $$status -eq 1
+	grep -q '^FAIL macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' $(FLOW_WORK)/check/turned.log
+
+# PICTURE
+PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+PICTURE_PNG ?= build/flow/harissa_bde.png
+
+layout-picture: place
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
+	test -s $(PICTURE_PNG)

@@ -1,0 +1,36 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern {^u_phy$} -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -inst_pattern {^u_phy$} -pin_pattern {^VSSA$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6 over cells and memories alike, and
+# M8 and M9 from the bump sites down. M9 straps start east of the PHY, whose
+# analog pair has M9 pins of its own.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch $::env(PDN_M8_PITCH) -offset 2
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::env(PDN_M9_PITCH) / 2 - 1.6}] \
+    -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8}
+# The default cut array between M8 and M9 straps breaks the cut spacing rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MEMORIES
+# Their supply pins are M4 bars across the macro, taken up by the M5 straps.
+define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeram_256x64} -voltage_domains CORE
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# PHY
+# Its VDD and VSS are M7 straps, reached from the M8 straps above them.
+define_pdn_grid -name phy -macro -instances u_phy -voltage_domains CORE
+add_pdn_connect -grid phy -layers {M7 M8}
