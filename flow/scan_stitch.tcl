@@ -1,0 +1,102 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_1_place_gp_first.odb 2_floorplan.sdc
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set band [ord::microns_to_dbu 10]
+
+proc net_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# A chain never ends on a synchronizer's first stage, whose output may be
+# metastable when the tester reads it.
+proc first_stage {inst} {
+    return [regexp {sync_stage1} [$inst getName]]
+}
+
+# Flops west to east, cut into one run a chain; runs differ by one flop at most.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} { continue }
+    lappend flops [list $inst [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]]
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+if {$count < $chains} { utl::error FLW 950 "Only $count scan flops for $chains chains." }
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set run [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+
+    # Each run goes north on its west half and comes back on its east half, in
+    # bands of 10 um crossed alternately, so both ends are at the south edge
+    # beside the chain's ports.
+    set half [expr {[llength $run] / 2}]
+    set order {}
+    foreach {part direction} [list [lrange $run 0 [expr {$half - 1}]] increasing [lrange $run $half end] decreasing] {
+        set keyed {}
+        foreach flop $part {
+            lassign $flop inst x y
+            set row [expr {$y / $band}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend keyed [list $inst $row $along]
+        }
+        set keyed [lsort -integer -index 2 $keyed]
+        foreach flop [lsort -integer -index 1 -$direction $keyed] { lappend order [lindex $flop 0] }
+    }
+
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [first_stage [lindex $order $last]]} {incr last -1} {}
+    if {$last < 0} { utl::error FLW 951 "Chain $chain holds only synchronizer first stages." }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$previous eq "NULL"} { utl::error FLW 952 "scan_in\[$chain\] has no net." }
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of [$inst findITerm QN]]
+    }
+
+    # The chain's output replaces the tie that held scan_out low.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            set loaded 0
+            foreach output [$driver getITerms] {
+                if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { set loaded 1 }
+            }
+            if {!$loaded} { odb::dbInst_destroy $driver }
+        }
+        odb::dbNet_destroy $tied
+    }
+    puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+}
+close $report
+
+# Ties left without loads go too.
+foreach inst [$block getInsts] {
+    if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+        set output [lindex [$inst getITerms] 0]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set output $iterm }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+    }
+}
+
+utl::info FLW 953 "Stitched $count scan flops into $chains chains."
+orfs_write_db $::env(RESULTS_DIR)/3_2_place_stitch.odb
