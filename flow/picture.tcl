@@ -1,0 +1,23 @@
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Macros, the PHY and the cells; supply and signal wiring would grey the whole
+# die at this size.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+
+set die [[ord::get_db_block] getDieArea]
+save_image -width $::env(PICTURE_WIDTH) -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+    $::env(PICTURE_PNG)
+exit
