@@ -39,9 +39,18 @@ module tb_count;
   // CLOCKS AND RESETS
   always #556 clk = ~clk;
 
+  bit fast_rx = 1'b0;
+
   initial begin
     #3333;
-    forever #8007 rx_clock = ~rx_clock;
+    forever begin
+      if (fast_rx) begin
+        #400;
+      end else begin
+        #8007;
+      end
+      rx_clock = ~rx_clock;
+    end
   end
 
   bde_rst_sync u_core_rst_sync (
@@ -258,7 +267,8 @@ module tb_count;
 
   // SCENARIO
   initial begin
-    int expected_checked;
+    int    expected_checked;
+    string bad;
 
     // Core reset from power-up, link held in reset
     #1;
@@ -270,6 +280,18 @@ module tb_count;
     if (rx_ready !== 1'b0 || count_ready !== 1'b0) begin
       $error("read side open or buffer full with the link in reset");
       errors++;
+    end
+
+    // Planted faults, each for one check of the unit
+    if ($value$plusargs("bad=%s", bad)) begin
+      @(posedge clk);
+      #60;
+      count_take = (bad == "take");
+      count_rd_en = (bad == "read");
+      count_release = (bad == "release");
+      if (bad == "fast_rx") begin
+        fast_rx = 1'b1;
+      end
     end
 
     // Normal frames, the first starting in the first cycle after the link reset ends

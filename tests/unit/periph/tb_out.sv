@@ -135,11 +135,28 @@ module tb_out;
   endtask
 
   initial begin
-    int start_cycle;
-    int start_received;
+    int    start_cycle;
+    int    start_received;
+    string bad;
     repeat (4) @(posedge clk);
     rst_n_raw = 1'b1;
     repeat (4) @(posedge clk);
+
+    if ($value$plusargs("bad=%s", bad)) begin
+      if (bad == "no_space") begin
+        ready_percent = 0;
+        repeat (20) begin
+          @(posedge clk);
+          #60;
+          out_reserve = 1'b1;
+        end
+      end
+      if (bad == "unreserved") begin
+        @(posedge clk);
+        #60;
+        out_valid = 1'b1;
+      end
+    end
 
     phase(3000, 50, 50, 50);
     phase(3000, 90, 90, 20);

@@ -78,7 +78,8 @@ module tb_prev;
   endtask
 
   initial begin
-    int ready_cycle;
+    int    ready_cycle;
+    string bad;
     for (int word = 0; word < 256; word++) begin
       expect_mem[0][word] = 60'd0;
       expect_mem[1][word] = 60'd0;
@@ -90,6 +91,10 @@ module tb_prev;
     end
     rst_n = 1'b1;
     ready_cycle = cycle;
+    if ($value$plusargs("bad=%s", bad) && bad == "early") begin
+      repeat (10) step();
+      read_word(0);
+    end
     while (prev_ready !== 1'b1) begin
       step();
       if (prev_ready !== 1'b1 && prev_ready !== 1'b0) begin
@@ -101,6 +106,15 @@ module tb_prev;
     if (cycle - ready_cycle < 256 || cycle - ready_cycle > 260) begin
       $error("sweep took %0d cycles", cycle - ready_cycle);
       errors++;
+    end
+
+    // Planted faults, each for one check of the unit
+    if ($value$plusargs("bad=%s", bad)) begin
+      if (bad == "read_write") begin
+        prev_wr_en = 1'b1;
+        read_word(3);
+        prev_wr_en = 1'b0;
+      end
     end
 
     // Every word reads zero after the sweep
