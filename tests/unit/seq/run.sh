@@ -1,0 +1,63 @@
+#!/bin/sh
+# Builds and runs the sequencer bench in Verilator and in the simulator, at eight and four products a cycle.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/r1a/unit}
+here=$root/tests/unit/seq
+files="$here/tb_seq.sv $root/rtl/bde_seq.sv $root/rtl/bde_cal_bank.sv $root/rtl/bde_sram_256x256.sv $here/fakeram7_256x256.sv"
+runs=${*:-"p8 p8_two_basis p8_late p4 p4_late"}
+mkdir -p "$out"
+status=0
+built=""
+
+for name in $runs; do
+  case $name in
+    p8) products=8; args="" ;;
+    p8_two_basis) products=8; args="+two_basis" ;;
+    p8_late) products=8; args="+late" ;;
+    p4) products=4; args="" ;;
+    p4_late) products=4; args="+late" ;;
+    *) echo "unknown run $name"; exit 2 ;;
+  esac
+
+  # The late runs must end with the bench's own pass line and with the
+  # sequencer's assertion firing on the pass that issued before its update.
+  case $name in
+    *_late) expect="update_before_next_pass" ;;
+    *) expect="" ;;
+  esac
+
+  build=$out/tb_seq_p$products.obj
+  case " $built " in
+    *" $products "*) ;;
+    *)
+    built="$built $products"
+    rm -rf "$build"
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+      --build-jobs 2 --top-module tb_seq -GP=$products -Mdir "$build" -o tb_seq $files > "$out/p$products.verilator.build.log" 2>&1 ;;
+  esac
+
+  log=$out/$name.verilator.log
+  "$build/tb_seq" +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+100 $args > "$log" 2>&1 || true
+  if tail -n 5 "$log" | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" "$log" \
+     && { [ -z "$expect" ] && ! grep -q -E "%Error|Assertion failed" "$log" || [ -n "$expect" ] && grep -q "$expect" "$log"; } \
+     && { [ -n "$expect" ] || python3 "$here/check_beats.py" "$log" > "$log.model"; }; then
+    echo "PASS verilator $name: $(grep 'BENCH PASS' "$log") $(cat "$log.model" 2>/dev/null)"
+  else
+    echo "FAIL verilator $name (see $log)"
+    status=1
+  fi
+
+  log=$out/$name.poppy.log
+  poppy sim $files --top tb_seq -G P=$products --seed 3 --stop-after-errors 100 $args > "$log" 2>&1 || true
+  if grep -q "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" \
+     && { [ -z "$expect" ] || grep -q "$expect" "$log"; } \
+     && { [ -n "$expect" ] || python3 "$here/check_beats.py" "$log" > "$log.model"; }; then
+    echo "PASS simulator $name: $(grep 'BENCH PASS' "$log") $(cat "$log.model" 2>/dev/null)"
+  else
+    echo "FAIL simulator $name (see $log)"
+    status=1
+  fi
+done
+
+exit $status
