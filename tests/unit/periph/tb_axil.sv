@@ -205,6 +205,11 @@ module tb_axil;
 
   always @(negedge clk) begin
     check_port_gate();
+    if (axi_rst_n && $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                                 s_axil_bresp, s_axil_rresp})) begin
+      $error("an AXI control output is unknown after reset");
+      errors++;
+    end
   end
 
   always @(negedge axi_rst_n_raw) begin
@@ -716,6 +721,7 @@ module tb_axil;
           logic [1:0] first_response;
           @(posedge core_rst_n_raw);
           axi_write(cal_address(410 + parity, 4, 1), 32'h5A5A_0000 + parity, 4'hF, first_response);
+          $display("first access after the raw core reset: response %b", first_response);
           if (first_response === OKAY) begin
             cal_expected[15'({9'(410 + parity), 5'd4, 1'b1})] = 32'h5A5A_0000 + parity;
           end else if (first_response !== SLVERR) begin

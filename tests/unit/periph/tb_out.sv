@@ -111,6 +111,10 @@ module tb_out;
       $error("tvalid unknown");
       errors++;
     end
+    if (rst_n && m_axis_res_tlast !== 1'b0 && m_axis_res_tlast !== 1'b1) begin
+      $error("tlast unknown after reset");
+      errors++;
+    end
   end
 
   task automatic drain();
