@@ -9,20 +9,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over cells and memories alike, and
 # M8 and M9 from the bump sites down. M9 straps start east of the PHY, whose
-# analog pair has M9 pins of its own.
+# analog pair has M9 pins of its own. M6 and M8 run parallel, and vias stacked
+# from M5 alone left 9% of drop, so sparse M7 straps join them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$::env(PDN_M7_PITCH) / 2 - 0.544}] \
+    -pitch $::env(PDN_M7_PITCH) -offset 2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch $::env(PDN_M8_PITCH) -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::env(PDN_M9_PITCH) / 2 - 1.6}] \
     -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
-# The default cut array between M8 and M9 straps breaks the cut spacing rule.
+# The default cut arrays between M6 and M7 and between M8 and M9 break the cut
+# spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
