@@ -44,9 +44,10 @@ set_output_delay {*}$scan -min 0 $timed_outputs
 set_output_delay {*}$scan -max 2500 $timed_outputs
 
 # RESETS
-# Asserted asynchronously and released through the reset synchronizers, which alone see the raw inputs.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+# The tester holds both resets released while shifting. They reach only the reset synchronizers, which are not
+# scanned, and the gates that drop the port handshakes.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports axi_rst_n]
 
 # PHY
 # The PHY is left out of scan. Its recovered clock is not timed while shifting, since the clock mux passes scan_clk
