@@ -55,6 +55,7 @@ synth-p4:
 	$(MAKE) synth SYNTH_DIR=build/synth-p4 SYNTH_PARAMETERS=PRODUCTS_PER_CYCLE=4
 
 # EQUIVALENCE
+# Where the reference holds x (its findings say so), an x may match any value (golden_x: dont_care).
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs below it.
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(design_top).v
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
@@ -64,7 +65,7 @@ EQCHECK_INPUTS = $(EQCHECK_NETLIST) $(DESIGN_JSON) $(design_files) tools/eqcheck
 
 eqcheck: $(EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.sha256: FORCE
+$(EQCHECK_DIR)/inputs.sha256: $(EQCHECK_NETLIST) FORCE
 	$(call stamp,$(EQCHECK_INPUTS),$(shell eqcheck --version) $(EQCHECK_WALL_S))
 
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
@@ -75,13 +76,13 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 		|| { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	tclsh tools/drop_ports.tcl $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v scan_out
 	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
-	sed -e 's|@TOP@|$(design_top)|g' -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(design_clocks))|' \
+	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e 's|@TOP@|$(design_top)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(design_clocks))|' \
 		-e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(abspath $(MACRO_LIBS))))|' \
 		-e 's|@WALL@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-		status=$$?; tail -15 eqcheck.log; test $$status -eq 0
+	cd $(realpath $(EQCHECK_DIR)) && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } \
+		&& tail -15 eqcheck.log && test $$status -eq 0
 	touch $@
-
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/$(design_top).v
