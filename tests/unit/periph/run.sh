@@ -52,9 +52,11 @@ for bench in $benches; do
     *) echo "unknown bench $bench"; exit 2 ;;
   esac
 
+  # Verilator 5.046 loses a fork's join variable when it splits a long
+  # initial block into several functions, so the split is turned off.
   rm -rf "$out/$bench.obj"
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-       --build-jobs 2 --top-module "$bench" -Mdir "$out/$bench.obj" -o "$bench" \
+       --output-split-cfuncs 0 --build-jobs 2 --top-module "$bench" -Mdir "$out/$bench.obj" -o "$bench" \
        "$here/$bench.sv" $files > "$out/$bench.verilator.build.log" 2>&1 \
      && "$out/$bench.obj/$bench" +verilator+rand+reset+2 +verilator+seed+7 $plusargs > "$out/$bench.verilator.log" 2>&1 \
      && tail -n 5 "$out/$bench.verilator.log" | grep -q "BENCH PASS" \

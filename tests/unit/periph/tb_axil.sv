@@ -187,6 +187,27 @@ module tb_axil;
     end
   end
 
+  // The link starts only after cfg has been stable for 31 core cycles
+  int cycle = 0;
+  int cfg_changed_cycle = 0;
+  logic [15:0] phy_cfg_seen = 16'd0;
+  logic        link_run_seen = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n) begin
+      if (phy_cfg !== phy_cfg_seen) begin
+        cfg_changed_cycle <= cycle;
+      end
+      if (link_run === 1'b1 && link_run_seen !== 1'b1 && cycle - cfg_changed_cycle < 31) begin
+        $error("link started %0d cycles after a cfg change", cycle - cfg_changed_cycle);
+        errors++;
+      end
+    end
+    phy_cfg_seen <= phy_cfg;
+    link_run_seen <= link_run;
+  end
+
   int loop_clears = 0;
 
   always @(posedge clk) begin
@@ -438,27 +459,13 @@ module tb_axil;
     end
   endtask
 
-  // SCENARIO
-  initial begin
+  // REGISTERS, COUNTERS AND CALIBRATION STORE
+  task automatic register_tests();
     logic [31:0] data;
     logic [1:0]  response;
-    int          transactions;
     logic [15:0] basis_expected [96];
-    static logic [17:0] unmapped [12] = '{18'h0_0028, 18'h0_003C, 18'h0_004C, 18'h0_0080, 18'h0_0800, 18'h0_0FFC,
+    logic [17:0] unmapped [12] = '{18'h0_0028, 18'h0_003C, 18'h0_004C, 18'h0_0080, 18'h0_0800, 18'h0_0FFC,
                                    18'h0_1180, 18'h0_11FC, 18'h0_1200, 18'h0_2000, 18'h1_0000, 18'h1_FFFC};
-
-    for (int entry = 0; entry < 96; entry++) begin
-      basis_table[entry] = 16'hxxxx;
-    end
-
-    // Power-up reset of both domains
-    #1;
-    core_rst_n_raw = 1'b0;
-    axi_rst_n_raw = 1'b0;
-    repeat (6) @(posedge clk);
-    core_rst_n_raw = 1'b1;
-    axi_rst_n_raw = 1'b1;
-    repeat (12) @(posedge clk);
 
     // REGISTER RESET VALUES
     check_read("ID", 18'h0_0000, 32'h4244_4531, OKAY);
@@ -569,6 +576,8 @@ module tb_axil;
       $error("link_run %b phy_cfg %h", link_run, phy_cfg);
       errors++;
     end
+    check_write("PHY_CTRL right after PHY_CFG", 18'h0_0040, 32'd1, OKAY);
+    check_write("PHY_CTRL", 18'h0_0040, 32'd0, OKAY);
 
     // Read-only registers ignore writes
     check_write("ID", 18'h0_0000, 32'd0, OKAY);
@@ -679,6 +688,13 @@ module tb_axil;
       errors++;
     end
     check_write("CTRL", 18'h0_0004, 32'd0, OKAY);
+
+  endtask
+
+  // HAND-OVER UNDER RESETS
+  task automatic reset_tests();
+    logic [1:0] response;
+    int         transactions;
 
     // HAND-OVER UNDER RESETS, AFTER ODD AND EVEN ACCESS COUNTS
     for (int parity = 0; parity < 2; parity++) begin
@@ -888,6 +904,27 @@ module tb_axil;
     transactions = cal_transactions;
     expect_quiet("both resets, AXI first", transactions);
     cal_read_check(401, 3, 0);
+
+  endtask
+
+  // SCENARIO
+  initial begin
+
+    for (int entry = 0; entry < 96; entry++) begin
+      basis_table[entry] = 16'hxxxx;
+    end
+
+    // Power-up reset of both domains
+    #1;
+    core_rst_n_raw = 1'b0;
+    axi_rst_n_raw = 1'b0;
+    repeat (6) @(posedge clk);
+    core_rst_n_raw = 1'b1;
+    axi_rst_n_raw = 1'b1;
+    repeat (12) @(posedge clk);
+
+    register_tests();
+    reset_tests();
 
     if (errors == 0) begin
       $display("BENCH PASS tb_axil (%0d calibration accesses)", cal_transactions);
