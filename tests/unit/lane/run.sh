@@ -5,7 +5,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r1b/unit}
 here=$root/tests/unit/lane
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-lane_files="$root/rtl/bde_lane.sv $root/rtl/bde_exp.sv $root/rtl/bde_multiplier.sv $root/rtl/bde_adder.sv $root/rtl/bde_clk_gate.sv $kit"
+arith_files="$root/rtl/bde_multiplier.sv $root/rtl/bde_booth.sv $root/rtl/bde_compressor.sv $root/rtl/bde_adder.sv"
+lane_files="$root/rtl/bde_lane.sv $root/rtl/bde_exp.sv $arith_files $root/rtl/bde_clk_gate.sv $kit"
 mkdir -p "$out"
 python3 "$here/gen_vectors.py" "$out/vectors" "${SEED:-1}"
 status=0
@@ -39,7 +40,7 @@ run() {
   fi
 }
 
-run tb_exp tb_exp "$out/vectors/exp.hex" "" "$root/rtl/bde_exp.sv"
+run tb_exp tb_exp "$out/vectors/exp.hex" "" "$root/rtl/bde_exp.sv" $arith_files
 run tb_lane_p8 tb_lane "$out/vectors/lane.hex" "-GPRODUCTS_PER_CYCLE=8" $lane_files
 run tb_lane_p4 tb_lane "$out/vectors/lane.hex" "-GPRODUCTS_PER_CYCLE=4" $lane_files
 
