@@ -49,7 +49,7 @@ outline: $(FLOW_RESULTS)/outline.mk
 	@cat $(FLOW_REPORTS)/outline.txt
 
 # FLOORPLAN
-$(FLOW_STAMPS)/2_1_floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.mk
+$(FLOW_STAMPS)/2_1_floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.mk flow/layer_rc.tcl
 $(FLOW_STAMPS)/2_1_floorplan.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/2_1_floorplan.sha256
 	$(ORFS) do-2_1_floorplan
@@ -90,7 +90,7 @@ $(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
 	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
 
-$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc
+$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl
 $(FLOW_STAMPS)/3_place.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|PLACEMENT|ROUTING)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

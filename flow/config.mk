@@ -17,6 +17,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/views
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/views/serdes_rx_phy_ff.lib
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PROJECT_DIR)/views/serdes_rx_phy_ss.lib
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # OUTLINE
 # The die follows from the synthesized cell area: flow/outline.tcl writes

@@ -67,17 +67,42 @@ proc free_tracks {layer_name edge low high} {
     return $free
 }
 
+# The pin placer keeps pins clear of the rails and may move one a track off
+# the one asked for, so the track it landed on is returned.
 proc place_port {name layer_name edge track} {
     edge_context
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set width [ord::dbu_to_microns [$layer getWidth]]
     set depth [ord::dbu_to_microns $pin_depth]
+    set along [ord::dbu_to_microns $track]
     switch $edge {
-        west { set location [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $track]]; set size [list $depth $width] }
-        east { set location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $track]]; set size [list $depth $width] }
-        south { set location [list [ord::dbu_to_microns $track] [ord::dbu_to_microns [$die yMin]]]; set size [list $width $depth] }
+        west { set location [list [ord::dbu_to_microns [$die xMin]] $along]; set size [list $depth $width] }
+        east { set location [list [ord::dbu_to_microns [$die xMax]] $along]; set size [list $depth $width] }
+        south { set location [list $along [ord::dbu_to_microns [$die yMin]]]; set size [list $width $depth] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    return [expr {$edge eq "south" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Ports go up an edge in order on every fourth free slot. A pin that lands
+# below its range or within two tracks of the one before takes the next slot.
+proc place_along {ports edge slots low high} {
+    set slot 0
+    set last [dict create]
+    foreach name $ports {
+        while {1} {
+            lassign [lindex $slots $slot] layer track
+            if {$layer eq ""} { utl::error FLW 920 "The $edge edge has no free track left for $name." }
+            incr slot
+            set landed [place_port $name $layer $edge $track]
+            set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
+            set previous [expr {[dict exists $last $layer] ? [dict get $last $layer] : $low - 2 * $pitch}]
+            if {$landed >= $low && $landed <= $high && $landed >= $previous + 2 * $pitch} { break }
+        }
+        dict set last $layer $landed
+        incr slot 3
+    }
 }
 
 # Ports in bus order, bits ascending.
@@ -104,30 +129,19 @@ foreach inst [$block getInsts] {
 # WEST: AXI4-LITE
 # Above the moat the west edge is the back of the first macro column, so the
 # AXI ports take M4 only below the field and M6 over it. Clock and reset come
-# first, nearest the band. Every fourth free track keeps the edge routable.
+# first, nearest the band.
 set west_ports [ports_like {axi_clk axi_rst_n s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
 set west_slots {}
 foreach track [free_tracks M4 west $keepout_top $field_bottom] { lappend west_slots [list M4 $track] }
 foreach track [free_tracks M6 west $field_bottom [ord::dbu_to_microns [$die yMax]]] { lappend west_slots [list M6 $track] }
-set slot 0
-foreach name $west_ports {
-    lassign [lindex $west_slots $slot] layer track
-    if {$layer eq ""} { utl::error FLW 920 "The west edge has no free track left for $name." }
-    place_port $name $layer west $track
-    incr slot 4
-}
+place_along $west_ports west $west_slots [ord::microns_to_dbu $keepout_top] [$die yMax]
 
 # EAST: RESULT STREAM
 # Below the field the east edge is free on M4, beside the result FIFO.
 set east_ports [ports_like {m_axis_res_tvalid m_axis_res_tlast m_axis_res_tready m_axis_res_tdata*}]
-set east_slots [free_tracks M4 east 4 $field_bottom]
-set slot 0
-foreach name $east_ports {
-    set track [lindex $east_slots $slot]
-    if {$track eq ""} { utl::error FLW 921 "The east edge has no free track left for $name." }
-    place_port $name M4 east $track
-    incr slot 4
-}
+set east_slots {}
+foreach track [free_tracks M4 east 4 $field_bottom] { lappend east_slots [list M4 $track] }
+place_along $east_ports east $east_slots [ord::microns_to_dbu 4] [ord::microns_to_dbu $field_bottom]
 
 # SOUTH: PHY PASS-THROUGH
 # Each port lies on the PHY's own pin, which abuts the south edge, and its net
@@ -175,6 +189,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_port "scan_in\[$chain\]" M5 south [nearest_free [expr {$middle - 1}]]
     place_port "scan_out\[$chain\]" M5 south [nearest_free [expr {$middle + 1}]]
 }
+
+# BUMP SITES
+# VDD and VSS are fed on their M9 straps every 40 um, rows from 20 um up. The
+# list is in the form of sign-off's power sources.
+set sites [open $::env(REPORTS_DIR)/bump_sites.toml w]
+foreach name {VDD VSS} {
+    set points {}
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} { continue }
+            set x [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+            for {set y 20} {$y < [ord::dbu_to_microns [$die yMax]]} {incr y 40} {
+                lappend points [format {["M9", %.3f, %.1f]} $x $y]
+            }
+        }
+    }
+    puts $sites "sources.$name = \[[join [lsort -dictionary $points] {, }]\]"
+}
+close $sites
 
 # ANALOG SUPPLY PINS
 # VDDA and VSSA are block pins drawn on the PHY's own M9 pins and joined to

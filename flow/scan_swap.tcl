@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set twin [scan_twin [$master getName]]
     if {$twin eq ""} {
-        if {[$master isSequential]} { dict incr kept [$master getName] }
+        if {[$master getType] eq "CORE" && [$master isSequential]} { dict incr kept [$master getName] }
         continue
     }
     set name [$inst getName]
