@@ -15,9 +15,13 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/harissa_bde/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/harissa_bde/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
+# The outline follows each synthesis until RTL freeze. make freeze-outline
+# then copies it to flow/outline.mk, which the floorplan takes from there on.
+FLOW_OUTLINE = $(if $(wildcard flow/outline.mk),$(CURDIR)/flow/outline.mk,$(FLOW_RESULTS)/outline.mk)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_RESULTS)/outline.mk
+	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_OUTLINE)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT
 
 # Lines of flow/config.mk above its first section and in the named sections.
@@ -25,7 +29,7 @@ settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = 
 
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
-.PHONY: outline floorplan place layout-picture check-layout
+.PHONY: outline freeze-outline floorplan place layout-picture check-layout check-layout-fails
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
@@ -48,8 +52,11 @@ $(FLOW_RESULTS)/outline.mk: $(FLOW_STAMPS)/outline.sha256
 outline: $(FLOW_RESULTS)/outline.mk
 	@cat $(FLOW_REPORTS)/outline.txt
 
+freeze-outline: $(FLOW_RESULTS)/outline.mk
+	cp $< flow/outline.mk
+
 # FLOORPLAN
-$(FLOW_STAMPS)/2_1_floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.mk flow/layer_rc.tcl
+$(FLOW_STAMPS)/2_1_floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb $(FLOW_OUTLINE) flow/layer_rc.tcl
 $(FLOW_STAMPS)/2_1_floorplan.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/2_1_floorplan.sha256
 	$(ORFS) do-2_1_floorplan
@@ -127,6 +134,6 @@ PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
 PICTURE_PNG ?= build/flow/harissa_bde.png
 
 layout-picture: place
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=800 \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
 	test -s $(PICTURE_PNG)
