@@ -214,7 +214,9 @@ def synthetic_case(rng):
                 row.append(0)
             else:
                 row.append(rng.randrange(expected + 1))
-        if two_basis:
+        # The lane gives zero third derivatives in two-basis mode; the solver
+        # ignores them, so some are left in to check that.
+        if two_basis and rng.random() < 0.7:
             row[3] = 0
         acc.append(row)
     if rng.random() < 0.3:

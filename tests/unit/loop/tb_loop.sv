@@ -30,6 +30,7 @@ module tb_loop;
   logic [23:0]  reciprocal;
   logic [7:0]   bin_issue;
   logic [7:0]   bin_accumulate;
+  logic [7:0]   bin_negate;
   logic         bin_merge;
   logic [199:0] bin_operand_a;
   logic [199:0] bin_operand_b;
@@ -49,6 +50,7 @@ module tb_loop;
   logic         solver_mode = 1'b0;
   logic [7:0]   unit_issue;
   logic [7:0]   unit_accumulate;
+  logic [7:0]   unit_negate;
   logic         unit_merge;
   logic [199:0] unit_operand_a;
   logic [199:0] unit_operand_b;
@@ -66,12 +68,14 @@ module tb_loop;
     .rst_n(rst_n),
     .pass_done(pass_done),
     .pass_ray(pass_ray),
+    .two_basis(two_basis),
     .acc(acc),
     .ray_counts(ray_counts),
     .product(product),
     .reciprocal(reciprocal),
     .bin_issue(bin_issue),
     .bin_accumulate(bin_accumulate),
+    .bin_negate(bin_negate),
     .bin_merge(bin_merge),
     .bin_operand_a(bin_operand_a),
     .bin_operand_b(bin_operand_b),
@@ -110,6 +114,7 @@ module tb_loop;
     .rst_n(rst_n),
     .bin_issue(unit_issue),
     .bin_accumulate(unit_accumulate),
+    .bin_negate(unit_negate),
     .bin_merge(unit_merge),
     .bin_operand_a(unit_operand_a),
     .bin_operand_b(unit_operand_b),
@@ -129,6 +134,7 @@ module tb_loop;
 
   assign unit_issue = solver_mode ? direct_issue : bin_issue;
   assign unit_accumulate = solver_mode ? direct_accumulate : bin_accumulate;
+  assign unit_negate = solver_mode ? 8'd0 : bin_negate;
   assign unit_merge = solver_mode ? 1'b0 : bin_merge;
   assign unit_operand_a = solver_mode ? direct_operand_a : bin_operand_a;
   assign unit_operand_b = solver_mode ? direct_operand_b : bin_operand_b;
@@ -140,6 +146,7 @@ module tb_loop;
   // Each element is multiplied by 2^24 four times into its multiplier, where
   // the solver reads it: F00, F01, F02, F11, F12 in 0 to 4 and F22 in 6 over
   // steps 6 to 9, g0 in 5 over 8 to 11, g1 in 7 over 10 to 13, g2 in 5 over 12 to 15.
+  // As the bin stage does, two-basis mode gives F02 = F12 = g2 = 0 and F22 = 2^22.
   logic [15:1]  direct_timeline = '0;
   logic [22:0]  direct_fisher [6];
   logic [23:0]  direct_gradient [3];
@@ -189,6 +196,7 @@ module tb_loop;
   int            errors = 0;
   int            modes [2] = '{0, 0};
   logic          pending = 1'b0;
+  logic          next_loaded = 1'b0;
 
   task automatic compare();
     logic [59:0] want_coef;
@@ -227,9 +235,9 @@ module tb_loop;
       pending = 1'b0;
       $display("ERROR vector %0d: no update", checked);
     end
-    // Only the ray in flight must hold its counts and coefficients, and the
-    // accumulators hold for 50 cycles.
-    if ($urandom_range(0, 7) == 0) begin
+    // A ray's counts and coefficients hold from the first issue of its pass
+    // until its update, and the accumulators for 50 cycles after pass_done.
+    if (!next_loaded && $urandom_range(0, 7) == 0) begin
       ray_counts[(pass_ray ? 0 : 64) +: 64] = {$urandom, $urandom};
       ray_coef[(pass_ray ? 0 : 60) +: 60] = {$urandom, $urandom};
     end
@@ -247,6 +255,7 @@ module tb_loop;
     string file;
     int seed;
     int gap;
+    int lead;
     if (!$value$plusargs("vectors=%s", file)) begin
       file = "tests/unit/loop/vectors.hex";
     end
@@ -265,7 +274,16 @@ module tb_loop;
 
     for (int i = 0; i < MAX_VECTORS && vectors[i][1067] === 1'b1; i++) begin
       gap = PASS_SPACING + (($urandom_range(0, 3) == 0) ? $urandom_range(0, 40) : 0);
+      lead = $urandom_range(1, 30);
+      if (started + gap < cycle + lead) begin
+        started = cycle + lead - gap;
+      end
       while (cycle - started < gap) begin
+        if (cycle - started == gap - lead) begin
+          ray_counts[vectors[i][952]*64 +: 64] = vectors[i][704 + vectors[i][952]*64 +: 64];
+          ray_coef[vectors[i][952]*60 +: 60] = vectors[i][832 + vectors[i][952]*60 +: 60];
+          next_loaded = 1'b1;
+        end
         tick();
       end
       current = vectors[i];
@@ -273,14 +291,21 @@ module tb_loop;
       modes[current[1063]]++;
       pass_ray = current[952];
       two_basis = current[953];
-      ray_counts = current[831:704];
-      ray_coef = current[951:832];
+      ray_counts[(1 - current[952])*64 +: 64] = current[704 + (1 - current[952])*64 +: 64];
+      ray_coef[(1 - current[952])*60 +: 60] = current[832 + (1 - current[952])*60 +: 60];
+      next_loaded = 1'b0;
       acc = solver_mode ? '0 : current[703:0];
       for (int e = 0; e < 6; e++) begin
         direct_fisher[e] = current[e*23 +: 23];
       end
       for (int k = 0; k < 3; k++) begin
         direct_gradient[k] = current[138 + k*24 +: 24];
+      end
+      if (current[953]) begin
+        direct_fisher[2] = '0;
+        direct_fisher[4] = '0;
+        direct_fisher[5] = 23'h40_0000;
+        direct_gradient[2] = '0;
       end
       direct_shift = current[214:210];
       pass_done = 1'b1;
