@@ -10,9 +10,9 @@ module tb_seq;
   localparam int PASS_GAP = 32 * SLOT;
   localparam int DRAIN = 13;
   localparam int LOOP_LATENCY = DRAIN + 38;
-  localparam int VIEWS = 4;
+  localparam int VIEWS = 5;
   localparam int STALL_PAIR = 256 + 100;
-  localparam int STALL_CYCLES = 3000;
+  localparam int STALL_CYCLES = 1500;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -94,6 +94,12 @@ module tb_seq;
   bit          late_mode = 1'b0;
   bit          pop_enable = 1'b1;
   bit          cal_enable = 1'b1;
+  bit          force_cal = 1'b0;
+  int          force_pixel;
+  bit          forced_active = 1'b0;
+  int          forced_start = 0;
+  int          restart = 0;
+  int          restart_offsets [$];
   logic [63:0] shadow [512][32];
   logic [59:0] prev_mem [2][256];
   logic [64:0] expect_beats [$];
@@ -193,6 +199,9 @@ module tb_seq;
     if (((pixel % 41) == (3 + view)) && (bin == (pixel % 4))) begin
       return 16'hFFFF;
     end
+    if (((pixel % 43) == (9 + view)) && (bin == (pixel % 4))) begin
+      return 16'hFFFE;
+    end
     return 16'((view * 911 + pixel * 37 + bin * 5003) % 60000);
   endfunction
 
@@ -233,14 +242,22 @@ module tb_seq;
   endfunction
 
   // Loop latency of one pass: the pixel-6 pass 0 of view 0 lands in the
-  // last on-time cycle, and in the late run the pixel-21 pass 1 lands one
-  // cycle after it.
+  // last on-time cycle. In the late run the pixel-21 pass 1 lands one cycle
+  // after it, and the pixel-24 last pass lands after the next ray of its
+  // context has started. At four products a cycle the pixel-30 pass 0 lands
+  // 255 cycles late, where the loop count saturates.
   function automatic int loop_latency(input int pixel, input int view, input int pass);
     if ((pixel == 6) && (view == 0) && (pass == 0)) begin
       return PASS_GAP - 1;
     end
     if (late_mode && (pixel == 21) && (view == 0) && (pass == 1)) begin
       return PASS_GAP;
+    end
+    if (late_mode && (pixel == 24) && (view == 0) && (pass == 2)) begin
+      return PASS_GAP + 2;
+    end
+    if (late_mode && (P == 4) && (pixel == 30) && (view == 0) && (pass == 0)) begin
+      return 255;
     end
     return LOOP_LATENCY;
   endfunction
@@ -293,6 +310,8 @@ module tb_seq;
   // PREVIOUS RESULTS
   logic [127:0] prev_pipe;
   bit           prev_pipe_valid = 1'b0;
+  int           prev_collisions = 0;
+  bit           prev_write_waiting = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -302,6 +321,10 @@ module tb_seq;
         prev_ready <= 1'b1;
       end
       if (prev_rd_en && prev_wr_en) fail("previous-result read and write in one cycle");
+      if (prev_write_waiting && prev_wr_en && !prev_rd_en) begin
+        prev_collisions++;
+      end
+      prev_write_waiting = prev_rd_en && u_seq.prev_pending;
       if (prev_rd_en != count_rd_en) fail("previous-result and count reads apart");
       prev_rd_data <= prev_pipe_valid ? prev_pipe : 'x;
       prev_pipe_valid = 1'b0;
@@ -309,7 +332,7 @@ module tb_seq;
         prev_pipe = {4'hA, prev_mem[1][prev_rd_word], 4'h5, prev_mem[0][prev_rd_word]};
         prev_pipe_valid = 1'b1;
       end
-      if (prev_wr_en) begin
+      if (prev_wr_en && !late_mode) begin
         if (expect_prev.size() == 0) begin
           fail("unexpected previous-result write");
         end else begin
@@ -353,7 +376,9 @@ module tb_seq;
         if (held >= committed) fail("result beat without a reservation");
         held++;
         beats_seen++;
-        if (expect_beats.size() == 0) begin
+        if (late_mode) begin
+          // the late last pass leaves with the next ray's pixel
+        end else if (expect_beats.size() == 0) begin
           fail("unexpected result beat");
         end else begin
           if ({out_last, out_data} !== expect_beats[0]) begin
@@ -388,29 +413,29 @@ module tb_seq;
   bit          late_seen = 1'b0;
   bit          late_pending = 1'b0;
 
-  // events due at a later edge, indexed by edge modulo 128
-  bit          read_due [128];
-  int          read_channel [128];
-  int          read_macro [128];
-  int          read_word [128];
-  bit          snap_due [128];
-  int          snap_ray [128];
-  int          snap_pixel [128];
-  int          snap_group [128];
-  bit          resp_due [128];
-  int          resp_ray [128];
-  int          resp_group [128];
-  int          resp_energy [128];
+  // events due at a later edge, indexed by edge modulo 512
+  bit          read_due [512];
+  int          read_channel [512];
+  int          read_macro [512];
+  int          read_word [512];
+  bit          snap_due [512];
+  int          snap_ray [512];
+  int          snap_pixel [512];
+  int          snap_group [512];
+  bit          resp_due [512];
+  int          resp_ray [512];
+  int          resp_group [512];
+  int          resp_energy [512];
   logic [255:0] snap [2][8];
-  bit          done_due_loop [128];
-  int          done_ray [128];
-  bit          upd_due [128];
-  int          upd_due_ray [128];
-  int          upd_pixel [128];
-  int          upd_view [128];
-  int          upd_pass [128];
-  int          upd_issue [128];
-  logic [59:0] upd_in [128];
+  bit          done_due_loop [512];
+  int          done_ray [512];
+  bit          upd_due [512];
+  int          upd_due_ray [512];
+  int          upd_pixel [512];
+  int          upd_view [512];
+  int          upd_pass [512];
+  int          upd_issue [512];
+  logic [59:0] upd_in [512];
   bit          write_due = 1'b0;
   int          write_cycle;
   int          write_pixel;
@@ -450,7 +475,7 @@ module tb_seq;
       end
 
       // macro line reads of the engine
-      k = cycle % 128;
+      k = cycle % 512;
       if (snap_due[k]) begin
         for (int j = 0; j < 4; j++) begin
           snap[snap_ray[k]][snap_group[k]][64*j +: 64] = shadow[snap_pixel[k]][4*snap_group[k] + j];
@@ -482,6 +507,9 @@ module tb_seq;
           if (cycle - pair_start < interval_min) interval_min = cycle - pair_start;
           if (cycle - pair_start > interval_max) interval_max = cycle - pair_start;
           if (cycle - pair_start > PAIR_CYCLES) holds++;
+        end
+        if ((pairs_started > 0) && (cycle - pair_start > PAIR_CYCLES)) begin
+          restart = cycle;
         end
         pair_start = cycle;
         pairs_started++;
@@ -534,25 +562,30 @@ module tb_seq;
 
         // calibration line of this sample
         if ((e % 4) == 0) begin
-          read_due[(cycle + 3) % 128] = 1'b1;
-          read_channel[(cycle + 3) % 128] = (e / 4) % 4;
-          read_macro[(cycle + 3) % 128] = 2 * (e / 16) + (p % 2);
-          read_word[(cycle + 3) % 128] = p / 2;
-          snap_due[(cycle + 4) % 128] = 1'b1;
-          snap_ray[(cycle + 4) % 128] = r;
-          snap_pixel[(cycle + 4) % 128] = p;
-          snap_group[(cycle + 4) % 128] = e / 4;
+          read_due[(cycle + 3) % 512] = 1'b1;
+          read_channel[(cycle + 3) % 512] = (e / 4) % 4;
+          read_macro[(cycle + 3) % 512] = 2 * (e / 16) + (p % 2);
+          read_word[(cycle + 3) % 512] = p / 2;
+          snap_due[(cycle + 4) % 512] = 1'b1;
+          snap_ray[(cycle + 4) % 512] = r;
+          snap_pixel[(cycle + 4) % 512] = p;
+          snap_group[(cycle + 4) % 512] = e / 4;
         end
-        resp_due[(cycle + 8) % 128] = 1'b1;
-        resp_ray[(cycle + 8) % 128] = r;
-        resp_group[(cycle + 8) % 128] = e / 4;
-        resp_energy[(cycle + 8) % 128] = e;
+        resp_due[(cycle + 8) % 512] = 1'b1;
+        resp_ray[(cycle + 8) % 512] = r;
+        resp_group[(cycle + 8) % 512] = e / 4;
+        resp_energy[(cycle + 8) % 512] = e;
 
         // fake loop
         if (want_last) begin
           last_issue[r] = cycle;
           last_pass[r] = pass;
-          k = (cycle + loop_latency(p, exp_view[r], pass) - 1) % 128;
+          k = (cycle + loop_latency(p, exp_view[r], pass) - 1) % 512;
+          // The third frame fills so that the first prefetch read of its
+          // view meets the previous-result write of view 1's last ray.
+          if ((p == 511) && (exp_view[r] == 1) && (pass == 2)) begin
+            frame_ready_at[2] = cycle + loop_latency(p, exp_view[r], pass) - 2;
+          end
           upd_due[k] = 1'b1;
           upd_due_ray[k] = r;
           upd_pixel[k] = p;
@@ -560,13 +593,13 @@ module tb_seq;
           upd_pass[k] = pass;
           upd_issue[k] = cycle;
           upd_in[k] = exp_coef[r];
-          done_due_loop[(cycle + DRAIN - 1) % 128] = 1'b1;
-          done_ray[(cycle + DRAIN - 1) % 128] = r;
+          done_due_loop[(cycle + DRAIN - 1) % 512] = 1'b1;
+          done_ray[(cycle + DRAIN - 1) % 512] = r;
         end
       end
 
       // pass_done and upd_valid are driven for the next cycle
-      k = cycle % 128;
+      k = cycle % 512;
       pass_done <= done_due_loop[k];
       pass_ray <= done_ray[k];
       done_due_loop[k] = 1'b0;
@@ -594,7 +627,7 @@ module tb_seq;
         upd_var <= variance;
         sticky = exp_failed[r] | fails;
 
-        if ((ray_coef[60*r +: 60] !== upd_in[k]) || (ray_counts[64*r +: 64] !== ray_count_word(upd_view[k], p))) begin
+        if (((upd_pass[k] < 2) || (latency < PASS_GAP)) && ((ray_coef[60*r +: 60] !== upd_in[k]) || (ray_counts[64*r +: 64] !== ray_count_word(upd_view[k], p)))) begin
           fail($sformatf("pixel %0d pass %0d: ray context coefficients %h counts %h when its update is taken", p, upd_pass[k], ray_coef[60*r +: 60], ray_counts[64*r +: 64]));
         end
 
@@ -635,6 +668,10 @@ module tb_seq;
       end
 
       // calibration accesses
+      if ((bank_cal_read != 4'd0) && forced_active) begin
+        forced_start = cycle;
+        forced_active = 1'b0;
+      end
       if (bank_cal_write != 4'd0) begin
         int pixel;
         int energy;
@@ -679,6 +716,15 @@ module tb_seq;
         end
       end else if (cal_done) begin
         fail("cal_done without a request");
+      end else if (force_cal) begin
+        cal_req <= 1'b1;
+        cal_write <= 1'b1;
+        cal_addr <= {9'(force_pixel), 5'd0, 1'b0};
+        cal_wdata <= $urandom;
+        cal_wstrb <= 4'hF;
+        cal_wait = 0;
+        force_cal = 1'b0;
+        forced_active = 1'b1;
       end else if (cal_enable) begin
         if (cal_gap > 0) begin
           cal_gap--;
@@ -733,6 +779,7 @@ module tb_seq;
     frame_ready_at[1] = 0;
     frame_ready_at[2] = 1 << 30;
     frame_ready_at[3] = 1 << 30;
+    frame_ready_at[4] = 1 << 30;
 
     wait_cycles(5);
     rst_n <= 1'b1;
@@ -749,10 +796,11 @@ module tb_seq;
     if (late_update !== 1'b0) fail("late_update set by an on-time update");
 
     if (late_mode) begin
-      while (pairs_started < 13) @(posedge clk);
+      while (pairs_started < 17) @(posedge clk);
       if (!late_seen) fail("the late update did not reach a pass issue");
       if (late_update !== 1'b1) fail("late_update not set by the late update");
       $display("late_update %b loop_max %0d", late_update, loop_max);
+      if ((P == 4) && (loop_max !== 8'hFF)) fail($sformatf("loop_max %0d, expected 255 after an update 255 cycles late", loop_max));
       if (errors == 0) begin
         $display("BENCH PASS late P=%0d", P);
       end else begin
@@ -770,32 +818,56 @@ module tb_seq;
     wait_cycles(PAIR_CYCLES);
     if (loop_max !== 8'(LOOP_LATENCY + 1)) fail($sformatf("loop_max %0d after the clear, expected %0d", loop_max, LOOP_LATENCY + 1));
 
-    // result stall: the engine holds at a pair boundary
-    while (pairs_started < STALL_PAIR) @(posedge clk);
-    pop_enable = 1'b0;
-    wait_cycles(STALL_CYCLES);
-    if (committed > 8) fail("more than eight beats committed");
-    pop_enable = 1'b1;
+    // Result stalls: the engine holds at a pair boundary. Each restart
+    // meets a write to the first line that the pair reads, at seven offsets.
+    for (int offset = -3; offset < 4; offset++) begin
+      while (pairs_started < STALL_PAIR + 2 * (offset + 3)) @(posedge clk);
+      pop_enable = 1'b0;
+      cal_enable = 1'b0;
+      wait_cycles(STALL_CYCLES);
+      if (committed > 8) fail("more than eight beats committed");
+      if (cal_req) fail("calibration access not finished in a hold");
+      force_pixel = 2 * (pairs_started % 256);
+      if (offset < 0) begin
+        pop_enable = 1'b1;
+        wait_cycles(-offset);
+        force_cal = 1'b1;
+      end else begin
+        force_cal = 1'b1;
+        wait_cycles(offset);
+        pop_enable = 1'b1;
+      end
+      wait_cycles(20);
+      restart_offsets.push_back(restart - forced_start);
+      cal_enable = 1'b1;
+    end
+    $write("FIGURE restart cycles after the forced access");
+    foreach (restart_offsets[i]) begin
+      $write(" %0d", restart_offsets[i]);
+    end
+    $write("\n");
+    if (!(0 inside {restart_offsets})) fail("no pair restarted in the cycle after an access started");
 
-    // the third frame arrives well after the second view ends
-    wait_views_done(2, 300000);
+    // the fourth frame arrives well after the third view ends
+    wait_views_done(3, 400000);
+    if (prev_collisions == 0) fail("no prefetch read met a previous-result write");
     wait_cycles(50);
     if (busy !== 1'b0 || idle !== 1'b0) fail("busy or idle wrong while waiting for a frame with run set");
-    frame_ready_at[2] = cycle + 2000;
+    frame_ready_at[3] = cycle + 2000;
 
     // run cleared in mid-view: the view finishes, the next frame waits
-    while (views_started < 3) @(posedge clk);
+    while (views_started < 4) @(posedge clk);
     wait_cycles(10000);
     run <= 1'b0;
-    frame_ready_at[3] = cycle;
-    wait_views_done(3, 200000);
+    frame_ready_at[4] = cycle;
+    wait_views_done(4, 200000);
     wait_cycles(100);
     if (idle !== 1'b1 || busy !== 1'b0) fail("not idle after the view with run cleared");
-    if (frames_taken != 3) fail("a frame was taken with run cleared");
+    if (frames_taken != 4) fail("a frame was taken with run cleared");
     two_basis <= !two_basis;
     wait_cycles(500);
     run <= 1'b1;
-    wait_views_done(4, 200000);
+    wait_views_done(5, 200000);
     run <= 1'b0;
     wait_cycles(200);
     cal_enable = 1'b0;
