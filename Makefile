@@ -71,7 +71,7 @@ $(FLOW_STAMPS)/2_3_floorplan_tapcell.sha256: STAGE_SETTINGS = $(call settings,FL
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_STAMPS)/2_3_floorplan_tapcell.sha256
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_STAMPS)/2_4_floorplan_pdn.sha256: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pins.tcl
+$(FLOW_STAMPS)/2_4_floorplan_pdn.sha256: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pins.tcl flow/supply.tcl
 $(FLOW_STAMPS)/2_4_floorplan_pdn.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|POWER GRID|SCAN)
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/2_4_floorplan_pdn.sha256
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -97,7 +97,7 @@ $(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
 	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
 
-$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl
+$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl flow/supply.tcl
 $(FLOW_STAMPS)/3_place.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|PLACEMENT|ROUTING)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -268,3 +268,6 @@ foreach name {VDD VSS} {
         }
     }
 }
+
+# SUPPLY CHECK
+source $::env(FLOW_DIR)/supply.tcl
