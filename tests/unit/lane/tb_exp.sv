@@ -13,6 +13,7 @@ module tb_exp;
   logic [44:0] vectors [VECTORS];
   logic [23:0] expected [LATENCY+1];
   logic        expected_valid [LATENCY+1];
+  string bad = "";
   int errors = 0;
   int checked = 0;
   string path;
@@ -38,7 +39,11 @@ module tb_exp;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "exp.hex";
     end
+    void'($value$plusargs("bad=%s", bad));
     $readmemh(path, vectors);
+    if (bad == "expect") begin
+      vectors[1000][0] = ~vectors[1000][0];
+    end
     for (int i = 0; i <= LATENCY; i++) begin
       expected_valid[i] = 1'b0;
     end

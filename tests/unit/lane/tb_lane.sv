@@ -45,6 +45,7 @@ module tb_lane;
   logic [63:0] vectors [CAPACITY];
   logic [63:0] pending_response [int];
   pass_t       expected_passes [$];
+  string bad = "";
   int cycle = 0;
   int errors = 0;
   int passes = 0;
@@ -155,7 +156,7 @@ module tb_lane;
     issue_first = energy == 0;
     issue_last = energy == 31;
     issue_coef = coef;
-    pending_response[cycle + RESPONSE_DELAY] = response;
+    pending_response[cycle + RESPONSE_DELAY + ((bad == "late") ? 1 : 0)] = response;
     if (energy == 31) begin
       pass.issue_cycle = cycle;
       expected_passes.push_back(pass);
@@ -177,6 +178,7 @@ module tb_lane;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "lane.hex";
     end
+    void'($value$plusargs("bad=%s", bad));
     $readmemh(path, vectors);
     cases = int'(vectors[0]);
     rounds = int'(vectors[1]);
@@ -186,6 +188,17 @@ module tb_lane;
       tick();
     end
     rst_n = 1'b1;
+
+    // Planted fault: two samples in consecutive cycles.
+    if (bad == "spacing") begin
+      tick();
+      issue_valid = 1'b1;
+      tick();
+      issue_valid = 1'b1;
+      repeat (DRAIN) begin
+        tick();
+      end
+    end
 
     for (int case_index = 0; case_index < cases; case_index++) begin
       logic [15:0] table_words [96];
@@ -217,6 +230,9 @@ module tb_lane;
           pass[ray].ray = 1'(ray);
           for (int n = 0; n < 16; n++) begin
             pass[ray].acc[44*n +: 44] = vectors[pointer + n][43:0];
+          end
+          if (bad == "expect" && case_index == 0 && round == 0 && ray == 1) begin
+            pass[ray].acc[5] = ~pass[ray].acc[5];
           end
           pointer += 16;
         end
