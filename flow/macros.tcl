@@ -28,7 +28,7 @@ proc set_halo {inst left bottom right top} {
 # back-to-back columns and at the die edge the back side falls on a neighbour
 # or outside the die, so only the pin side counts there.
 proc place_on_track {inst x y orient} {
-    set track [ord::microns_to_dbu 0.048]
+    set track [[[ord::get_db_tech] findLayer M4] getPitch]
     $inst setPlacementStatus PLACED
     set request [expr {max(0, $y - $track + 1)}]
     place_macro -macro_name [$inst getName] -orientation $orient \

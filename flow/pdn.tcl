@@ -18,7 +18,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$::env(PDN_M7_PITCH) / 2 - 0.544}] \
     -pitch $::env(PDN_M7_PITCH) -offset 2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch $::env(PDN_M8_PITCH) -offset 2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::env(PDN_M8_PITCH) / 2 - 1.6}] \
+    -pitch $::env(PDN_M8_PITCH) -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::env(PDN_M9_PITCH) / 2 - 1.6}] \
     -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
