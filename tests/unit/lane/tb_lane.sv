@@ -174,6 +174,7 @@ module tb_lane;
     int    cases;
     int    rounds;
     pass_t dropped;
+    logic [15:0] zero_table [96];
 
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "lane.hex";
@@ -184,10 +185,15 @@ module tb_lane;
     rounds = int'(vectors[1]);
     pointer = 2;
 
+    // The reset writes zero to the whole table.
+    for (int address = 0; address < 96; address++) begin
+      zero_table[address] = '0;
+    end
     repeat (4) begin
       tick();
     end
     rst_n = 1'b1;
+    check_basis(zero_table);
 
     // Planted fault: two samples in consecutive cycles.
     if (bad == "spacing") begin
@@ -265,6 +271,7 @@ module tb_lane;
     repeat (DRAIN + 4) begin
       tick();
     end
+    check_basis(zero_table);
 
     if ($isunknown(vectors[pointer - 1]) || pointer > CAPACITY) begin
       fail("vector file shorter than its header");
