@@ -10,6 +10,7 @@ module tb_seq;
   localparam int PASS_GAP = 32 * SLOT;
   localparam int DRAIN = 13;
   localparam int LOOP_LATENCY = DRAIN + 38;
+  localparam int HANDOFF = 2;                    // upd_valid to the context register
   localparam int VIEWS = 5;
   localparam int STALL_PAIR = 256 + 100;
   localparam int STALL_CYCLES = 1500;
@@ -241,23 +242,24 @@ module tb_seq;
     return result;
   endfunction
 
-  // Loop latency of one pass: the pixel-6 pass 0 of view 0 lands in the
-  // last on-time cycle. In the late run the pixel-21 pass 1 lands one cycle
-  // after it, and the pixel-24 last pass lands after the next ray of its
-  // context has started. At four products a cycle the pixel-30 pass 0 lands
-  // 255 cycles late, where the loop count saturates.
+  // Cycles from the last issue to upd_valid. The pixel-6 pass 0 of view 0
+  // lands in the last on-time cycle. In the late run the pixel-21 pass 1
+  // lands one cycle after it, and the pixel-24 last pass lands after the next
+  // ray of its context has started. At four products a cycle the pixel-30
+  // pass 0 lands 256 cycles after its last issue, where the loop count
+  // saturates.
   function automatic int loop_latency(input int pixel, input int view, input int pass);
     if ((pixel == 6) && (view == 0) && (pass == 0)) begin
-      return PASS_GAP - 1;
+      return PASS_GAP - HANDOFF;
     end
     if (late_mode && (pixel == 21) && (view == 0) && (pass == 1)) begin
-      return PASS_GAP;
+      return PASS_GAP - HANDOFF + 1;
     end
     if (late_mode && (pixel == 24) && (view == 0) && (pass == 2)) begin
       return PASS_GAP + 2;
     end
     if (late_mode && (P == 4) && (pixel == 30) && (view == 0) && (pass == 0)) begin
-      return 255;
+      return 256 - HANDOFF;
     end
     return LOOP_LATENCY;
   endfunction
@@ -442,6 +444,7 @@ module tb_seq;
   int          write_energy;
   logic [63:0] write_value;
   bit          clear_request = 1'b0;
+  int          clear_edge = -1;
   int          clear_check = -1;
 
   // calibration driver
@@ -584,7 +587,7 @@ module tb_seq;
           // The third frame fills so that the first prefetch read of its
           // view meets the previous-result write of view 1's last ray.
           if ((p == 511) && (exp_view[r] == 1) && (pass == 2)) begin
-            frame_ready_at[2] = cycle + loop_latency(p, exp_view[r], pass) - 2;
+            frame_ready_at[2] = cycle + loop_latency(p, exp_view[r], pass) + HANDOFF - 3;
           end
           upd_due[k] = 1'b1;
           upd_due_ray[k] = r;
@@ -604,7 +607,10 @@ module tb_seq;
       pass_ray <= done_ray[k];
       done_due_loop[k] = 1'b0;
       upd_valid <= upd_due[k];
-      loop_clear <= 1'b0;
+      loop_clear <= (cycle == clear_edge);
+      if (cycle == clear_edge) begin
+        clear_check = cycle + 2;
+      end
       if (upd_due[k]) begin
         logic [59:0] coef;
         logic [47:0] variance;
@@ -627,20 +633,19 @@ module tb_seq;
         upd_var <= variance;
         sticky = exp_failed[r] | fails;
 
-        if (((upd_pass[k] < 2) || (latency < PASS_GAP)) && ((ray_coef[60*r +: 60] !== upd_in[k]) || (ray_counts[64*r +: 64] !== ray_count_word(upd_view[k], p)))) begin
+        if (((upd_pass[k] < 2) || (latency + HANDOFF <= PASS_GAP)) && ((ray_coef[60*r +: 60] !== upd_in[k]) || (ray_counts[64*r +: 64] !== ray_count_word(upd_view[k], p)))) begin
           fail($sformatf("pixel %0d pass %0d: ray context coefficients %h counts %h when its update is taken", p, upd_pass[k], ray_coef[60*r +: 60], ray_counts[64*r +: 64]));
         end
 
         if (upd_pass[k] < 2) begin
           exp_failed[r] = sticky;
           exp_coef[r] = coef;
-          if (latency >= PASS_GAP) begin
+          if (latency + HANDOFF > PASS_GAP) begin
             late_pending = 1'b1;
           end
           if (clear_request) begin
-            loop_clear <= 1'b1;
             clear_request = 1'b0;
-            clear_check = cycle + 2;
+            clear_edge = cycle + 1;
           end
         end else begin
           for (int b = 0; b < 4; b++) begin
@@ -790,7 +795,7 @@ module tb_seq;
     // the loop status after the first on-time updates and the boundary case
     while (pairs_started < 2) @(posedge clk);
     wait_cycles(100);
-    if (loop_max !== 8'(LOOP_LATENCY + 1)) fail($sformatf("loop_max %0d, expected %0d", loop_max, LOOP_LATENCY + 1));
+    if (loop_max !== 8'(LOOP_LATENCY + HANDOFF)) fail($sformatf("loop_max %0d, expected %0d", loop_max, LOOP_LATENCY + HANDOFF));
     while (pairs_started < 5) @(posedge clk);
     if (loop_max !== 8'(PASS_GAP)) fail($sformatf("loop_max %0d after the boundary case, expected %0d", loop_max, PASS_GAP));
     if (late_update !== 1'b0) fail("late_update set by an on-time update");
@@ -800,7 +805,7 @@ module tb_seq;
       if (!late_seen) fail("the late update did not reach a pass issue");
       if (late_update !== 1'b1) fail("late_update not set by the late update");
       $display("late_update %b loop_max %0d", late_update, loop_max);
-      if ((P == 4) && (loop_max !== 8'hFF)) fail($sformatf("loop_max %0d, expected 255 after an update 255 cycles late", loop_max));
+      if ((P == 4) && (loop_max !== 8'hFF)) fail($sformatf("loop_max %0d, expected 255 after an update 256 cycles late", loop_max));
       if (errors == 0) begin
         $display("BENCH PASS late P=%0d", P);
       end else begin
@@ -816,7 +821,7 @@ module tb_seq;
     wait_cycles(4);
     if (clear_check != 0) fail("loop_clear not checked");
     wait_cycles(PAIR_CYCLES);
-    if (loop_max !== 8'(LOOP_LATENCY + 1)) fail($sformatf("loop_max %0d after the clear, expected %0d", loop_max, LOOP_LATENCY + 1));
+    if (loop_max !== 8'(LOOP_LATENCY + HANDOFF)) fail($sformatf("loop_max %0d after the clear, expected %0d", loop_max, LOOP_LATENCY + HANDOFF));
 
     // Result stalls: the engine holds at a pair boundary. Each restart
     // meets a write to the first line that the pair reads, at seven offsets.
