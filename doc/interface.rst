@@ -122,7 +122,7 @@ Address map
      - ``BASIS_COUNT``
      - RW
      - 3
-     - [1:0] 3 for three-basis fits, 2 for two-basis fits. Other values, and any write while the engine is not idle, complete with SLVERR.
+     - [1:0] 3 for three-basis fits, 2 for two-basis fits. A write of any other 32-bit value, and any write while the engine is not idle, completes with SLVERR.
    * - 0x00010
      - ``LOOP_STATUS``
      - RW
@@ -157,7 +157,7 @@ Address map
      - ``PHY_CTRL``
      - RW
      - 0
-     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset
+     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write that sets it completes no earlier than 31 core cycles (two receiver clock periods) after the last ``PHY_CFG`` write, so the configuration is settled before the link leaves reset.
    * - 0x00044
      - ``PHY_CFG``
      - RW
@@ -178,6 +178,8 @@ Address map
      - RW
      - unknown
      - Calibration store: see below
+
+Writes to the read-only registers (``ID``, ``STATUS``, ``PHY_STATUS``) complete with OKAY and have no effect. ``STATUS.rx_ready`` is 1 while the core's side of the receiver FIFO is open, and ``STATUS.link_locked`` reads the same synchronized lock as ``PHY_STATUS[4]``.
 
 The engine is idle when ``run`` is 0 and no view is in progress. Clearing ``run`` lets the view in progress finish, and ``idle`` rises after its last ray has left the loop datapath.
 
@@ -230,7 +232,7 @@ The PHY delivers 16-bit words on its recovered clock, with ``rx_valid`` marking 
 - At SOF the frame claims a free buffer. If neither buffer is free, the frame is discarded up to the next SOF and ``FRAMES_DROPPED`` counts it.
 - The buffer becomes full at the 2,048th word and is queued for the engine. Any further words before the next SOF are discarded and ``FRAMES_LONG`` counts the frame once. A full buffer is never released before the engine's last read of it.
 - A SOF before the 2,048th word ends the open frame as short: ``FRAMES_SHORT`` counts it, its buffer is released, and the new SOF claims a buffer as usual.
-- A loss of lock while a frame is open releases its buffer and the frame is dropped; ``LOCK_LOSS`` counts every falling edge of the lock. Words that arrive while the lock is low are not written, and the receiver waits for the next SOF.
+- A loss of lock while a frame is open releases its buffer and the frame is dropped; ``LOCK_LOSS`` counts every falling edge of the lock seen while the receiver is out of reset. A frame that is open when the link or the core is reset is dropped without being counted. Words that arrive while the lock is low are not written, and the receiver waits for the next SOF.
 - The engine takes full buffers in the order in which they filled, and releases each after reading the counts of its last pixel pair.
 
 Views
@@ -262,8 +264,12 @@ Requests that meet
      - The first view waits for ``sweep_done``
    * - Result stream stall
      - Results wait in the buffer; the engine holds at the next ray-pair boundary and the count buffers fill, after which new frames are dropped and counted
-   * - ``LOOP_STATUS`` clear and a loop measurement in the same cycle
-     - The clear wins; the measurement is lost
+   * - Clear of ``LOOP_STATUS``, ``VIEW_COUNT`` or a frame counter and an event in the same cycle
+     - The clear wins; the event is lost
+   * - SOF in the cycle where the engine releases a buffer
+     - The SOF may claim the released buffer
+   * - SOF of a new frame that cuts the open frame short
+     - The short frame's buffer is released and claimed again by the new frame when it is the only free one
 
 Resets
 ------
@@ -286,4 +292,4 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - The receiver and the write side of its FIFO. The core drops an open frame and empties the read side.
      - Full count buffers, which the engine still processes
 
-Neither reset alone makes the hand-over between the AXI and core domains issue an access. While one side is in reset, the other side ignores its request and acknowledge toggles, and the side in reset copies the other side's toggle, so both agree when the reset ends. An access can be started in the first ``axi_clk`` cycle after either reset ends.
+Neither reset alone makes the hand-over between the AXI and core domains issue an access. While one side is in reset, the other side ignores its request and acknowledge toggles, and the side in reset copies the other side's toggle, so both agree when the reset ends. An access can be started in the first ``axi_clk`` cycle after either reset ends. For the core reset, the end is the release of the core's own reset tree, two to three core cycles after ``core_rst_n`` rises; an access that arrives before that completes with SLVERR, unmapped addresses included. The PHY keeps ``rx_clk`` running while ``link_rst_n`` is low, so the receiver's reset takes effect.
