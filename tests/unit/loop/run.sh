@@ -1,5 +1,7 @@
 #!/bin/sh
-# Builds the loop datapath bench in Verilator and runs it on the committed vectors and on a fresh set.
+# Builds and runs the loop datapath bench in Verilator and in the four-state
+# simulator, whose command (taking sources, --top, --seed and plusargs) comes in
+# SIMULATOR from tools/. Both run the committed vectors and a fresh set from gen_vectors.py.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r2/unit}
@@ -8,21 +10,45 @@ count=${COUNT:-5000}
 seed=${SEED:-2}
 mkdir -p "$out"
 cd "$root"
-
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --x-assign unique --x-initial unique \
-  --build-jobs 2 --top-module tb_loop -Mdir "$out/obj" -f "$here/files.f" > "$out/build.log" 2>&1
-
-"$out/obj/Vtb_loop" +verilator+rand+reset+2 +vectors="$here/vectors.hex" +seed=1 > "$out/committed.log" 2>&1 || true
-python3 "$here/gen_vectors.py" --count "$count" --seed "$seed" --out "$out/fresh.hex" > "$out/fresh.tally"
-"$out/obj/Vtb_loop" +verilator+rand+reset+2 +vectors="$out/fresh.hex" +seed="$seed" > "$out/fresh.log" 2>&1 || true
-
 status=0
-for log in committed fresh; do
-  if grep -q "^LOOP PASS" "$out/$log.log" && ! grep -q -E "ERROR|%Error|Assertion failed" "$out/$log.log"; then
-    echo "PASS $log: $(grep '^LOOP vectors' "$out/$log.log")"
+
+python3 "$here/gen_vectors.py" --count "$count" --seed "$seed" --out "$out/fresh.hex" > "$out/fresh.tally"
+
+rm -rf "$out/obj"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --x-assign unique --x-initial unique \
+  --build-jobs 2 --top-module tb_loop -Mdir "$out/obj" -f "$here/files.f" > "$out/build.log" 2>&1 || true
+
+for set in committed fresh; do
+  if [ "$set" = committed ]; then
+    vectors=$here/vectors.hex
   else
-    echo "FAIL $log (see $out/$log.log)"
+    vectors=$out/fresh.hex
+  fi
+
+  log=$out/$set.verilator.log
+  if [ -x "$out/obj/Vtb_loop" ] \
+     && "$out/obj/Vtb_loop" +verilator+rand+reset+2 +vectors="$vectors" +seed="$seed" > "$log" 2>&1 \
+     && grep -q "^LOOP PASS" "$log" \
+     && ! grep -q -E "ERROR|%Error|Assertion failed" "$log"; then
+    echo "PASS verilator $set: $(grep '^LOOP vectors' "$log")"
+  else
+    echo "FAIL verilator $set (see $log)"
+    status=1
+  fi
+
+  log=$out/$set.simulator.log
+  if [ -z "$SIMULATOR" ]; then
+    echo "no simulator command in SIMULATOR" > "$log"
+    echo "FAIL simulator $set: SIMULATOR is not set"
+    status=1
+  elif $SIMULATOR -f "$here/files.f" --top tb_loop --seed "$seed" +vectors="$vectors" > "$log" 2>&1 \
+     && grep -q "^LOOP PASS" "$log" \
+     && ! grep -q -E "ERROR|FATAL" "$log"; then
+    echo "PASS simulator $set: $(grep '^LOOP vectors' "$log")"
+  else
+    echo "FAIL simulator $set (see $log)"
     status=1
   fi
 done
+
 exit $status
