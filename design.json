@@ -8,6 +8,8 @@
     "rtl/bde_sram_256x256.sv",
     "rtl/bde_sram_256x64.sv",
     "rtl/bde_adder.sv",
+    "rtl/bde_booth.sv",
+    "rtl/bde_compressor.sv",
     "rtl/bde_multiplier.sv",
     "rtl/bde_mac.sv",
     "rtl/bde_recip.sv",
@@ -26,24 +28,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "harissa_bde_tb",
-    "files": ["tb/phy_feed_pkg.sv", "tb/harissa_bde_tb.sv"],
+    "files": [
+      "tb/phy_feed_pkg.sv",
+      "tb/harissa_bde_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bde_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x64", "serdes_rx_phy"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "serdes_rx_phy"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_ray_interval_cycles", "claimed": 192},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ray_interval_cycles",
+    "claimed": 192
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
