@@ -471,6 +471,14 @@ module tb_seq;
       int p;
       int k;
 
+      // no control output is unknown once out of reset
+      if ($isunknown({busy, idle, loop_max, late_update, view_start, view_done, cal_done, count_take, count_rd_en,
+                      count_release, prev_rd_en, prev_wr_en, out_reserve, out_valid, out_last, issue_valid, issue_ray,
+                      issue_energy, issue_first, issue_last, bank_read, bank_select, bank_cal_read, bank_cal_write,
+                      bank_cal_select})) begin
+        fail("a control output is unknown");
+      end
+
       // shadow update of the calibration write, at the edge the macro writes
       if (write_due && (cycle == write_cycle)) begin
         shadow[write_pixel][write_energy] = write_value;
