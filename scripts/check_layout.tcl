@@ -136,8 +136,11 @@ if {[catch {
     set strip [expr {($width - 8 * 33.25) / 4}]
     set by_field [expr {$strip < [dict get $settings FP_STRIP_MIN] + 0.5}]
     set by_band [expr {$field_bottom - [um [lindex $keepout_region 3]] < 1.0}]
-    set bound [expr {$utilization >= $target - 0.01 ? "the 52% rule" : $by_field ? "the field's width" : $by_band ? "the band's height" : "nothing"}]
-    judge "utilization" [expr {$utilization <= $target + 0.0005 && $bound ne "nothing"}] \
+    # The outline is drawn from the synthesized cells, and the floorplan's
+    # first sizing moves their area by some tenths of a percent, hence the
+    # half point either way.
+    set bound [expr {abs($utilization - $target) <= 0.005 ? "the 52% rule" : $by_field ? "the field's width" : $by_band ? "the band's height" : "nothing"}]
+    judge "utilization" [expr {$utilization <= $target + 0.005 && $bound ne "nothing"}] \
         [format "%.2f%% at the start: %.1f um2 of cells over %.1f um2 free (die %.1f less %.1f blocked), bound by %s" \
             [expr {100 * $utilization}] $start_area $free [expr {$width * $height}] $blocked $bound]
     judge "aspect" [expr {abs($width / $height - [dict get $settings FP_ASPECT]) < 0.002}] \
