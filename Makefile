@@ -1,4 +1,3 @@
-
 include tools/tools.mk
 include tools/layout.mk
 
