@@ -20,8 +20,9 @@ for name in $runs; do
     *) echo "unknown run $name"; exit 2 ;;
   esac
 
-  # The late runs must end with the bench's own pass line and with the
-  # sequencer's assertion firing on the pass that issued before its update.
+  # The late runs must end with the bench's own pass line, with the
+  # sequencer's assertion firing on each pass that issued before its update
+  # and with no other assertion failing.
   case $name in
     *_late) expect="update_before_next_pass" ;;
     *) expect="" ;;
@@ -38,9 +39,12 @@ for name in $runs; do
   esac
 
   log=$out/$name.verilator.log
-  "$build/tb_seq" +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+100 $args > "$log" 2>&1 || true
+  code=0
+  "$build/tb_seq" +verilator+rand+reset+2 +verilator+seed+7 +verilator+error+limit+100 $args > "$log" 2>&1 || code=$?
   if tail -n 5 "$log" | grep -q "BENCH PASS" && ! grep -q "BENCH FAIL" "$log" \
-     && { [ -z "$expect" ] && ! grep -q -E "%Error|Assertion failed" "$log" || [ -n "$expect" ] && grep -q "$expect" "$log"; } \
+     && { { [ -z "$expect" ] && [ $code -eq 0 ] && ! grep -q -E "%Error|Assertion failed" "$log"; } \
+          || { [ -n "$expect" ] && grep -q "Assertion failed in tb_seq.u_seq.$expect" "$log" \
+               && [ "$(grep -c 'Assertion failed' "$log")" = "$(grep -c "Assertion failed in tb_seq.u_seq.$expect" "$log")" ]; }; } \
      && { [ -n "$expect" ] || python3 "$here/check_beats.py" "$log" > "$log.model"; }; then
     echo "PASS verilator $name: $(grep 'BENCH PASS' "$log") $(cat "$log.model" 2>/dev/null)"
   else
@@ -49,9 +53,12 @@ for name in $runs; do
   fi
 
   log=$out/$name.poppy.log
-  poppy sim $files --top tb_seq -G P=$products --seed 3 --stop-after-errors 100 $args > "$log" 2>&1 || true
+  code=0
+  poppy sim $files --top tb_seq -G P=$products --seed 3 --stop-after-errors 100 $args > "$log" 2>&1 || code=$?
   if grep -q "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" \
-     && { [ -z "$expect" ] || grep -q "$expect" "$log"; } \
+     && { { [ -z "$expect" ] && [ $code -eq 0 ] && ! grep -q "AssertFail" "$log"; } \
+          || { [ -n "$expect" ] && grep -q "Scope: tb_seq.u_seq.$expect" "$log" \
+               && [ "$(grep -c 'AssertFail' "$log")" = "$(grep -c "Scope: tb_seq.u_seq.$expect" "$log")" ]; }; } \
      && { [ -n "$expect" ] || python3 "$here/check_beats.py" "$log" > "$log.model"; }; then
     echo "PASS simulator $name: $(grep 'BENCH PASS' "$log") $(cat "$log.model" 2>/dev/null)"
   else

@@ -759,6 +759,12 @@ module tb_seq;
     end
   end
 
+  // PASS INTERVAL
+  // A ray's next pass issues exactly 32 slots after the last sample of its previous pass.
+  pass_interval: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(issue_valid && issue_last && (u_seq.issue_pass != 2'd2), PASS_GAP)
+    |-> (issue_valid && issue_first && (issue_ray == $past(issue_ray, PASS_GAP))));
+
   // SCENARIO
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
