@@ -51,8 +51,10 @@ $(SYNTH_DIR)/$(design_top).v: $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/summary.txt
 
 # A count at four products a cycle, for the record; the RTL is left as it is.
+SYNTH_P4_DIR ?= build/synth-p4
+
 synth-p4:
-	$(MAKE) synth SYNTH_DIR=build/synth-p4 SYNTH_PARAMETERS=PRODUCTS_PER_CYCLE=4
+	$(MAKE) synth SYNTH_DIR=$(SYNTH_P4_DIR) SYNTH_PARAMETERS=PRODUCTS_PER_CYCLE=4
 
 # EQUIVALENCE
 # Where the reference holds x (its findings say so), an x may match any value (golden_x: dont_care).
