@@ -63,7 +63,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_basis",
+      "+test=resets",
+      "+test=frames",
+      "+test=axi",
+      "+test=numeric"
     ]
   },
   "spec": "doc/plan.rst",
