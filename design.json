@@ -61,14 +61,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=two_basis",
-      "+test=resets",
+      "+test=numeric",
       "+test=frames",
-      "+test=axi",
-      "+test=numeric"
+      "+test=resets",
+      "+test=axi"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,3 +34,8 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously outside the block and released through the reset synchronizers"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/late_update.patch"
+fails = "bench"
