@@ -39,27 +39,36 @@ The coefficients of a pass must be in the ray's context register when its first 
 
    * - Stage
      - Chain
-     - Cycles
+     - Budget
+     - Built
    * - Lane drain
-     - issue register, a·m products (2), attenuation sum and clamp, exponential table, interpolation, shift, weights t·m (2), response products (2), accumulate, second half of the sample (1)
+     - issue register and basis read; a·m Booth tree; compress and low add; high add and clamp; exponential table; interpolation tree; 24-bit add and shift; weight trees; weight adds; response product tree; product add; accumulate the first half; accumulate the second half
+     - 13
      - 13
    * - Bin stage
-     - block shift (OR, encode, shift: 2), residual and normalisation (1), reciprocal seed and interpolation (2), ratios E (2 issue + 2), Fisher and gradient products (5 issue + 2), four-term sums (1)
+     - block shift (OR and encode, shift and normalise: 2); reciprocal seed, one bin per cycle (3); ratio products (4 issue cycles); Fisher products, summed in place in the multipliers (4 issue cycles); the gradient products overlap the solver's first cycles
      - 17
+     - 11
    * - Solver
-     - two-basis force (1), cofactor products (2 issue + 2), differences (1), cofactor block shift (2), determinant and adjugate products (2 issue + 2), three-term sums (1), normalisation (2), reciprocal (2), step products (2), shift and clamp (1), add and clamp (1)
+     - cofactor products with the difference summed in place (2); cofactor block shift (1); determinant across two merged multipliers and adjugate products (3); normalisation (1); reciprocal (2); step products (2); shift, clamp, add and saturate, variance codes (3); output register (1)
      - 21
+     - 15
    * - Hand-off
-     - solver output register to the ray's context register
+     - solver output register to the sequencer's register, then the ray's context register
+     - 2
      - 2
    * - Margin
      -
      - 11
+     - 23
    * - Total
      -
      - 64
+     - 41
 
-The testbench reads the measured figure from ``LOOP_STATUS`` at the end of the workload. The bin stage and the solver of one ray run between cycles 13 and 51 after its last issue, and the other ray's last issue comes 62 or 66 cycles later, so the two rays never need the shared multipliers at once.
+The built column is the RTL's fixed latency: the lane raises ``pass_done`` 13 cycles after a pass's last issue, the loop datapath returns the update 26 cycles after ``pass_done``, and the sequencer writes it into the context two cycles later. The bin stage and the solver beat their budget rows because the pool's multipliers accumulate in carry-save form, so a sum of products costs no separate adder cycle, and because the reciprocal needs no Newton-Raphson step (see Reciprocal).
+
+The testbench reads the measured figure from ``LOOP_STATUS`` at the end of the workload. The bin stage and the solver of one ray run between cycles 13 and 39 after its last issue, and the other ray's last issue comes 62 or 66 cycles later, so the two rays never need the shared multipliers at once.
 
 Numerics
 --------
@@ -161,7 +170,9 @@ Solver
 Failed rays and bounds
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A pixel whose counts are all zero (beam off or fully shadowed) is pushed towards high attenuation by every step, at most 4.0 per pass. Once the transmission underflows for every energy, all bins are left out, F is zero, det is zero and the ray is marked ``failed``. A failed ray reports its last coefficients with the ``failed`` flag and variance codes 0xFFFF, and its previous-result entry is written as zero, so the pixel starts again from zero in the next view instead of keeping a state from which no step can leave. The step clamp and the coefficient range keep A within the exponential's input range, where the attenuation clamp at 32 applies.
+A pixel whose counts are all zero (beam off or fully shadowed) is pushed towards high attenuation by every step, at most 4.0 per pass. Either the transmission underflows for every energy, so that all bins are left out, F is zero and the ray is marked ``failed``, or the coefficients saturate at the top of their range. A failed ray reports its last coefficients with the ``failed`` flag and variance codes 0xFFFF, and its previous-result entry is written as zero. When counts return to a pixel whose coefficients saturated, the expected counts at the saturated start are negligible against the counts, the block shift leaves them at zero, every bin is left out and the first pass fails, so the pixel again restarts from zero. In both cases no pixel keeps a state from which no step can leave. The step clamp and the coefficient range keep A within the exponential's input range, where the attenuation clamp at 32 applies.
+
+The shared block shift follows the largest of the counts and the expected counts. When the counts far exceed the expected counts (a start far from the solution), the expected counts keep only a few bits after the shift, and the pass can fail on a determinant at or below zero. Such a ray restarts from zero in the next view, which converges.
 
 Memories
 --------
