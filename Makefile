@@ -136,3 +136,29 @@ layout-picture: place
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
 	test -s $(PICTURE_PNG)
+
+# FLOW CHECKS
+# The placed design stops the flow on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply, in each mode.
+# check-flow-fails adds a constraint on a pin that does not exist and passes
+# only if the check then fails on it.
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	views/serdes_rx_phy_ss.lib
+FLOW_CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_DEF=$(FLOW_RESULTS)/3_place.def \
+	openroad -no_splash -exit flow/checks.tcl
+
+check-flow: place
+	mkdir -p $(FLOW_WORK)/check
+	for mode in func shift; do \
+		CHECK_SDC=constraints/$$mode.sdc $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/flow_$$mode.log 2>&1 \
+			|| { grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/flow_$$mode.log; tail -3 $(FLOW_WORK)/check/flow_$$mode.log; exit 1; }; \
+		grep '^FLOW' $(FLOW_WORK)/check/flow_$$mode.log; \
+	done
+
+check-flow-fails: place
+	mkdir -p $(FLOW_WORK)/check
+	{ cat constraints/func.sdc; echo 'set_false_path -to [get_pins u_missing/D]'; } > $(FLOW_WORK)/check/unmatched.sdc
+	status=0; CHECK_SDC=$(FLOW_WORK)/check/unmatched.sdc $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/unmatched.log 2>&1 || status=$$?; \
+		grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/unmatched.log; test $$status -eq 1
+	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log
