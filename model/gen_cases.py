@@ -29,6 +29,11 @@ BIN_EDGES_KEV = [20.0, 45.0, 65.0, 85.0, 1000.0]
 RESOLUTION_KEV = 6.0
 SHARING_TAIL = 0.12
 
+# Two photons within the shaping time count as one of their summed energy. We
+# take pile-up as a flat continuum at 3% of the peak flux. It also puts counts
+# above the tube voltage, so that no two pixels share a calibration line.
+PILE_UP = 0.03
+
 
 def loglog(table, energy):
     for (e0, v0), (e1, v1) in zip(table, table[1:]):
@@ -70,7 +75,7 @@ def nominal_response():
     for energy in ENERGIES_KEV:
         row = []
         for b in range(bde.NUM_BINS):
-            counts = 2600.0 * flux(energy) / peak * bin_probability(b, energy)
+            counts = 2600.0 * (flux(energy) / peak + PILE_UP) * bin_probability(b, energy)
             row.append(min(0xFFFF, round(counts * 16)))
         response.append(row)
     return response
@@ -147,7 +152,15 @@ class Case:
                 row.append((ray, bde.result_beats(ray, pixel, view)))
             self.results.append(row)
 
+    def check_distinct(self):
+        # A calibration address fault shows only where the pixels' lines differ.
+        for group in range(bde.NUM_ENERGIES // 4):
+            lines = {tuple(tuple(self.response[p][e]) for e in range(4 * group, 4 * group + 4))
+                     for p in self.pixels}
+            assert len(lines) == len(self.pixels), "%s: equal lines in group %d" % (self.name, group)
+
     def write(self):
+        self.check_distinct()
         self.fit()
         prefix = os.path.join(CASE_DIR, self.name)
         info = [3 - int(self.two_basis), self.views, len(self.pixels)]
