@@ -64,9 +64,11 @@ set_output_delay {*}$core -min 0 $stream_outputs
 set_output_delay {*}$core -max 610 $stream_outputs
 
 # SCAN
-# Nothing outside samples the scan ports in this mode, so they get no outside budget and stay timed within the core period.
-set_input_delay {*}$core 0 [get_ports scan_in*]
-set_output_delay {*}$core 0 [get_ports scan_out*]
+# Nothing outside samples the scan ports in this mode. They keep the shift budget's share, a quarter of the period.
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 278 [get_ports scan_in*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 278 [get_ports scan_out*]
 
 # RESETS
 # Asserted asynchronously and released through the reset synchronizers, which alone see the raw inputs.
