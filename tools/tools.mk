@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck early FORCE
+.PHONY: synth synth-p4 eqcheck eqcheck-placed early FORCE
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -85,6 +85,21 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	cd $(realpath $(EQCHECK_DIR)) && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } \
 		&& tail -15 eqcheck.log && test $$status -eq 0
 	touch $@
+
+# The placed design is read from its DEF by OpenROAD and written out as a netlist for the same check.
+PLACED_DEF ?= build/flow/results/asap7/harissa_bde/base/3_place.def
+PLACED_DIR ?= build/eqcheck-placed
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+eqcheck-placed: $(PLACED_DIR)/$(design_top).v
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_DIR)/$(design_top).v EQCHECK_DIR=$(PLACED_DIR)
+
+$(PLACED_DIR)/$(design_top).v: $(PLACED_DEF)
+	mkdir -p $(@D)
+	printf 'read_lef %s\n' $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeram_256x64.lef views/serdes_rx_phy.lef > $(@D)/write_netlist.tcl
+	printf 'read_def %s\nwrite_verilog %s\n' $< $@ >> $(@D)/write_netlist.tcl
+	openroad -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 # EARLY SIGN-OFF
 EARLY_INPUT ?= $(SYNTH_DIR)/$(design_top).v
