@@ -218,9 +218,9 @@ def numeric_case():
     responses = {2: merged_bins(nominal, 0.95), 3: zero_bin(nominal, 3),
                  4: merged_bins(nominal, 0.9), 6: full_scale()}
     counts = {0: [0, 0, 0, 0], 1: [COUNT_MAX, 9000, 11000, 12000],
-              5: [COUNT_MAX] * 4, 6: [COUNT_MAX - 1] * 4,
+              5: [COUNT_MAX] * 4, 6: [COUNT_MAX - 1] * 4, 7: [2, 0, 1, 4],
               510: [60000, 60000, 60000, 60000], 511: [3, 1, 2, 5]}
-    case = Case("numeric", [0, 1, 2, 3, 4, 5, 6, 510, 511], 4, basis=basis, seed=6,
+    case = Case("numeric", [0, 1, 2, 3, 4, 5, 6, 7, 510, 511], 3, basis=basis, seed=6,
                 responses=responses, counts=counts)
     lam = [expected_counts(responses[p], basis, [2.0, 0.5, 0.1]) for p in (2, 4)]
     for pixel, mean in zip((2, 4), lam):
@@ -235,7 +235,7 @@ def main():
         Case("workload", standard, 2, seed=1),
         Case("two_basis", standard, 2, two_basis=True, seed=2),
         numeric_case(),
-        Case("frames", [0, 1, 510, 511], 3, seed=4),
+        Case("frames", [0, 1, 510, 511], 2, seed=4),
         Case("resets", [0, 1, 2, 3], 2, seed=5),
         Case("axi", [0, 1, 2, 3, 254, 255], 2, seed=3),
     ]
