@@ -69,7 +69,8 @@
       "+test=numeric",
       "+test=frames",
       "+test=resets",
-      "+test=axi"
+      "+test=axi",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",
