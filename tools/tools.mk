@@ -1,6 +1,7 @@
 # SYNTHESIS, EQUIVALENCE AND EARLY SIGN-OFF
 # A stage runs again when the content of its inputs changes, not their dates: each keeps a sum of its inputs,
-# rewritten only when it differs, and the stage depends on that file.
+# rewritten only when it differs, and the stage depends on that file. Of design.json only the top, the files
+# and the clocks count, so a change of the bench alone remakes nothing here.
 
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/harissa_bde.toml
@@ -33,12 +34,12 @@ endef
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
-SYNTH_INPUTS = $(DESIGN_JSON) $(design_files) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) views/serdes_rx_phy.lef
+SYNTH_INPUTS = $(design_files) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) views/serdes_rx_phy.lef
 
 synth: $(SYNTH_DIR)/$(design_top).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(SYNTH_PARAMETERS))
+	$(call stamp,$(SYNTH_INPUTS),$(shell gatesyn --version) $(design_top) $(design_files) $(SYNTH_PARAMETERS))
 
 # The flow's copy of the constraints leaves scan_en free, so that the shift paths get hold repair too.
 $(SYNTH_DIR)/$(design_top).v: $(SYNTH_DIR)/inputs.sha256
@@ -63,12 +64,12 @@ EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(design_top).v
 EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_WALL_S ?= 3600
-EQCHECK_INPUTS = $(EQCHECK_NETLIST) $(DESIGN_JSON) $(design_files) tools/eqcheck.yaml tools/drop_ports.tcl $(MACRO_LIBS)
+EQCHECK_INPUTS = $(EQCHECK_NETLIST) $(design_files) tools/eqcheck.yaml tools/drop_ports.tcl $(MACRO_LIBS)
 
 eqcheck: $(EQCHECK_DIR)/passed
 
 $(EQCHECK_DIR)/inputs.sha256: $(EQCHECK_NETLIST) FORCE
-	$(call stamp,$(EQCHECK_INPUTS),$(shell eqcheck --version) $(EQCHECK_WALL_S))
+	$(call stamp,$(EQCHECK_INPUTS),$(shell eqcheck --version) $(design_top) $(design_files) $(design_clocks) $(EQCHECK_WALL_S))
 
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/passed
