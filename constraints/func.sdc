@@ -71,7 +71,8 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_output_delay {*}$core -max 278 [get_ports scan_out*]
 
 # RESETS
-# Asserted asynchronously and released through the reset synchronizers, which alone see the raw inputs.
+# Asserted asynchronously. The raw inputs reach the reset synchronizers and the gates that drop the port handshakes,
+# whose bound includes the port's output delay (111 ps left on the AXI side).
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
