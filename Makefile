@@ -28,7 +28,7 @@ settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = 
 
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
-.PHONY: outline freeze-outline floorplan place layout-picture check-layout check-layout-fails
+.PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails layout-picture check-layout check-layout-fails
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
@@ -103,6 +103,92 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
 place: $(FLOW_RESULTS)/3_place.odb
+
+# CLOCK TREE
+# The tree, then the constraints read again behind it (port budgets from the
+# mean clock arrival) and setup and hold repair at both corners.
+$(FLOW_STAMPS)/4_1_cts.sha256: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/cts.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/4_1_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|CLOCK TREE)
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/4_1_cts.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_1_cts_def
+
+$(FLOW_STAMPS)/4_cts.sha256: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/1_2_yosys.sdc flow/cts_repair.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/4_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/4_cts.sha256
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(FLOW_RESULTS)/1_2_yosys.sdc > $(FLOW_RESULTS)/4_cts.sdc
+	$(ORFS_RUN)=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_cts_def
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ROUTING
+# Global route repairs design and timing again on the routes' parasitics.
+# Detailed route, then filler cells in every row.
+$(FLOW_STAMPS)/5_1_grt.sha256: $(FLOW_RESULTS)/4_cts.odb flow/layer_rc.tcl
+$(FLOW_STAMPS)/5_1_grt.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/5_1_grt.sha256
+	$(ORFS) do-5_1_grt
+
+$(FLOW_STAMPS)/5_2_route.sha256: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/5_2_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING)
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/5_2_route.sha256
+	$(ORFS) do-5_2_route
+
+$(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/5_route.sha256
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINISH
+# The final database, DEF, netlist and parasitics, and the GDS merged by
+# KLayout from the DEF and the cells' and macros' layouts.
+$(FLOW_STAMPS)/6_final.sha256: $(FLOW_RESULTS)/5_route.odb flow/layer_rc.tcl
+$(FLOW_STAMPS)/6_final.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/6_final.sha256
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+final: $(FLOW_RESULTS)/6_final.def
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# CLOCK REPORT
+# Insertion and skew over every core-clock sink at each corner, on the
+# tree's DEF by default. clock-report-fails gives a skew limit of 10 ps and
+# passes only if the report then fails on it.
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
+	$(ASAP7_LIB)/fakeram7_256x256.lib $(ASAP7_LIB)/fakeram_256x64.lib views/serdes_rx_phy_$(2).lib
+CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
+CLOCK_INSERTION_PS ?= 350
+CLOCK_SKEW_PS ?= 80
+CLOCK_SLEW_PS ?= 60
+CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=constraints/func.sdc \
+	CLOCK_REPORT_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	CLOCK_REPORT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	CLOCK_REPORT_SLOW_LIBS="$(call corner_libs,SS,ss)" CLOCK_REPORT_FAST_LIBS="$(call corner_libs,FF,ff)" \
+	CLOCK_REPORT_TYPICAL_LIBS="$(call corner_libs,TT,tt)" CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
+	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
+
+clock-report:
+	mkdir -p $(FLOW_WORK)/check
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(CLOCK_RUN) > $(FLOW_WORK)/check/clock_report.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log; tail -3 $(FLOW_WORK)/check/clock_report.log; exit 1; }
+	grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log
+
+clock-report-fails:
+	mkdir -p $(FLOW_WORK)/check
+	status=0; CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=10 $(CLOCK_RUN) > $(FLOW_WORK)/check/clock_tight.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|CLOCK)' $(FLOW_WORK)/check/clock_tight.log; test $$status -eq 1
+	grep -q '^FAIL corner slow .*(limit 10)' $(FLOW_WORK)/check/clock_tight.log
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan

@@ -56,3 +56,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# SLVT buffers keep the insertion under 350 ps. Skew and slew in ps; a slew
+# aim of 60 ps at the slow corner leaves the typical one well under its limit.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                      BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 60
+export CTS_CLUSTER_SIZE = 32
+export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export CTS_AXI_TOLERANCE = 10
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5

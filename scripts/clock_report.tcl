@@ -1,0 +1,172 @@
+# Insertion delay from the core_clk pin and skew over every core-clock sink,
+# flops and memory clock pins alike, at each corner, against the plan's limits.
+# A sink's arrival is its late arrival, derates included. Exits 1 on a miss or
+# on anything it cannot measure.
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+foreach name {CLOCK_REPORT_DEF CLOCK_REPORT_LEFS CLOCK_REPORT_SDC CLOCK_REPORT_RC CLOCK_INSERTION_PS CLOCK_SKEW_PS
+              CLOCK_SLEW_PS CLOCK_REPORT_SLOW_LIBS CLOCK_REPORT_FAST_LIBS CLOCK_REPORT_TYPICAL_LIBS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+foreach file [concat $::env(CLOCK_REPORT_DEF) $::env(CLOCK_REPORT_LEFS) $::env(CLOCK_REPORT_SDC) \
+                  $::env(CLOCK_REPORT_SLOW_LIBS) $::env(CLOCK_REPORT_FAST_LIBS) $::env(CLOCK_REPORT_TYPICAL_LIBS)] {
+    if {![file readable $file]} { fail "cannot read $file" }
+}
+
+# DESIGN
+set corners {slow fast typical}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env(CLOCK_REPORT_[string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+foreach lef $::env(CLOCK_REPORT_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CLOCK_REPORT_DEF)
+
+set block [ord::get_db_block]
+set port_net [[$block findBTerm core_clk] getNet]
+set port_loads [llength [$port_net getITerms]]
+if {$port_loads > 8} { fail "core_clk drives $port_loads pins straight from its port: no clock tree" }
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Extracted where the clock is routed, else estimated as the flow does, with
+# clock wires on M5.
+source $::env(CLOCK_REPORT_RC)
+if {[$port_net getWire] ne "NULL"} {
+    if {![info exists ::env(CLOCK_REPORT_RULES)] || ![file readable $::env(CLOCK_REPORT_RULES)]} {
+        fail "the clock is routed but CLOCK_REPORT_RULES names no extraction rules"
+    }
+    extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RULES)
+    set parasitics extracted
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics estimated
+}
+
+proc report_text {command} {
+    sta::redirect_string_begin
+    uplevel 1 $command
+    sta::redirect_string_end
+}
+
+# {clock late} of each rising clock edge at a pin.
+proc rising_arrivals {pin corner} {
+    set text [report_text [list report_arrival -scene $corner -digits 3 $pin]]
+    set found {}
+    foreach {-> clock late} [regexp -all -inline {\((\S+) \^\) r [-0-9.e]+:([-0-9.e]+)} $text] {
+        dict set found $clock $late
+    }
+    return $found
+}
+
+proc late_arrival {pin corner clock} {
+    set found [rising_arrivals $pin $corner]
+    if {![dict exists $found $clock]} { fail "no rising $clock arrival at [get_full_name $pin] in $corner" }
+    dict get $found $clock
+}
+
+# SINKS
+# Edge-triggered registers that core_clk reaches in this mode, and the
+# memories' clock pins. Clock gates lead to sinks and are no sinks themselves.
+# A register that no clock reaches cannot be judged.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [dict keys [rising_arrivals $pin slow]]
+    if {![llength $clocks]} { fail "no clock reaches [get_full_name $pin]" }
+    if {"core_clk" in $clocks} { dict set sinks [get_full_name $pin] register }
+}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        dict set sinks "[$inst getName]/clk" memory
+    }
+}
+if {[dict size $sinks] == 0} { fail "no core_clk sinks" }
+
+proc spread {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    list $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# INSERTION AND SKEW
+set insertion_limit $::env(CLOCK_INSERTION_PS)
+set skew_limit $::env(CLOCK_SKEW_PS)
+set missed 0
+set memories [llength [lsearch -all [dict values $sinks] memory]]
+puts "CLOCK def $::env(CLOCK_REPORT_DEF), $parasitics parasitics, [dict size $sinks] sinks ($memories memory clock pins)"
+foreach corner $corners {
+    set arrivals {}
+    set latest ""
+    set earliest ""
+    set memory_arrivals {}
+    dict for {name kind} $sinks {
+        set at [late_arrival [get_pins $name] $corner core_clk]
+        lappend arrivals $at
+        if {$kind eq "memory"} { lappend memory_arrivals $at }
+        if {$latest eq "" || $at > [lindex $latest 0]} { set latest [list $at $name] }
+        if {$earliest eq "" || $at < [lindex $earliest 0]} { set earliest [list $at $name] }
+    }
+    lassign [spread $arrivals] low high mean
+    set skew [expr {$high - $low}]
+    set verdict PASS
+    if {$high > $insertion_limit || $skew > $skew_limit} {
+        set verdict FAIL
+        set missed 1
+    }
+    puts [format "%s corner %-7s insertion %6.1f ps (limit %s) skew %5.1f ps (limit %s) mean %6.1f ps" \
+        $verdict $corner $high $insertion_limit $skew $skew_limit $mean]
+    puts [format "  latest   %6.1f ps %s" {*}$latest]
+    puts [format "  earliest %6.1f ps %s" {*}$earliest]
+    lassign [spread $memory_arrivals] low high
+    puts [format "  memories %6.1f to %6.1f ps" $low $high]
+
+    # The result port registers and the AXI tree, for the port budgets and the hand-over.
+    set port_arrivals [lmap pin [get_pins -quiet u_out.port_*/CLK] { late_arrival $pin $corner core_clk }]
+    if {[llength $port_arrivals]} {
+        lassign [spread $port_arrivals] low high
+        puts [format "  result port registers %6.1f to %6.1f ps, %+5.1f ps from the mean at most" $low $high \
+            [expr {abs($low - $mean) > abs($high - $mean) ? $low - $mean : $high - $mean}]]
+    }
+    set axi_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set found [rising_arrivals $pin $corner]
+        if {[dict exists $found axi_clk]} { lappend axi_arrivals [dict get $found axi_clk] }
+    }
+    if {[llength $axi_arrivals]} {
+        lassign [spread $axi_arrivals] low high axi_mean
+        puts [format "  axi_clk registers %6.1f to %6.1f ps, mean %6.1f ps against the core's %6.1f ps" $low $high $axi_mean $mean]
+    }
+}
+
+# SLEW
+# The clock slew limit at register clock pins holds at the typical corner.
+set slew_limit $::env(CLOCK_SLEW_PS)
+set worst ""
+dict for {name kind} $sinks {
+    set text [report_text [list report_slews -scenes typical -digits 3 [get_pins $name]]]
+    if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
+    if {$kind eq "register" && ($worst eq "" || $slew > [lindex $worst 0])} { set worst [list $slew $name] }
+}
+set verdict PASS
+if {[lindex $worst 0] > $slew_limit} {
+    set verdict FAIL
+    set missed 1
+}
+puts [format "%s slew at register clock pins %5.1f ps at the typical corner (limit %s) at %s" $verdict [lindex $worst 0] \
+    $slew_limit [lindex $worst 1]]
+
+if {$missed} { exit 1 }
+puts "CLOCK PASS"
+exit 0
