@@ -152,7 +152,9 @@ $(FLOW_STAMPS)/6_final.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
 $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/6_final.sha256
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+$(FLOW_STAMPS)/6_final_gds.sha256: $(FLOW_RESULTS)/6_final.def
+$(FLOW_STAMPS)/6_final_gds.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|FINISH)
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/6_final_gds.sha256
 	$(ORFS) do-gds
 
 final: $(FLOW_RESULTS)/6_final.def
@@ -234,17 +236,23 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/li
 FLOW_CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_DEF=$(FLOW_RESULTS)/3_place.def \
 	openroad -no_splash -exit flow/checks.tcl
 
+ASYNC_PINS_func = u_phy/rx_lock u_phy/status* u_phy/link_rst_n u_phy/cfg*
+ASYNC_PINS_shift = u_phy/*
+
+define flow_check
+	CHECK_SDC=constraints/$(1).sdc CHECK_ASYNC_PINS="$(ASYNC_PINS_$(1))" $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/flow_$(1).log 2>&1 \
+		|| { grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/flow_$(1).log; tail -3 $(FLOW_WORK)/check/flow_$(1).log; exit 1; }
+	grep '^FLOW' $(FLOW_WORK)/check/flow_$(1).log
+endef
+
 check-flow: place
 	mkdir -p $(FLOW_WORK)/check
-	for mode in func shift; do \
-		CHECK_SDC=constraints/$$mode.sdc $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/flow_$$mode.log 2>&1 \
-			|| { grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/flow_$$mode.log; tail -3 $(FLOW_WORK)/check/flow_$$mode.log; exit 1; }; \
-		grep '^FLOW' $(FLOW_WORK)/check/flow_$$mode.log; \
-	done
+	$(call flow_check,func)
+	$(call flow_check,shift)
 
 check-flow-fails: place
 	mkdir -p $(FLOW_WORK)/check
 	{ cat constraints/func.sdc; echo 'set_false_path -to [get_pins u_missing/D]'; } > $(FLOW_WORK)/check/unmatched.sdc
-	status=0; CHECK_SDC=$(FLOW_WORK)/check/unmatched.sdc $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/unmatched.log 2>&1 || status=$$?; \
+	status=0; CHECK_SDC=$(FLOW_WORK)/check/unmatched.sdc CHECK_ASYNC_PINS="$(ASYNC_PINS_func)" $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/unmatched.log 2>&1 || status=$$?; \
 		grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/unmatched.log; test $$status -eq 1
 	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log

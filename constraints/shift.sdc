@@ -7,8 +7,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
 # Shift mode: the clock muxes pass scan_clk, and every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# scan_mode is held at the clock muxes' select pins rather than at its port. Held at the port, it would also hold the
+# clock gates' test enables at 1, and the timer then passes no clock edge through a gate, which would leave every gated
+# register out of the shift paths. Left free at the gates, their edges pass whatever the enable.
+set_case_analysis 1 [get_pins {u_axi_clk_mux.u_select_inv/A u_axi_clk_mux.u_mux/B2}]
+set_case_analysis 1 [get_pins {u_rx_clk_mux.u_select_inv/A u_rx_clk_mux.u_mux/B2}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -36,7 +41,7 @@ source /opt/signoff/sdc.tcl
 # PORTS
 # A quarter of the shift period on every port, the tester's budget.
 set scan [at_mean_arrival scan_clk]
-set timed_inputs [concat [get_ports s_axil_* -filter "direction == input"] [get_ports m_axis_res_* -filter "direction == input"] [get_ports scan_in*]]
+set timed_inputs [concat [get_ports s_axil_* -filter "direction == input"] [get_ports m_axis_res_* -filter "direction == input"] [get_ports scan_in*] [get_ports scan_mode]]
 set timed_outputs [all_outputs]
 set_input_delay {*}$scan -min 0 $timed_inputs
 set_input_delay {*}$scan -max 2500 $timed_inputs
@@ -54,10 +59,4 @@ set_case_analysis 1 [get_ports axi_rst_n]
 # and the words it launches reach only functional data pins, which shifting ignores.
 set_case_analysis 0 [get_pins u_phy/rx_clk]
 
-# Lock and status change with no relation to any clock and are read through synchronizers.
-set_max_delay 1111 -ignore_clock_latency -from [get_pins {u_phy/rx_lock u_phy/status[*]}]
-set_false_path -hold -from [get_pins {u_phy/rx_lock u_phy/status[*]}]
-
-# Configuration and the link reset change only while the link is held in reset, so the PHY never samples them moving.
-set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_phy/link_rst_n u_phy/cfg[*]}]
-set_false_path -hold -to [get_pins {u_phy/link_rst_n u_phy/cfg[*]}]
+# Its outputs hold still while its clock is stopped, and reach only the data pins of registers that are not scanned.
