@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck eqcheck-placed early FORCE
+.PHONY: synth synth-p4 eqcheck eqcheck-placed early tools-present unit FORCE
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -108,3 +108,14 @@ EARLY_DIR ?= build/signoff-early
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)
+
+# TOOLS
+# The four tools that the flow names; CI stops here when one is missing.
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# UNIT BENCHES
+# Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
+unit:
+	for bench in periph loop lane seq; do SIMULATOR="poppy sim" sh tests/unit/$$bench/run.sh || exit 1; done
