@@ -29,6 +29,7 @@ settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = 
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
 .PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails layout-picture check-layout check-layout-fails
+.PHONY: check-flow check-flow-fails function test
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
@@ -256,3 +257,19 @@ check-flow-fails: place
 	status=0; CHECK_SDC=$(FLOW_WORK)/check/unmatched.sdc CHECK_ASYNC_PINS="$(ASYNC_PINS_func)" $(FLOW_CHECK_RUN) > $(FLOW_WORK)/check/unmatched.log 2>&1 || status=$$?; \
 		grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/unmatched.log; test $$status -eq 1
 	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log
+
+# CONTINUOUS INTEGRATION
+# The README's test command: the bench and its mutants at sign-off, the flow
+# through placement with its checks, equivalence of the placed netlist with
+# the RTL, and the early sign-off run on the placed design.
+SIGNOFF_JOBS ?= 8
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
+
+test: function
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-flow check-flow-fails
+	$(MAKE) --no-print-directory check-layout check-layout-fails
+	$(MAKE) --no-print-directory eqcheck-placed PLACED_DEF=$(FLOW_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def

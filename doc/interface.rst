@@ -78,7 +78,7 @@ Ports
      - in
      - 1, 1
      - static
-     - Scan shift enable and scan mode; both 0 in functional operation. With ``scan_mode`` at 1 the AXI and receiver domains run on ``core_clk`` instead of ``axi_clk`` and the PHY's ``rx_clk``, and every clock gate is open, so each gated register loads its input in every cycle.
+     - Scan shift enable and scan mode; both 0 in functional operation. With ``scan_mode`` at 1 the AXI and receiver domains run on ``core_clk`` instead of ``axi_clk`` and the PHY's ``rx_clk``, and every clock gate is open, so each gated register loads its input in every cycle. Every ``BASIS`` entry then reads the data of the last ``BASIS`` write.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
