@@ -183,13 +183,15 @@ CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=constraints/func
 
 clock-report:
 	mkdir -p $(FLOW_WORK)/check
-	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(CLOCK_RUN) > $(FLOW_WORK)/check/clock_report.log 2>&1 \
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_REPORT_LOG=$(FLOW_WORK)/check/clock_report.log \
+		$(CLOCK_RUN) > $(FLOW_WORK)/check/clock_report.log 2>&1 \
 		|| { grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log; tail -3 $(FLOW_WORK)/check/clock_report.log; exit 1; }
 	grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log
 
 clock-report-fails:
 	mkdir -p $(FLOW_WORK)/check
-	status=0; CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=10 $(CLOCK_RUN) > $(FLOW_WORK)/check/clock_tight.log 2>&1 || status=$$?; \
+	status=0; CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=10 CLOCK_REPORT_LOG=$(FLOW_WORK)/check/clock_tight.log \
+		$(CLOCK_RUN) > $(FLOW_WORK)/check/clock_tight.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL|CLOCK)' $(FLOW_WORK)/check/clock_tight.log; test $$status -eq 1
 	grep -q '^FAIL corner slow .*(limit 10)' $(FLOW_WORK)/check/clock_tight.log
 

@@ -71,3 +71,8 @@ export CTS_AXI_TOLERANCE = 10
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+
+# FINISH
+# The memories and the PHY have no layout of their own; the GDS keeps them as
+# empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*|serdes_rx_phy

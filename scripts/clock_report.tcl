@@ -8,7 +8,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {CLOCK_REPORT_DEF CLOCK_REPORT_LEFS CLOCK_REPORT_SDC CLOCK_REPORT_RC CLOCK_INSERTION_PS CLOCK_SKEW_PS
+foreach name {CLOCK_REPORT_DEF CLOCK_REPORT_LOG CLOCK_REPORT_LEFS CLOCK_REPORT_SDC CLOCK_REPORT_RC CLOCK_INSERTION_PS CLOCK_SKEW_PS
               CLOCK_SLEW_PS CLOCK_REPORT_SLOW_LIBS CLOCK_REPORT_FAST_LIBS CLOCK_REPORT_TYPICAL_LIBS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
@@ -48,6 +48,11 @@ if {[$port_net getWire] ne "NULL"} {
         fail "the clock is routed but CLOCK_REPORT_RULES names no extraction rules"
     }
     extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RULES)
+
+    # Timing sees the extraction only through a SPEF file.
+    set spef [file rootname $::env(CLOCK_REPORT_LOG)].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     set_wire_rc -clock -layer M5
