@@ -114,11 +114,14 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/4_1_cts.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_1_cts_def
 
-$(FLOW_STAMPS)/4_cts.sha256: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/1_2_yosys.sdc flow/cts_repair.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/4_cts.sha256: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/1_2_yosys.sdc constraints/shift.sdc \
+	flow/cts_repair.tcl flow/shift_hold.tcl flow/layer_rc.tcl
 $(FLOW_STAMPS)/4_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/4_cts.sha256
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(FLOW_RESULTS)/1_2_yosys.sdc > $(FLOW_RESULTS)/4_cts.sdc
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/shift.sdc > $(FLOW_RESULTS)/4_shift.sdc
 	$(ORFS_RUN)=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	$(ORFS_RUN)=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_cts_def
 
 cts: $(FLOW_RESULTS)/4_cts.odb
