@@ -23,6 +23,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# The M9 bump sites, 40 um apart on each rail's straps, as the pin stage of the
+# flow lists them in its bump_sites.toml report.
+[power]
+sources.VDD = [["M9", 64.000, 20.0], ["M9", 64.000, 60.0], ["M9", 64.000, 100.0], ["M9", 64.000, 140.0], ["M9", 64.000, 180.0], ["M9", 64.000, 220.0], ["M9", 104.000, 20.0], ["M9", 104.000, 60.0], ["M9", 104.000, 100.0], ["M9", 104.000, 140.0], ["M9", 104.000, 180.0], ["M9", 104.000, 220.0], ["M9", 144.000, 20.0], ["M9", 144.000, 60.0], ["M9", 144.000, 100.0], ["M9", 144.000, 140.0], ["M9", 144.000, 180.0], ["M9", 144.000, 220.0], ["M9", 184.000, 20.0], ["M9", 184.000, 60.0], ["M9", 184.000, 100.0], ["M9", 184.000, 140.0], ["M9", 184.000, 180.0], ["M9", 184.000, 220.0], ["M9", 224.000, 20.0], ["M9", 224.000, 60.0], ["M9", 224.000, 100.0], ["M9", 224.000, 140.0], ["M9", 224.000, 180.0], ["M9", 224.000, 220.0], ["M9", 264.000, 20.0], ["M9", 264.000, 60.0], ["M9", 264.000, 100.0], ["M9", 264.000, 140.0], ["M9", 264.000, 180.0], ["M9", 264.000, 220.0], ["M9", 304.000, 20.0], ["M9", 304.000, 60.0], ["M9", 304.000, 100.0], ["M9", 304.000, 140.0], ["M9", 304.000, 180.0], ["M9", 304.000, 220.0]]
+sources.VSS = [["M9", 44.000, 20.0], ["M9", 44.000, 60.0], ["M9", 44.000, 100.0], ["M9", 44.000, 140.0], ["M9", 44.000, 180.0], ["M9", 44.000, 220.0], ["M9", 84.000, 20.0], ["M9", 84.000, 60.0], ["M9", 84.000, 100.0], ["M9", 84.000, 140.0], ["M9", 84.000, 180.0], ["M9", 84.000, 220.0], ["M9", 124.000, 20.0], ["M9", 124.000, 60.0], ["M9", 124.000, 100.0], ["M9", 124.000, 140.0], ["M9", 124.000, 180.0], ["M9", 124.000, 220.0], ["M9", 164.000, 20.0], ["M9", 164.000, 60.0], ["M9", 164.000, 100.0], ["M9", 164.000, 140.0], ["M9", 164.000, 180.0], ["M9", 164.000, 220.0], ["M9", 204.000, 20.0], ["M9", 204.000, 60.0], ["M9", 204.000, 100.0], ["M9", 204.000, 140.0], ["M9", 204.000, 180.0], ["M9", 204.000, 220.0], ["M9", 244.000, 20.0], ["M9", 244.000, 60.0], ["M9", 244.000, 100.0], ["M9", 244.000, 140.0], ["M9", 244.000, 180.0], ["M9", 244.000, 220.0], ["M9", 284.000, 20.0], ["M9", 284.000, 60.0], ["M9", 284.000, 100.0], ["M9", 284.000, 140.0], ["M9", 284.000, 180.0], ["M9", 284.000, 220.0]]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
