@@ -201,7 +201,8 @@ clock-report-fails:
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan
 # targets. check-layout-fails turns one field macro in a copy of the placed
-# design and passes only if the check then fails on that macro.
+# design and makes its RVT cells SLVT, and passes only if the check then fails
+# on both.
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -216,11 +217,13 @@ check-layout: place
 
 check-layout-fails: place
 	mkdir -p $(FLOW_WORK)/check
-	sed -E '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' $(CHECK_DEF) > $(FLOW_WORK)/check/turned.def
+	sed -E -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
+		$(CHECK_DEF) > $(FLOW_WORK)/check/turned.def
 	! grep -q 'u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256 .*) FS' $(FLOW_WORK)/check/turned.def
 	status=0; CHECK_DEF=$(FLOW_WORK)/check/turned.def $(CHECK_RUN) > $(FLOW_WORK)/check/turned.log || status=$$?; \
 		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/turned.log; test $$status -eq 1
 	grep -q '^FAIL macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' $(FLOW_WORK)/check/turned.log
+	grep -q '^FAIL SLVT share ' $(FLOW_WORK)/check/turned.log
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
@@ -264,13 +267,13 @@ check-flow-fails: place
 	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench and its mutants at sign-off, the flow
+# The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
 # the RTL, and the early sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 test: function
 	$(MAKE) --no-print-directory place

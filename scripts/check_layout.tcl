@@ -370,6 +370,20 @@ if {[catch {
     }
     judge "scan enable tree" [expr {$reached == [dict size $scan_flops] && $repeaters > 0 && $widest <= 64}] \
         "$reached of [dict size $scan_flops] scan enables through $repeaters repeaters, widest fanout $widest"
+
+    # SLVT SHARE
+    # Fill, taps and decaps are left out of the count; their flavor is free.
+    set logic_cells 0
+    set slvt_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} [$master getName]]} { continue }
+        incr logic_cells
+        if {[string match "*_SL" [$master getName]]} { incr slvt_cells }
+    }
+    set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+    judge "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= 25.0}] \
+        [format "%d of %d cells (%.1f%%, limit 25%%)" $slvt_cells $logic_cells $slvt_share]
 } message]} {
     judge "check" 0 "stopped: $message"
 }
