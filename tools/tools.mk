@@ -119,3 +119,40 @@ tools-present:
 # Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
 unit:
 	for bench in periph loop lane seq; do SIMULATOR="poppy sim" sh tests/unit/$$bench/run.sh || exit 1; done
+
+# GATE-LEVEL SIMULATION
+# scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
+# from unknown flops, releases the resets and checks the control outputs. Each -fails target plants a fault in a
+# copy or in the bench and passes only when the check reports it.
+GATE_DIR ?= build/gate
+SCAN_NETLIST ?= $(or $(NETLIST),build/flow/results/asap7/harissa_bde/base/6_final.v)
+XPROP_NETLIST ?= $(or $(NETLIST),$(SYNTH_DIR)/$(design_top).v)
+BROKEN_CHAIN ?= 7
+
+.PHONY: scan-shift scan-shift-fails xprop xprop-fails
+
+scan-shift:
+	mkdir -p $(GATE_DIR)/scan-shift
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --header $(GATE_DIR)/scan-shift/chains.svh --report $(GATE_DIR)/scan-shift/chains.txt
+	sh tools/sim/gate.sh scan_shift_tb $(SCAN_NETLIST) $(GATE_DIR)/scan-shift "SCAN SHIFT"
+
+# The scan input of the middle flop of one chain is tied low in a copy. The check must fail on that chain
+# alone, and the bench must see it without shifting (measured none), whatever the trace says.
+scan-shift-fails:
+	mkdir -p $(GATE_DIR)/scan-broken
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --header $(GATE_DIR)/scan-broken/intact.svh --report $(GATE_DIR)/scan-broken/intact.txt \
+		--tie $(BROKEN_CHAIN) 380 $(GATE_DIR)/scan-broken/broken.v > /dev/null
+	python3 scripts/scan_chains.py $(GATE_DIR)/scan-broken/broken.v --header $(GATE_DIR)/scan-broken/chains.svh --report $(GATE_DIR)/scan-broken/chains.txt
+	status=0; sh tools/sim/gate.sh scan_shift_tb $(GATE_DIR)/scan-broken/broken.v $(GATE_DIR)/scan-broken "SCAN SHIFT" || status=$$?; test $$status -eq 1
+	grep -qE '^chain +$(BROKEN_CHAIN) .* measured none +FAIL' $(GATE_DIR)/scan-broken/scan_shift_tb.log
+	test $$(grep -cE '^chain .* PASS$$' $(GATE_DIR)/scan-broken/scan_shift_tb.log) -eq 15
+	@echo "PASS scan-shift-fails: chain $(BROKEN_CHAIN) alone reported as failing"
+
+xprop:
+	sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop XPROP
+
+# PLANT_X holds the D input of the result valid register at x.
+xprop-fails:
+	status=0; sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop-planted XPROP +define+PLANT_X || status=$$?; test $$status -eq 1
+	grep -q 'unknown m_axis_res_tvalid' $(GATE_DIR)/xprop-planted/xprop_tb.log
+	@echo "PASS xprop-fails: the planted unknown reaches m_axis_res_tvalid"
