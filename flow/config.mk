@@ -29,6 +29,9 @@ export FP_STRIP_MIN = 4
 
 # FLOORPLAN
 export FP_HALO = 1
+# Between the two rows of the field: their M4 obstructions are wide metal, which
+# wants 72 nm of space; 144 nm leaves room for no M4 wire in between.
+export FP_FIELD_GAP = 0.144
 export FP_KEEPOUT = 8
 export FP_BAND_CHANNEL = 8
 export FP_COUNT_WEST = 64

@@ -22,19 +22,36 @@ proc set_halo {inst left bottom right top} {
     odb::dbBox_create $inst $left $bottom $right $top
 }
 
-# place_macro raises a macro by up to one M4 track so that its pins lie on the
-# tracks. We ask for the highest spot a track below the target and check where
-# the macro landed. The halo covers both sides of a macro: at the field's
-# back-to-back columns and at the die edge the back side falls on a neighbour
-# or outside the die, so only the pin side counts there.
+# A macro's pins must lie on the M4 tracks. We place the macro at the target,
+# lower it to the first spot where its pins fall on a track (less than one
+# track below), and check where it landed. The macros stand outside the core,
+# which stops one row short of the die's edges, so they are placed through
+# the database rather than the macro placer, which keeps to the core. The
+# halo covers both sides of a macro: at the field's back-to-back columns and
+# at the die edge the back side falls on a neighbour or outside the die, so
+# only the pin side counts there.
 proc place_on_track {inst x y orient} {
-    set track [[[ord::get_db_tech] findLayer M4] getPitch]
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    if {$grid eq "NULL"} { utl::error FLW 903 "No M4 tracks." }
+    lassign [$grid getGridY] origin next
+    set step [expr {$next - $origin}]
     $inst setPlacementStatus PLACED
-    set request [expr {max(0, $y - $track + 1)}]
-    place_macro -macro_name [$inst getName] -orientation $orient \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $request]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+        set box [$iterm getBBox]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+    }
+    if {$pin_y eq ""} { utl::error FLW 904 "[$inst getName] has no signal pin." }
+    set drop [expr {($pin_y - $origin) % $step}]
+    $inst setLocation $x [expr {$y - $drop}]
+    $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    if {[$box xMin] != $x || [$box yMin] < $request || [$box yMin] > $y} {
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] != $x || [$box yMin] > $y || [$box yMin] <= $y - $step || [$box yMin] < [$die yMin]} {
         utl::error FLW 902 "[$inst getName] landed at [$box xMin] [$box yMin], not near $x $y"
     }
     set halo [ord::microns_to_dbu $::env(FP_HALO)]
@@ -44,8 +61,9 @@ proc place_on_track {inst x y orient} {
 
 # PHY AND ITS KEEP-OUT
 set phy [find_instance serdes_rx_phy {^u_phy$}]
-$phy setPlacementStatus PLACED
-place_macro -macro_name [$phy getName] -location {0 0} -orientation R0 -exact
+$phy setOrient R0
+$phy setLocation 0 0
+$phy setPlacementStatus FIRM
 set keepout [ord::microns_to_dbu $::env(FP_KEEPOUT)]
 set_halo $phy 0 0 $keepout $keepout
 set phy_box [$phy getBBox]
@@ -63,14 +81,27 @@ set column_width [$response getWidth]
 set column_height [$response getHeight]
 set strip [expr {($die_width - 8 * $column_width) / 4}]
 set upper_y [expr {$die_height - $column_height}]
+set first_row [lindex [$block getRows] 0]
+set rows_y [[$first_row getBBox] yMin]
+set field_row_height [[$first_row getSite] getHeight]
+# half the rail's 18 nm, the 18 nm spacing of M1 and M2, and as much again
+set rail_clearance [ord::microns_to_dbu 0.036]
 for {set channel 0} {$channel < 4} {incr channel} {
     set west_x [expr {$channel * (2 * $column_width + $strip)}]
     set east_x [expr {$channel == 3 ? $die_width - $column_width : $west_x + $column_width + $strip}]
     set bank "u_cal_bank$channel\\W"
     set upper_y [place_on_track [find_instance fakeram7_256x256 "${bank}u_sram_lo_h1\\W"] $west_x $upper_y R180]
     set upper_y [place_on_track [find_instance fakeram7_256x256 "${bank}u_sram_hi_h1\\W"] $east_x $upper_y MX]
-    set lower_y [expr {$upper_y - $column_height}]
-    place_on_track [find_instance fakeram7_256x256 "${bank}u_sram_lo_h0\\W"] $west_x $lower_y MY
+    # The lower row goes a track further down while its lower edge would sit
+    # just above a row boundary, whose M1 and M2 rail runs under the field's
+    # edge and would come within spacing of its obstructions.
+    set lower_y [expr {$upper_y - $column_height - [ord::microns_to_dbu $::env(FP_FIELD_GAP)]}]
+    set lo_h0 [find_instance fakeram7_256x256 "${bank}u_sram_lo_h0\\W"]
+    while {1} {
+        set lower_y [place_on_track $lo_h0 $west_x $lower_y MY]
+        if {($lower_y - $rows_y) % $field_row_height >= $rail_clearance} { break }
+        incr lower_y -1
+    }
     place_on_track [find_instance fakeram7_256x256 "${bank}u_sram_hi_h0\\W"] $east_x $lower_y R0
 }
 

@@ -93,6 +93,10 @@ close $report
 set outline [open $::env(RESULTS_DIR)/outline.mk w]
 puts $outline "# Written by flow/outline.tcl from [format %.1f $cell_area] um2 of cells."
 puts $outline "export DIE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
-puts $outline "export CORE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
+# The core, and with it the rows and their rails, stops one row short of the
+# die's south and north edges: a rail on the die edge is cut to half its
+# width and its via stacks hang over the edge. The free area above is taken
+# over the die, as the 52% rule states it.
+puts $outline "export CORE_AREA = 0 [format %.3f $row_height] [format %.3f $width] [format %.3f [expr {$height - $row_height}]]"
 close $outline
 utl::info FLW 930 "Die [format %.3f $width] x [format %.3f $height] um, [format %.1f $utilization]% of the free area, bound by [join $binding {, }]."
