@@ -30,6 +30,11 @@ set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 if {$count < $chains} { utl::error FLW 950 "Only $count scan flops for $chains chains." }
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} { utl::error FLW 954 "No AND2x2_ASAP7_75t_R master." }
+set mode_net [[$block findBTerm scan_mode] getNet]
+if {$mode_net eq "NULL"} { utl::error FLW 955 "scan_mode has no net." }
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set run [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
@@ -62,11 +67,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [net_of [$inst findITerm QN]]
     }
 
-    # The chain's output replaces the tie that held scan_out low.
+    # The chain's output replaces the tie that held scan_out low, through an
+    # AND with scan_mode: in functional mode scan_out stays low as the RTL
+    # has it, rather than showing a flop that no reset sets.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
-    $port connect $previous
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $mode_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+    set pin [$port getBBox]
+    $gate setLocation [$pin xMin] [expr {[$pin yMin] + [ord::microns_to_dbu 2]}]
+    $gate setPlacementStatus PLACED
     if {$tied ne "NULL"} {
         foreach iterm [$tied getITerms] {
             set driver [$iterm getInst]

@@ -48,6 +48,9 @@ proc scan_loads {net} {
                 lappend found [list flop $inst]
             } elseif {[repeater $inst]} {
                 lappend nets [[output_of $inst] getNet]
+            } elseif {[regexp {^scan_out_gate_\d+$} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                # the stitcher's AND with scan_mode ahead of each scan_out
+                lappend nets [[$inst findITerm Y] getNet]
             }
         }
         foreach bterm [$net getBTerms] {

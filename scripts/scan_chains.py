@@ -13,6 +13,9 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 # buffers and inverters that may sit between a flop and the next scan input
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# the AND with scan_mode that the stitcher puts before each scan_out; it
+# passes the chain while scan_mode is high, as in the shift bench
+OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 
 
 def parse(path):
@@ -55,6 +58,8 @@ def next_stops(net, chain, cells, loads, aliases):
                 stops.append(("flop", name, inverted))
             elif pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
                 todo.append((pins["Y"], inverted ^ bool(INVERTER.match(cell))))
+            elif pin == "A" and "Y" in pins and cell.startswith("AND2") and OUT_GATE.match(name):
+                todo.append((pins["Y"], inverted))
     return stops
 
 
