@@ -200,9 +200,9 @@ clock-report-fails:
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan
-# targets. check-layout-fails turns one field macro in a copy of the placed
-# design and makes its RVT cells SLVT, and passes only if the check then fails
-# on both.
+# targets. check-layout-fails plants one fault for each judge in a copy of the
+# placed design and of the settings, and passes only if the check then fails
+# on every one.
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -215,15 +215,34 @@ CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_START_DEF=$(CHECK_START_DEF) CHECK
 check-layout: place
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
 
+# The planted faults, one a judge: a field macro turned, the RVT cells made
+# SLVT, a cell moved into the PHY keep-out, an M2 supply shape drawn there, a
+# result port moved off the east edge, one scan input cut from its chain, the
+# PHY's digital supply pin put on VDDA, on a routed design one signal wire
+# moved to M9, and settings with M8 for signals and a utilization target of 45%.
+PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' \
+	-e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
+	-e '0,/_ASAP7_75t_[A-Z]+ \+ PLACED/s/_ASAP7_75t_([A-Z]+) \+ PLACED \( -?[0-9]+ -?[0-9]+ \)/_ASAP7_75t_\1 + PLACED ( 44000 2000 )/' \
+	-e '/- VDD \( PIN VDD \) \( \* VDD \)/{n;s/\+ ROUTED /+ ROUTED M2 18 + SHAPE STRIPE ( 44000 3000 ) ( 46000 3000 )\n      NEW /}' \
+	-e '/- m_axis_res_tvalid \+ NET/,/PLACED/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 150000 4044 )/' \
+	-e '0,/\( [^ ]+ SI \)/s/ \( [^ ]+ SI \)//' \
+	-e 's/\( \* VDDA \) \+ USE POWER/( * VDDA ) ( u_phy VDD ) + USE POWER/' \
+	-e '0,/^ +NEW M7 \( /s/^( +)NEW M7 \( /\1NEW M9 ( /'
+PLANTED_FAILS = 'macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' 'SLVT share' 'keep-out cells' \
+	'keep-out grid' 'pin sides .*m_axis_res_tvalid' 'scan chains' 'PHY isolation .*VDDA joins' \
+	'routing layers .*MAX_ROUTING_LAYER M8' 'utilization'
+
 check-layout-fails: place
 	mkdir -p $(FLOW_WORK)/check
-	sed -E -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
-		$(CHECK_DEF) > $(FLOW_WORK)/check/turned.def
-	! grep -q 'u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256 .*) FS' $(FLOW_WORK)/check/turned.def
-	status=0; CHECK_DEF=$(FLOW_WORK)/check/turned.def $(CHECK_RUN) > $(FLOW_WORK)/check/turned.log || status=$$?; \
-		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/turned.log; test $$status -eq 1
-	grep -q '^FAIL macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' $(FLOW_WORK)/check/turned.log
-	grep -q '^FAIL SLVT share ' $(FLOW_WORK)/check/turned.log
+	sed -E $(PLANTS) $(CHECK_DEF) > $(FLOW_WORK)/check/planted.def
+	sed -E -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' \
+		-e 's/^export FP_UTILIZATION = .*/export FP_UTILIZATION = 0.45/' flow/config.mk > $(FLOW_WORK)/check/planted.mk
+	! cmp -s $(CHECK_DEF) $(FLOW_WORK)/check/planted.def
+	status=0; CHECK_DEF=$(FLOW_WORK)/check/planted.def $(subst CHECK_CONFIG=flow/config.mk,CHECK_CONFIG=$(FLOW_WORK)/check/planted.mk,$(CHECK_RUN)) \
+		> $(FLOW_WORK)/check/planted.log || status=$$?; \
+		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/planted.log; test $$status -eq 1
+	for judge in $(PLANTED_FAILS); do grep -Eq "^FAIL $$judge" $(FLOW_WORK)/check/planted.log || { echo "planted fault not seen: $$judge"; exit 1; }; done
+	! grep -Eq '^ +NEW M7 \( ' $(CHECK_DEF) || grep -Eq '^FAIL routing layers .* on M9' $(FLOW_WORK)/check/planted.log
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def

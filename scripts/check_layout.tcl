@@ -306,15 +306,28 @@ if {[catch {
     set layer_faults {}
     if {[dict get $settings MIN_ROUTING_LAYER] ne "M2"} { lappend layer_faults "MIN_ROUTING_LAYER [dict get $settings MIN_ROUTING_LAYER]" }
     if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} { lappend layer_faults "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER]" }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} { continue }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { continue }
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} { lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]" }
+    # Signal wires as the DEF's NETS section gives them, layer by layer.
+    set channel [open $::env(CHECK_DEF)]
+    set listing 0
+    set net_name ""
+    set wired 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^NETS } $line]} { set listing 1; continue }
+        if {!$listing} { continue }
+        if {[regexp {^END NETS} $line]} { break }
+        regexp {^\s*-\s+(\S+)} $line -> net_name
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\w+)} $line] {
+            incr wired
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                lappend layer_faults "$net_name on unknown layer $layer"
+            } elseif {[$tech_layer getRoutingLevel] > $max_layer} {
+                lappend layer_faults "$net_name on $layer"
+            }
         }
     }
-    judge "routing layers" [expr {![llength $layer_faults]}] [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 3] {; }] : "signals M2 to M7 in the settings, none above M7"}]
+    close $channel
+    judge "routing layers" [expr {![llength $layer_faults]}] [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 3] {; }] : "signals M2 to M7 in the settings, none above M7 in $wired routed segments"}]
 
     # SCAN CHAINS
     set scan_flops [dict create]
