@@ -191,18 +191,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # BUMP SITES
-# VDD and VSS are fed on their M9 straps every 40 um, rows from 20 um up. The
-# list is in the form of sign-off's power sources.
+# VDD and VSS are fed on every other M9 strap of their own, so the sites are
+# 40 um apart on each rail, in rows every 40 um from 20 um up. The list is in
+# the form of sign-off's power sources.
 set sites [open $::env(REPORTS_DIR)/bump_sites.toml w]
 foreach name {VDD VSS} {
     set points {}
+    set columns {}
     foreach wire [[$block findNet $name] getSWires] {
         foreach shape [$wire getWires] {
             if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} { continue }
-            set x [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
-            for {set y 20} {$y < [ord::dbu_to_microns [$die yMax]]} {incr y 40} {
-                lappend points [format {["M9", %.3f, %.1f]} $x $y]
-            }
+            lappend columns [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+    }
+    foreach x [lsort -integer -unique $columns] index [lsearch -all [lsort -integer -unique $columns] *] {
+        if {$index % 2} { continue }
+        for {set y 20} {$y < [ord::dbu_to_microns [$die yMax]]} {incr y 40} {
+            lappend points [format {["M9", %.3f, %.1f]} [ord::dbu_to_microns $x] $y]
         }
     }
     puts $sites "sources.$name = \[[join [lsort -dictionary $points] {, }]\]"

@@ -14,6 +14,10 @@ modes = ["func"]
 input_ns = [0.0, 0.278]
 output_ns = [0.0, 0.278]
 
+[[timing.analog_port]]
+name = ["phy_refclk", "phy_rxp", "phy_rxn"]
+reason = "the PHY's reference clock and serial pair reach its own pins unbuffered; each block port is drawn on the PHY pin it feeds, so the net has no wire of its own"
+
 # MODES
 [[mode]]
 name = "func"
@@ -24,11 +28,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # POWER
-# The M9 bump sites, 40 um apart on each rail's straps, as the pin stage of the
-# flow lists them in its bump_sites.toml report.
+# The M9 bump sites, 40 um apart on each rail (on every other strap), as the
+# pin stage of the flow lists them in its bump_sites.toml report.
 [power]
-sources.VDD = [["M9", 64.000, 20.0], ["M9", 64.000, 60.0], ["M9", 64.000, 100.0], ["M9", 64.000, 140.0], ["M9", 64.000, 180.0], ["M9", 64.000, 220.0], ["M9", 104.000, 20.0], ["M9", 104.000, 60.0], ["M9", 104.000, 100.0], ["M9", 104.000, 140.0], ["M9", 104.000, 180.0], ["M9", 104.000, 220.0], ["M9", 144.000, 20.0], ["M9", 144.000, 60.0], ["M9", 144.000, 100.0], ["M9", 144.000, 140.0], ["M9", 144.000, 180.0], ["M9", 144.000, 220.0], ["M9", 184.000, 20.0], ["M9", 184.000, 60.0], ["M9", 184.000, 100.0], ["M9", 184.000, 140.0], ["M9", 184.000, 180.0], ["M9", 184.000, 220.0], ["M9", 224.000, 20.0], ["M9", 224.000, 60.0], ["M9", 224.000, 100.0], ["M9", 224.000, 140.0], ["M9", 224.000, 180.0], ["M9", 224.000, 220.0], ["M9", 264.000, 20.0], ["M9", 264.000, 60.0], ["M9", 264.000, 100.0], ["M9", 264.000, 140.0], ["M9", 264.000, 180.0], ["M9", 264.000, 220.0], ["M9", 304.000, 20.0], ["M9", 304.000, 60.0], ["M9", 304.000, 100.0], ["M9", 304.000, 140.0], ["M9", 304.000, 180.0], ["M9", 304.000, 220.0]]
+sources.VDD = [["M9", 54.000, 20.0], ["M9", 54.000, 60.0], ["M9", 54.000, 100.0], ["M9", 54.000, 140.0], ["M9", 54.000, 180.0], ["M9", 54.000, 220.0], ["M9", 94.000, 20.0], ["M9", 94.000, 60.0], ["M9", 94.000, 100.0], ["M9", 94.000, 140.0], ["M9", 94.000, 180.0], ["M9", 94.000, 220.0], ["M9", 134.000, 20.0], ["M9", 134.000, 60.0], ["M9", 134.000, 100.0], ["M9", 134.000, 140.0], ["M9", 134.000, 180.0], ["M9", 134.000, 220.0], ["M9", 174.000, 20.0], ["M9", 174.000, 60.0], ["M9", 174.000, 100.0], ["M9", 174.000, 140.0], ["M9", 174.000, 180.0], ["M9", 174.000, 220.0], ["M9", 214.000, 20.0], ["M9", 214.000, 60.0], ["M9", 214.000, 100.0], ["M9", 214.000, 140.0], ["M9", 214.000, 180.0], ["M9", 214.000, 220.0], ["M9", 254.000, 20.0], ["M9", 254.000, 60.0], ["M9", 254.000, 100.0], ["M9", 254.000, 140.0], ["M9", 254.000, 180.0], ["M9", 254.000, 220.0], ["M9", 294.000, 20.0], ["M9", 294.000, 60.0], ["M9", 294.000, 100.0], ["M9", 294.000, 140.0], ["M9", 294.000, 180.0], ["M9", 294.000, 220.0]]
 sources.VSS = [["M9", 44.000, 20.0], ["M9", 44.000, 60.0], ["M9", 44.000, 100.0], ["M9", 44.000, 140.0], ["M9", 44.000, 180.0], ["M9", 44.000, 220.0], ["M9", 84.000, 20.0], ["M9", 84.000, 60.0], ["M9", 84.000, 100.0], ["M9", 84.000, 140.0], ["M9", 84.000, 180.0], ["M9", 84.000, 220.0], ["M9", 124.000, 20.0], ["M9", 124.000, 60.0], ["M9", 124.000, 100.0], ["M9", 124.000, 140.0], ["M9", 124.000, 180.0], ["M9", 124.000, 220.0], ["M9", 164.000, 20.0], ["M9", 164.000, 60.0], ["M9", 164.000, 100.0], ["M9", 164.000, 140.0], ["M9", 164.000, 180.0], ["M9", 164.000, 220.0], ["M9", 204.000, 20.0], ["M9", 204.000, 60.0], ["M9", 204.000, 100.0], ["M9", 204.000, 140.0], ["M9", 204.000, 180.0], ["M9", 204.000, 220.0], ["M9", 244.000, 20.0], ["M9", 244.000, 60.0], ["M9", 244.000, 100.0], ["M9", 244.000, 140.0], ["M9", 244.000, 180.0], ["M9", 244.000, 220.0], ["M9", 284.000, 20.0], ["M9", 284.000, 60.0], ["M9", 284.000, 100.0], ["M9", 284.000, 140.0], ["M9", 284.000, 180.0], ["M9", 284.000, 220.0]]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register and store word is 32 bits wide at a word-aligned byte address: an access selects its word by address bits 17:2 and its bytes by s_axil_wstrb, so the two low address bits carry nothing (interface description, address map)"
 
 # MACROS
 [[macro]]
