@@ -97,7 +97,7 @@ $(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
 	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
 
-$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl flow/supply.tcl
+$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl flow/supply.tcl flow/release_buffers.tcl
 $(FLOW_STAMPS)/3_place.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|PLACEMENT|ROUTING)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -128,7 +128,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
 # Global route repairs design and timing again on the routes' parasitics.
-# Detailed route, then filler cells in every row.
+# Detailed route, then filler cells in every row, then the ECO rounds.
 $(FLOW_STAMPS)/5_1_grt.sha256: $(FLOW_RESULTS)/4_cts.odb flow/layer_rc.tcl
 $(FLOW_STAMPS)/5_1_grt.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/5_1_grt.sha256
@@ -139,10 +139,24 @@ $(FLOW_STAMPS)/5_2_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUT
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_STAMPS)/5_2_route.sha256
 	$(ORFS) do-5_2_route
 
-$(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_2_route.odb
-$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(FLOW_STAMPS)/5_3_fillcell.sha256: $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_STAMPS)/5_3_fillcell.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/5_3_fillcell.sha256
+	$(ORFS) do-5_3_fillcell
+
+# ECO on the routed database, one round in each mode (flow/eco.tcl): timed on
+# extracted wires, and repaired and routed again only where a limit is missed.
+ECO_RUN = $(ORFS_RUN)=$(CURDIR)/flow/eco.tcl
+$(FLOW_STAMPS)/5_4_eco_func.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/5_4_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_RESULTS)/5_4_eco_func.odb: $(FLOW_STAMPS)/5_4_eco_func.sha256
+	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SDC=5_1_grt.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
+
+$(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_4_eco_func.odb constraints/shift.sdc flow/eco.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/5_route.sha256
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_IN=5_4_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
+	$(ORFS) do-5_route.sdc
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
@@ -247,9 +261,12 @@ check-layout-fails: place
 # PICTURE
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
 PICTURE_PNG ?= build/flow/harissa_bde.png
+PICTURE_WIDTH ?= 640
+PICTURE_ROUTING ?= 0
 
 layout-picture: place
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=640 \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		PICTURE_ROUTING=$(PICTURE_ROUTING) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
 	test -s $(PICTURE_PNG)
 

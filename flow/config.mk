@@ -55,6 +55,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_buffers.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -74,6 +75,16 @@ export CTS_AXI_TOLERANCE = 10
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+# The first sign-off of the routed design (runs/004) found the scan_mode tree
+# 10% over the 320 ps slew limit of the slow corner, where repair had seen it
+# under on estimated wires, so repair aims 20% under the slew and capacitance
+# limits. It also found four shift-mode hold misses of up to 14 ps at the fast
+# corner; those are left to the ECO rounds on the routed database, which
+# repair hold to 3 ps over the requirement: their extraction and the one of
+# sign-off differed by 0.06 ps on the worst shift hold path (runs/005).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ECO_HOLD_MARGIN = 3
 
 # FINISH
 # The memories and the PHY have no layout of their own; the GDS keeps them as

@@ -19,7 +19,7 @@ report_tns
 set_dont_use $::env(DONT_USE_CELLS)
 
 # scan_mode is held by case analysis here and would keep its port unbuffered.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose

@@ -32,8 +32,33 @@ if {$count < $chains} { utl::error FLW 950 "Only $count scan flops for $chains c
 
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$gate_master eq "NULL"} { utl::error FLW 954 "No AND2x2_ASAP7_75t_R master." }
-set mode_net [[$block findBTerm scan_mode] getNet]
-if {$mode_net eq "NULL"} { utl::error FLW 955 "scan_mode has no net." }
+set port_buffers {}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$buffer_master eq "NULL"} { utl::error FLW 956 "No BUFx2_ASAP7_75t_R master." }
+
+# A buffer beside a port, at its pin.
+proc port_buffer {name port} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [expr {[$pin yMin] + [ord::microns_to_dbu 2]}]
+    $buffer setPlacementStatus PLACED
+    lappend ::port_buffers $buffer
+    return $buffer
+}
+
+# scan_mode reaches its loads, the output gates below among them, through a
+# buffer at its port: the resizer passes its net by, as case analysis holds it.
+set mode_port [$block findBTerm scan_mode]
+set port_net [$mode_port getNet]
+if {$port_net eq "NULL"} { utl::error FLW 955 "scan_mode has no net." }
+set mode_net [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $mode_net
+}
+set mode_buffer [port_buffer scan_mode_buffer $mode_port]
+[$mode_buffer findITerm A] connect $port_net
+[$mode_buffer findITerm Y] connect $mode_net
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -78,7 +103,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$gate findITerm B] connect $mode_net
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm Y] connect $gated
-    $port connect $gated
+    # and a buffer between the gate and the port, as at every output
+    set buffer [port_buffer "scan_out_buffer_$chain" $port]
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $buffered
+    $port connect $buffered
     set pin [$port getBBox]
     $gate setLocation [$pin xMin] [expr {[$pin yMin] + [ord::microns_to_dbu 2]}]
     $gate setPlacementStatus PLACED
@@ -112,6 +142,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Placement removes buffers first and buffers ports after, but passes by a
+# net that case analysis holds, so the buffers above stay as drawn.
+foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
 utl::info FLW 953 "Stitched $count scan flops into $chains chains."
 orfs_write_db $::env(RESULTS_DIR)/3_2_place_stitch.odb
