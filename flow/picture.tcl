@@ -4,7 +4,7 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Macros, the PHY and the cells; supply and signal wiring would grey the whole
-# die at this size.
+# die at this size, unless PICTURE_ROUTING asks for the signal wires.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
@@ -15,6 +15,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
+# A routed design may show its signal wires, the supplies still hidden.
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 gui::set_display_controls "Misc/Detailed view" visible true
 
 set die [[ord::get_db_block] getDieArea]

@@ -25,7 +25,7 @@ proc repeater {inst} {
         if {[$iterm isInputSignal]} { incr inputs }
         if {[$iterm isOutputSignal]} { incr outputs }
     }
-    return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+    return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$inst getMaster] getName]]}]
 }
 
 proc output_of {inst} {
