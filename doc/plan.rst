@@ -233,4 +233,12 @@ Modes are ``func`` and ``shift``. In ``shift`` the 16 chains shift at 100 MHz wi
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area: free area = cell area / 0.52, die area = free area + macros + halos + the PHY keep-out, width = 1.25 × height. Halos are counted as drawn, clipped to the die and merged where they overlap, by the same script that checks the placed design. The calibration field, two rows of eight 256x256 macros, lies flush with the west, north and east edges in four channels. In each channel the west column (MY) holds group c and the east column (R0) group c + 4, with the strip between them, and the upper row is mirrored in y (R180 and MX) so that the clock and address pins meet near the field's mid-line. The logic band below the field holds, from west to east, the PHY and its 8 µm keep-out, the receiver and FIFO, the four count macros and the AXI block, the lane, the bin stage and solver with the two previous-result macros, and the result port registers at the east edge. The die size, strip width and band height are recorded in runs/ from the first floorplan.
+The outline follows from the synthesized cell area: free area = cell area / 0.52, die area = free area + macros + halos + the PHY keep-out, width = 1.25 × height. Halos are counted as drawn, clipped to the die and merged where they overlap, by the same script that checks the placed design. The calibration field, two rows of eight 256x256 macros, lies flush with the west, north and east edges in four channels. In each channel the west column (MY) holds group c and the east column (R0) group c + 4, with the strip between them, and the upper row is mirrored in y (R180 and MX) so that the clock and address pins meet near the field's mid-line. The logic band below the field holds, from west to east, the PHY and its 8 µm keep-out, the receiver and FIFO, the four count macros and the AXI block, the lane, the bin stage and solver with the two previous-result macros, and the result port registers at the east edge. The die size, strip width and band height are recorded in runs/ from the first floorplan. The core, and with it the rows, stops one row (0.27 µm) inside the die's south and north edges, so that no rail lies on the die edge; the field's two rows stand 144 nm or more apart, with the lower row's edge at least 36 nm above a row boundary, so that neither the memories' wide M4 obstructions nor the rails come within spacing of each other.
+
+The power grid is M1 and M2 rails, M5 and M6 straps every 5.4 µm, M7 straps every 20 µm, M8 straps 1.8 µm wide every 6 µm and M9 straps 1.8 µm wide every 20 µm from x = 44 µm, east of the PHY's columns. VDD and VSS are fed at M9 bump sites on every other strap of each rail, 40 µm apart, in rows every 40 µm from y = 20 µm; the pin stage lists them for sign-off.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 73eb012. The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; before the clock tree the clocks are ideal. Figures that rest on the memories' typical-only views are estimates.
+One row per run that decided something. Through run 003 the slack figures are the flow's own, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty; before the clock tree the clocks are ideal. From run 004 on they are the sign-off command's, on extracted parasitics: setup and hold at the worst mode and corner. Figures that rest on the memories' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +42,30 @@ One row per run that decided something. Slack figures are at the slow corner (SS
      -
      -
      - 11,734
+   * - `003 <003-first-clock-tree.rst>`_
+     - a5c6e75
+     - clock tree and repair
+     - +21 (estimated wires)
+     - 0
+     - +5.5
+     -
+     -
+     -
+   * - `004 <004-first-routed-signoff.rst>`_ full1
+     - feba8d5
+     - GDS, whole sign-off (FAIL)
+     - +37.6
+     - 0
+     - -14.0 (shift, FF)
+     - not read
+     - 0 router, sign-off DRC passed
+     - 12,851
+   * - `005 <005-signoff-open.rst>`_ full2
+     - 73eb012
+     - GDS, whole sign-off (OPEN)
+     - +37.4
+     - 0
+     - +7.5
+     - 381 tracks over the adjusted capacity on 380 edges (global route)
+     - 0 router, sign-off DRC passed
+     - 12,902
