@@ -60,7 +60,7 @@ The whole flow and sign-off, which CI does not run:
     make gds FLOW_THREADS=8
     signoff run signoff/harissa_bde.toml
 
-`make gds` takes the design from synthesis to the routed, filled GDS (`build/flow/results/asap7/harissa_bde/base/6_final.*`) in about ten minutes; the whole sign-off run takes about 40 minutes and up to 36 GB, and reads the routed DEF and GDS.
+`make gds` takes the design from synthesis to the routed, filled GDS (`build/flow/results/asap7/harissa_bde/base/6_final.*`); from the clock tree on it took about two minutes for the layout of runs/005. The whole sign-off run reads the routed DEF and GDS and took 37 min 55 s with `-j 6` (runs/005).
 
 Own checks, for what the sign-off command does not measure, each with a target that must see it fail on a planted fault:
 
