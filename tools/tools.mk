@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck eqcheck-placed early tools-present unit FORCE
+.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit FORCE
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -89,10 +89,10 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 
 # The placed design is read from its DEF by OpenROAD and written out as a netlist for the same check.
 PLACED_DEF ?= build/flow/results/asap7/harissa_bde/base/3_place.def
-PLACED_DIR ?= build/eqcheck-placed
+PLACED_DIR ?= build/equivalence
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-eqcheck-placed: $(PLACED_DIR)/$(design_top).v
+equivalence: $(PLACED_DIR)/$(design_top).v
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_DIR)/$(design_top).v EQCHECK_DIR=$(PLACED_DIR)
 
 $(PLACED_DIR)/$(design_top).v: $(PLACED_DEF)
@@ -118,7 +118,7 @@ tools-present:
 # UNIT BENCHES
 # Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
 unit:
-	for bench in periph loop lane seq; do SIMULATOR="poppy sim" sh tests/unit/$$bench/run.sh || exit 1; done
+	for bench in periph loop lane seq; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
