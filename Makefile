@@ -315,5 +315,5 @@ test: function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
-	$(MAKE) --no-print-directory eqcheck-placed PLACED_DEF=$(FLOW_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory equivalence PLACED_DEF=$(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def

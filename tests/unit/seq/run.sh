@@ -1,5 +1,7 @@
 #!/bin/sh
-# Builds and runs the sequencer bench in Verilator and in the simulator, at eight and four products a cycle.
+# Builds and runs the sequencer bench in Verilator and in the four-state simulator, at eight and four
+# products a cycle. The simulator's command (taking sources, --top, -G, --seed and plusargs) comes in
+# SIMULATOR from tools/, and reports each failed assertion as "Assertion failed in SCOPE".
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r1a/unit}
@@ -52,13 +54,18 @@ for name in $runs; do
     status=1
   fi
 
-  log=$out/$name.poppy.log
+  log=$out/$name.simulator.log
   code=0
-  poppy sim $files --top tb_seq -G P=$products --seed 3 --stop-after-errors 100 $args > "$log" 2>&1 || code=$?
+  if [ -z "$SIMULATOR" ]; then
+    echo "no simulator command in SIMULATOR" > "$log"
+    code=2
+  else
+    $SIMULATOR $files --top tb_seq -G P=$products --seed 3 $args > "$log" 2>&1 || code=$?
+  fi
   if grep -q "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" \
-     && { { [ -z "$expect" ] && [ $code -eq 0 ] && ! grep -q "AssertFail" "$log"; } \
-          || { [ -n "$expect" ] && grep -q "Scope: tb_seq.u_seq.$expect" "$log" \
-               && [ "$(grep -c 'AssertFail' "$log")" = "$(grep -c "Scope: tb_seq.u_seq.$expect" "$log")" ]; }; } \
+     && { { [ -z "$expect" ] && [ $code -eq 0 ] && ! grep -q "Assertion failed" "$log"; } \
+          || { [ -n "$expect" ] && grep -q "Assertion failed in tb_seq.u_seq.$expect" "$log" \
+               && [ "$(grep -c 'Assertion failed' "$log")" = "$(grep -c "Assertion failed in tb_seq.u_seq.$expect" "$log")" ]; }; } \
      && { [ -n "$expect" ] || python3 "$here/check_beats.py" "$log" > "$log.model"; }; then
     echo "PASS simulator $name: $(grep 'BENCH PASS' "$log") $(cat "$log.model" 2>/dev/null)"
   else

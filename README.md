@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make eqcheck-placed`); and `signoff run --early` on the placed design (`make early`). It takes about 25 minutes on 8 cores.
+It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make equivalence`); and `signoff run --early` on the placed design (`make early`). It takes about 25 minutes on 8 cores.
 
 The whole flow and sign-off, which CI does not run:
 
