@@ -1,0 +1,267 @@
+Harissa-BDE integration notes
+=============================
+
+Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
+
+All figures below come from the routed design of record, run ``full2`` (runs/005, commit 73eb012), unless another source is named.
+
+Outline
+-------
+
+The block is a rectangle of 309.474 x 247.590 µm (76,622.7 µm²), fixed at RTL freeze in ``flow/outline.mk``. Coordinates here are in µm from its south-west corner. The standard-cell rows stop one row (0.27 µm) inside the south and north edges.
+
+- The PHY, 40 x 60 µm, stands at the origin in R0 and abuts the block's west and south edges, so it fills the south-west corner. Its reference clock and serial pair enter through the south edge under it.
+- Inside the block, no standard cell and no M1 to M7 supply shape lies in the PHY or within 8 µm of its north and east sides, a keep-out to x = 48 µm and y = 68 µm.
+- The calibration field, two rows of eight memories, lies flush with the west, north and east edges above y = 79.3 µm. The logic band with the six other memories lies below it.
+
+The block's signals use M2 to M7 (M1 inside the cells) and nothing above M7. M8 and M9 carry its VDD and VSS grid: M8 straps 1.8 µm wide every 6 µm on each rail across the whole block, and M9 straps 1.8 µm wide every 20 µm on each rail from x = 44 µm east. The PHY has obstructions on M1 to M7 over its outline and its analog supply pins on M9.
+
+- The top routes no signal over the block, on any layer.
+- The top brings VDD and VSS to the bump sites on the block's M9 straps, and VDDA and VSSA to the PHY's M9 pins (see Power).
+- Every signal port lies on an edge of the block, so the top reaches it from outside the outline.
+
+Ports
+-----
+
+Positions are pin centres from the routed DEF of runs/005: y along the west and east edges, x along the south edge. A bus takes consecutive tracks with bit 0 lowest. The LEF is the reference. The budgets count from the mean clock arrival at the block's registers of that clock (see Clocks), with minimum delays of 0. The block was timed with ``BUFx2_ASAP7_75t_R`` driving every data input, ``BUFx4_ASAP7_75t_R`` driving the clock ports and 10 fF on every output, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 6 10 16 14 12
+
+   * - Port
+     - Side, layer, position (µm)
+     - Dir
+     - Clock
+     - func: input, output delay
+     - shift: input, output delay
+     - Reset
+   * - ``core_clk``
+     - south, M5, x = 46.0
+     - in
+     - ``core_clk``
+     - clock, 1,111 ps
+     - ``scan_clk``, 10,000 ps
+     -
+   * - ``core_rst_n``
+     - south, M5, x = 44.0
+     - in
+     - asynchronous
+     - bounded to 1,111 ps, no hold
+     - held at 1
+     -
+   * - ``axi_clk``
+     - west, M4, y = 68.1
+     - in
+     - ``axi_clk``
+     - clock, 2,222 ps
+     - not used
+     -
+   * - ``axi_rst_n``
+     - west, M4, y = 68.2
+     - in
+     - asynchronous
+     - bounded to 1,111 ps, no hold
+     - held at 1
+     -
+   * - ``s_axil_awaddr[17:0]``, ``awvalid``; ``awready``
+     - west, M4, y = 68.5 to 72.2
+     - in; out
+     - ``axi_clk``
+     - 1,000 ps, 1,000 ps
+     - 2,500 ps, 2,500 ps
+     - ``axi_rst_n``
+   * - ``s_axil_wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``; ``wready``
+     - west, M4, y = 72.3 to 79.2; ``wvalid`` M6, y = 79.4
+     - in; out
+     - ``axi_clk``
+     - 1,000 ps, 1,000 ps
+     - 2,500 ps, 2,500 ps
+     - ``axi_rst_n``
+   * - ``s_axil_bready``; ``bresp[1:0]``, ``bvalid``
+     - west, M6, y = 79.7 to 80.5
+     - in; out
+     - ``axi_clk``
+     - 1,000 ps, 1,000 ps
+     - 2,500 ps, 2,500 ps
+     - ``axi_rst_n``
+   * - ``s_axil_araddr[17:0]``, ``arvalid``; ``arready``
+     - west, M6, y = 80.7 to 86.4
+     - in; out
+     - ``axi_clk``
+     - 1,000 ps, 1,000 ps
+     - 2,500 ps, 2,500 ps
+     - ``axi_rst_n``
+   * - ``s_axil_rready``; ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``
+     - west, M6, y = 86.6 to 97.1
+     - in; out
+     - ``axi_clk``
+     - 1,000 ps, 1,000 ps
+     - 2,500 ps, 2,500 ps
+     - ``axi_rst_n``
+   * - ``m_axis_res_tvalid``, ``tlast``; ``tready``
+     - east, M4, y = 4.04, 4.24; 4.43
+     - out; in
+     - ``core_clk``
+     - 610 ps, 610 ps
+     - 2,500 ps, 2,500 ps
+     - ``core_rst_n``
+   * - ``m_axis_res_tdata[63:0]``
+     - east, M4, y = 4.62 to 16.72
+     - out
+     - ``core_clk``
+     - 610 ps
+     - 2,500 ps
+     - ``core_rst_n``
+   * - ``scan_mode``
+     - south, M5, x = 50.0
+     - in
+     - static
+     - held at 0
+     - 2,500 ps
+     -
+   * - ``scan_en``
+     - south, M5, x = 52.0
+     - in
+     - static
+     - held at 0
+     - held at 1
+     -
+   * - ``scan_in[15:0]``
+     - south, M5, x = 62.9 to 300.5, about 15.8 µm apart
+     - in
+     - ``core_clk``; ``scan_clk``
+     - 278 ps
+     - 2,500 ps
+     -
+   * - ``scan_out[15:0]``
+     - south, M5, about 2 µm east of ``scan_in`` of the same chain
+     - out
+     - ``core_clk``; ``scan_clk``
+     - 278 ps, held low
+     - 2,500 ps
+     -
+   * - ``phy_refclk``, ``phy_rxp``, ``phy_rxn``
+     - south, directly below the PHY's ``refclk``, ``rxp`` and ``rxn`` pins, within x = 0 to 40; see the LEF
+     - in
+     - analog
+     - not timed
+     - not timed
+     - link reset (in the PHY)
+   * - ``VDD``, ``VSS``
+     - M9 straps, bump sites (see Power)
+     - inout
+     -
+     -
+     -
+     -
+   * - ``VDDA``, ``VSSA``
+     - M9 over the PHY, x = 7.6 to 9.2 and 30.8 to 32.4, y = 0 to 60
+     - inout
+     -
+     -
+     -
+     -
+
+Each ready and valid output is forced low directly by the raw reset of its domain. From the reset port the block takes at most 111 ps to the AXI ready and valid outputs and 501 ps to ``m_axis_res_tvalid``, so that with the interface's output delay the drop reaches the far side within one core period. Data outputs are not forced by the raw reset and are qualified by their valid. The scan outputs are the AND of each chain's last flip-flop with ``scan_mode``, so they stay low in functional mode.
+
+The three PHY ports pass straight to the PHY's pins, with no buffer on their nets.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge at x = 46.0 µm, beside the PHY at the south-west corner. It clocks the engine, every register and every memory.
+
+The block's port budgets count from the mean clock arrival at its registers, not from the clock port. The top must therefore balance its clock tree to the block's insertion, so that the registers at the far end of the AXI and result interfaces are clocked at the same time as the block's own. Counted from the clock port instead, the result outputs would not meet their 610 ps (plan, Result port budget). The insertion at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean arrival at the registers (sign-off ``clocks``)
+     - 231.7
+     - 180.9
+     - 155.0
+   * - ``axi_clk``, mean arrival at the registers (sign-off ``clocks``)
+     - 234.0
+     - 173.7
+     - 140.4
+   * - ``core_clk``, latest sink (``make clock-report``)
+     - 273.4
+     - 216.1
+     - 184.6
+   * - ``core_clk``, skew over all sinks (``make clock-report``)
+     - 43.7
+     - 40.2
+     - 38.7
+
+The mean arrivals are taken midway between the early and the late arrival of each register, over the registers alone. The latest sink and the skew are late arrivals with derates included, over every core-clock sink and the memories' clock pins.
+
+``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the slow corner (plan, Clock tree).
+
+The PHY recovers ``phy_rx_clk`` (62.5 MHz) from its 125 MHz reference clock inside the block. It is asynchronous to both other clocks, and every crossing is synchronized inside, so it asks nothing of the top beyond a running ``phy_refclk``.
+
+In shift mode the tester clocks every chain through the ``core_clk`` port at 100 MHz (``scan_clk``, 10 ns). With ``scan_mode`` at 1 the AXI and receiver domains run on it too, so ``axi_clk`` is not used while shifting.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, and the top feeds them at bump sites on every other strap of each rail: 40 µm apart in x, in six rows 40 µm apart at y = 20 to 220 µm. The VDD sites are at x = 54 to 294 µm and the VSS sites at x = 44 to 284 µm, 42 sites on each rail, each a 1.8 x 1.8 µm square on its strap. The same list stands in the sign-off configuration (``signoff/harissa_bde.toml``, ``[power]``), written from the flow's pin stage.
+
+Fed at those sites, the block's static drop at 0.70 V is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Left of the specification's 3% for the levels above
+   * - VDD
+     - 2.20% (15.4 mV), at the PHY
+     - 0.80% (5.6 mV)
+   * - VSS
+     - 1.62% (11.3 mV)
+     - 1.38% (9.7 mV)
+
+The drop was analysed with the workload's power at TT, 171.7 mW, of which 154.1 mW is the memories' and the PHY's stated power (sign-off ``power`` and ``ir``). That is about 245 mA on each rail.
+
+The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include, and 8 mW from its own pair, which they do not.
+
+Resets and modes
+----------------
+
+``core_rst_n`` and ``axi_rst_n`` are active low. Each may be asserted asynchronously and alone, and is released through a two-stage synchronizer and a registered tree in its own domain, so the top needs no synchronizer of its own. A reset of one domain alone never makes the hand-over between the domains issue an access. In short (``doc/interface.rst``, Resets, has the full table):
+
+- ``core_rst_n`` alone clears every core register, the engine, the result stream and the count buffers' state, and resets the link through ``link_run``. The calibration store and the AXI slave keep their state. An AXI access that waits for the core, and every access during the reset, completes with SLVERR. After the release the previous-result store is cleared by a sweep of 256 core cycles, and no view starts before it ends.
+- ``axi_rst_n`` alone clears the AXI slave. The core registers, the engine and the link keep running.
+- The link reset (``PHY_CTRL.link_run`` at 0) holds the PHY's ``link_rst_n`` low and resets the receiver. Full count buffers are still processed. ``PHY_CFG`` can be written only while the link is held in reset. The receiver's reset acts on the PHY's ``rx_clk``, which runs from ``phy_refclk``, so the reference clock must run for it to take effect.
+
+The modes are ``func`` and ``shift`` (``constraints/func.sdc``, ``constraints/shift.sdc``). In ``func`` both ``scan_mode`` and ``scan_en`` must be 0.
+
+The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the six of the three reset synchronizers. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, in the i-th of 16 equal parts of the south edge east of ``scan_en``, and is stitched west to east. For shifting, the tester holds ``scan_mode`` and ``scan_en`` at 1 and both resets released, and clocks the chains through ``core_clk`` at 100 MHz with 2.5 ns of input and output delay on every port. ``scan_mode`` at 1 also opens every clock gate. The PHY is not scanned.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database:
+
+- the block's LEF abstract;
+- Liberty at SS, TT and FF, written one corner a session from an SDC without ``set_driving_cell``, so that the top's own drivers time the inputs;
+- the netlists;
+- SPEF for each corner;
+- SDC for each mode;
+- GDS, with the memories and the PHY as empty cells for the top to fill with their layouts.
+
+Estimates
+---------
+
+The memories have typical-only views, timed at every corner with a 10% derate on their cell delays. The figures that rest on them are estimates:
+
+- every timing path that starts or ends at a memory, and the memory arcs in the block's Liberty views;
+- the memories' clock pin arrivals within the clock figures;
+- the power (154.1 mW of the 171.7 mW is the memories' and the PHY's stated power) and with it the static drop.
+
+The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power.
