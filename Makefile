@@ -86,8 +86,8 @@ $(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_STAMPS)/2_5_scan_swap.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan_swap
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_scan_swap_def
 
-$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl
-$(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,PLACEMENT)
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl flow/field.tcl
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|PLACEMENT)
 $(FLOW_RESULTS)/3_1_place_gp_first.odb: $(FLOW_STAMPS)/3_1_place_gp_first.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/place_first.tcl RUN_LOG_NAME_STEM=3_1_place_gp_first
 
@@ -97,7 +97,7 @@ $(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
 	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
 
-$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl flow/supply.tcl flow/release_buffers.tcl
+$(FLOW_STAMPS)/3_place.sha256: $(FLOW_RESULTS)/3_2_place_stitch.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/layer_rc.tcl flow/supply.tcl flow/place_release.tcl
 $(FLOW_STAMPS)/3_place.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|PLACEMENT|ROUTING)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/3_place.sha256
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -317,3 +317,4 @@ test: function
 	$(MAKE) --no-print-directory check-layout check-layout-fails
 	$(MAKE) --no-print-directory equivalence PLACED_DEF=$(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
+

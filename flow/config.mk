@@ -51,11 +51,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 export SCAN_CHAINS = 16
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/release_buffers.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_release.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
