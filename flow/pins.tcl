@@ -144,18 +144,19 @@ foreach track [free_tracks M4 east 4 $field_bottom] { lappend east_slots [list M
 place_along $east_ports east $east_slots [ord::microns_to_dbu 4] [ord::microns_to_dbu $field_bottom]
 
 # SOUTH: PHY PASS-THROUGH
-# Each port lies on the PHY's own pin, which abuts the south edge, and its net
-# is kept free of buffers.
+# The PHY's analog pins stand back from the south edge. Each port goes on the
+# edge directly below its pin, on the pin's layer, so that the router draws one
+# straight wire up to it. The nets are kept free of buffers.
 set phy [$block findInst u_phy]
 foreach {port pin} {phy_refclk refclk phy_rxp rxp phy_rxn rxn} {
     set iterm [$phy findITerm $pin]
     set box [$iterm getBBox]
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set layer_name [[$shape getTechLayer] getName]
-    place_pin -pin_name $port -layer $layer_name \
-        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] \
-        -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]] \
-        -force_to_die_boundary -placed_status
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set landed [place_port $port [[$shape getTechLayer] getName] south $centre]
+    if {$landed != $centre} {
+        utl::error FLW 921 "$port landed at [ord::dbu_to_microns $landed], not below u_phy/$pin at [ord::dbu_to_microns $centre]."
+    }
     [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 

@@ -43,10 +43,19 @@ foreach name $east {
     dict set pins $name [list M4 east $y [list [expr {$width - $pin_depth}] [expr {$y - 12}] $width [expr {$y + 12}]]]
     incr y $pitch
 }
-set x [track 12 48 16000]
+
+# The analog pins stand back from the south edge, and the block's wire reaches
+# each through an opening in the obstructions, so the net has a drawn length
+# to extract. The serial pair is mirrored about its centre line, which keeps
+# its two legs equal.
+set setback 3000
+set pair_centre [track 12 48 22000]
+set pair_half 2016
+set south_x [dict create refclk [track 12 48 16000] \
+    rxp [expr {$pair_centre - $pair_half}] rxn [expr {$pair_centre + $pair_half}]]
 foreach name $south {
-    dict set pins $name [list M5 south $x [list [expr {$x - 12}] 0 [expr {$x + 12}] $pin_depth]]
-    incr x 4032
+    set x [dict get $south_x $name]
+    dict set pins $name [list M5 south $x [list [expr {$x - 12}] $setback [expr {$x + 12}] [expr {$setback + $pin_depth}]]]
 }
 
 # Supplies: core pair on M7 for the M8 straps to land on, analog pair on M9.
@@ -62,13 +71,15 @@ dict lappend supply_rects VDDA [list M9 7600 0 9200 $height]
 dict lappend supply_rects VSSA [list M9 30800 0 32400 $height]
 
 # OBSTRUCTIONS
-# The outline minus each pin's shape and its clearance, layer by layer.
+# The outline minus each pin's shape and its clearance, layer by layer. A
+# south pin's opening runs on down to the edge.
 proc holes {layer pins supply_rects clearance} {
     set found {}
     dict for {name pin} $pins {
         lassign $pin pin_layer side centre box
         if {$pin_layer ne $layer} continue
         lassign $box x0 y0 x1 y1
+        if {$side eq "south"} { set y0 0 }
         lappend found [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
     }
     dict for {net shapes} $supply_rects {
