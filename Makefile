@@ -231,19 +231,23 @@ check-layout: place
 
 # The planted faults, one a judge: a field macro turned, the RVT cells made
 # SLVT, a cell moved into the PHY keep-out, an M2 supply shape drawn there, a
-# result port moved off the east edge, one scan input cut from its chain, the
-# PHY's digital supply pin put on VDDA, on a routed design one signal wire
-# moved to M9, and settings with M8 for signals and a utilization target of 45%.
+# result port moved off the east edge, phy_rxp moved from below its PHY pin,
+# one scan input cut from its chain, the PHY's digital supply pin put on VDDA,
+# on a routed design one signal wire moved to M9 and the phy_rxn wire moved
+# out of its column, and settings with M8 for signals and a utilization
+# target of 45%.
 PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' \
 	-e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
 	-e '0,/_ASAP7_75t_[A-Z]+ \+ PLACED/s/_ASAP7_75t_([A-Z]+) \+ PLACED \( -?[0-9]+ -?[0-9]+ \)/_ASAP7_75t_\1 + PLACED ( 44000 2000 )/' \
 	-e '/- VDD \( PIN VDD \) \( \* VDD \)/{n;s/\+ ROUTED /+ ROUTED M2 18 + SHAPE STRIPE ( 44000 3000 ) ( 46000 3000 )\n      NEW /}' \
 	-e '/- m_axis_res_tvalid \+ NET/,/PLACED/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 150000 4044 )/' \
+	-e '/- phy_rxp \+ NET/,/PLACED/s/PLACED \( [0-9]+ /PLACED ( 21000 /' \
 	-e '0,/\( [^ ]+ SI \)/s/ \( [^ ]+ SI \)//' \
 	-e 's/\( \* VDDA \) \+ USE POWER/( * VDDA ) ( u_phy VDD ) + USE POWER/' \
-	-e '0,/^ +NEW M7 \( /s/^( +)NEW M7 \( /\1NEW M9 ( /'
+	-e '0,/^ +NEW M7 \( /s/^( +)NEW M7 \( /\1NEW M9 ( /' \
+	-e '/- phy_rxn \( PIN phy_rxn \)/{n;s/ROUTED M5 \( [0-9]+ /ROUTED M5 ( 28000 /}'
 PLANTED_FAILS = 'macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' 'SLVT share' 'keep-out cells' \
-	'keep-out grid' 'pin sides .*m_axis_res_tvalid' 'scan chains' 'PHY isolation .*VDDA joins' \
+	'keep-out grid' 'pin sides .*m_axis_res_tvalid' 'pin sides .*phy_rxp' 'scan chains' 'PHY isolation .*VDDA joins' \
 	'routing layers .*MAX_ROUTING_LAYER M8' 'utilization'
 
 check-layout-fails: place
@@ -257,6 +261,8 @@ check-layout-fails: place
 		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/planted.log; test $$status -eq 1
 	for judge in $(PLANTED_FAILS); do grep -Eq "^FAIL $$judge" $(FLOW_WORK)/check/planted.log || { echo "planted fault not seen: $$judge"; exit 1; }; done
 	! grep -Eq '^ +NEW M7 \( ' $(CHECK_DEF) || grep -Eq '^FAIL routing layers .* on M9' $(FLOW_WORK)/check/planted.log
+	! { grep -A1 -E '^ +- phy_rxn \( PIN phy_rxn \)' $(CHECK_DEF) | grep -q ROUTED; } \
+		|| grep -Eq '^FAIL PHY isolation .*phy_rxn wire at' $(FLOW_WORK)/check/planted.log
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def

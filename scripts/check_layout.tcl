@@ -60,6 +60,30 @@ proc scan_loads {net} {
     return $found
 }
 
+# The layer and box of a PHY pin.
+proc phy_pin {phy pin} {
+    set iterm [$phy findITerm $pin]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    return [list [[$shape getTechLayer] getName] [$iterm getBBox]]
+}
+
+# The points of one routed statement of the DEF. Anything else in it, such as
+# a via or a patch, is an error.
+proc route_points {body} {
+    set points {}
+    set x ""
+    set y ""
+    while {[regexp {^\s*\(\s*(\S+)\s+(\S+)(?:\s+\d+)?\s*\)(.*)$} $body -> along_x along_y body]} {
+        if {$along_x ne "*"} { set x $along_x }
+        if {$along_y ne "*"} { set y $along_y }
+        if {![string is integer -strict $x] || ![string is integer -strict $y]} { error "unread point ( $along_x $along_y )" }
+        lappend points [list $x $y]
+    }
+    set rest [string trim [string trimright [string trim $body] ";"]]
+    if {$rest ne ""} { error "unread \"$rest\"" }
+    return $points
+}
+
 if {[catch {
     foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_CONFIG} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -179,6 +203,37 @@ if {[catch {
     }
     judge "keep-out grid" [expr {$grid_shapes == 0}] "$grid_shapes supply shapes on M1 to M7 in the PHY and its keep-out"
 
+    # ROUTED WIRES
+    # Signal wires as the DEF's NETS section gives them, layer by layer, and
+    # each statement of the PHY pass-through nets whole.
+    set min_layer [[[ord::get_db_tech] findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel]
+    set max_layer [[[ord::get_db_tech] findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+    set wire_faults {}
+    set phy_routes [dict create phy_refclk {} phy_rxp {} phy_rxn {}]
+    set channel [open $::env(CHECK_DEF)]
+    set listing 0
+    set net_name ""
+    set wired 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^NETS } $line]} { set listing 1; continue }
+        if {!$listing} { continue }
+        if {[regexp {^END NETS} $line]} { break }
+        regexp {^\s*-\s+(\S+)} $line -> net_name
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\w+)} $line] {
+            incr wired
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                lappend wire_faults "$net_name on unknown layer $layer"
+            } elseif {[$tech_layer getRoutingLevel] > $max_layer} {
+                lappend wire_faults "$net_name on $layer"
+            }
+        }
+        if {[dict exists $phy_routes $net_name] && [regexp {(?:ROUTED|NEW)\s+(\w+)(.*)$} $line -> layer body]} {
+            dict lappend phy_routes $net_name [list $layer $body]
+        }
+    }
+    close $channel
+
     # PHY SUPPLY AND PASS-THROUGH
     set isolation {}
     foreach name {VDDA VSSA} {
@@ -197,13 +252,50 @@ if {[catch {
             }
         }
     }
+    # On a routed design each pass-through net is one straight wire on the PHY
+    # pin's layer, inside the pin's column from the port up to the pin.
+    set lengths {}
     foreach {port pin} {phy_refclk refclk phy_rxp rxp phy_rxn rxn} {
-        set net [[$block findBTerm $port] getNet]
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
         set pins {}
         foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
         if {$pins ne [list u_phy/$pin]} { lappend isolation "$port reaches $pins" }
+        if {!$wired} { continue }
+        lassign [phy_pin $phy $pin] pin_layer pin_box
+        set port_top [$die yMax]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { set port_top [expr {min($port_top, [$box yMax])}] }
+        }
+        set length 0
+        set bottom [$die yMax]
+        set top [$die yMin]
+        foreach statement [dict get $phy_routes $port] {
+            lassign $statement layer body
+            if {[catch {route_points $body} points]} {
+                lappend isolation "$port wire with $points"
+                continue
+            }
+            if {$layer ne $pin_layer} { lappend isolation "$port wire on $layer" }
+            set previous ""
+            foreach point $points {
+                lassign $point x y
+                if {$x < [$pin_box xMin] || $x > [$pin_box xMax] || $y < [$die yMin] || $y > [$pin_box yMax]} {
+                    lappend isolation "$port wire at [um $x] [um $y], outside the column below u_phy/$pin"
+                }
+                if {$previous ne ""} {
+                    set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+                }
+                set bottom [expr {min($bottom, $y)}]
+                set top [expr {max($top, $y)}]
+                set previous $point
+            }
+        }
+        if {$bottom > $port_top || $top < [$pin_box yMin]} { lappend isolation "$port has no wire from its port to u_phy/$pin" }
+        lappend lengths "$pin [format %.3f [um $length]]"
     }
-    judge "PHY isolation" [expr {![llength $isolation]}] [expr {[llength $isolation] ? [join [lrange $isolation 0 3] {; }] : "VDDA and VSSA join only the PHY, no M9 core strap over it, its analog inputs unbuffered"}]
+    set wires [expr {$wired ? ", each by a straight wire below its pin ([join $lengths {, }] um)" : ", unrouted"}]
+    judge "PHY isolation" [expr {![llength $isolation]}] [expr {[llength $isolation] ? [join [lrange $isolation 0 3] {; }] : "VDDA and VSSA join only the PHY, no M9 core strap over it, its analog inputs unbuffered$wires"}]
 
     # MACRO ORIENTATION
     set wrong {}
@@ -265,8 +357,6 @@ if {[catch {
     set phy_east [um [$phy_box xMax]]
     set misplaced {}
     set signal_layers {}
-    set min_layer [[[ord::get_db_tech] findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel]
-    set max_layer [[[ord::get_db_tech] findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set bpins [$bterm getBPins]
@@ -290,8 +380,9 @@ if {[catch {
         } elseif {$name in {core_clk core_rst_n}} {
             set ok [expr {$side eq "south" && $x >= $phy_east && $x <= $phy_east + $keepout}]
         } elseif {[regexp {^phy_(refclk|rxp|rxn)$} $name -> pin]} {
-            set pin_box [[$phy findITerm $pin] getBBox]
-            set ok [expr {$side eq "south" && [$box xMin] >= [$pin_box xMin] && [$box xMax] <= [$pin_box xMax]}]
+            lassign [phy_pin $phy $pin] pin_layer pin_box
+            set ok [expr {$side eq "south" && $layer eq $pin_layer && [$box xMin] >= [$pin_box xMin] &&
+                          [$box xMax] <= [$pin_box xMax] && [$box yMax] <= [$pin_box yMin]}]
         } elseif {[string match scan_* $name]} {
             set clock_x [um [[lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0] xMax]]
             set ok [expr {($side eq "south" && $x > $clock_x) || ($side eq "west" && $y >= [um [lindex $keepout_region 3]])}]
@@ -306,27 +397,7 @@ if {[catch {
     set layer_faults {}
     if {[dict get $settings MIN_ROUTING_LAYER] ne "M2"} { lappend layer_faults "MIN_ROUTING_LAYER [dict get $settings MIN_ROUTING_LAYER]" }
     if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} { lappend layer_faults "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER]" }
-    # Signal wires as the DEF's NETS section gives them, layer by layer.
-    set channel [open $::env(CHECK_DEF)]
-    set listing 0
-    set net_name ""
-    set wired 0
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^NETS } $line]} { set listing 1; continue }
-        if {!$listing} { continue }
-        if {[regexp {^END NETS} $line]} { break }
-        regexp {^\s*-\s+(\S+)} $line -> net_name
-        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\w+)} $line] {
-            incr wired
-            set tech_layer [[ord::get_db_tech] findLayer $layer]
-            if {$tech_layer eq "NULL"} {
-                lappend layer_faults "$net_name on unknown layer $layer"
-            } elseif {[$tech_layer getRoutingLevel] > $max_layer} {
-                lappend layer_faults "$net_name on $layer"
-            }
-        }
-    }
-    close $channel
+    lappend layer_faults {*}$wire_faults
     judge "routing layers" [expr {![llength $layer_faults]}] [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 3] {; }] : "signals M2 to M7 in the settings, none above M7 in $wired routed segments"}]
 
     # SCAN CHAINS
