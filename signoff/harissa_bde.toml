@@ -16,7 +16,7 @@ output_ns = [0.0, 0.278]
 
 [[timing.analog_port]]
 name = ["phy_refclk", "phy_rxp", "phy_rxn"]
-reason = "the PHY's reference clock and serial pair reach its own pins unbuffered; each block port is drawn on the PHY pin it feeds, so the net has no wire of its own"
+reason = "the PHY's reference clock and serial pair reach its own pins unbuffered, each by a straight wire from a port on the south edge directly below the pin"
 
 # MODES
 [[mode]]
