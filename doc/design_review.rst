@@ -105,5 +105,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-19
      - With 350 ps of insertion the result outputs keep about 99 ps for clock-to-output, the reset gate and the port buffer.
      - moderate
-     - Not built yet: the clock tree will tap the result port registers early (about 270 ps) with every other sink within 80 ps of them; the reset gate is in the output budget.
-     - not yet covered (clock tree stage)
+     - The output budget counts from the registers' mean clock arrival, since the constraints are read again behind the tree, so the result port registers sit near the mean and are not tapped early; the reset gate and the port buffer are in the budget (plan, Clock tree, Result port budget).
+     - runs/005: the worst result output has 190.3 ps of slack at SS, and the port registers lie within 4.5 ps of the mean arrival
