@@ -302,6 +302,71 @@ check-flow-fails: place
 		grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/unmatched.log; test $$status -eq 1
 	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log
 
+# VIEWS
+# The hand-off views of the routed block, in build/views: the GDS as the flow
+# merged it (memories and PHY as empty cells), the abstract, a timing model at
+# each corner, the netlist with and without fill, tap and decap cells,
+# parasitics for each corner and the SDC of each mode as signed off. The
+# abstract and the models are committed under views/, where sign-off compares
+# them with these.
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = ss tt ff
+kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views
+.PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/harissa_bde.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# The SDC of each mode is the file that sign-off read, port budgets and all;
+# it sources sign-off's helper for the clock's mean arrival.
+$(VIEWS_DIR)/harissa_bde_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde_physical.v &: $(FLOW_RESULTS)/6_final.def flow/views.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_BUMP_SITES=$(FLOW_REPORTS)/bump_sites.toml VIEWS_DIR=$(VIEWS_DIR) \
+		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+
+# The kit's rules file holds a single model, so the slow corner's maximum RC,
+# the fast corner's minimum and the typical one are the same extraction, as
+# at sign-off. It is sign-off's extractor on the DEF, with the platform's via
+# resistances: the router's own extraction read 7.5% more capacitance on
+# this design (12% on the median net), so its SPEF would not be the one that
+# the block was signed off with.
+$(VIEWS_WORK)/harissa_bde.spef: $(FLOW_RESULTS)/6_final.def flow/views_parasitics.tcl flow/layer_rc.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$< VIEWS_LIBS="$(call corner_libs,TT,tt)" VIEWS_LAYER_RC=flow/layer_rc.tcl \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_SPEF=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/views_parasitics.tcl > $(VIEWS_WORK)/parasitics.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/parasitics.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_DIR)/harissa_bde_%.spef: $(VIEWS_WORK)/harissa_bde.spef
+	cp $< $@
+
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(VIEWS_WORK)/func_model.sdc \
+	flow/views_corner.tcl $(LAYOUT_SIGNOFF_TIMING)
+	VIEWS_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
+		VIEWS_SPEF=$(VIEWS_WORK)/harissa_bde.spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_TIMING_TCL=$(LAYOUT_SIGNOFF_TIMING) \
+		VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views_corner.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
