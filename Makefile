@@ -316,8 +316,8 @@ kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func.sdc _shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: views
-.PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib
+.PHONY: views check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
+.PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -366,6 +366,39 @@ $(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/hariss
 		VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
 		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views_corner.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+# MODEL CHECK
+# At each corner, every port's worst setup and hold slack with the block as
+# its model in a test top, against the flat routed block's on the same
+# constraints and parasitics. check-views-fails makes the late clock to output
+# arc of m_axis_res_tvalid 3 ps slower in a copy of the slow model, and passes
+# only if the check then fails on that port alone.
+MODEL_TOLERANCE_PS ?= 2
+cell_libs = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=$(VIEWS_WORK)/func_model.sdc \
+	CHECK_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(1)))" CHECK_WORK=$(VIEWS_WORK) CHECK_CORNER=$(call kit_corner,$(1)) \
+	CHECK_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) sta -no_splash -exit scripts/check_model.tcl
+
+$(VIEWS_WORK)/flat_%.tsv: $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_WORK)/func_model.sdc scripts/check_model_flat.tcl
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+		CHECK_SPEF=$(VIEWS_DIR)/harissa_bde_$*.spef CHECK_SDC=$(VIEWS_WORK)/func_model.sdc CHECK_FLAT=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_model_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
+		|| { grep '^FAIL' $(VIEWS_WORK)/flat_$*.log; tail -5 $(VIEWS_WORK)/flat_$*.log; exit 1; }
+	grep -qx end $@.new
+	mv $@.new $@
+
+check-views: $(addprefix check-model-,$(VIEW_CORNERS))
+
+$(addprefix check-model-,$(VIEW_CORNERS)): check-model-%: $(VIEWS_WORK)/flat_%.tsv $(VIEWS_DIR)/harissa_bde_%.lib
+	status=0; $(call model_check,$*,$(VIEWS_DIR)/harissa_bde_$*.lib) > $(VIEWS_WORK)/model_check_$*.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log; exit $$status
+
+check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
+	tclsh scripts/plant_arc.tcl $(VIEWS_DIR)/harissa_bde_ss.lib $(VIEWS_WORK)/planted_ss.lib m_axis_res_tvalid 2 3
+	status=0; $(call model_check,ss,$(VIEWS_WORK)/planted_ss.lib) > $(VIEWS_WORK)/planted.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/planted.log; test $$status -eq 1
+	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
+	test $$(grep -cE 'FAIL$$' $(VIEWS_WORK)/planted.log) -eq 1
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
