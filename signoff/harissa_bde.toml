@@ -92,3 +92,22 @@ reason = "scan flops and chains are added after placement"
 [[fault]]
 patch = "tests/faults/late_update.patch"
 fails = "bench"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models against those that make views writes
+# from the routed design.
+[[rebuilt]]
+committed = "views/harissa_bde.lef"
+built = "build/views/harissa_bde.lef"
+
+[[rebuilt]]
+committed = "views/harissa_bde_ss.lib"
+built = "build/views/harissa_bde_ss.lib"
+
+[[rebuilt]]
+committed = "views/harissa_bde_tt.lib"
+built = "build/views/harissa_bde_tt.lib"
+
+[[rebuilt]]
+committed = "views/harissa_bde_ff.lib"
+built = "build/views/harissa_bde_ff.lib"
