@@ -13,39 +13,43 @@ foreach name {CHECK_MODEL CHECK_FLAT CHECK_SDC CHECK_CELL_LIBS CHECK_WORK CHECK_
 foreach file [concat $::env(CHECK_MODEL) $::env(CHECK_FLAT) $::env(CHECK_SDC) $::env(CHECK_CELL_LIBS)] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
-set tolerance $::env(CHECK_TOLERANCE_PS)
+proc readable {slack} { regexp {^(INF|-?[0-9]+(\.[0-9]+)?)$} $slack }
 
 # FLAT BLOCK
-set flat [dict create]
-set unloaded {}
-set clock_sources [dict create]
-set references [dict create]
+# What crosses the reading of the constraints, which set variables of their
+# own, is kept in a namespace.
+namespace eval check {
+    variable flat [dict create]
+    variable unloaded {}
+    variable clock_sources [dict create]
+    variable references [dict create]
+    variable tolerance $::env(CHECK_TOLERANCE_PS)
+}
 set ended 0
 set file [open $::env(CHECK_FLAT)]
 foreach line [split [string trimright [read $file] \n] \n] {
     set fields [split $line \t]
-    set slack {^(-?[0-9.]+|INF)$}
     switch -- [lindex $fields 0] {
         clock {
             if {[llength $fields] != 3} { fail "cannot read the line '$line'" }
-            dict set clock_sources [lindex $fields 2] [lindex $fields 1]
+            dict set check::clock_sources [lindex $fields 2] [lindex $fields 1]
         }
         reference {
             lassign $fields - clock pin late early
             if {[llength $fields] != 5 || ![string is double -strict $late] || ![string is double -strict $early]} {
                 fail "cannot read the line '$line'"
             }
-            dict set references $clock [list $late $early]
+            dict set check::references $clock [list $late $early]
         }
         port {
             lassign $fields - name setup hold
-            if {[llength $fields] != 4 || ![regexp $slack $setup] || ![regexp $slack $hold]} { fail "cannot read the line '$line'" }
-            dict set flat $name [list $setup $hold]
+            if {[llength $fields] != 4 || ![readable $setup] || ![readable $hold]} { fail "cannot read the line '$line'" }
+            dict set check::flat $name [list $setup $hold]
         }
         unloaded {
             if {[llength $fields] != 2} { fail "cannot read the line '$line'" }
-            lappend unloaded [lindex $fields 1]
-            dict set flat [lindex $fields 1] {INF INF}
+            lappend check::unloaded [lindex $fields 1]
+            dict set check::flat [lindex $fields 1] {INF INF}
         }
         end { set ended 1 }
         default { fail "cannot read the line '$line'" }
@@ -53,7 +57,7 @@ foreach line [split [string trimright [read $file] \n] \n] {
 }
 close $file
 if {!$ended} { fail "$::env(CHECK_FLAT) ends early" }
-if {![dict size $flat]} { fail "$::env(CHECK_FLAT) has no ports" }
+if {![dict size $check::flat]} { fail "$::env(CHECK_FLAT) has no ports" }
 
 # TEST TOP
 # The model stands in a wrapper that brings each of its pins out to a port of
@@ -96,8 +100,8 @@ $pins finish
 set wrapper [open $::env(CHECK_WORK)/test_top.v w]
 puts $wrapper "module test_top ([join $names {, }]);"
 puts $wrapper [join $declarations \n]
-dict for {port clock} $clock_sources {
-    if {$port ni $names || ![dict exists $references $clock]} continue
+dict for {port clock} $check::clock_sources {
+    if {$port ni $names || ![dict exists $check::references $clock]} continue
     puts $wrapper "  wire ${clock}_reference;"
     puts $wrapper "  BUFx2_ASAP7_75t_R u_${clock}_delay (.A($port), .Y(${clock}_reference));"
     puts $wrapper "  DFFHQNx1_ASAP7_75t_R u_${clock}_reference (.CLK(${clock}_reference), .D(1'b0));"
@@ -136,7 +140,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-dict for {clock arrivals} $references {
+dict for {clock arrivals} $check::references {
     if {![llength [get_cells -quiet u_${clock}_delay]]} continue
     lassign $arrivals late early
     set_timing_derate -cell_delay -early 1.0 [get_cells u_${clock}_delay]
@@ -156,47 +160,47 @@ set compared 0
 set worst 0.0
 set worst_at "none"
 puts [format "%-24s %28s %28s" "" "setup flat model diff" "hold flat model diff"]
-foreach name [lsort -dictionary [dict keys $flat]] {
+foreach name [lsort -dictionary [dict keys $check::flat]] {
     if {![dict exists $model $name]} {
         puts [format "%-24s missing from the model  FAIL" $name]
         incr failed
         continue
     }
-    if {[dict exists $clock_sources $name]} {
+    if {[dict exists $check::clock_sources $name]} {
         puts [format "%-24s clock, timed through the other ports" $name]
         continue
     }
     set line [format "%-24s" $name]
     set verdict PASS
-    foreach check {setup hold} flat_slack [dict get $flat $name] model_slack [dict get $model $name] {
+    foreach kind {setup hold} flat_slack [dict get $check::flat $name] model_slack [dict get $model $name] {
         if {$flat_slack eq "INF" || $model_slack eq "INF"} {
             append line [format " %28s" "$flat_slack $model_slack"]
             if {$flat_slack ne $model_slack} { set verdict FAIL }
             continue
         }
-        if {![string is double -strict $model_slack]} { fail "cannot read the model's $check slack '$model_slack' at $name" }
+        if {![readable $model_slack]} { fail "cannot read the model's $kind slack '$model_slack' at $name" }
         set difference [expr {abs($flat_slack - $model_slack)}]
         append line [format " %9.2f %9.2f %8.2f" $flat_slack $model_slack $difference]
         if {$difference > $worst} {
             set worst $difference
-            set worst_at "$name $check"
+            set worst_at "$name $kind"
         }
-        if {$difference > $tolerance} { set verdict FAIL }
+        if {$difference > $check::tolerance} { set verdict FAIL }
     }
-    if {$name in $unloaded} { append line "  unloaded" }
+    if {$name in $check::unloaded} { append line "  unloaded" }
     puts "$line  $verdict"
     incr compared
     if {$verdict eq "FAIL"} { incr failed }
 }
 foreach name [lsort -dictionary [dict keys $model]] {
-    if {![dict exists $flat $name]} {
+    if {![dict exists $check::flat $name]} {
         puts [format "%-24s missing from the flat block  FAIL" $name]
         incr failed
     }
 }
 
 set summary [format "MODEL %s: %d ports compared, worst difference %.2f ps (%s), %d over %s ps or missing" \
-    $::env(CHECK_CORNER) $compared $worst $worst_at $failed $tolerance]
+    $::env(CHECK_CORNER) $compared $worst $worst_at $failed $check::tolerance]
 if {$failed} {
     puts "FAIL $summary"
     exit 1
