@@ -308,6 +308,104 @@ check-flow-fails: place
 		grep -E '^(FAIL|FLOW)' $(FLOW_WORK)/check/unmatched.log; test $$status -eq 1
 	grep -q '^FAIL constraint .*u_missing' $(FLOW_WORK)/check/unmatched.log
 
+# VIEWS
+# The hand-off views of the routed block, in build/views: the GDS as the flow
+# merged it (memories and PHY as empty cells), the abstract, a timing model at
+# each corner, the netlist with and without fill, tap and decap cells,
+# parasitics for each corner and the SDC of each mode as signed off. The
+# abstract and the models are committed under views/, where sign-off compares
+# them with these.
+VIEWS_DIR = build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = ss tt ff
+kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
+.PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/harissa_bde.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# The SDC of each mode is the file that sign-off read, port budgets and all;
+# it sources sign-off's helper for the clock's mean arrival.
+$(VIEWS_DIR)/harissa_bde_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde_physical.v &: $(FLOW_RESULTS)/6_final.def flow/views.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_BUMP_SITES=$(FLOW_REPORTS)/bump_sites.toml VIEWS_DIR=$(VIEWS_DIR) \
+		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+
+# The kit's rules file holds a single model, so the slow corner's maximum RC,
+# the fast corner's minimum and the typical one are the same extraction, as
+# at sign-off. It is sign-off's extractor on the DEF, with the platform's via
+# resistances: the router's own extraction read 7.5% more capacitance on
+# this design (12% on the median net), so its SPEF would not be the one that
+# the block was signed off with.
+$(VIEWS_WORK)/harissa_bde.spef: $(FLOW_RESULTS)/6_final.def flow/views_parasitics.tcl flow/layer_rc.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$< VIEWS_LIBS="$(call corner_libs,TT,tt)" VIEWS_LAYER_RC=flow/layer_rc.tcl \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_SPEF=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/views_parasitics.tcl > $(VIEWS_WORK)/parasitics.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/parasitics.log; exit 1; }
+	mv $@.new $@
+
+$(VIEWS_DIR)/harissa_bde_%.spef: $(VIEWS_WORK)/harissa_bde.spef
+	cp $< $@
+
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(VIEWS_WORK)/func_model.sdc \
+	flow/views_corner.tcl $(LAYOUT_SIGNOFF_TIMING)
+	VIEWS_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
+		VIEWS_SPEF=$(VIEWS_WORK)/harissa_bde.spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_TIMING_TCL=$(LAYOUT_SIGNOFF_TIMING) \
+		VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views_corner.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+# MODEL CHECK
+# At each corner, every port's worst setup and hold slack with the block as
+# its model in a test top, against the flat routed block's on the same
+# constraints and parasitics. check-views-fails makes the late clock to output
+# arc of m_axis_res_tvalid 3 ps slower in a copy of the slow model, and passes
+# only if the check then fails on that port alone.
+MODEL_TOLERANCE_PS ?= 2
+cell_libs = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=$(VIEWS_WORK)/func_model.sdc \
+	CHECK_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(1)))" CHECK_WORK=$(VIEWS_WORK) CHECK_CORNER=$(call kit_corner,$(1)) \
+	CHECK_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) sta -no_splash -exit scripts/check_model.tcl
+
+$(VIEWS_WORK)/flat_%.tsv: $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_WORK)/func_model.sdc scripts/check_model_flat.tcl
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+		CHECK_SPEF=$(VIEWS_DIR)/harissa_bde_$*.spef CHECK_SDC=$(VIEWS_WORK)/func_model.sdc CHECK_FLAT=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_model_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
+		|| { grep '^FAIL' $(VIEWS_WORK)/flat_$*.log; tail -5 $(VIEWS_WORK)/flat_$*.log; exit 1; }
+	grep -qx end $@.new
+	mv $@.new $@
+
+check-views: $(addprefix check-model-,$(VIEW_CORNERS))
+
+$(addprefix check-model-,$(VIEW_CORNERS)): check-model-%: $(VIEWS_WORK)/flat_%.tsv $(VIEWS_DIR)/harissa_bde_%.lib
+	status=0; $(call model_check,$*,$(VIEWS_DIR)/harissa_bde_$*.lib) > $(VIEWS_WORK)/model_check_$*.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log; exit $$status
+
+check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
+	tclsh scripts/plant_arc.tcl $(VIEWS_DIR)/harissa_bde_ss.lib $(VIEWS_WORK)/planted_ss.lib m_axis_res_tvalid 2 3
+	status=0; $(call model_check,ss,$(VIEWS_WORK)/planted_ss.lib) > $(VIEWS_WORK)/planted.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/planted.log; test $$status -eq 1
+	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
+	test $$(grep -cE 'FAIL$$' $(VIEWS_WORK)/planted.log) -eq 1
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
