@@ -423,10 +423,11 @@ test: function
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
-# The routed, filled GDS with its ECO rounds, the whole sign-off in both modes,
-# then the own checks on the routed layout. Every step runs even when one
-# before it fails; the target fails unless sign-off says SIGNOFF PASS and
-# every own check passes. SIGNOFF_ARGS passes --record or --release on.
+# The routed, filled GDS with its ECO rounds and the hand-off views, the whole
+# sign-off in both modes, then the own checks on the routed layout. Every step
+# runs even when one before it fails; the target fails unless sign-off says
+# SIGNOFF PASS and every own check passes. SIGNOFF_ARGS passes --record or
+# --release on.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_FULL_JOBS ?= 6
@@ -435,15 +436,16 @@ ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 .PHONY: signoff
 
-signoff: gds
+signoff: gds views
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/check/signoff.log 2>&1; \
 	tail -n 40 $(FLOW_WORK)/check/signoff.log; \
-	tail -n 1 $(FLOW_WORK)/check/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	grep '^SIGNOFF ' $(FLOW_WORK)/check/signoff.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ROUTED_DEF) || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory check-layout CHECK_DEF=$(ROUTED_DEF) || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xprop NETLIST=$(ROUTED_NETLIST) || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF RUN FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS and every own check on $(ROUTED_DEF)"

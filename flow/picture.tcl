@@ -15,8 +15,13 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
-# A routed design may show its signal wires, the supplies still hidden.
-if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+# A routed design may show its signal wires (PICTURE_ROUTING 1) or its clock
+# nets alone (clock), the supplies still hidden.
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING) eq "clock"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+} elseif {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
 }
 gui::set_display_controls "Misc/Detailed view" visible true
