@@ -10,7 +10,7 @@ Outline
 
 The block is a rectangle of 309.474 x 247.590 µm (76,622.7 µm²), fixed at RTL freeze in ``flow/outline.mk``. Coordinates here are in µm from its south-west corner. The standard-cell rows stop one row (0.27 µm) inside the south and north edges.
 
-- The PHY, 40 x 60 µm, stands at the origin in R0 and abuts the block's west and south edges, so it fills the south-west corner. Its reference clock and serial pair enter through the south edge under it.
+- The PHY, 40 x 60 µm, stands at the origin in R0 and abuts the block's west and south edges, so it fills the south-west corner. Its reference clock and serial pair enter through the south edge under it, on short straight M5 wires to pins that stand back 3 µm inside the PHY.
 - Inside the block, no standard cell and no M1 to M7 supply shape lies in the PHY or within 8 µm of its north and east sides, a keep-out to x = 48 µm and y = 68 µm.
 - The calibration field, two rows of eight memories, lies flush with the west, north and east edges above y = 79.3 µm. The logic band with the six other memories lies below it.
 
@@ -142,7 +142,7 @@ Positions are pin centres from the routed DEF of runs/005: y along the west and 
      - 2,500 ps
      -
    * - ``phy_refclk``, ``phy_rxp``, ``phy_rxn``
-     - south, directly below the PHY's ``refclk``, ``rxp`` and ``rxn`` pins, within x = 0 to 40; see the LEF
+     - south, M5, x = 15.996, 19.980 and 24.012, each joined by a straight 3.0 µm wire to the PHY pin that stands back 3 µm from the edge above it; ``rxp`` and ``rxn`` are mirrored about x = 21.996
      - in
      - analog
      - not timed
@@ -246,14 +246,16 @@ The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the s
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database:
+``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds.
 
-- the block's LEF abstract;
-- Liberty at SS, TT and FF, written one corner a session from an SDC without ``set_driving_cell``, so that the top's own drivers time the inputs;
-- the netlists;
-- SPEF for each corner;
-- SDC for each mode;
-- GDS, with the memories and the PHY as empty cells for the top to fill with their layouts.
+- ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
+- ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance; without them the outputs read about 24 ps better than the flat block. The models cover functional mode only.
+- ``harissa_bde.v`` and ``harissa_bde_physical.v``: the routed netlist without and with fill, tap and decap cells.
+- ``harissa_bde_ss.spef``, ``_tt.spef``, ``_ff.spef``: the kit's extraction rules hold one model, so the three are the same extraction, as at sign-off.
+- ``harissa_bde_func.sdc`` and ``harissa_bde_shift.sdc``: the constraints as signed off. They source the sign-off command's SDC helper for the registers' mean clock arrival, from which the port budgets count, so a top that reads them needs that helper.
+- ``harissa_bde.gds``: the merged, filled layout, with the memories and the PHY as empty cells named as in their LEFs, for the top to fill with their layouts.
+
+``make check-views`` reads each corner's model into a test top under the block's port constraints and compares every port's worst setup and hold slack with those of the flat routed block at that corner, within 2 ps. ``make check-views-fails`` makes one arc 3 ps slower in a copy of the slow model and passes only if the check then fails on that port alone.
 
 Estimates
 ---------
