@@ -116,7 +116,7 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/4_1_cts.sha256
 
 $(FLOW_STAMPS)/4_cts.sha256: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/1_2_yosys.sdc constraints/shift.sdc \
 	flow/cts_repair.tcl flow/shift_hold.tcl flow/layer_rc.tcl
-$(FLOW_STAMPS)/4_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_STAMPS)/4_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/4_cts.sha256
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(FLOW_RESULTS)/1_2_yosys.sdc > $(FLOW_RESULTS)/4_cts.sdc
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/shift.sdc > $(FLOW_RESULTS)/4_shift.sdc
@@ -129,8 +129,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 # ROUTING
 # Global route repairs design and timing again on the routes' parasitics.
 # Detailed route, then filler cells in every row, then the ECO rounds.
-$(FLOW_STAMPS)/5_1_grt.sha256: $(FLOW_RESULTS)/4_cts.odb flow/layer_rc.tcl
-$(FLOW_STAMPS)/5_1_grt.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_STAMPS)/5_1_grt.sha256: $(FLOW_RESULTS)/4_cts.odb flow/layer_rc.tcl flow/grt_repair.tcl
+$(FLOW_STAMPS)/5_1_grt.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/5_1_grt.sha256
 	$(ORFS) do-5_1_grt
 
@@ -148,12 +148,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/5_3_fillcell.sha256
 # extracted wires, and repaired and routed again only where a limit is missed.
 ECO_RUN = $(ORFS_RUN)=$(CURDIR)/flow/eco.tcl
 $(FLOW_STAMPS)/5_4_eco_func.sha256: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/eco.tcl flow/layer_rc.tcl
-$(FLOW_STAMPS)/5_4_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_STAMPS)/5_4_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(FLOW_RESULTS)/5_4_eco_func.odb: $(FLOW_STAMPS)/5_4_eco_func.sha256
 	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SDC=5_1_grt.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
 
 $(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_4_eco_func.odb constraints/shift.sdc flow/eco.tcl flow/layer_rc.tcl
-$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR)
+$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/5_route.sha256
 	ECO_IN=5_4_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
 	$(ORFS) do-5_route.sdc

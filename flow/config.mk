@@ -60,6 +60,8 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/place_release.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # CLOCK TREE
 # SLVT buffers keep the insertion under 350 ps. Skew and slew in ps; a slew

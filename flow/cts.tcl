@@ -15,13 +15,16 @@ estimate_parasitics -placement
 # AXI TREE
 # The AXI registers sit near their west port and get the clock much earlier
 # than the core registers. A chain of buffers ahead of the clock mux brings
-# the AXI tree to the core tree's mean insertion at the slow corner, so the
-# hand-over between the two domains needs little hold padding.
+# the AXI tree to the core tree's mean insertion, so the hand-over between the
+# two domains needs little hold padding. The chain is matched at the fast
+# corner, where hold is timed: its small cells speed up there more than the
+# core tree's long wires, and matched at the slow corner it left the AXI tree
+# about 19 ps early at the fast one.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-set core_mean [mean_clock_arrival core_clk slow]
-set axi_mean [mean_clock_arrival axi_clk slow]
-utl::info FLW 970 [format "Before the chain: core_clk %.1f ps, axi_clk %.1f ps mean insertion at the slow corner." $core_mean $axi_mean]
+set core_mean [mean_clock_arrival core_clk fast]
+set axi_mean [mean_clock_arrival axi_clk fast]
+utl::info FLW 970 [format "Before the chain: core_clk %.1f ps, axi_clk %.1f ps mean insertion at the fast corner." $core_mean $axi_mean]
 
 set mux_input [get_pins u_axi_clk_mux.u_mux/A1]
 set mux_box [[[ord::get_db_block] findInst u_axi_clk_mux.u_mux] getBBox]
@@ -34,7 +37,7 @@ while {$core_mean - $axi_mean > $::env(CTS_AXI_TOLERANCE)} {
     lappend chain $buffer
     set mux_input [get_pins -of_objects $buffer -filter "direction == input"]
     estimate_parasitics -placement
-    set axi_mean [mean_clock_arrival axi_clk slow]
+    set axi_mean [mean_clock_arrival axi_clk fast]
 }
 if {[llength $chain]} { set_dont_touch $chain }
 utl::info FLW 972 [format "AXI delay chain of %d buffers: axi_clk %.1f ps against core_clk %.1f ps." \

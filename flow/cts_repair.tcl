@@ -15,14 +15,15 @@ report_tns
 # Both corners are loaded, so hold is repaired at the fast corner and setup at
 # the slow one in the same passes. The platform's list bars the HB delay
 # cells; hold repair may use them, since the memories' inputs need about 50 ps
-# of hold at every corner.
+# of hold at every corner. Hold repair takes the router's arguments for mending
+# only the ends that miss the margin (LAYOUT_HOLD_REPAIR_ARGS).
 set_dont_use $::env(DONT_USE_CELLS)
 
 # scan_mode is held by case analysis here and would keep its port unbuffered.
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose {*}$::env(LAYOUT_HOLD_REPAIR_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement

@@ -68,7 +68,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design -case_ports
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose {*}$::env(LAYOUT_HOLD_REPAIR_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Only new and resized cells move.

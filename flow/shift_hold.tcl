@@ -12,7 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose {*}$::env(LAYOUT_HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 estimate_parasitics -placement
