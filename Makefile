@@ -29,7 +29,7 @@ settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = 
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
 .PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails layout-picture check-layout check-layout-fails
-.PHONY: check-flow check-flow-fails function test
+.PHONY: check-flow check-flow-fails hold-report hold-report-fails function test
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
@@ -211,6 +211,54 @@ clock-report-fails:
 		$(CLOCK_RUN) > $(FLOW_WORK)/check/clock_tight.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL|CLOCK)' $(FLOW_WORK)/check/clock_tight.log; test $$status -eq 1
 	grep -q '^FAIL corner slow .*(limit 10)' $(FLOW_WORK)/check/clock_tight.log
+
+# HOLD BUFFERS
+# Each hold buffer of HOLD_DEF by the pins it feeds and what launches them,
+# with the stage that added it, found from each stage's DEF. Then the slack
+# that repair met at each group's endpoints: the tree's database before any
+# repair, timed as the flow times it (scan_en free) and in shift mode at each
+# corner. The database keeps the clock nets' layers, which a DEF loses, so only
+# the router reads it. hold-report-fails names a clock buffer as a hold buffer
+# and passes only if the report then fails on it.
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_DEF ?= $(HOLD_RESULTS)/6_final.def
+HOLD_BEFORE ?= $(HOLD_RESULTS)/4_1_cts.odb
+HOLD_WORK ?= $(FLOW_WORK)/check/hold
+HOLD_STAGES = 4_2_cts_repair=4_2_cts_repair 4_3_shift_hold=4_cts 5_1_grt=5_1_grt 5_4_eco_func=5_4_eco_func 5_5_eco_shift=5_route
+HOLD_STAGE_DEFS = $(foreach stage,$(HOLD_STAGES),$(HOLD_WORK)/$(lastword $(subst =, ,$(stage))).def)
+HOLD_ENV = HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(HOLD_WORK)/%.def: $(HOLD_RESULTS)/%.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=hold_$*_def
+
+HOLD_CLASSIFY = HOLD_SDC=constraints/func.sdc HOLD_LIBS="$(call corner_libs,FF,ff)" $(HOLD_ENV) \
+	HOLD_STAGES="$(foreach stage,$(HOLD_STAGES),$(firstword $(subst =, ,$(stage)))=$(HOLD_WORK)/$(lastword $(subst =, ,$(stage))).def)" \
+	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/hold_buffers.tcl
+
+define hold_slack
+	HOLD_DEF=$(HOLD_BEFORE) HOLD_SDC=$(3) HOLD_LIBS="$(call corner_libs,$(1),$(2))" HOLD_TABLE=$(HOLD_WORK)/buffers.tsv \
+		$(HOLD_ENV) $(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit scripts/hold_buffers.tcl > $(HOLD_WORK)/slack_$(2)_$(4).log 2>&1 \
+		|| { grep -E '^(FAIL|SLACK)' $(HOLD_WORK)/slack_$(2)_$(4).log; tail -3 $(HOLD_WORK)/slack_$(2)_$(4).log; exit 1; }
+	sed -n '/^SLACK def/,/^SLACK PASS/p' $(HOLD_WORK)/slack_$(2)_$(4).log
+endef
+
+hold-report: $(HOLD_DEF) $(HOLD_STAGE_DEFS)
+	HOLD_DEF=$(HOLD_DEF) HOLD_OUT=$(HOLD_WORK)/buffers.tsv $(HOLD_CLASSIFY) > $(HOLD_WORK)/buffers.log 2>&1 \
+		|| { grep -E '^(FAIL|HOLD)' $(HOLD_WORK)/buffers.log; tail -3 $(HOLD_WORK)/buffers.log; exit 1; }
+	sed -n '/^HOLD def/,/^HOLD PASS/p' $(HOLD_WORK)/buffers.log
+	$(call hold_slack,FF,ff,$(HOLD_RESULTS)/1_2_yosys.sdc,func)
+	$(call hold_slack,FF,ff,constraints/shift.sdc,shift)
+	$(call hold_slack,SS,ss,$(HOLD_RESULTS)/1_2_yosys.sdc,func)
+	$(call hold_slack,SS,ss,constraints/shift.sdc,shift)
+
+hold-report-fails: $(HOLD_DEF) $(HOLD_STAGE_DEFS)
+	sed -E -e '/^COMPONENTS/,/^END COMPONENTS/s/^( *- )clkbuf_leaf_3_core_clk /\1hold0 /' \
+		-e 's/\( clkbuf_leaf_3_core_clk /( hold0 /' $(HOLD_DEF) > $(HOLD_WORK)/planted.def
+	! cmp -s $(HOLD_DEF) $(HOLD_WORK)/planted.def
+	status=0; HOLD_DEF=$(HOLD_WORK)/planted.def $(HOLD_CLASSIFY) > $(HOLD_WORK)/planted.log 2>&1 || status=$$?; \
+		grep -E '^(FAIL|HOLD)' $(HOLD_WORK)/planted.log | cut -c 1-160; test $$status -eq 1
+	grep -q '^FAIL hold0 cannot be classified' $(HOLD_WORK)/planted.log
 
 # LAYOUT CHECK
 # The placed design and the flow's settings against the floorplan and scan
