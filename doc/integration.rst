@@ -3,7 +3,7 @@ Harissa-BDE integration notes
 
 Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
 
-All figures below come from the routed design of record, run ``full2`` (runs/005, commit 73eb012), unless another source is named.
+All figures below come from the routed design of record, run ``rel1`` (runs/008, commit d735b17), unless another source is named.
 
 Outline
 -------
@@ -23,7 +23,7 @@ The block's signals use M2 to M7 (M1 inside the cells) and nothing above M7. M8 
 Ports
 -----
 
-Positions are pin centres from the routed DEF of runs/005: y along the west and east edges, x along the south edge. A bus takes consecutive tracks with bit 0 lowest. The LEF is the reference. The budgets count from the mean clock arrival at the block's registers of that clock (see Clocks), with minimum delays of 0. The block was timed with ``BUFx2_ASAP7_75t_R`` driving every data input, ``BUFx4_ASAP7_75t_R`` driving the clock ports and 10 fF on every output, in both modes.
+Positions are pin centres from the routed DEF of runs/008: y along the west and east edges, x along the south edge. A bus takes consecutive tracks with bit 0 lowest. The LEF is the reference. The budgets count from the mean clock arrival at the block's registers of that clock (see Clocks), with minimum delays of 0. The block was timed with ``BUFx2_ASAP7_75t_R`` driving every data input, ``BUFx4_ASAP7_75t_R`` driving the clock ports and 10 fF on every output, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ Positions are pin centres from the routed DEF of runs/005: y along the west and 
      - 2,500 ps
      -
    * - ``phy_refclk``, ``phy_rxp``, ``phy_rxn``
-     - south, M5, x = 15.996, 19.980 and 24.012, each joined by a straight 3.0 µm wire to the PHY pin that stands back 3 µm from the edge above it; ``rxp`` and ``rxn`` are mirrored about x = 21.996
+     - south, M5, x = 15.996, 19.980 and 24.012, each joined by a straight 3.012 µm M5 wire to the PHY pin that stands back 3 µm from the edge above it; ``rxp`` and ``rxn`` are mirrored about x = 21.996
      - in
      - analog
      - not timed
@@ -182,25 +182,25 @@ The block's port budgets count from the mean clock arrival at its registers, not
      - TT
      - FF
    * - ``core_clk``, mean arrival at the registers (sign-off ``clocks``)
-     - 231.7
-     - 180.9
-     - 155.0
+     - 231.4
+     - 179.9
+     - 153.0
    * - ``axi_clk``, mean arrival at the registers (sign-off ``clocks``)
-     - 234.0
-     - 173.7
-     - 140.4
+     - 258.4
+     - 192.5
+     - 155.7
    * - ``core_clk``, latest sink (``make clock-report``)
-     - 273.4
-     - 216.1
-     - 184.6
+     - 268.6
+     - 206.0
+     - 174.6
    * - ``core_clk``, skew over all sinks (``make clock-report``)
-     - 43.7
-     - 40.2
-     - 38.7
+     - 36.9
+     - 29.7
+     - 28.5
 
 The mean arrivals are taken midway between the early and the late arrival of each register, over the registers alone. The latest sink and the skew are late arrivals with derates included, over every core-clock sink and the memories' clock pins.
 
-``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the slow corner (plan, Clock tree).
+``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the fast corner, where hold is timed, so the AXI registers are clocked 27.0 ps after the core's at SS and 2.7 ps after at FF (plan, Clock tree).
 
 The PHY recovers ``phy_rx_clk`` (62.5 MHz) from its 125 MHz reference clock inside the block. It is asynchronous to both other clocks, and every crossing is synchronized inside, so it asks nothing of the top beyond a running ``phy_refclk``.
 
@@ -223,10 +223,10 @@ Fed at those sites, the block's static drop at 0.70 V is:
      - 2.20% (15.4 mV), at the PHY
      - 0.80% (5.6 mV)
    * - VSS
-     - 1.62% (11.3 mV)
-     - 1.38% (9.7 mV)
+     - 1.61% (11.3 mV)
+     - 1.39% (9.7 mV)
 
-The drop was analysed with the workload's power at TT, 171.7 mW, of which 154.1 mW is the memories' and the PHY's stated power (sign-off ``power`` and ``ir``). That is about 245 mA on each rail.
+The drop was analysed with the workload's power at TT, 171.0 mW, of which 154.1 mW is the memories' and the PHY's stated power (sign-off ``power`` and ``ir``). That is about 244 mA on each rail.
 
 The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include, and 8 mW from its own pair, which they do not.
 
@@ -249,7 +249,7 @@ Hand-off views
 ``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds.
 
 - ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
-- ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance; without them the outputs read about 24 ps better than the flat block. The models cover functional mode only.
+- ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance; without them the outputs read about 24 ps better than the flat block (measured on the views of runs/005). The models cover functional mode only.
 - ``harissa_bde.v`` and ``harissa_bde_physical.v``: the routed netlist without and with fill, tap and decap cells.
 - ``harissa_bde_ss.spef``, ``_tt.spef``, ``_ff.spef``: the kit's extraction rules hold one model, so the three are the same extraction, as at sign-off.
 - ``harissa_bde_func.sdc`` and ``harissa_bde_shift.sdc``: the constraints as signed off. They source the sign-off command's SDC helper for the registers' mean clock arrival, from which the port budgets count, so a top that reads them needs that helper.
@@ -264,6 +264,6 @@ The memories have typical-only views, timed at every corner with a 10% derate on
 
 - every timing path that starts or ends at a memory, and the memory arcs in the block's Liberty views;
 - the memories' clock pin arrivals within the clock figures;
-- the power (154.1 mW of the 171.7 mW is the memories' and the PHY's stated power) and with it the static drop.
+- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's stated power) and with it the static drop.
 
 The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power.

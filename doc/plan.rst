@@ -241,14 +241,16 @@ Most of the difference lies in the units that came out larger than estimated:
 - the lane's response product multipliers and its 32 accumulators of 44 bits, 16 for each ray in flight;
 - the result buffer and the skid buffer behind the port registers, 715 flip-flops together.
 
-P = 4, counted but not built, gives 69,037 cells, because the loop datapath, the accumulators and the memories do not scale with P. After scan stitching, the clock tree and repair, the routed design has 88,395 placed cells (runs/005, commit 73eb012).
+P = 4, counted but not built, gives 69,037 cells, because the loop datapath, the accumulators and the memories do not scale with P. After scan stitching, the clock tree and repair, the routed design has 84,031 placed cells (runs/008, run ``rel1``, commit d735b17).
 
-The ``cells`` value of the locked limits, 104,000, is twice the first estimate. It is a ceiling and states no planned size. The sign-off size check, which counts the synthesized cells with buffers and ties aside, passed at 73,647 (runs/005).
+The ``cells`` value of the locked limits, 104,000, is twice the first estimate. It is a ceiling and states no planned size. The sign-off size check, which counts the synthesized cells with buffers and ties aside, passed at 73,647 (runs/008).
 
 Floorplan
 ---------
 
 The outline follows from the synthesized cell area: free area = cell area / 0.52, die area = free area + macros + halos + the PHY keep-out, width = 1.25 × height. Halos are counted as drawn, clipped to the die and merged where they overlap, by the same script that checks the placed design. The calibration field, two rows of eight 256x256 macros, lies flush with the west, north and east edges in four channels. In each channel the west column (MY) holds group c and the east column (R0) group c + 4, with the strip between them, and the upper row is mirrored in y (R180 and MX) so that the clock and address pins meet near the field's mid-line. The logic band below the field holds, from west to east, the PHY and its 8 µm keep-out, the receiver and FIFO, the four count macros and the AXI block, the lane, the bin stage and solver with the two previous-result macros, and the result port registers at the east edge. The die size, strip width and band height are recorded in runs/ from the first floorplan. The core, and with it the rows, stops one row (0.27 µm) inside the die's south and north edges, so that no rail lies on the die edge; the field's two rows stand 144 nm or more apart, with the lower row's edge at least 36 nm above a row boundary, so that neither the memories' wide M4 obstructions nor the rails come within spacing of each other.
+
+Over the memories M1 to M4 are obstructed and M5 and M7 run north to south, so a wire between channels has only M6 and crosses every channel on its way. During global placement each channel is therefore an exclusive region for its own calibration bank: the bank's registers and every gate whose loads, up to the next register, memory or port, lie in that bank alone (1,715 or 1,716 cells a bank, found from the netlist in ``flow/field.tcl``). Everything else is placed in the band, at a placement density of 0.68. The regions are removed before repair, so that repair, the clock tree and the ECO rounds can put buffers wherever their nets run. This took global route overflow from 381 to 99 tracks (runs/006).
 
 The power grid is M1 and M2 rails, M5 and M6 straps every 5.4 µm, M7 straps every 20 µm, M8 straps 1.8 µm wide every 6 µm and M9 straps 1.8 µm wide every 20 µm from x = 44 µm, east of the PHY's columns. VDD and VSS are fed at M9 bump sites on every other strap of each rail, 40 µm apart, in rows every 40 µm from y = 20 µm; the pin stage lists them for sign-off.
 
@@ -259,9 +261,9 @@ The core clock enters on the south edge beside the PHY (``core_clk`` at x = 46.0
 
 No separate trunk was built. An earlier version of this plan carried the clock on a trunk of our own, east along the band and north up each of the four channels to the field's mid-line, with the result port registers tapped early. The builder's tree meets both targets without it, for three reasons:
 
-- SLVT buffers with leaves of up to 32 sinks reach the farthest sinks, about half a millimetre from the pin, in six to eight levels, 76.6 ps inside the insertion limit at SS;
+- SLVT buffers with leaves of up to 32 sinks reach the farthest sinks, about half a millimetre from the pin, in seven or eight levels, 81.4 ps inside the insertion limit at SS;
 - the builder balances every level from the pin, so the skew stays near half its limit at every corner and the memories' clock pins fall inside the spread of the flip-flops;
-- the port budgets count from the registers' mean clock arrival (see Result port budget), so the result port registers need to sit near the mean, not early, and they do (within 4.5 ps).
+- the port budgets count from the registers' mean clock arrival (see Result port budget), so the result port registers need to sit near the mean, not early, and they do (within 4.1 ps).
 
 Settings
 ~~~~~~~~
@@ -290,23 +292,23 @@ The builder's settings stand in ``flow/config.mk`` (CLOCK TREE).
      - clock wires on M5, 19 Ω/µm
      - the tree is routed on M5 and above; the platform's estimate of 51 Ω/µm overstates it
 
-In runs/005 the builder placed 553 clock buffers, 485 of them leaf buffers, with six to eight levels from the pin.
+In runs/008 the builder placed 487 clock buffers, 423 of them leaf buffers, with seven or eight levels from the pin.
 
-The AXI registers sit near their west port, and their tree alone reached them at 92.0 ps mean against the core's 239.4 ps (slow corner, estimated wires, runs/005). ``flow/cts.tcl`` therefore puts a chain of ``BUFx2`` SLVT cells ahead of the AXI clock mux and adds one at a time until the AXI tree's mean insertion is within 10 ps of the core tree's at the slow corner (``CTS_AXI_TOLERANCE``). In runs/005 the chain has ten buffers and brought the AXI tree to 238.9 ps. Repair leaves the chain alone. Matching the two trees keeps the hold padding on the hand-over between the domains small.
+The AXI registers sit near their west port, and their tree alone reached them at 50.2 ps mean against the core's 161.7 ps (fast corner, estimated wires, runs/008). ``flow/cts.tcl`` therefore puts a chain of ``BUFx2`` SLVT cells ahead of the AXI clock mux and adds one at a time until the AXI tree's mean insertion is within 10 ps of the core tree's at the fast corner (``CTS_AXI_TOLERANCE``). In runs/008 the chain has twelve buffers and brought the AXI tree to 156.6 ps. Repair leaves the chain alone. Matching the two trees keeps the hold padding on the hand-over between the domains small, and the match is made at the fast corner because hold is timed there. Matched at the slow corner (runs/005) the chain's small cells sped up more than the core tree's long wires, and the AXI tree arrived 13.6 ps early at FF (runs/007).
 
 Budgets
 ~~~~~~~
 
 The specification allows 350 ps of insertion from the corner pin and 80 ps of skew over every core-clock sink, memory clock pins included, at each corner.
 
-- Insertion. The farthest sinks lie up to 263 µm east and 248 µm north of the pin, about half a millimetre of wire. With leaves of up to 32 sinks the builder needs six to eight levels for about 12,000 sinks, and a gated register has the clock gate as one more stage. With the 5% late derate, 350 ps leaves 333 ps of delay for nine stages, 37 ps for each stage with its wire. The RVT buffers' 41 to 56 ps a level did not fit. SLVT buffers did, at 235 to 268 ps on estimated wires (runs/003).
+- Insertion. The farthest sinks lie up to 263 µm east and 248 µm north of the pin, about half a millimetre of wire. With leaves of up to 32 sinks the builder needs seven or eight levels for about 12,000 sinks, and a gated register has the clock gate as one more stage. With the 5% late derate, 350 ps leaves 333 ps of delay for nine stages, 37 ps for each stage with its wire. The RVT buffers' 41 to 56 ps a level did not fit. SLVT buffers did, at 235 to 268 ps on estimated wires (runs/003).
 - Skew. The builder balances to 40 ps. The other 40 ps cover what the builder does not see, the routed wires against the M5 estimate and the legalization of its buffers.
 - Port registers. Sign-off holds every port register within 5% of the period of its clock's mean arrival, 55.6 ps for ``core_clk`` and 111.1 ps for ``axi_clk``.
 
 Result port budget
 ~~~~~~~~~~~~~~~~~~
 
-The result stream has 610 ps of output delay outside the block (``constraints/func.sdc``), counted from the clock arrival at a register that sits at the registers' mean arrival, as the constraints are read again behind the tree. With 35 ps of setup uncertainty, 1,111 − 610 − 35 = 466 ps are left for the block. The late derate of 5% falls on the port register's clock and on the reference register's clock alike, so only their difference counts. The worst result output in runs/005 spends the budget as follows (``m_axis_res_tvalid``, func mode, SS, extracted parasitics):
+The result stream has 610 ps of output delay outside the block (``constraints/func.sdc``), counted from the clock arrival at a register that sits at the registers' mean arrival, as the constraints are read again behind the tree. With 35 ps of setup uncertainty, 1,111 − 610 − 35 = 466 ps are left for the block. The late derate of 5% falls on the port register's clock and on the reference register's clock alike, so only their difference counts. The worst result output in runs/008 spends the budget as follows (``m_axis_res_tvalid``, func mode, SS, extracted parasitics). Sign-off's report gives the slack and the clock arrivals but not the path's stages, so the path is taken as a whole:
 
 .. list-table::
    :header-rows: 1
@@ -316,22 +318,18 @@ The result stream has 610 ps of output delay outside the block (``constraints/fu
    * - Period less the output delay and the setup uncertainty
      - 466.0
    * - Port register's clock against the reference register's
-     - −3.6
-   * - Clock to output (port flip-flop and its inverter)
-     - 191.2
-   * - Reset gate (the raw core reset forces ``tvalid`` low)
-     - 42.5
-   * - Port buffer and its wire to the pin
-     - 45.6
+     - −1.8
+   * - Port register to the pin (clock to output, the reset gate that forces ``tvalid`` low, port buffer and wire), by difference
+     - 228.0
    * - Slack
-     - 190.3
+     - 239.8
 
-Counted from the clock port's edge instead, as the earlier version of this plan had it, the 350 ps insertion with 5% OCV would take 367.5 ps and leave 98.5 ps for the 279.3 ps of this path, which is why that version tapped the port registers early. Because the budget counts from the mean arrival, the top balances its clock to the block's insertion (integration notes, Clocks).
+Counted from the clock port's edge instead, as the earlier version of this plan had it, the 350 ps insertion with 5% OCV would take 367.5 ps and leave 98.5 ps for the 228.0 ps of this path, which is why that version tapped the port registers early. Because the budget counts from the mean arrival, the top balances its clock to the block's insertion (integration notes, Clocks).
 
 Measured
 ~~~~~~~~
 
-The figures below come from ``make clock-report`` on the routed DEF with extracted parasitics, over 11,923 core-clock sinks with 22 memory clock pins, and from the sign-off ``clocks`` check, both on the layout of runs/005 (commit 73eb012). A sink's arrival in the clock report is its late arrival, derates included.
+The figures below come from ``make clock-report`` on the routed DEF with extracted parasitics, over 11,923 core-clock sinks with 22 memory clock pins, and from the sign-off ``clocks`` check, both on the layout of runs/008 (run ``rel1``, commit d735b17). A sink's arrival in the clock report is its late arrival, derates included.
 
 .. list-table::
    :header-rows: 1
@@ -342,47 +340,47 @@ The figures below come from ``make clock-report`` on the routed DEF with extract
      - FF
      - Limit
    * - Insertion, latest sink
-     - 273.4
-     - 216.1
-     - 184.6
+     - 268.6
+     - 206.0
+     - 174.6
      - 350
    * - Skew over all sinks
-     - 43.7
-     - 40.2
-     - 38.7
+     - 36.9
+     - 29.7
+     - 28.5
      - 80
    * - Mean arrival
-     - 249.7
-     - 191.3
-     - 160.0
+     - 249.2
+     - 190.3
+     - 157.9
      -
    * - Memory clock pins
-     - 250.5 to 272.9
-     - 190.0 to 214.3
-     - 157.0 to 184.1
+     - 244.3 to 265.2
+     - 188.3 to 205.3
+     - 156.8 to 173.4
      -
    * - Result port registers, farthest from the mean
-     - −4.5
-     - −1.8
-     - +1.1
+     - −4.1
+     - −1.5
+     - +2.1
      -
    * - AXI registers' mean arrival
-     - 251.0
-     - 183.9
-     - 146.4
+     - 277.5
+     - 204.1
+     - 162.7
      -
    * - Port skew, ``core_clk`` (sign-off)
-     - 16.2
-     - 12.8
-     - 10.1
+     - 10.8
+     - 8.9
+     - 8.9
      - 55.6
    * - Port skew, ``axi_clk`` (sign-off)
-     - 10.1
-     - 9.0
-     - 8.4
+     - 0.8
+     - 0.7
+     - 0.7
      - 111.1
 
-The clock slew at register clock pins is 41.1 ps at TT (sign-off, limit 60 ps). The AXI tree is matched at the slow corner and arrives 7.4 ps earlier than the core's mean at TT and 13.6 ps earlier at FF. Those paths are timed at every corner with the hand-over's own uncertainty (see Margins).
+The clock slew at register clock pins is 44.4 ps at TT (sign-off, limit 60 ps), and 42.7 ps in the clock report. The AXI tree is matched at the fast corner and arrives 4.8 ps later than the core's mean at FF, 13.8 ps later at TT and 28.3 ps later at SS. Those paths are timed at every corner with the hand-over's own uncertainty (see Margins).
 
 Margins
 -------
@@ -416,16 +414,20 @@ Setup is checked with 35 ps of uncertainty and hold with 10 ps, as the specifica
      - repair after the tree
      - the routed ``scan_mode`` tree came out 10% over the slew limit that repair had met on estimated wires (runs/004)
 
-The 5 ps before routing does not hold after it. The first routed design still missed shift hold by up to 14 ps at FF (runs/004), and a margin of 25 ps before routing took 7,036 hold buffers (runs/005). We therefore repair hold again after routing, on extracted wires, with the constraints read again over them as sign-off reads them. On the worst shift hold path that extraction and sign-off's differed by 0.06 ps, so 3 ps covers the difference fifty times over. In runs/005 the func round found +3.26 ps and changed nothing, and the shift round took −12.05 ps to +7.62 ps with 241 hold buffers. The memories' inputs need about 50 ps of hold at every corner, so the HB delay cells, which the platform bars, are freed for hold repair.
+The 5 ps before routing does not hold after it. The first routed design still missed shift hold by up to 14 ps at FF (runs/004), and a margin of 25 ps before routing took 7,036 hold buffers (runs/005). We therefore repair hold again after routing, on extracted wires, with the constraints read again over them as sign-off reads them. In runs/008 the func round took −2.12 ps to +3.28 ps with 8 hold buffers, and the shift round found +3.28 ps and changed nothing. The memories' inputs need about 50 ps of hold at every corner, so the HB delay cells, which the platform bars, are freed for hold repair.
 
-Sign-off on runs/005 (commit 73eb012) found +37.4 ps of setup slack (func SS, ``axi_rst_n`` to ``s_axil_rvalid``), +63.8 ps from register to register, and +7.5 ps of hold (FF). The worst slew is 277 ps at SS, against 320 ps.
+Every hold repair, after the tree, on global routes and in the ECO rounds, mends only the ends that miss its margin. The router's repair otherwise also pads ends that already meet it, and that padding was most of the 4,984 hold buffers of runs/005 (runs/007). With this and the AXI chain matched at the fast corner, the layout of runs/008 carries 1,432 hold buffers: 837 after the tree, 111 in shift mode, 476 on global routes and 8 in the ECO rounds (runs/007).
+
+Sign-off on runs/008 (run ``rel1``, commit d735b17) found +37.2 ps of setup slack (func SS, ``axi_rst_n`` to ``s_axil_rvalid``), +66.7 ps from register to register, and +2.3 ps of hold (FF, ``u_cal_bank3.line[237]`` to ``wd_in[237]`` of its memory, in both modes). The worst slew is 265 ps at SS, against 320 ps.
+
+The sign-off hold margin is thin. The ECO rounds repair up to 3 ps on their own extraction, and sign-off's extraction differs from it by a few ps. In runs/007 sign-off put an AXI leaf 3.8 ps later than the ECO round did, far more than the 0.06 ps that runs/005 saw on a register path. A 7 ps ECO margin gave +3.7 ps for 126 more hold buffers on the design of runs/005 (runs/007), and the margin was left at 3 ps.
 
 Static drop
 ~~~~~~~~~~~
 
 The specification allows 3% of static drop on each rail, 21.0 mV of the 0.70 V supply. VDD and VSS are fed at M9 bump sites on every other M9 strap of their rail, 40 µm apart, in six rows 40 µm apart from y = 20 µm. The VDD sites stand at x = 54 to 294 µm and the VSS sites at x = 44 to 284 µm, 42 sites on each rail. The M9 straps start at x = 44 µm, out of the PHY's columns, so the field's west column, the PHY and the west end of the band draw through M8 alone. That region set the grid: at 1.6 µm every 10 µm M8 left 5.5% of drop at the PHY (runs/004), and at 1.8 µm every 6 µm it holds the worst drop inside the budget.
 
-The drop analysis takes the workload's power at TT, 171.7 mW, in which the memories and the PHY count with their stated power (5 mW a 256x256 memory, 2 mW a 256x64 memory, 3 mW the PHY on VDD). That is 245 mA at 0.70 V, about 5.8 mA a site. Sign-off ``ir`` on runs/005 found:
+The drop analysis takes the workload's power at TT, 171.0 mW, in which the memories and the PHY count with their stated power (5 mW a 256x256 memory, 2 mW a 256x64 memory, 3 mW the PHY on VDD). That is 244 mA at 0.70 V, about 5.8 mA a site. Sign-off ``ir`` on runs/008 found:
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +441,9 @@ The drop analysis takes the workload's power at TT, 171.7 mW, in which the memor
      - at the PHY, (17.5, 30) µm
      - 0.80% (5.6 mV)
    * - VSS
-     - 1.62% (11.3 mV)
-     - in channel 0's strip, (34.7, 162.8) µm
-     - 1.38% (9.7 mV)
+     - 1.61% (11.3 mV)
+     - in channel 0's strip, (35.0, 162.8) µm
+     - 1.39% (9.7 mV)
 
 What is left of each rail's 3% is the share for the levels above the block. Both figures rest on the memories' and the PHY's stated power and are estimates.
 
@@ -457,37 +459,37 @@ Every port budget counts from the mean clock arrival of its domain's registers a
      - Clock
      - Delay outside (in, out)
      - Left in the block
-     - Worst slack, setup and hold (runs/005)
+     - Worst slack, setup and hold (runs/008)
    * - AXI4-Lite inputs
      - ``axi_clk``
      - 1,000 ps (specification)
      - 1,187 ps less the setup time
-     - +723.6 ps (SS), +13.1 ps (FF)
+     - +742.9 ps (SS), +25.2 ps (FF)
    * - AXI4-Lite outputs
      - ``axi_clk``
      - 1,000 ps
      - 1,187 ps
-     - +922.4 ps (SS), +58.9 ps (FF)
+     - +970.6 ps (SS), +60.1 ps (FF)
    * - ``m_axis_res_tready``
      - ``core_clk``
      - 610 ps (specification)
      - 466 ps less the setup time
-     - +167.8 ps (SS), +20.3 ps (FF)
+     - +149.5 ps (SS), +28.0 ps (FF)
    * - Result outputs
      - ``core_clk``
      - 610 ps
      - 466 ps
-     - setup in Result port budget, +85.2 ps (FF)
+     - setup in Result port budget, +53.6 ps (FF)
    * - ``scan_in`` in func
      - ``core_clk``
      - 278 ps, a quarter of the period
      - 798 ps less the setup time
-     - +544.9 ps (SS), +9.4 ps (FF)
+     - +413.3 ps (SS), +15.5 ps (FF)
    * - Every timed port in shift
      - ``scan_clk``
      - 2,500 ps, a quarter of the shift period
      - 7,465 ps
-     - +4,463.5 ps (SS, ``scan_mode`` to ``scan_out[12]``), +13.0 ps (FF)
+     - +4,491.2 ps (SS, ``scan_mode`` to ``scan_out[12]``), +15.4 ps (FF)
    * - ``axi_rst_n`` to the AXI ready and valid outputs
      - asynchronous
      - 1,000 ps of output delay within 1,111 ps
@@ -497,12 +499,12 @@ Every port budget counts from the mean clock arrival of its domain's registers a
      - asynchronous
      - 610 ps of output delay within 1,111 ps
      - 501 ps
-     - +273.0 ps (SS)
+     - +150.7 ps (SS)
 
-The ``scan_out`` ports also carry 278 ps in func, but they are held low there through their AND with ``scan_mode``, so no path reaches them. The raw resets also reach the reset synchronizers within 1,111 ps, and the PHY's lock, status, configuration and link reset are bounded to 1,111 ps in the same way (``constraints/func.sdc``). The slack figures are sign-off's ``slack`` check of runs/005 (commit 73eb012), in both modes and at all three corners.
+The ``scan_out`` ports also carry 278 ps in func, but they are held low there through their AND with ``scan_mode``, so no path reaches them. The raw resets also reach the reset synchronizers within 1,111 ps, and the PHY's lock, status, configuration and link reset are bounded to 1,111 ps in the same way (``constraints/func.sdc``). The slack figures are read from sign-off's timing of runs/008 (run ``rel1``, commit d735b17), in both modes and at all three corners, as the worst endpoint whose worst path starts or ends at a port of the interface.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73eb012. The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
