@@ -409,9 +409,15 @@ $(VIEWS_WORK)/harissa_bde.spef: $(FLOW_RESULTS)/6_final.def flow/views_parasitic
 $(VIEWS_DIR)/harissa_bde_%.spef: $(VIEWS_WORK)/harissa_bde.spef
 	cp $< $@
 
+# The models stand for functional mode, where scan_en is held at 0 and no
+# flop samples its scan input, so the scan inputs carry nothing there. Their
+# paths are cut for the models and for the flat timing they are checked
+# against: two chains start on receiver flops, whose only paths from the
+# port lie under the core-to-receiver exception, which a model leaves out.
 $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+	echo 'set_false_path -from [get_ports scan_in*]' >> $@
 
 $(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(VIEWS_WORK)/func_model.sdc \
 	flow/views_corner.tcl $(LAYOUT_SIGNOFF_TIMING)
