@@ -430,9 +430,11 @@ $(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/hariss
 # MODEL CHECK
 # At each corner, every port's worst setup and hold slack with the block as
 # its model in a test top, against the flat routed block's on the same
-# constraints and parasitics. check-views-fails makes the late clock to output
-# arc of m_axis_res_tvalid 3 ps slower in a copy of the slow model, and passes
-# only if the check then fails on that port alone.
+# constraints and parasitics. check-views-fails makes every arc of
+# m_axis_res_tvalid 3 ps slower in a copy of the slow model, since its worst
+# path may come from the clock or through the reset gate, and passes only if
+# the check then fails on that port, and on core_rst_n alone beside it, whose
+# worst path ends there.
 MODEL_TOLERANCE_PS ?= 2
 cell_libs = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=$(VIEWS_WORK)/func_model.sdc \
@@ -454,11 +456,11 @@ $(addprefix check-model-,$(VIEW_CORNERS)): check-model-%: $(VIEWS_WORK)/flat_%.t
 		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log; exit $$status
 
 check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
-	tclsh scripts/plant_arc.tcl $(VIEWS_DIR)/harissa_bde_ss.lib $(VIEWS_WORK)/planted_ss.lib m_axis_res_tvalid 2 3
+	tclsh scripts/plant_arc.tcl $(VIEWS_DIR)/harissa_bde_ss.lib $(VIEWS_WORK)/planted_ss.lib m_axis_res_tvalid all 3
 	status=0; $(call model_check,ss,$(VIEWS_WORK)/planted_ss.lib) > $(VIEWS_WORK)/planted.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/planted.log; test $$status -eq 1
 	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
-	test $$(grep -cE 'FAIL$$' $(VIEWS_WORK)/planted.log) -eq 1
+	! grep -E 'FAIL$$' $(VIEWS_WORK)/planted.log | grep -Ev '^(m_axis_res_tvalid|core_rst_n) '
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow

@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# Copies a timing model with one arc made slower: every cell delay of the
-# pin's timing group number GROUP (from 1) grows by DELTA in the model's unit.
+# Copies a timing model with one pin's arcs made slower: every cell delay of
+# the pin's timing group number GROUP (from 1), or of all its groups (all),
+# grows by DELTA in the model's unit.
 # Usage: plant_arc.tcl MODEL COPY PIN GROUP DELTA
 lassign $argv model copy pin group delta
 
@@ -20,7 +21,7 @@ foreach line $lines {
         set groups 0
     }
     if {$inside && [regexp {^\s*timing\s*\(\)} $line]} { incr groups }
-    if {$inside && $groups == $group && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} { set table 1 }
+    if {$inside && $groups > 0 && ($group eq "all" || $groups == $group) && [regexp {^\s*cell_(rise|fall)\s*\(} $line]} { set table 1 }
     if {$table && [regexp {values\s*\(} $line]} { set rows 1 }
     if {$rows} {
         set parts [split $line \"]
