@@ -69,3 +69,31 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 381 tracks over the adjusted capacity on 380 edges (global route)
      - 0 router, sign-off DRC passed
      - 12,902
+   * - `006 <006-field-channels.rst>`_ field
+     - 673b257
+     - global route, routed trials
+     - +34.1 (global route)
+     -
+     -
+     - 99 tracks on 99 edges (from 381)
+     - 0 router
+     -
+   * - `007 <007-hold-buffers.rst>`_
+     - e7d5c80
+     - GDS, hold buffers 4,466 to 1,432
+     - +37.0 (ECO round)
+     -
+     - +3.3 (ECO round)
+     - 94 tracks on 94 edges
+     - 0 router
+     -
+   * - `008 <008-signed-off.rst>`_ rel1
+     - d735b17
+     - GDS, views, whole sign-off (PASS)
+     - +37.2
+     - 0
+     - +2.3
+     - 94 tracks on 94 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,741
+
