@@ -4,7 +4,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). The block is signed off: `make signoff` gives SIGNOFF PASS, with every own check passing (see Status and Release 1.0). The RTL is frozen (see RTL freeze).
+The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). The whole sign-off gives SIGNOFF PASS on this layout (runs/008), and the own checks pass on it (see Status). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
