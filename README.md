@@ -4,7 +4,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). The whole sign-off gives SIGNOFF PASS on this layout (runs/008), and the own checks pass on it (see Status). The RTL is frozen (see RTL freeze).
+The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). This is release 1.0, signed off at commit b8359fb (tag `v1.0`) by run `rel2` (runs/009): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS with the release bars, the record check matched every figure of runs/008, and every own check passed (see Release 1.0 and Status). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -84,6 +84,10 @@ Other targets: `make synth`, `make synth-p4` (the count at P = 4), `make floorpl
 ## Hand-off views
 
 `make views` writes into `build/views`, from the routed database: the merged, filled GDS with the memories and the PHY as empty cells; the abstract LEF (pins on their layers and sides, obstructions on M1 to M7, the M8 and M9 supplies with the bump sites and the PHY's VDDA and VSSA feeds); a Liberty timing model at SS, TT and FF, each written in a session of its own from the functional constraints without `set_driving_cell`; the routed netlist with and without physical cells; SPEF for each corner; and the SDC of each mode. The LEF and the three Liberty files are committed under `views/`, and sign-off's `rebuilt` check compares them with those it rebuilds. `doc/integration.rst` gives the outline, the ports and their budgets, the clocks, power, resets, scan and the use of the views.
+
+## Release 1.0
+
+Release 1.0 is commit b8359fb, tagged `v1.0`. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel2`, runs/009, 47 minutes): the sign-off command gave `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` as a release run, its record check matched the 17 figures of `runs/signoff.csv`, and the clock report, layout check, scan shift, four-state reset simulation and timing model check passed (`SIGN-OFF RUN PASSED`). The figures in the table above are those of runs/008, which runs/009 repeated. The test command passed on the same commit in 13 min 18 s. The hand-off views of the release are the ones committed under `views/` and rebuilt by `make views`; `doc/plan.rst` and `doc/integration.rst` give the same figures.
 
 ## RTL freeze
 
