@@ -462,6 +462,38 @@ check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
 	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
 	! grep -E 'FAIL$$' $(VIEWS_WORK)/planted.log | grep -Ev '^(m_axis_res_tvalid|core_rst_n) '
 
+# ECO: RAY_FLAGS
+# Release 1.0's RTL, bench, model and cases stay as they are. The change is a
+# set of patches in eco/ray_flags, applied in name order to a copy under
+# build/eco/ray_flags, whose cases the patched model writes again and whose
+# design.json names the copy. The copy is synthesized with the settings of 1.0.
+ECO = ray_flags
+ECO_DIR = build/eco/$(ECO)
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES = rtl tb model tests
+ECO_CONFIG = signoff/harissa_bde_$(ECO).toml
+
+.PHONY: eco-copy eco-synth
+
+eco-copy: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(shell find $(ECO_SOURCES) -type f | sort),$(ECO_PATCHES))
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
+	rm -rf $(ECO_DIR)/copy.new && mkdir -p $(ECO_DIR)/copy.new
+	cp -r $(ECO_SOURCES) $(ECO_DIR)/copy.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy.new < $$patch || exit 1; done
+	cd $(ECO_DIR)/copy.new && python3 model/gen_cases.py > /dev/null
+	rm -rf $(ECO_DIR)/copy && mv $(ECO_DIR)/copy.new $(ECO_DIR)/copy
+	python3 -c 'import json, sys; d = json.load(open("design.json")); c = sys.argv[1] + "/"; \
+		d["files"] = [c + f for f in d["files"]]; b = d["bench"]; b["files"] = [c + f for f in b["files"]]; \
+		b["data"] = [c + f for f in b["data"]]; d["model"] = c + d["model"]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR)/copy $@
+
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
