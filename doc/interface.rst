@@ -153,6 +153,11 @@ Address map
      - RW
      - 0
      - [15:0] falling edges of the PHY lock seen while the link runs, saturating. A write clears it.
+   * - 0x00028
+     - ``RAY_FLAGS``
+     - RW
+     - 0
+     - [15:0] rays that left with ``failed`` set, [31:16] rays that left with ``saturated`` set, each saturating at 65,535. A ray with both flags counts in both fields. A write of any value clears both fields. Release 1.1 and later; in release 1.0 the address is unmapped.
    * - 0x00040
      - ``PHY_CTRL``
      - RW
@@ -224,6 +229,8 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - 63:57
      - View index: the number of views started since the core reset, modulo 128
 
+From release 1.1, ``RAY_FLAGS`` counts the rays whose beat 0 carries ``failed`` or ``saturated``. A ray is counted when its beat 0 is transferred at the port, not when it enters the eight-beat buffer, so a ray that waits behind a low ``tready`` is not counted yet. The count reaches the register one core cycle after the transfer. A read returns the count as it stands when the core executes the access. ``RAY_FLAGS`` is a core register like the frame counters: ``core_rst_n`` alone clears it, and ``axi_rst_n`` alone leaves it as it is.
+
 Count frames
 ------------
 
@@ -266,6 +273,8 @@ Requests that meet
      - Results wait in the buffer; the engine holds at the next ray-pair boundary and the count buffers fill, after which new frames are dropped and counted
    * - Clear of ``LOOP_STATUS``, ``VIEW_COUNT`` or a frame counter and an event in the same cycle
      - The clear wins; the event is lost
+   * - Clear of ``RAY_FLAGS`` in the cycle where a ray's count reaches it (the cycle after its beat 0 is transferred)
+     - The clear wins; that ray is counted in neither field
    * - SOF in the cycle where the engine releases a buffer
      - The SOF may claim the released buffer
    * - SOF of a new frame that cuts the open frame short
