@@ -494,6 +494,96 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
 
+# ECO LAYOUT
+# The stages below start from the routed, filled database of the release
+# (FLOW_VARIANT base) and write the variant ray_flags. The cones come from the
+# synthesized netlists of the release and of the copy. Each ECO round is timed
+# on sign-off's extraction of the layout before it, written by the same script
+# as the views' parasitics.
+ECO_VARIANT = $(ECO)
+ECO_BASE = $(FLOW_WORK)/results/asap7/harissa_bde/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/harissa_bde/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/harissa_bde/$(ECO_VARIANT)
+ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_HOLD_TARGET = 5
+ECO_LEAF_SINKS = 4
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_OUTLINE)
+ECO_RUN = ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+	$(ECO_ORFS) ECO_HOLD_MARGIN=$(ECO_HOLD_TARGET) run RUN_SCRIPT
+ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+
+.PHONY: eco-cones eco-layout eco-gds
+
+$(ECO_STAMPS)/cones.sha256: $(SYNTH_DIR)/harissa_bde.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def scripts/eco_cones.py
+$(ECO_STAMPS)/cones.sha256: STAGE_SETTINGS =
+$(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones.sha256
+	python3 scripts/eco_cones.py $(SYNTH_DIR)/harissa_bde.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def $@.new \
+		--lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --lib $(ECO_LIBS) > $(ECO_DIR)/cones.log
+	head -n 1 $(ECO_DIR)/cones.log
+	mv $@.new $@
+
+# Both syntheses first, each of which runs again only when its inputs change.
+eco-cones: eco-synth synth
+	$(MAKE) --no-print-directory $(ECO_DIR)/cones.tcl
+
+$(ECO_STAMPS)/%.sha256: FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
+
+# Insertion: the cones, placement beside what they connect to, clock leaves,
+# scan chains, repair of the added cells and routing of the changed nets.
+$(ECO_STAMPS)/5_eco_insert.sha256: $(ECO_BASE)/6_final.odb $(ECO_DIR)/cones.tcl flow/eco_insert.tcl flow/eco_fill.tcl flow/area.tcl
+$(ECO_STAMPS)/5_eco_insert.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_LEAF_SINKS)
+$(ECO_RESULTS)/5_eco_insert.odb: $(ECO_STAMPS)/5_eco_insert.sha256
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(ECO_BASE)/4_shift.sdc $(ECO_RESULTS)/4_shift.sdc
+	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_IN=5_0_start.odb ECO_OUT=5_eco_insert.odb ECO_SDC=5_1_grt.sdc $(ECO_RUN)=$(CURDIR)/flow/eco_insert.tcl RUN_LOG_NAME_STEM=5_eco_insert
+
+# Sign-off's extraction of a stage's layout.
+$(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def
+
+$(ECO_RESULTS)/%.spef: $(ECO_RESULTS)/%.def flow/views_parasitics.tcl flow/layer_rc.tcl
+	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$< VIEWS_LIBS="$(call corner_libs,TT,tt)" VIEWS_LAYER_RC=flow/layer_rc.tcl \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_SPEF=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/views_parasitics.tcl > $(ECO_REPORTS)/$*_parasitics.log 2>&1 \
+		|| { tail -20 $(ECO_REPORTS)/$*_parasitics.log; exit 1; }
+	mv $@.new $@
+
+# A round in each mode, hold repaired to ECO_HOLD_TARGET.
+$(ECO_STAMPS)/5_eco_func.sha256: $(ECO_RESULTS)/5_eco_insert.odb $(ECO_RESULTS)/5_eco_insert.spef flow/eco_round.tcl flow/eco_fill.tcl
+$(ECO_STAMPS)/5_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(ECO_RESULTS)/5_eco_func.odb: $(ECO_STAMPS)/5_eco_func.sha256
+	ECO_IN=5_eco_insert.odb ECO_OUT=5_eco_func.odb ECO_SDC=5_1_grt.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_insert.spef \
+		$(ECO_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_func
+
+$(ECO_STAMPS)/5_route.sha256: $(ECO_RESULTS)/5_eco_func.odb $(ECO_RESULTS)/5_eco_func.spef constraints/shift.sdc flow/eco_round.tcl flow/eco_fill.tcl
+$(ECO_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/5_route.sha256
+	ECO_IN=5_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_func.spef \
+		$(ECO_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_shift
+
+# The final database, DEF, netlist, parasitics and GDS, as for the release.
+$(ECO_STAMPS)/6_final.sha256: $(ECO_RESULTS)/5_route.odb flow/layer_rc.tcl
+$(ECO_STAMPS)/6_final.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES)
+$(ECO_RESULTS)/6_final.def: $(ECO_STAMPS)/6_final.sha256
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_STAMPS)/6_final_gds.sha256: $(ECO_RESULTS)/6_final.def
+$(ECO_STAMPS)/6_final_gds.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|FINISH)
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/6_final_gds.sha256
+	$(ECO_ORFS) do-gds
+
+eco-layout: eco-cones
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+
+eco-gds: eco-layout
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
