@@ -3,7 +3,7 @@ Harissa-BDE integration notes
 
 Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
 
-These notes belong to release 1.0 (commit b8359fb, tag ``v1.0``), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17). All figures below come from that run unless another source is named.
+These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17). All figures below come from that run unless another source is named.
 
 Outline
 -------

@@ -506,5 +506,5 @@ The ``scan_out`` ports also carry 278 ps in func, but they are held low there th
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, tag ``v1.0``, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
 

@@ -1,7 +1,7 @@
 009 Release 1.0
 ===============
 
-A clean clone of commit b8359fb (tag ``v1.0``) ran ``make signoff SIGNOFF_ARGS=--release`` in 47 min 12 s (run ``rel2``): synthesis through the routed, filled GDS and the hand-off views on the default 4 threads, ``signoff run signoff/harissa_bde.toml --release`` in both modes with ``-j 6``, then the own checks on the routed layout. The run was not given ``--record``, so the record check compared its figures with ``runs/signoff.csv`` of runs/008, and passed on all 17. The layout is the one of runs/008: the flow's inputs did not change after e7d5c80.
+A clean clone of commit b8359fb, release 1.0, ran ``make signoff SIGNOFF_ARGS=--release`` in 47 min 12 s (run ``rel2``): synthesis through the routed, filled GDS and the hand-off views on the default 4 threads, ``signoff run signoff/harissa_bde.toml --release`` in both modes with ``-j 6``, then the own checks on the routed layout. The run was not given ``--record``, so the record check compared its figures with ``runs/signoff.csv`` of runs/008, and passed on all 17. The layout is the one of runs/008: the flow's inputs did not change after e7d5c80.
 
 Verdicts
 --------

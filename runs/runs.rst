@@ -97,7 +97,7 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 0 router, sign-off DRC and LVS passed
      - 12,741
    * - `009 <009-release-1.0.rst>`_ rel2
-     - b8359fb (v1.0)
+     - b8359fb (release 1.0)
      - clean build, views, whole sign-off with the release bars (PASS)
      - +37.2
      - 0

@@ -4,7 +4,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). This is release 1.0, signed off at commit b8359fb (tag `v1.0`) by run `rel2` (runs/009): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS with the release bars, the record check matched every figure of runs/008, and every own check passed (see Release 1.0 and Status). The RTL is frozen (see RTL freeze).
+The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). This is release 1.0, commit b8359fb, signed off by run `rel2` (runs/009): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS with the release bars, the record check matched every figure of runs/008, and every own check passed (see Release 1.0 and Status). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ Other targets: `make synth`, `make synth-p4` (the count at P = 4), `make floorpl
 
 ## Release 1.0
 
-Release 1.0 is commit b8359fb, tagged `v1.0`. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel2`, runs/009, 47 minutes): the sign-off command gave `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` as a release run, its record check matched the 17 figures of `runs/signoff.csv`, and the clock report, layout check, scan shift, four-state reset simulation and timing model check passed (`SIGN-OFF RUN PASSED`). The figures in the table above are those of runs/008, which runs/009 repeated. The test command passed on the same commit in 13 min 18 s. The hand-off views of the release are the ones committed under `views/` and rebuilt by `make views`; `doc/plan.rst` and `doc/integration.rst` give the same figures.
+Release 1.0 is commit b8359fb. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel2`, runs/009, 47 minutes): the sign-off command gave `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` as a release run, its record check matched the 17 figures of `runs/signoff.csv`, and the clock report, layout check, scan shift, four-state reset simulation and timing model check passed (`SIGN-OFF RUN PASSED`). The figures in the table above are those of runs/008, which runs/009 repeated. The test command passed on the same commit in 13 min 18 s. The hand-off views of the release are the ones committed under `views/` and rebuilt by `make views`; `doc/plan.rst` and `doc/integration.rst` give the same figures.
 
 ## RTL freeze
 
