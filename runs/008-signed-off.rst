@@ -56,7 +56,7 @@ Sign-off
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS harissa_bde: 30 passed; not applicable: frozen, antenna, levels, record
 
-The record check wrote the run's figures to ``runs/signoff.csv``, committed with this record. Against runs/005 the wire length fell from 1.086 to 1.050 m, the cell area from 12,902 to 12,741 µm² and the hold slack from +7.5 to +2.3 ps. The excepted endpoints rose from 208 to 334; the exceptions are the same and the cause was not traced.
+The record check wrote the run's figures to ``runs/signoff.csv``, committed with this record. Against runs/005 the wire length fell from 1.086 to 1.050 m, the cell area from 12,902 to 12,741 µm² and the hold slack from +7.5 to +2.3 ps. The excepted endpoints rose from 208 to 334 with the same exceptions, because the scan chains now cross between the receiver and core domains more often (see Excepted endpoints below).
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,48 @@ Own checks on this layout
 This run's own verdict was therefore ``SIGN-OFF RUN FAILED: check-views``; the release run (runs/009) repeats the whole target at the release commit.
 
 The planted faults were run on this layout afterwards: ``check-layout-fails`` (every judge failed on its fault, the PHY wire moved to x = 28.0 among them), ``clock-report-fails`` (``FAIL corner slow ... skew 36.9 ps (limit 10)``), ``scan-shift-fails`` (chain 7 alone), ``xprop-fails`` (the unknown reaches ``m_axis_res_tvalid``) and ``check-views-fails``. The last one passed only once its fault was widened (commit after 0ed5965): the slower second clock arc of ``m_axis_res_tvalid`` moved nothing, since that port's worst setup and hold now run through the reset gate, so every arc of the pin is now made 3 ps slower, and the check fails on that port and on ``core_rst_n``, whose worst path ends there. ``make hold-report-fails`` was not run on this layout; it failed as required on the build of runs/007's analysis.
+
+Excepted endpoints
+------------------
+
+Sign-off's ``excepted_endpoints`` is the sum, over every exception line of the constraints, of the endpoints that the line's ``-from`` and ``-to`` select, on setup and hold paths alike. Only ``constraints/func.sdc`` has exceptions, five pairs of a ``set_max_delay`` and a ``set_false_path -hold``, so every endpoint under a pair counts twice. Run ``rel1``'s exceptions audit (``timing/func/SS/audit.tsv``) gives 10, 10, 6, 6, 17, 17, 77, 57, 77 and 57 for lines 76 to 93, which is 334.
+
+The layout of runs/005 was compared in the same way. Its sign-off folder and its own routed DEF were gone, but the copy that ``make check-layout-fails`` wrote from it for its planted faults was left. The faults there change no functional connection: every RVT cell renamed to its SLVT twin with the same pins, one cell and one port moved, one M7 segment put on M9, the PHY's VDD pin joined to VDDA, and one scan input cut. We counted the endpoints of each exception in an OpenROAD session of our own on that copy and on the DEF of run ``rel1``, with ``func.sdc`` read, the delay limits applied first and each exception's ``-from`` and ``-to`` timed for setup and hold, as sign-off does. The session gives 334 on ``rel1``, as sign-off does, and 208 on the copy, which is the figure of runs/005 (so the cut scan input was on no excepted hop). Parasitics play no part, since the endpoints follow from the connections alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (``func.sdc``)
+     - Endpoints, runs/005
+     - Endpoints, runs/008
+     - What they are
+   * - from ``core_rst_n`` and ``axi_rst_n`` (lines 76, 77)
+     - 10
+     - 10
+     - the same pins: 4 RESETN pins of the reset synchronizers, 6 ready and valid outputs
+   * - from ``u_phy/rx_lock`` and ``status`` (81, 82)
+     - 6
+     - 6
+     - the same pins: D of the lock and status synchronizers' first stages
+   * - to ``u_phy/link_rst_n`` and ``cfg`` (85, 86)
+     - 17
+     - 17
+     - the same pins: the PHY's inputs
+   * - ``phy_rx_clk`` to ``core_clk`` (90, 92)
+     - 46
+     - 77
+     - 23 D pins in both (18 of the FIFO's read register ``u_count.entry``, 5 synchronizer first stages); scan inputs of core flops after a receiver flop on the chain, 23 and 54
+   * - ``core_clk`` to ``phy_rx_clk`` (91, 93)
+     - 25
+     - 57
+     - 2 RESETN pins of ``u_rx_rst_sync`` in both; scan inputs of receiver flops after a core flop on the chain, 23 and 55
+   * - Sign-off's figure (each pair counted twice)
+     - 208
+     - 334
+     -
+
+Every endpoint that was added or dropped is a scan input (SI). In functional mode ``scan_en`` is held at 0, but the flops' scan inputs keep their setup and hold checks, so a chain hop from a receiver flop to a core flop, or back, is a crossing between the two clocks and falls under that pair of exceptions. No hold buffer, repair buffer or split net adds an endpoint, and the functional endpoints under each exception are the same pins in both layouts.
+
+The stitcher orders the flops west to east by their places in the first global placement (``flow/scan_stitch.tcl`` on ``3_1_place_gp_first``). Commit 673b257 (runs/006) gave that placement the field's channel regions (``flow/field.tcl`` in ``flow/place_first.tcl``), which keep every cell but its own bank's out of a channel. In the layout of runs/005, 204 of the lane's basis-table flops (``u_lane.g_basis[70]`` to ``[81]``) sat in a channel at x = 112 to 144 µm, about 7 µm above the field's lower edge. Kept out of it, they went to the west end of the band, at x = 48 to 62 µm, where the receiver's FIFO words (``u_count.fifo_entry``, x = 48 to 85 µm) and input register lie. The positions are those of the routed DEFs. With both groups in the same west-to-east slice, the chains cross between the two domains 109 times instead of 46 (for example, ``u_count.fifo_entry[0][2]`` is followed by ``u_lane.g_basis[79].value[1]``). The whole sign-off on the layout of ca8c972 (run ``full3``, runs/006) already gave 334, so the change came with runs/006 and not with the hold repair of runs/007.
+
+These hops carry nothing in functional mode and are timed in shift mode, where every flop is on ``scan_clk``. The exceptions are unchanged. Any change to the first placement re-stitches the chains and can move this figure again, and the record check then fails on it alone, as it did in run ``full3``.
