@@ -226,9 +226,9 @@ Fed at those sites, the block's static drop at 0.70 V is:
      - 1.61% (11.3 mV)
      - 1.39% (9.7 mV)
 
-The drop was analysed with the workload's power at TT, 171.0 mW, of which 154.1 mW is the memories' and the PHY's stated power (sign-off ``power`` and ``ir``). That is about 244 mA on each rail.
+The drop was analysed with the workload's power at TT, 171.0 mW (sign-off ``power`` and ``ir``), about 244 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (59.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 111.9 mW, about 160 mA (plan, Power).
 
-The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include, and 8 mW from its own pair, which they do not.
+The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include twice (6.0 mW, see above), and 8 mW from its own pair, which they do not.
 
 Resets and modes
 ----------------
@@ -264,6 +264,6 @@ The memories have typical-only views, timed at every corner with a 10% derate on
 
 - every timing path that starts or ends at a memory, and the memory arcs in the block's Liberty views;
 - the memories' clock pin arrivals within the clock figures;
-- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's stated power) and with it the static drop.
+- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's, their Liberty power and their stated power together) and with it the static drop.
 
 The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power.

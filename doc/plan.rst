@@ -382,6 +382,63 @@ The figures below come from ``make clock-report`` on the routed DEF with extract
 
 The clock slew at register clock pins is 44.4 ps at TT (sign-off, limit 60 ps), and 42.7 ps in the clock report. The AXI tree is matched at the fast corner and arrives 4.8 ps later than the core's mean at FF, 13.8 ps later at TT and 28.3 ps later at SS. Those paths are timed at every corner with the hand-over's own uncertainty (see Margins).
 
+Power
+-----
+
+Sign-off's ``power`` check of runs/008 (run ``rel1``, repeated exactly by ``rel2``) gives 171.0 mW at TT on the workload, from the workload's activity on the routed netlist with extracted parasitics. Its table of every instance (``power/instances.tsv``) breaks the figure down as follows (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Internal
+     - Switching
+     - Leakage
+     - Stated power
+     - In the figure
+   * - Standard cells
+     - 84,031
+     - 11.88
+     - 4.84
+     - 0.14
+     -
+     - 16.86
+   * - ``fakeram7_256x256``
+     - 16
+     - 38.71
+     - 0.09
+     - 2.06
+     - 80.0
+     - 120.86
+   * - ``fakeram_256x64``
+     - 6
+     - 14.52
+     - 0.00
+     - 0.77
+     - 12.0
+     - 27.29
+   * - ``serdes_rx_phy``
+     - 1
+     - 0.00
+     - 0.00
+     - 3.00
+     - 3.0
+     - 6.00
+   * - Total
+     -
+     - 65.10
+     - 4.93
+     - 5.98
+     - 95.0
+     - 171.01
+
+Sign-off reports the Liberty power of every instance as internal, switching and leakage power (76.0 mW together), the standard cells by kind (clock 5.12, sequential 9.88, combinational 1.86 mW) and the memories and the PHY as ``macro_power_mw``, 154.1 mW. The stated power of the locked limits (``[power] macro_mw``: 5 mW a 256x256 memory, 2 mW a 256x64 memory, 3 mW the PHY) is added to each instance on top of what its Liberty view gives, as the sign-off command's description of that table says. The memories' views give about 2.55 mW each, of either size (2.42 mW internal, 0.13 mW leakage), and the PHY's own view states its 3 mW draw as leakage.
+
+The memories and the PHY are therefore counted twice. Of the 154.1 mW, 95.0 mW is the stated power and 59.1 mW is the same instances' Liberty power (56.1 mW for the memories, 3.0 mW for the PHY). With the memories and the PHY at the specification's figures alone, the block draws 16.9 + 95.0 = 111.9 mW on the workload, 160 mA at 0.70 V instead of 244 mA.
+
+The static drop analysis (sign-off ``ir``) takes the same table. It loads every standard cell with its own power where it stands, each 256x256 memory with 7.55 mW, each 256x64 memory with 4.55 mW and the PHY with 6.0 mW, on VDD and again on VSS, and feeds each rail at its 42 bump sites. The PHY's 8 mW on its own pair are not in it. The grid is a linear network, and every load is at or above the current that the specification's power would give, so the drops below are upper bounds of the drop at the specification's memory and PHY power. That drop was not analysed.
+
 Margins
 -------
 
@@ -427,7 +484,7 @@ Static drop
 
 The specification allows 3% of static drop on each rail, 21.0 mV of the 0.70 V supply. VDD and VSS are fed at M9 bump sites on every other M9 strap of their rail, 40 µm apart, in six rows 40 µm apart from y = 20 µm. The VDD sites stand at x = 54 to 294 µm and the VSS sites at x = 44 to 284 µm, 42 sites on each rail. The M9 straps start at x = 44 µm, out of the PHY's columns, so the field's west column, the PHY and the west end of the band draw through M8 alone. That region set the grid: at 1.6 µm every 10 µm M8 left 5.5% of drop at the PHY (runs/004), and at 1.8 µm every 6 µm it holds the worst drop inside the budget.
 
-The drop analysis takes the workload's power at TT, 171.0 mW, in which the memories and the PHY count with their stated power (5 mW a 256x256 memory, 2 mW a 256x64 memory, 3 mW the PHY on VDD). That is 244 mA at 0.70 V, about 5.8 mA a site. Sign-off ``ir`` on runs/008 found:
+The drop analysis takes the workload's power at TT, 171.0 mW, in which the memories and the PHY count twice, with their Liberty power and their stated power (see Power). That is 244 mA at 0.70 V, about 5.8 mA a site. Sign-off ``ir`` on runs/008 found:
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +502,7 @@ The drop analysis takes the workload's power at TT, 171.0 mW, in which the memor
      - in channel 0's strip, (35.0, 162.8) µm
      - 1.39% (9.7 mV)
 
-What is left of each rail's 3% is the share for the levels above the block. Both figures rest on the memories' and the PHY's stated power and are estimates.
+What is left of each rail's 3% is the share for the levels above the block. Both figures rest on the memories' and the PHY's stated power and are estimates, and because those instances count twice they are upper bounds.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -59,7 +59,7 @@ Sign-off
      - VDD 2.20% (15.4 mV at the PHY), VSS 1.62%
      - 3%
    * - Power on the workload (TT)
-     - 171.7 mW, 154.1 mW of it the memories' and the PHY's stated power
+     - 171.7 mW, 154.1 mW of it the memories' and the PHY's, their Liberty power and their stated power counted together (plan, Power)
      -
    * - Cells placed, cell area
      - 88,395, 12,902 µm²

@@ -83,7 +83,7 @@ The record check wrote the run's figures to ``runs/signoff.csv``, committed with
      - VDD 2.20% (15.4 mV at the PHY), VSS 1.61%
      - 3%
    * - Power on the workload (TT)
-     - 171.0 mW, 154.1 mW of it the memories' and the PHY's stated power
+     - 171.0 mW, 154.1 mW of it the memories' and the PHY's, their Liberty power and their stated power counted together (plan, Power)
      -
    * - Cells placed, cell area
      - 84,031, 12,741 µm²

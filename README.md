@@ -32,9 +32,9 @@ Every figure of runs/008 is from `make signoff SIGNOFF_ARGS=--record` on a clean
 | Timing models against the flat block | within 2 ps at every port | 1.04, 0.57 and 0.39 ps worst over 224 ports at SS, TT and FF | `make check-views`, runs/008 (models of 0ed5965 on the layout of d735b17) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off `coverage`, runs/008, d735b17 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, runs/008, d735b17 |
-| Power on the workload (TT) | | 171.0 mW, 154.1 mW of it the memories' and PHY's stated power | sign-off `power`, runs/008, d735b17 |
+| Power on the workload (TT) | | 171.0 mW, with the memories and the PHY counted twice (59.1 mW of their Liberty power and 95.0 mW stated); 111.9 mW with the stated power alone (plan, Power) | sign-off `power`, runs/008, d735b17 |
 
-Figures resting on the memories' typical-only views are estimates: every timing path that touches a memory, and the power and drop, which take the memories' and the PHY's stated power.
+Figures resting on the memories' typical-only views are estimates: every timing path that touches a memory, and the power and drop, which take the memories' and the PHY's stated power on top of their Liberty power (plan, Power).
 
 ## Layout of the repository
 
