@@ -3,7 +3,7 @@ Harissa-BDE integration notes
 
 Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
 
-These notes belong to release 1.0 (commit b8359fb, tag ``v1.0``), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17). All figures below come from that run unless another source is named.
+These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17). All figures below come from that run unless another source is named.
 
 Outline
 -------
@@ -202,6 +202,10 @@ The mean arrivals are taken midway between the early and the late arrival of eac
 
 ``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the fast corner, where hold is timed, so the AXI registers are clocked 27.0 ps after the core's at SS and 2.7 ps after at FF (plan, Clock tree).
 
+The block's hold margin at the fast corner is +2.3 ps, the worst hold slack at the sign-off of release 1.0 (run ``rel2``), in both modes, from ``u_cal_bank3.line[237]`` to ``wd_in[237]`` of its memory ``u_cal_bank3.u_sram_hi_h0``. Sign-off drove ``core_clk`` with a ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`` in the constraints, with no transition at the driver's own input), which puts a rising transition of 9.5 ps on the port at FF (10.2 ps on the late side) into the port's wire and the first tree buffer. The margin holds for that transition. It does not depend on a slower one: in an OpenROAD session of our own at FF on the same layout, parasitics and constraints, which gives the same +2.3 ps, the worst hold stayed at +2.28 ps with the port's transition set to 20, 40, 60 and 80 ps in place of the driver, because launch and capture share the clock path down to ``clkbuf_4_1_0_core_clk`` and the common path pessimism removal gives its delay back. The paths between the core and AXI domains only gained (+5.1 to +9.9 ps at their worst), with ``axi_clk`` left on its ``BUFx4_ASAP7_75t_R``.
+
+A flat top can read the block's internal hold a few ps worse than the block alone, since its own clock edge, extraction and derates act on the block's clock tree and paths. Differences of 4 to 6 ps have been seen in flat timing of similar designs, which is more than this block's +2.3 ps. The top must therefore time the block flat at FF, with the routed netlist and the SPEF of the hand-off views, and repair any hold miss it finds there. The timing models cannot show such a miss, because the paths inside the block are not in them.
+
 The PHY recovers ``phy_rx_clk`` (62.5 MHz) from its 125 MHz reference clock inside the block. It is asynchronous to both other clocks, and every crossing is synchronized inside, so it asks nothing of the top beyond a running ``phy_refclk``.
 
 In shift mode the tester clocks every chain through the ``core_clk`` port at 100 MHz (``scan_clk``, 10 ns). With ``scan_mode`` at 1 the AXI and receiver domains run on it too, so ``axi_clk`` is not used while shifting.
@@ -226,9 +230,9 @@ Fed at those sites, the block's static drop at 0.70 V is:
      - 1.61% (11.3 mV)
      - 1.39% (9.7 mV)
 
-The drop was analysed with the workload's power at TT, 171.0 mW, of which 154.1 mW is the memories' and the PHY's stated power (sign-off ``power`` and ``ir``). That is about 244 mA on each rail.
+The drop was analysed with the workload's power at TT, 171.0 mW (sign-off ``power`` and ``ir``), about 244 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (59.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 111.9 mW, about 160 mA (plan, Power).
 
-The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include, and 8 mW from its own pair, which they do not.
+The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include twice (6.0 mW, see above), and 8 mW from its own pair, which they do not.
 
 Resets and modes
 ----------------
@@ -249,7 +253,7 @@ Hand-off views
 ``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds.
 
 - ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
-- ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance; without them the outputs read about 24 ps better than the flat block (measured on the views of runs/005). The models cover functional mode only, in which ``scan_en`` is held at 0, so the paths from ``scan_in`` are cut in them (and in the flat timing that checks them).
+- ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance. Without them the outputs read better than the flat block: in setup by up to 24.0 ps at SS (``s_axil_rdata[29]``, the result outputs 18.1 to 19.2 ps), 16.5 ps at TT and 12.7 ps at FF, and in hold by up to 21.1, 15.3 and 12.1 ps. The inputs do not move, since the models' setup and hold checks are not cell delays. These figures are from the committed views of release 1.0, which equal those that ``make views`` builds from the layout of run ``rel2``, each in the test top of ``make check-views`` with the derate on the block's instance set to 1.0, against the flat routed block. The models cover functional mode only, in which ``scan_en`` is held at 0, so the paths from ``scan_in`` are cut in them (and in the flat timing that checks them).
 - ``harissa_bde.v`` and ``harissa_bde_physical.v``: the routed netlist without and with fill, tap and decap cells.
 - ``harissa_bde_ss.spef``, ``_tt.spef``, ``_ff.spef``: the kit's extraction rules hold one model, so the three are the same extraction, as at sign-off.
 - ``harissa_bde_func.sdc`` and ``harissa_bde_shift.sdc``: the constraints as signed off. They source the sign-off command's SDC helper for the registers' mean clock arrival, from which the port budgets count, so a top that reads them needs that helper.
@@ -264,6 +268,6 @@ The memories have typical-only views, timed at every corner with a 10% derate on
 
 - every timing path that starts or ends at a memory, and the memory arcs in the block's Liberty views;
 - the memories' clock pin arrivals within the clock figures;
-- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's stated power) and with it the static drop.
+- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's, their Liberty power and their stated power together) and with it the static drop.
 
 The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power.

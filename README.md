@@ -4,7 +4,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). This is release 1.0, signed off at commit b8359fb (tag `v1.0`) by run `rel2` (runs/009): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS with the release bars, the record check matched every figure of runs/008, and every own check passed (see Release 1.0 and Status). The RTL is frozen (see RTL freeze).
+The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). This is release 1.0, commit b8359fb, signed off by run `rel2` (runs/009): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS with the release bars, the record check matched every figure of runs/008, and every own check passed (see Release 1.0 and Status). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ Every figure of runs/008 is from `make signoff SIGNOFF_ARGS=--record` on a clean
 | Timing models against the flat block | within 2 ps at every port | 1.04, 0.57 and 0.39 ps worst over 224 ports at SS, TT and FF | `make check-views`, runs/008 (models of 0ed5965 on the layout of d735b17) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off `coverage`, runs/008, d735b17 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off `mutants`, runs/008, d735b17 |
-| Power on the workload (TT) | | 171.0 mW, 154.1 mW of it the memories' and PHY's stated power | sign-off `power`, runs/008, d735b17 |
+| Power on the workload (TT) | | 171.0 mW, with the memories and the PHY counted twice (59.1 mW of their Liberty power and 95.0 mW stated); 111.9 mW with the stated power alone (plan, Power) | sign-off `power`, runs/008, d735b17 |
 
-Figures resting on the memories' typical-only views are estimates: every timing path that touches a memory, and the power and drop, which take the memories' and the PHY's stated power.
+Figures resting on the memories' typical-only views are estimates: every timing path that touches a memory, and the power and drop, which take the memories' and the PHY's stated power on top of their Liberty power (plan, Power).
 
 ## Layout of the repository
 
@@ -87,7 +87,7 @@ Other targets: `make synth`, `make synth-p4` (the count at P = 4), `make floorpl
 
 ## Release 1.0
 
-Release 1.0 is commit b8359fb, tagged `v1.0`. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel2`, runs/009, 47 minutes): the sign-off command gave `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` as a release run, its record check matched the 17 figures of `runs/signoff.csv`, and the clock report, layout check, scan shift, four-state reset simulation and timing model check passed (`SIGN-OFF RUN PASSED`). The figures in the table above are those of runs/008, which runs/009 repeated. The test command passed on the same commit in 13 min 18 s. The hand-off views of the release are the ones committed under `views/` and rebuilt by `make views`; `doc/plan.rst` and `doc/integration.rst` give the same figures.
+Release 1.0 is commit b8359fb. A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel2`, runs/009, 47 minutes): the sign-off command gave `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` as a release run, its record check matched the 17 figures of `runs/signoff.csv`, and the clock report, layout check, scan shift, four-state reset simulation and timing model check passed (`SIGN-OFF RUN PASSED`). The figures in the table above are those of runs/008, which runs/009 repeated. The test command passed on the same commit in 13 min 18 s. The hand-off views of the release are the ones committed under `views/` and rebuilt by `make views`; `doc/plan.rst` and `doc/integration.rst` give the same figures.
 
 ## RTL freeze
 
@@ -103,7 +103,7 @@ Open, none of them a sign-off item:
 
 - Global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007.
 - Hold at sign-off is +2.3 ps at FF. The ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken.
-- Two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second was proved to change no output or memory pin from a start of zeros, by a property check of the original against the mutant that sign-off's own proof, cut off after 20 s, did not reach (578 s; the same check fails on a different inverted constant). Neither has a test that catches it.
+- Two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. We think no port can show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it.
 - Hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Stitching the chains after the tree, a leaf that clocks the memories no later than their line registers, and a functional exception on the scan inputs were proposed and not made (runs/007).
 - The clock tree is the tree builder's, not the plan's earlier own trunk; the plan derives why it meets both targets without one.
 - Equivalence runs with the control rule off, so glitches and crossings are left to the crossing check and the bench.
