@@ -156,3 +156,19 @@ xprop-fails:
 	status=0; sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop-planted XPROP +define+PLANT_X || status=$$?; test $$status -eq 1
 	grep -q 'unknown m_axis_res_tvalid' $(GATE_DIR)/xprop-planted/xprop_tb.log
 	@echo "PASS xprop-fails: the planted unknown reaches m_axis_res_tvalid"
+
+# RANDOM START
+# The testbench of BENCH_DESIGN from random register and memory values: in the simulator with the design in two
+# states, and in Verilator with its random reset, once for each seed.
+BENCH_DESIGN ?= design.json
+BENCH_RANDOM_DIR ?= build/bench-random
+SIMULATOR_SEEDS ?= 2 11
+VERILATOR_SEEDS ?= 1 2 3 4
+
+.PHONY: bench-random
+
+bench-random:
+	status=0; \
+	for seed in $(SIMULATOR_SEEDS); do sh tools/sim/bench.sh simulator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/simulator-$$seed $$seed || status=1; done; \
+	for seed in $(VERILATOR_SEEDS); do sh tools/sim/bench.sh verilator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/verilator-$$seed $$seed || status=1; done; \
+	exit $$status
