@@ -494,6 +494,23 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
 
+# The copy's unit benches of the two changed blocks and of the register's
+# counting, clear and saturation (tests/unit/ray_flags), in Verilator and in the
+# four-state simulator. eco-unit-fails passes only when every fault that the
+# register's bench plants in a copy of the patched bde_axil fails it.
+ECO_UNIT_DIR = $(CURDIR)/$(ECO_DIR)/unit
+
+.PHONY: eco-unit eco-unit-fails
+
+eco-unit: eco-copy
+	status=0; \
+	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/periph/run.sh tb_out tb_axil || status=1; \
+	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/ray_flags/run.sh || status=1; \
+	exit $$status
+
+eco-unit-fails: eco-copy
+	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/ray_flags/run.sh faults
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
