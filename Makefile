@@ -497,7 +497,7 @@ eco-synth: eco-copy
 # The copy's unit benches of the two changed blocks and of the register's
 # counting, clear and saturation (tests/unit/ray_flags), in Verilator and in the
 # four-state simulator. eco-unit-fails passes only when every fault that the
-# register's bench plants in a copy of the patched bde_axil fails it.
+# register's bench plants in a copy of the patched bde_axil or bde_out fails it.
 ECO_UNIT_DIR = $(CURDIR)/$(ECO_DIR)/unit
 
 .PHONY: eco-unit eco-unit-fails

@@ -40,7 +40,7 @@
    int cycle = 0;
 --- /dev/null
 +++ b/tests/unit/ray_flags/run.sh
-@@ -0,0 +1,71 @@
+@@ -0,0 +1,76 @@
 +#!/bin/sh
 +# Builds and runs the RAY_FLAGS unit bench in Verilator and in the four-state
 +# simulator, whose command (taking sources, --top, --seed and plusargs) comes in
@@ -52,22 +52,26 @@
 +mkdir -p "$out"
 +status=0
 +
-+# With the argument "faults", each fault planted in a copy of bde_axil must
-+# fail the bench in both simulators.
++# With the argument "faults", each fault planted in a copy of bde_axil or
++# bde_out must fail the bench in both simulators.
 +if [ "$1" = faults ]; then
-+  for fault in failed_wraps:'s/ && ray_failed_count != 16.hFFFF//' \
-+               saturated_wraps:'s/ && ray_saturated_count != 16.hFFFF//' \
-+               count_wins:'s/if (!rst_n || (write_ok \&\& reg_ray_flags)) begin/if (!rst_n || (write_ok \&\& reg_ray_flags \&\& !ray_saturated)) begin/'; do
++  for fault in failed_wraps:bde_axil:'s/ \&\& ray_failed_count != 16.hFFFF//' \
++               saturated_wraps:bde_axil:'s/ \&\& ray_saturated_count != 16.hFFFF//' \
++               count_wins:bde_axil:'s/if (!rst_n || (write_ok \&\& reg_ray_flags)) begin/if (!rst_n || (write_ok \&\& reg_ray_flags \&\& !ray_saturated)) begin/' \
++               second_beat:bde_out:'s/pop \& !port_last \& port_data\[60\]/pop \& port_data[60]/'; do
 +    name=${fault%%:*}
-+    edit=${fault#*:}
++    rest=${fault#*:}
++    module=${rest%%:*}
++    edit=${rest#*:}
 +    mkdir -p "$out/faults/$name"
-+    sed "$edit" "$root/rtl/bde_axil.sv" > "$out/faults/$name/bde_axil.sv"
-+    if cmp -s "$root/rtl/bde_axil.sv" "$out/faults/$name/bde_axil.sv"; then
++    cp "$root/rtl/bde_axil.sv" "$root/rtl/bde_out.sv" "$out/faults/$name/"
++    sed "$edit" "$root/rtl/$module.sv" > "$out/faults/$name/$module.sv"
++    if cmp -s "$root/rtl/$module.sv" "$out/faults/$name/$module.sv"; then
 +      echo "FAIL fault $name: the edit changed nothing"
 +      status=1
 +      continue
 +    fi
-+    AXIL="$out/faults/$name/bde_axil.sv" OUT="$out/faults/$name" sh "$0" > "$out/faults/$name/result.txt" 2>&1 || true
++    RTL="$out/faults/$name" OUT="$out/faults/$name" sh "$0" > "$out/faults/$name/result.txt" 2>&1 || true
 +    for sim in verilator simulator; do
 +      if grep -q "^FAIL $sim" "$out/faults/$name/result.txt" && grep -q "RAY_FLAGS" "$out/faults/$name/tb_ray_flags.$sim.log"; then
 +        echo "PASS $sim fails on the planted fault $name"
@@ -80,7 +84,8 @@
 +  exit $status
 +fi
 +
-+files="${AXIL:-$root/rtl/bde_axil.sv} $root/rtl/bde_out.sv $root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv"
++rtl=${RTL:-$root/rtl}
++files="$rtl/bde_axil.sv $rtl/bde_out.sv $root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv"
 +bench=tb_ray_flags
 +
 +# Verilator 5.046 loses a fork's join variable when it splits a long
