@@ -119,7 +119,7 @@
 +exit $status
 --- /dev/null
 +++ b/tests/unit/ray_flags/tb_ray_flags.sv
-@@ -0,0 +1,496 @@
+@@ -0,0 +1,508 @@
 +// Unit bench of RAY_FLAGS: bde_out counting beats 0 into bde_axil, with clears, saturation and resets.
 +module tb_ray_flags;
 +  timeunit 1ps;
@@ -313,10 +313,15 @@
 +
 +  // REFERENCE
 +  // In the middle of each core cycle the two fields are compared with the
-+  // model, which then takes the coming edge: a beat 0 that moves at the port,
-+  // the clearing write's strobe inside bde_axil, and the reset.
++  // model, which then takes the coming edge. bde_out registers the flags of a
++  // beat 0 that moves at the port, and the count takes them one edge later,
++  // so a clearing write's strobe inside bde_axil meets the flags of the
++  // transfer one cycle before it; the clear wins. A core reset clears both
++  // the fields and the registered flags.
 +  int     model_failed = 0;
 +  int     model_saturated = 0;
++  bit     flag_failed = 1'b0;
++  bit     flag_saturated = 1'b0;
 +  int     coincidences = 0;
 +  bit     checks_on = 1'b0;
 +  string  bad = "";
@@ -340,19 +345,26 @@
 +    if (transfer) begin
 +      beats0++;
 +    end
-+    if (transfer && clear) begin
++    if ((flag_failed || flag_saturated) && clear) begin
 +      coincidences++;
 +    end
 +    if (rst_n !== 1'b1 || clear) begin
 +      model_failed = 0;
 +      model_saturated = 0;
-+    end else if (transfer) begin
-+      if (m_axis_res_tdata[60] && (model_failed < 65535 || bad == "wrap")) begin
++    end else begin
++      if (flag_failed && (model_failed < 65535 || bad == "wrap")) begin
 +        model_failed = (model_failed + 1) % 65536;
 +      end
-+      if (m_axis_res_tdata[62] && (model_saturated < 65535 || bad == "wrap")) begin
++      if (flag_saturated && (model_saturated < 65535 || bad == "wrap")) begin
 +        model_saturated = (model_saturated + 1) % 65536;
 +      end
++    end
++    if (rst_n !== 1'b1) begin
++      flag_failed = 1'b0;
++      flag_saturated = 1'b0;
++    end else begin
++      flag_failed = transfer && m_axis_res_tdata[60];
++      flag_saturated = transfer && m_axis_res_tdata[62];
 +    end
 +  end
 +
@@ -483,7 +495,7 @@
 +    pulse_cycle = cycle + offset;
 +    ready_mode = 1;
 +    axi_write(RAY_FLAGS, 32'h0, 4'hF, response);
-+    while (cycle <= pulse_cycle + 1) begin
++    while (cycle <= pulse_cycle + 2) begin
 +      @(posedge clk);
 +    end
 +    ready_mode = 2;
@@ -533,7 +545,7 @@
 +      clear_meets_count(offset);
 +    end
 +    if (coincidences - coincidences_before != 1) begin
-+      $error("%0d offsets put the transfer in the cycle of the clear, expected exactly 1", coincidences - coincidences_before);
++      $error("%0d offsets put the count of a transfer in the cycle of the clear, expected exactly 1", coincidences - coincidences_before);
 +      errors++;
 +    end
 +
