@@ -26,7 +26,7 @@ comma := ,
 
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(subst ','\'',$(2))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
