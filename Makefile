@@ -527,7 +527,7 @@ ECO_LEAF_SINKS = 4
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_OUTLINE)
-ECO_RUN = ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+ECO_STAGE_RUN = ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
 	$(ECO_ORFS) ECO_HOLD_MARGIN=$(ECO_HOLD_TARGET) run RUN_SCRIPT
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 
@@ -558,7 +558,7 @@ $(ECO_RESULTS)/5_eco_insert.odb: $(ECO_STAMPS)/5_eco_insert.sha256
 	cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	cp $(ECO_BASE)/4_shift.sdc $(ECO_RESULTS)/4_shift.sdc
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_IN=5_0_start.odb ECO_OUT=5_eco_insert.odb ECO_SDC=5_1_grt.sdc $(ECO_RUN)=$(CURDIR)/flow/eco_insert.tcl RUN_LOG_NAME_STEM=5_eco_insert
+	ECO_IN=5_0_start.odb ECO_OUT=5_eco_insert.odb ECO_SDC=5_1_grt.sdc $(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_insert.tcl RUN_LOG_NAME_STEM=5_eco_insert
 
 # Sign-off's extraction of a stage's layout.
 $(ECO_RESULTS)/%.def: $(ECO_RESULTS)/%.odb
@@ -576,13 +576,13 @@ $(ECO_STAMPS)/5_eco_func.sha256: $(ECO_RESULTS)/5_eco_insert.odb $(ECO_RESULTS)/
 $(ECO_STAMPS)/5_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(ECO_RESULTS)/5_eco_func.odb: $(ECO_STAMPS)/5_eco_func.sha256
 	ECO_IN=5_eco_insert.odb ECO_OUT=5_eco_func.odb ECO_SDC=5_1_grt.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_insert.spef \
-		$(ECO_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_func
+		$(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_func
 
 $(ECO_STAMPS)/5_route.sha256: $(ECO_RESULTS)/5_eco_func.odb $(ECO_RESULTS)/5_eco_func.spef constraints/shift.sdc flow/eco_round.tcl flow/eco_fill.tcl
 $(ECO_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/5_route.sha256
 	ECO_IN=5_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_func.spef \
-		$(ECO_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_shift
+		$(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_shift
 
 # The final database, DEF, netlist, parasitics and GDS, as for the release.
 $(ECO_STAMPS)/6_final.sha256: $(ECO_RESULTS)/5_route.odb flow/layer_rc.tcl
