@@ -29,7 +29,7 @@ settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = 
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
 .PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails layout-picture check-layout check-layout-fails
-.PHONY: check-flow check-flow-fails hold-report hold-report-fails function test
+.PHONY: check-flow check-flow-fails hold-report hold-report-fails function eco-function test
 
 $(FLOW_STAMPS)/%.sha256: FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(STAGE_SETTINGS) $(LAYOUT_EXE))
@@ -363,20 +363,25 @@ check-flow-fails: place
 # parasitics for each corner and the SDC of each mode as signed off. The
 # abstract and the models are committed under views/, where sign-off compares
 # them with these.
-VIEWS_DIR = build/views
+VIEWS_DIR ?= build/views
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_REPORTS ?= $(FLOW_REPORTS)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
 kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func.sdc _shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: views check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
+.PHONY: views views-block check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
 .PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
 
-views: $(VIEW_FILES)
+views: views-block
+	$(MAKE) --no-print-directory eco-views
+
+views-block: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/harissa_bde.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS_DIR)/harissa_bde.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -386,9 +391,9 @@ $(VIEWS_DIR)/harissa_bde_%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde_physical.v &: $(FLOW_RESULTS)/6_final.def flow/views.tcl
+$(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde_physical.v &: $(VIEWS_RESULTS)/6_final.def flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_BUMP_SITES=$(FLOW_REPORTS)/bump_sites.toml VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_BUMP_SITES=$(VIEWS_REPORTS)/bump_sites.toml VIEWS_DIR=$(VIEWS_DIR) \
 		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 		|| { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
 
@@ -398,7 +403,7 @@ $(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde
 # resistances: the router's own extraction read 7.5% more capacitance on
 # this design (12% on the median net), so its SPEF would not be the one that
 # the block was signed off with.
-$(VIEWS_WORK)/harissa_bde.spef: $(FLOW_RESULTS)/6_final.def flow/views_parasitics.tcl flow/layer_rc.tcl
+$(VIEWS_WORK)/harissa_bde.spef: $(VIEWS_RESULTS)/6_final.def flow/views_parasitics.tcl flow/layer_rc.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$< VIEWS_LIBS="$(call corner_libs,TT,tt)" VIEWS_LAYER_RC=flow/layer_rc.tcl \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_SPEF=$@.new \
@@ -419,9 +424,9 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	echo 'set_false_path -from [get_ports scan_in*]' >> $@
 
-$(VIEWS_DIR)/harissa_bde_%.lib: $(FLOW_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(VIEWS_WORK)/func_model.sdc \
+$(VIEWS_DIR)/harissa_bde_%.lib: $(VIEWS_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(VIEWS_WORK)/func_model.sdc \
 	flow/views_corner.tcl $(LAYOUT_SIGNOFF_TIMING)
-	VIEWS_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	VIEWS_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
 		VIEWS_SPEF=$(VIEWS_WORK)/harissa_bde.spef VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_TIMING_TCL=$(LAYOUT_SIGNOFF_TIMING) \
 		VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
 		$(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit flow/views_corner.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
@@ -441,8 +446,8 @@ model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=
 	CHECK_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(1)))" CHECK_WORK=$(VIEWS_WORK) CHECK_CORNER=$(call kit_corner,$(1)) \
 	CHECK_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) sta -no_splash -exit scripts/check_model.tcl
 
-$(VIEWS_WORK)/flat_%.tsv: $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_WORK)/func_model.sdc scripts/check_model_flat.tcl
-	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+$(VIEWS_WORK)/flat_%.tsv: $(VIEWS_RESULTS)/6_final.def $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_WORK)/func_model.sdc scripts/check_model_flat.tcl
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" CHECK_DEF=$(VIEWS_RESULTS)/6_final.def \
 		CHECK_SPEF=$(VIEWS_DIR)/harissa_bde_$*.spef CHECK_SDC=$(VIEWS_WORK)/func_model.sdc CHECK_FLAT=$@.new \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_model_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
 		|| { grep '^FAIL' $(VIEWS_WORK)/flat_$*.log; tail -5 $(VIEWS_WORK)/flat_$*.log; exit 1; }
@@ -532,6 +537,7 @@ ECO_STAGE_RUN = ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_LEAF_SINKS=$(ECO_LE
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 
 .PHONY: eco-cones eco-layout eco-gds
+.PRECIOUS: $(ECO_RESULTS)/%.def $(ECO_RESULTS)/%.spef
 
 $(ECO_STAMPS)/cones.sha256: $(SYNTH_DIR)/harissa_bde.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def scripts/eco_cones.py
 $(ECO_STAMPS)/cones.sha256: STAGE_SETTINGS =
@@ -601,6 +607,29 @@ eco-layout: eco-cones
 eco-gds: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
+# The views of the changed block, written by the release's view rules from the
+# ECO's routed design into build/eco/ray_flags/views; the bump sites are the
+# release's, since the ECO leaves the power grid as it was.
+ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_REPORTS=$(FLOW_REPORTS)
+
+.PHONY: eco-views eco-check-views
+
+eco-views: eco-gds
+	$(MAKE) --no-print-directory views-block $(ECO_VIEWS)
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+# The [frozen] except list of the ECO's configuration, written from the
+# insertion stage's report (eco-except) or compared with it (eco-except-check).
+.PHONY: eco-except eco-except-check
+
+eco-except: eco-layout
+	python3 scripts/eco_except.py $(ECO_REPORTS)/eco_insert.txt $(ECO_CONFIG)
+
+eco-except-check: eco-layout
+	python3 scripts/eco_except.py $(ECO_REPORTS)/eco_insert.txt $(ECO_CONFIG) --check
+
 # CONTINUOUS INTEGRATION
 # The README's test command: the bench, coverage and mutants at sign-off, the flow
 # through placement with its checks, equivalence of the placed netlist with
@@ -610,7 +639,12 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
 
+# The ECO's configuration on its patched copy: the lock, the design and its bench.
+eco-function: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-$(ECO)-function -j $(SIGNOFF_JOBS)
+
 test: function
+	$(MAKE) --no-print-directory eco-function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
@@ -618,29 +652,44 @@ test: function
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
-# The routed, filled GDS with its ECO rounds and the hand-off views, the whole
-# sign-off in both modes, then the own checks on the routed layout. Every step
-# runs even when one before it fails; the target fails unless sign-off says
-# SIGNOFF PASS and every own check passes. SIGNOFF_ARGS passes --record or
-# --release on.
+# Release 1.0's routed, filled GDS with its ECO rounds and hand-off views, then
+# the RAY_FLAGS ECO on it and the changed block's views; the whole sign-off of
+# each configuration in both modes, then the own checks on each routed layout
+# (clock report, layout check, scan shift, four-state reset simulation, timing
+# model check). Every step runs even when one before it fails; the target fails
+# unless both configurations say SIGNOFF PASS and every own check passes on
+# both layouts. SIGNOFF_ARGS passes --record or --release on to both.
 SIGNOFF_DIR ?= build/signoff
+ECO_SIGNOFF_DIR ?= build/signoff-$(ECO)
 SIGNOFF_ARGS ?=
 SIGNOFF_FULL_JOBS ?= 6
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
+ECO_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
+ECO_ROUTED_NETLIST = $(ECO_RESULTS)/6_final.v
+
+# One layout: $(1) name, $(2) configuration, $(3) sign-off folder, $(4) DEF,
+# $(5) netlist, $(6) settings of its gate simulations and views.
+define signoff_layout
+	echo "== $(1): sign-off of $(2)"; \
+	signoff run $(2) --out $(3) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/check/signoff_$(1).log 2>&1; \
+	tail -n 40 $(FLOW_WORK)/check/signoff_$(1).log; \
+	grep '^SIGNOFF ' $(FLOW_WORK)/check/signoff_$(1).log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed $(1):sign-off"; \
+	echo "== $(1): own checks on $(4)"; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(4) || failed="$$failed $(1):clock-report"; \
+	$(MAKE) --no-print-directory check-layout CHECK_DEF=$(4) || failed="$$failed $(1):check-layout"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(5) $(6) || failed="$$failed $(1):scan-shift"; \
+	$(MAKE) --no-print-directory xprop NETLIST=$(5) $(6) || failed="$$failed $(1):xprop"; \
+	$(MAKE) --no-print-directory check-views $(6) || failed="$$failed $(1):check-views"
+endef
 
 .PHONY: signoff
 
 signoff: gds views
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/check/signoff.log 2>&1; \
-	tail -n 40 $(FLOW_WORK)/check/signoff.log; \
-	grep '^SIGNOFF ' $(FLOW_WORK)/check/signoff.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ROUTED_DEF) || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory check-layout CHECK_DEF=$(ROUTED_DEF) || failed="$$failed check-layout"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory xprop NETLIST=$(ROUTED_NETLIST) || failed="$$failed xprop"; \
-	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
+	$(MAKE) --no-print-directory eco-except-check || failed="$$failed $(ECO):except-list"; \
+	$(call signoff_layout,$(ECO),$(ECO_CONFIG),$(ECO_SIGNOFF_DIR),$(ECO_ROUTED_DEF),$(ECO_ROUTED_NETLIST),GATE_DIR=build/gate-$(ECO) $(ECO_VIEWS)); \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF RUN FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS and every own check on $(ROUTED_DEF)"
+	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS for both configurations and every own check on $(ROUTED_DEF) and $(ECO_ROUTED_DEF)"
