@@ -519,31 +519,32 @@ eco-unit-fails: eco-copy
 # ECO LAYOUT
 # The stages below start from the routed, filled database of the release
 # (FLOW_VARIANT base) and write the variant ray_flags. The cones come from the
-# synthesized netlists of the release and of the copy. Each ECO round is timed
+# routed netlist of the release and the synthesized netlist of the copy. Each ECO round is timed
 # on sign-off's extraction of the layout before it, written by the same script
 # as the views' parasitics.
-ECO_VARIANT = $(ECO)
+ECO_VARIANT ?= $(ECO)
 ECO_BASE = $(FLOW_WORK)/results/asap7/harissa_bde/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/harissa_bde/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/harissa_bde/$(ECO_VARIANT)
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_HOLD_TARGET = 5
+ECO_SETUP_TARGET ?= 0
 ECO_LEAF_SINKS = 4
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(LAYOUT_EXE) OUTLINE_FILE=$(FLOW_OUTLINE)
 ECO_STAGE_RUN = ECO_CONES=$(CURDIR)/$(ECO_DIR)/cones.tcl ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
-	$(ECO_ORFS) ECO_HOLD_MARGIN=$(ECO_HOLD_TARGET) run RUN_SCRIPT
+	$(ECO_ORFS) ECO_HOLD_MARGIN=$(ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_TARGET) run RUN_SCRIPT
 ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
 
 .PHONY: eco-cones eco-layout eco-gds
 .PRECIOUS: $(ECO_RESULTS)/%.def $(ECO_RESULTS)/%.spef
 
-$(ECO_STAMPS)/cones.sha256: $(SYNTH_DIR)/harissa_bde.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def scripts/eco_cones.py
-$(ECO_STAMPS)/cones.sha256: STAGE_SETTINGS =
+$(ECO_STAMPS)/cones.sha256: $(ECO_BASE)/6_final.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def scripts/eco_cones.py
+$(ECO_STAMPS)/cones.sha256: STAGE_SETTINGS = scan_out*
 $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones.sha256
-	python3 scripts/eco_cones.py $(SYNTH_DIR)/harissa_bde.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def $@.new \
-		--lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --lib $(ECO_LIBS) > $(ECO_DIR)/cones.log
+	python3 scripts/eco_cones.py $(ECO_BASE)/6_final.v $(ECO_DIR)/synth/harissa_bde.v $(ECO_BASE)/6_final.def $@.new \
+		--lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --lib $(ECO_LIBS) --inserted-output 'scan_out*' > $(ECO_DIR)/cones.log
 	head -n 1 $(ECO_DIR)/cones.log
 	mv $@.new $@
 
@@ -557,7 +558,7 @@ $(ECO_STAMPS)/%.sha256: FORCE
 # Insertion: the cones, placement beside what they connect to, clock leaves,
 # scan chains, repair of the added cells and routing of the changed nets.
 $(ECO_STAMPS)/5_eco_insert.sha256: $(ECO_BASE)/6_final.odb $(ECO_DIR)/cones.tcl flow/eco_insert.tcl flow/eco_fill.tcl flow/area.tcl
-$(ECO_STAMPS)/5_eco_insert.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_LEAF_SINKS)
+$(ECO_STAMPS)/5_eco_insert.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_LEAF_SINKS) $(ECO_SETUP_TARGET)
 $(ECO_RESULTS)/5_eco_insert.odb: $(ECO_STAMPS)/5_eco_insert.sha256
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
@@ -579,13 +580,13 @@ $(ECO_RESULTS)/%.spef: $(ECO_RESULTS)/%.def flow/views_parasitics.tcl flow/layer
 
 # A round in each mode, hold repaired to ECO_HOLD_TARGET.
 $(ECO_STAMPS)/5_eco_func.sha256: $(ECO_RESULTS)/5_eco_insert.odb $(ECO_RESULTS)/5_eco_insert.spef flow/eco_round.tcl flow/eco_fill.tcl
-$(ECO_STAMPS)/5_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(ECO_STAMPS)/5_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(ECO_RESULTS)/5_eco_func.odb: $(ECO_STAMPS)/5_eco_func.sha256
 	ECO_IN=5_eco_insert.odb ECO_OUT=5_eco_func.odb ECO_SDC=5_1_grt.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_insert.spef \
 		$(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_func
 
 $(ECO_STAMPS)/5_route.sha256: $(ECO_RESULTS)/5_eco_func.odb $(ECO_RESULTS)/5_eco_func.spef constraints/shift.sdc flow/eco_round.tcl flow/eco_fill.tcl
-$(ECO_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(ECO_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/5_route.sha256
 	ECO_IN=5_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_func.spef \
 		$(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_shift
@@ -619,6 +620,15 @@ eco-views: eco-gds
 
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+# How the changed block's timing models moved against the release's: each
+# port's model slack in the test top of the timing model check, compared port
+# by port from the logs of make check-views on both sets of views.
+.PHONY: eco-model-moves
+
+eco-model-moves:
+	for corner in $(VIEW_CORNERS); do python3 scripts/model_moves.py $(VIEWS_WORK)/model_check_$$corner.log \
+		$(ECO_DIR)/views/work/model_check_$$corner.log $$corner || exit 1; done
 
 # The [frozen] except list of the ECO's configuration, written from the
 # insertion stage's report (eco-except) or compared with it (eco-except-check).
@@ -691,5 +701,6 @@ signoff: gds views
 	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
 	$(MAKE) --no-print-directory eco-except-check || failed="$$failed $(ECO):except-list"; \
 	$(call signoff_layout,$(ECO),$(ECO_CONFIG),$(ECO_SIGNOFF_DIR),$(ECO_ROUTED_DEF),$(ECO_ROUTED_NETLIST),GATE_DIR=build/gate-$(ECO) $(ECO_VIEWS)); \
+	$(MAKE) --no-print-directory eco-model-moves || failed="$$failed $(ECO):model-moves"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF RUN FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS for both configurations and every own check on $(ROUTED_DEF) and $(ECO_ROUTED_DEF)"

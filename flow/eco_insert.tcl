@@ -233,7 +233,7 @@ eco_hold_start 1 [dict keys $before]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 eco_hold_start 0 [dict keys $before]
 eco_legalize
 

@@ -2,8 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # ECO ROUND ON SIGN-OFF'S EXTRACTION
 # One round in one mode on the routed ECO database, timed on the parasitics
-# that sign-off's extractor gives for its layout (ECO_SPEF). Where a setup,
-# slew or capacitance limit is missed, or hold comes within ECO_HOLD_MARGIN,
+# that sign-off's extractor gives for its layout (ECO_SPEF). Where setup comes
+# within ECO_SETUP_MARGIN or hold within ECO_HOLD_MARGIN, or a slew or
+# capacitance limit is missed,
 # the round repairs with every start cell held where and as it is, legalizes
 # the added cells, routes the nets whose pins changed and fills again.
 set ::clock_tree_built 1
@@ -30,7 +31,7 @@ proc misses {} {
     set cap [sta::max_capacitance_violation_count]
     utl::info FLW 980 [format "Worst hold %.2f and setup %.2f in the time unit of the constraints, %d slew and %d capacitance misses." \
         $hold $setup $slew $cap]
-    return [expr {$hold < $::env(ECO_HOLD_MARGIN) || $setup < 0 || $slew > 0 || $cap > 0}]
+    return [expr {$hold < $::env(ECO_HOLD_MARGIN) || $setup < $::env(ECO_SETUP_MARGIN) || $slew > 0 || $cap > 0}]
 }
 
 if {![misses]} {
@@ -47,7 +48,7 @@ eco_hold_start 1
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design -case_ports
-repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_pin_swap -verbose {*}$::env(LAYOUT_HOLD_REPAIR_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 eco_hold_start 0

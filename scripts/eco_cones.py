@@ -1,8 +1,11 @@
 """The logic that a functional ECO inserts into a routed database.
 
-Compares the netlist that the routed database was built from (the start) with
-the netlist of the changed RTL (the patched one), both from the same
-synthesis, which restructures logic far from the change. Each net is
+Compares the routed database's own netlist (the start) with the netlist of
+the changed RTL (the patched one). The start must be the routed netlist, not
+the synthesized netlist that the layout was built from: repair in the layout
+rewrites logic, so a net of the routed database can carry another function
+than the net of the same name after synthesis (an inverter chain of repair
+turned one into its complement). Each net is
 simulated on the same patterns in both: ports, register outputs and macro
 outputs get random values by name, biased towards zeros and ones in some
 patterns so that wide decodes are reached. A register, clock gate or macro
@@ -13,10 +16,15 @@ the routed database. Equal values over the patterns are taken as equal logic;
 sign-off's equivalence check of the final netlist against the patched one is
 the proof. Writes the result as Tcl for the ECO stage.
 
-usage: eco_cones.py START.v PATCHED.v ROUTED.def OUT.tcl --lef LEF... --lib LIB...
+usage: eco_cones.py START.v PATCHED.v ROUTED.def OUT.tcl --lef LEF... --lib LIB... [--inserted-output PORT...]
+
+START.v is the routed netlist; an 'assign' in it is read as a buffer that the
+cones never use. Output ports named by --inserted-output (fnmatch patterns,
+such as the scan outputs that layout adds) are not compared.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -26,6 +34,7 @@ import threading
 import numpy
 
 BUFFER_CLASSES = {"BUF", "HB1", "HB2", "HB3", "HB4"}
+ASSIGN_MASTER = "BUFx2_ASAP7_75t_R"
 
 
 def canonical(name):
@@ -34,7 +43,7 @@ def canonical(name):
 
 
 def cell_class(master):
-    match = re.match(r"^(.*?)x(p?\d+)_ASAP7_75t_[A-Z]+$", master)
+    match = re.match(r"^(.*?)x(p?\d+[a-z]?)_ASAP7_75t_[A-Z]+$", master)
     return match.group(1) if match else master
 
 
@@ -124,8 +133,21 @@ class Netlist:
                 return ["%s[%d]" % (value, bit) for bit in range(high, low + step, step)]
             return [value]
 
+        assigns = 0
         while position < len(stream):
             kind, value = take()
+            if value == "assign":
+                # An alias, read as a buffer that no database cell stands for.
+                target = reference()
+                take()
+                origin = reference()
+                take()
+                if len(target) != len(origin):
+                    sys.exit("assign of %d bits to %d" % (len(origin), len(target)))
+                for lhs, rhs in zip(target, origin):
+                    assigns += 1
+                    self.insts["assign:%d" % assigns] = (ASSIGN_MASTER, {"A": rhs, "Y": lhs})
+                continue
             if value in ("module", "endmodule"):
                 if value == "module":
                     while take() != ("mark", ";"):
@@ -440,6 +462,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--seed", default="", help="another draw of the patterns")
+    parser.add_argument("--inserted-output", nargs="*", default=[], help="output ports that layout adds")
     arguments = parser.parse_args()
     global SEED
     SEED = arguments.seed
@@ -502,7 +525,7 @@ def main():
     removed_registers = sorted(inst for name, inst in start_registers.items() if name not in patched_registers)
     output_nets = {}
     for port, direction in patched.ports.items():
-        if direction != "output":
+        if direction != "output" or any(fnmatch.fnmatchcase(port, p) for p in arguments.inserted_output):
             continue
         driver = patched.driver.get(port)
         if driver is None or start.value(port) != patched.value(port):
@@ -608,12 +631,16 @@ def main():
                 connections[pin] = ("clock", net) if pin == "CLK" else resolve(net)
     reconnect = [(inst, pin, resolve(net)) for inst, pin, net in changed]
 
-    # Start flops that synthesis clocked from the same net as the added ones.
+    # Start flops clocked from the same net as the added ones: in the routed
+    # netlist, through the clock tree's buffers back to that net.
     clocks = {patched.insts[inst][1].get("CLK") for inst in added_registers}
     if len(clocks) > 1:
         sys.exit("the added registers have several clocks: %s" % sorted(clocks))
     peers = sorted(inst for inst, (master, pins) in start.insts.items()
-                   if start.is_register(inst) and pins.get("CLK") in clocks and cell_class(master) == "DFFHQN")
+                   if start.is_register(inst) and "CLK" in pins and source(pins["CLK"]) in clocks
+                   and cell_class(master) in ("DFFHQN", "SDFH"))
+    if added_registers and not peers:
+        sys.exit("no start flop is clocked from %s" % sorted(clocks))
 
     with open(arguments.out, "w") as out:
         out.write("# Generated by scripts/eco_cones.py from %s and %s; do not edit.\n" %

@@ -27,7 +27,7 @@ except = [
   "u_axil.ray_saturated_count*",
   "u_out.ray_failed*",
   "u_out.ray_saturated*",
-  # The 1109 start cells that drove only logic that the patched netlist replaces.
+  # The 1084 start cells that drove only logic that the patched netlist replaces.
   "_093052_", "_093100_", "_093108_", "_093592_", "_105593_", "_105594_",
   "_105595_", "_105596_", "_118643_", "_118644_", "_118891_", "_119174_",
   "_119175_", "_119176_", "_119177_", "_119178_", "_119179_", "_119180_",
@@ -204,15 +204,11 @@ except = [
   "_141787_", "_141788_", "_141900_", "_141901_", "_141902_", "_141903_",
   "_141904_", "_141905_", "_141906_", "_141910_", "_141911_", "_141912_",
   "_141913_", "_141914_", "_141915_", "_141916_", "_141917_", "_141918_",
-  "_141919_", "load_slew9936", "load_slew9937", "load_slew9938", "load_slew9940", "rebuffer257",
-  "rebuffer306", "rebuffer307", "rebuffer308", "rebuffer309", "rebuffer310", "rebuffer311",
-  "rebuffer312", "rebuffer313", "rebuffer314", "rebuffer315", "rebuffer316", "rebuffer317",
-  "rebuffer318", "rebuffer319", "rebuffer320", "rebuffer321", "rebuffer322", "rebuffer323",
-  "rebuffer324", "rebuffer325", "rebuffer326", "rebuffer327", "rebuffer328", "rebuffer3287",
-  "rebuffer329", "rebuffer330", "rebuffer4504", "rebuffer4704", "rebuffer4776", "rebuffer4999",
-  "rebuffer5000", "rebuffer5186", "rebuffer5689", "rebuffer5690", "rebuffer5691", "rebuffer5742",
-  "rebuffer5752", "rebuffer5774", "rebuffer5777", "rebuffer5778", "rebuffer5779", "rebuffer8150",
-  "rebuffer8173", "rebuffer8195", "rebuffer8210", "rebuffer8211", "rebuffer9552",
+  "_141919_", "load_slew9937", "load_slew9938", "load_slew9940", "rebuffer257", "rebuffer319",
+  "rebuffer322", "rebuffer324", "rebuffer327", "rebuffer330", "rebuffer4504", "rebuffer4704",
+  "rebuffer4776", "rebuffer5000", "rebuffer5186", "rebuffer5689", "rebuffer5690", "rebuffer5691",
+  "rebuffer5742", "rebuffer5752", "rebuffer5774", "rebuffer5777", "rebuffer5778", "rebuffer5779",
+  "rebuffer8150", "rebuffer8173", "rebuffer8195", "rebuffer9552",
 ]
 # EXCEPT END
 
