@@ -306,6 +306,14 @@ stage = "layout"
 reason = "scan flops and chains are added after placement"
 
 
+# FAULTS
+# The register's read planted wrong in the RTL patch; make eco-copy writes the
+# patched copy again from it.
+[[fault]]
+patch = "tests/faults/ray_flags_swap.patch"
+build = "make eco-copy"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models of the changed block against those
 # that make eco-views writes from its routed design.
