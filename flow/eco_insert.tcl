@@ -137,6 +137,83 @@ while 1 {
     }
 }
 
+# TAPS
+# A new load on a net of the start slows the start's paths through it. On a
+# port's path that moves the block's timing models: the result port's flags,
+# tapped by two new gates, made the port's outputs 42 to 58 ps slower at SS.
+# Where a start net lies on a port's path (an input port or an output port
+# within three gates of it) and keeps start loads, its new
+# loads therefore hang on a buffer of their own, placed at the net's driver,
+# so that the net gains one buffer input. Other taps stay direct, for
+# sign-off's timing of the paths inside to judge.
+proc gate {inst} {
+    set master [$inst getMaster]
+    expr {[$master getType] eq "CORE" && ![$master isSequential]}
+}
+# Whether a port lies within DEPTH gates of NET, towards the loads (upstream
+# 0) or towards the driver (1).
+proc port_facing_one {net depth upstream} {
+    foreach bterm [$net getBTerms] {
+        if {([$bterm getIoType] eq "INPUT") == $upstream} { return 1 }
+    }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] != $upstream} { continue }
+        set inst [$iterm getInst]
+        if {![gate $inst]} { continue }
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] == $upstream} { continue }
+            set next [$other getNet]
+            if {$next ne "NULL" && ![$next isSpecial] && [port_facing_one $next [expr {$depth - 1}] $upstream]} { return 1 }
+        }
+    }
+    return 0
+}
+set new_names [dict create]
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+set tapped [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} { continue }
+        if {![dict exists $before [$net getName]]} { continue }
+        if {![port_facing_one $net 3 0] && ![port_facing_one $net 3 1]} { continue }
+        dict lappend tapped [$net getName] $iterm
+    }
+}
+set tap_cells {}
+set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+dict for {name iterms} $tapped {
+    set net [$block findNet $name]
+    set driver ""
+    set start_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getLocation]
+        } elseif {![dict exists $new_names [[$iterm getInst] getName]]} {
+            incr start_loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set middle [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$bterm getIoType] eq "INPUT"} { set driver $middle } else { incr start_loads }
+    }
+    if {!$start_loads || $driver eq ""} { continue }
+    set index [llength $tap_cells]
+    set buffer [odb::dbInst_create $block $tap_master "eco_tap_$index"]
+    set output [new_net "eco_tap_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set spot($buffer) $driver
+    lappend tap_cells $buffer
+}
+utl::info FLW 968 "[llength $tap_cells] start nets tapped through a buffer at their driver."
+
 # The start's cells that stay, by name, for the stages after this one too.
 set names [open $::env(RESULTS_DIR)/eco_start_cells.txt w]
 foreach inst [$block getInsts] {
@@ -145,17 +222,23 @@ foreach inst [$block getInsts] {
 }
 close $names
 
-utl::info FLW 963 "[llength $new_cells] cells added ([llength $new_flops] flops), [llength $removed] start cells removed."
+utl::info FLW 963 "[llength $new_cells] cells of the patched netlist added ([llength $new_flops] flops), [llength $tap_cells] tap buffers, [llength $removed] start cells removed."
 
 # PLACEMENT
 # Each new cell starts at the mean of what it connects to: the drivers of its
 # inputs and the loads of its outputs, new cells included once they have a
-# place. Legalization then moves only the new cells.
+# place. A new flop goes by its inputs alone, since its output has a cycle of
+# its own to travel: bde_out's registered flags then sit by the result port
+# whose beat they sample, not halfway to the counters (where the new path from
+# m_axis_res_tready made that input's setup 19 ps worse at SS). Legalization
+# then moves only the new cells.
 proc neighbours {inst} {
     set points {}
+    set flop [[$inst getMaster] isSequential]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+        if {$flop && [$iterm isOutputSignal]} { continue }
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} { continue }
             set cell [$other getInst]
@@ -179,6 +262,8 @@ for {set pass 0} {$pass < 20} {incr pass} {
         set spot($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
 }
+set patched_count [llength $new_cells]
+set new_cells [concat $new_cells $tap_cells]
 foreach inst $new_cells {
     if {![info exists spot($inst)]} { utl::error FLW 964 "[$inst getName] connects to nothing placed." }
     $inst setLocation {*}$spot($inst)
@@ -256,7 +341,7 @@ foreach inst [$block getInsts] {
         lappend added [$inst getName]
     }
 }
-puts $report "added [llength $added] cells, of them [llength $new_cells] from the patched netlist and [expr {[llength $added] - [llength $new_cells]}] from repair"
+puts $report "added [llength $added] cells, of them $patched_count from the patched netlist, [llength $tap_cells] tap buffers and [expr {[llength $added] - [llength $new_cells]}] from repair"
 puts $report "removed [llength $removed] start cells that drove nothing"
 puts $report "fill: [llength $fill_cells] start cells, [llength $fill_dropped] under added cells"
 foreach name [lsort $removed] { puts $report "removed $name" }
