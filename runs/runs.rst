@@ -105,3 +105,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 94 tracks on 94 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,741
+   * - `010 <010-eco-ray-flags.rst>`_ eco6
+     - ea7f25c (layout of 0d5c0f9)
+     - RAY_FLAGS ECO on release 1.0's routed database, views, whole sign-off of the ECO configuration (PASS)
+     - +37.2
+     - 0
+     - +5.1
+     - not reported by the ECO's incremental global route
+     - 0 router, sign-off DRC and LVS passed
+     - 12,775

@@ -14,3 +14,18 @@ harissa_bde,setup_slack_ns,0.037174
 harissa_bde,synth_cells,73838
 harissa_bde,timed_endpoints,58488
 harissa_bde,wire_length_um,1.05034e+06
+harissa_bde-ray_flags,bench_newton_loop_cycles,41
+harissa_bde-ray_flags,bench_ray_interval_cycles,192
+harissa_bde-ray_flags,cell_area_um2,12775.4
+harissa_bde-ray_flags,core_area_um2,76455.6
+harissa_bde-ray_flags,die_area_um2,76622.7
+harissa_bde-ray_flags,excepted_endpoints,334
+harissa_bde-ray_flags,exceptions,18
+harissa_bde-ray_flags,hold_slack_ns,0.005119
+harissa_bde-ray_flags,max_delays_ns,1.111
+harissa_bde-ray_flags,period_ns,1.111
+harissa_bde-ray_flags,power_mw,171.078
+harissa_bde-ray_flags,setup_slack_ns,0.037174
+harissa_bde-ray_flags,synth_cells,74268
+harissa_bde-ray_flags,timed_endpoints,58624
+harissa_bde-ray_flags,wire_length_um,1.06342e+06
