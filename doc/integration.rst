@@ -3,7 +3,7 @@ Harissa-BDE integration notes
 
 Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
 
-These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17). All figures below come from that run unless another source is named.
+These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17), and to release 1.1, which adds the ``RAY_FLAGS`` register by an ECO on release 1.0's routed database (see Release 1.1 below, and runs/010 and runs/011). All figures below come from run ``rel1`` unless another source is named; what release 1.1 changes is in its own section.
 
 Outline
 -------
@@ -260,6 +260,41 @@ Hand-off views
 - ``harissa_bde.gds``: the merged, filled layout, with the memories and the PHY as empty cells named as in their LEFs, for the top to fill with their layouts.
 
 ``make check-views`` reads each corner's model into a test top under the block's port constraints and compares every port's worst setup and hold slack with those of the flat routed block at that corner, within 2 ps. ``make check-views-fails`` makes one arc 3 ps slower in a copy of the slow model and passes only if the check then fails on that port alone.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``RAY_FLAGS`` at 0x00028 (ports and registers, Address map), made as a functional ECO on the routed database of release 1.0 (plan, ECO: RAY_FLAGS). For the top:
+
+- Nothing changes at the pins. The abstract of release 1.1 (``views/ray_flags/harissa_bde.lef``) is identical to that of release 1.0 (``views/harissa_bde.lef``), byte for byte: the same outline, pins, layers, obstructions, supply straps and bump sites. Every start cell stayed in its place (sign-off's ``frozen`` check, 0 cells moved), and the ports, their budgets and both modes' constraints are those of release 1.0.
+- The register map gains ``RAY_FLAGS``. Every other register and every port behave as in release 1.0.
+- The scan chains keep their ports and order; the 34 new flip-flops joined chains beside their nearest flip-flops, so the 16 chains hold 761 to 780 flip-flops (``make check-layout``, ``make scan-shift`` on the layout of run ``eco6``).
+- The hold margin at FF is +5.1 ps, against +2.3 ps in release 1.0, from ``u_axil.response[0]`` to ``u_axil.bresp_q[0]``, with ``core_clk`` driven as for release 1.0 (``BUFx4_ASAP7_75t_R``, see Clocks). The ECO's rounds repaired hold to 5 ps on sign-off's own extraction. The advice to time the block flat at FF stands.
+- Clock insertion and skew moved by under 1.3 ps at every corner (269.8 and 38.1 ps at SS, 206.6 and 30.3 at TT, 174.6 and 28.5 at FF, ``make clock-report`` on run ``eco6``).
+
+The timing models of release 1.1 are ``views/ray_flags/harissa_bde_ss.lib``, ``_tt.lib`` and ``_ff.lib``. ``make eco-model-moves`` compares each port's worst setup and hold slack in the test top of the timing model check between the two releases' models. The largest moves are at the result port, whose flags the new register samples (run ``eco6``, runs/010):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest setup move
+     - Largest hold move
+     - Ports moved by more than 1 ps
+   * - SS
+     - -8.3 ps, ``m_axis_res_tlast``
+     - +7.3 ps, ``m_axis_res_tlast``
+     - 14
+   * - TT
+     - -5.1 ps, ``m_axis_res_tlast``
+     - +5.3 ps, ``m_axis_res_tlast``
+     - 13
+   * - FF
+     - -4.1 ps, ``m_axis_res_tlast``
+     - +3.3 ps, ``m_axis_res_tlast``
+     - 9
+
+A negative setup move is less slack, a later output; the outputs ``m_axis_res_tdata[60]``, ``[62]`` and ``[38]``, ``m_axis_res_tvalid`` and the input ``core_rst_n`` moved by 1 to 6.4 ps at SS, and the hold check of ``m_axis_res_tready`` by -1.9 ps at FF. Every other port moved by less than 1.2 ps. A top that closed on release 1.0's models with less than these margins at those ports must time again with release 1.1's.
 
 Estimates
 ---------

@@ -565,3 +565,39 @@ RTL freeze
 
 The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
+
+ECO: RAY_FLAGS
+--------------
+
+Release 1.1 adds one register, ``RAY_FLAGS`` at 0x00028 (ports and registers, Address map), as a functional ECO on the routed and filled database of release 1.0. Release 1.0's RTL, constraints and flow stay as released, and make still rebuilds its database unchanged at 4 threads. The change is a set of patches in ``eco/ray_flags`` (RTL, bench, model, unit benches), which ``make eco-copy`` applies to a copy under ``build/eco/ray_flags``; the copy's cases are written again by its patched model, and ``make eco-synth`` synthesizes it with the settings of 1.0.
+
+In the RTL, ``bde_out`` registers the ``failed`` and ``saturated`` bits (bits 60 and 62) of every beat 0 that is transferred at the result port, and ``bde_axil`` counts them in two 16-bit saturating fields beside its read path. The flags are registered because the result port's logic sits at the east edge and the AXI slave beside the west edge: in an unregistered first version the path from ``m_axis_res_tready`` to the counters crossed the die and kept +4.7 ps of setup at SS, with the counters on the far side.
+
+Estimate
+~~~~~~~~
+
+The estimate of the cells added is 1,450: the 1,307 cells that ``make eco-cones`` finds in the changed cones before any layout (34 of them flip-flops), and about 140 for tap buffers, repair and hold buffers. The sign-off configuration's goal allows twice that (``signoff/harissa_bde_ray_flags.toml``). A first estimate of 450, for the counters and a read leg alone, missed that synthesis restructures the whole read multiplexer once a word joins the map (runs/010).
+
+Cones
+~~~~~
+
+``scripts/eco_cones.py`` compares the routed netlist of release 1.0 with the synthesized netlist of the patched copy. The start side must be the routed netlist, not release 1.0's synthesized one: repair in the layout rewrites logic, so a net of the routed database can carry another function than the synthesized net of the same name. The first insertion took its start nets from the synthesized netlist, and one of them, the inverted core reset that feeds the new flags, had become its complement behind an inverter chain of repair; sign-off's equivalence and gate-level checks failed on all 68 changed registers (runs/010). Registers are matched by name; the changed ones are the new registers and those whose next-state function differs, found by simulating both netlists on 32,768 patterns with biased values (rare and common bits, small and nearly full buses). Each net of the new netlist is matched to a net of the old one with the same values and the same support; a net that is nearly constant must also be proved equal by exhaustive evaluation over at most 22 inputs. Unmatched nets and their driving cells form the cones. Matching by structure alone, or by value alone, gave false matches in earlier trials, which is why both are required.
+
+The result: 34 registers added (the 32 counter bits and the two registered flags), 34 register inputs changed (``u_axil.response[1:0]`` and ``u_axil.response_data[31:0]``, the AXI read response), and 1,307 new cells. The read path is restructured by synthesis once a word is added to the map, so most of the new cells are the read multiplexer and its decoding rather than the counters.
+
+Insertion
+~~~~~~~~~
+
+``flow/eco_insert.tcl`` loads the routed, filled database of release 1.0 and takes out the fill. It creates the new cells and nets, reconnects the 34 changed register inputs, and removes every start cell that no longer drives anything (1,084 cells: the old read multiplexer and its repair buffers). A start net that lies within three gates of a port and that new gates tap gets a buffer of its own at its driver, which carries the new loads, so that the port's path gains one buffer input (5 nets: the result port's ``port_last``, the inverted ``port_data[60]`` and ``[62]``, the gate that joins ``m_axis_res_tready`` and ``port_valid``, and ``u_count.armed``). Each new gate starts at the mean position of the pins that it connects to, and each new flip-flop at the mean of its inputs alone, refined in 20 passes, so that the counters land beside the AXI read path and the registered flags beside the result port, from which they cross to the counters in a cycle of their own. Without the tap buffers and with the flags between the port and the counters, the result port's outputs came out 42 to 58 ps slower at SS (runs/010). Legalization runs with every start cell locked; the stage checks that every start cell keeps its place, orientation and master, and stops otherwise.
+
+Each new flip-flop is clocked from the leaf of the nearest existing ``core_clk`` flip-flop, with at most four new sinks per leaf, and the tree is not rebuilt. The counters went onto ten leaves of ``core_clk`` beside the AXI slave (``clknet_leaf_33``, ``35``, ``51`` to ``55``, ``63``, ``66`` and ``81``), and the two flags onto ``clknet_leaf_228`` beside the result buffer. Each new flip-flop is a scan flip-flop, inserted in the chain of that same nearest flip-flop, just ahead of it, with that flip-flop's scan enable. Repair then sizes and buffers the new cells only, with every start cell and net held, and incremental global and detailed routing route the changed nets.
+
+Rounds
+~~~~~~
+
+Two rounds follow, in functional and then in shift mode (``flow/eco_round.tcl``). Each is timed on sign-off's own extraction of the layout before it: the SPEF that ``flow/views_parasitics.tcl`` writes for the views, which is the same extraction as sign-off's. A round repairs when setup is missed, a slew or capacitance limit is missed, or hold comes within 5 ps (``ECO_HOLD_TARGET``), with every start cell held, then legalizes, reroutes the changed nets and fills. Release 1.0's rounds kept 3 ps of hold on the router's own extraction, which reads some clock leaves a few ps earlier than sign-off's, and ended at +2.3 ps.
+
+What it gave
+~~~~~~~~~~~~
+
+Sign-off's run ``eco6`` (runs/010, commit ea7f25c, the layout of 0d5c0f9): SIGNOFF PASS for ``signoff/harissa_bde_ray_flags.toml``. Against release 1.0's routed database the frozen check counts 1,369 cells added (1,307 of the patched netlist, 5 tap buffers, 57 from repair and hold, within the goal of 2,900), 1,084 removed, 0 resized, 0 moved and 4,524 nets rerouted. Setup stays at +37.2 ps (func SS, the path of release 1.0) and hold rose from +2.3 to +5.1 ps at FF, for 30 hold buffers in the rounds. Clock insertion and skew moved by under 1.3 ps (269.8 and 38.1 ps at SS), the 16 chains hold 761 to 780 flip-flops and all shift, and the abstract is identical to release 1.0's. The timing models moved by up to 8.3 ps at the result port (integration notes, Release 1.1).
