@@ -202,7 +202,7 @@ The mean arrivals are taken midway between the early and the late arrival of eac
 
 ``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the fast corner, where hold is timed, so the AXI registers are clocked 27.0 ps after the core's at SS and 2.7 ps after at FF (plan, Clock tree).
 
-The block's hold margin at the fast corner is +2.3 ps, the worst hold slack at the sign-off of release 1.0 (run ``rel2``), in both modes, from ``u_cal_bank3.line[237]`` to ``wd_in[237]`` of its memory ``u_cal_bank3.u_sram_hi_h0``. Sign-off drove ``core_clk`` with a ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`` in the constraints, with no transition at the driver's own input), which puts a rising transition of 9.5 ps on the port at FF (10.2 ps on the late side) into the port's wire and the first tree buffer. The margin holds for that transition. It does not depend on a slower one: in an OpenROAD session of our own at FF on the same layout, parasitics and constraints, which gives the same +2.3 ps, the worst hold stayed at +2.28 ps with the port's transition set to 20, 40, 60 and 80 ps in place of the driver, because launch and capture share the clock path down to ``clkbuf_4_1_0_core_clk`` and the common path pessimism removal gives its delay back. The paths between the core and AXI domains only gained (+5.1 to +9.9 ps at their worst), with ``axi_clk`` left on its ``BUFx4_ASAP7_75t_R``.
+The block's hold margin at the fast corner is +2.3 ps, the worst hold slack at the sign-off of release 1.0 (run ``rel2``), in both modes, from ``u_cal_bank3.line[237]`` to ``wd_in[237]`` of its memory ``u_cal_bank3.u_sram_hi_h0``. Sign-off drove ``core_clk`` with a ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`` in the constraints, with no transition at the driver's own input), which puts a rising transition of 9.5 ps on the port at FF (10.2 ps on the late side) into the port's wire and the first tree buffer. The margin holds for that transition. It does not depend on a slower one: in a separate OpenROAD session at FF on the same layout, parasitics and constraints, which gives the same +2.3 ps, the worst hold stayed at +2.28 ps with the port's transition set to 20, 40, 60 and 80 ps in place of the driver, because launch and capture share the clock path down to ``clkbuf_4_1_0_core_clk`` and the common path pessimism removal gives its delay back. The paths between the core and AXI domains only gained (+5.1 to +9.9 ps at their worst), with ``axi_clk`` left on its ``BUFx4_ASAP7_75t_R``.
 
 A flat top can read the block's internal hold a few ps worse than the block alone, since its own clock edge, extraction and derates act on the block's clock tree and paths. Differences of 4 to 6 ps have been seen in flat timing of similar designs, which is more than this block's +2.3 ps. The top must therefore time the block flat at FF, with the routed netlist and the SPEF of the hand-off views, and repair any hold miss it finds there. The timing models cannot show such a miss, because the paths inside the block are not in them.
 

@@ -1,7 +1,7 @@
 Harissa-BDE plan
 ================
 
-Harissa-BDE fits two or three basis line integrals to every ray of a 512-pixel photon-counting detector module. A ray is one pixel in one view and arrives as four 16-bit energy-bin counts. We fit the basis coefficients by Poisson maximum-likelihood Fisher scoring (a Newton iteration with the expected Fisher matrix), three passes per ray, starting from the pixel's result of the previous view. The block is ``harissa_bde``, one flat level in ASAP7 at 900 MHz, with sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories and the receive PHY ``serdes_rx_phy`` as a black box.
+Harissa-BDE fits two or three basis line integrals to every ray of a 512-pixel photon-counting detector module. A ray is one pixel in one view and arrives as four 16-bit energy-bin counts. The block fits the basis coefficients by Poisson maximum-likelihood Fisher scoring (a Newton iteration with the expected Fisher matrix), three passes per ray, starting from the pixel's result of the previous view. The block is ``harissa_bde``, one flat level in ASAP7 at 900 MHz, with sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories and the receive PHY ``serdes_rx_phy`` as a black box.
 
 The bit-exact reference model (``model/bde_model.py``) is the numeric part of this specification. Every rounding below is written out there in integer arithmetic, and the RTL, the testbench vectors and the model agree to the bit.
 
@@ -32,7 +32,7 @@ The two rays' passes overlap by one slot, so the lane keeps one set of 16 accumu
 Newton loop budget
 ~~~~~~~~~~~~~~~~~~
 
-The coefficients of a pass must be in the ray's context register when its first sample issues. We count every stage from the issue of the ray's last sample (cycle 0), with a stage per row of the dependency chain below.
+The coefficients of a pass must be in the ray's context register when its first sample issues. Every stage is counted from the issue of the ray's last sample (cycle 0), with a stage per row of the dependency chain below.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ t = 2^(−A) is split into the integer part I (A bits 20:16), a table index i (b
 Reciprocal
 ~~~~~~~~~~
 
-The reciprocal unit takes a value normalised to [2\ :sup:`23`, 2\ :sup:`24`) and returns y ≈ 2\ :sup:`47` / x from a 129-entry table R[i] = min(2\ :sup:`24` − 1, round(2\ :sup:`47` / (2\ :sup:`23` + 2\ :sup:`16` i))) with linear interpolation on bits 15:7 of x. The chord overestimates 1/x by at most 2\ :sup:`−16` relative. We take no Newton-Raphson step after the seed. A relative error ε in E or in the step scales each gradient term and the step length by 1 + ε. The fixed point of the iteration (g = 0) then moves by about ε times the noise-limited standard deviation of the coefficients, and the step length error only slows convergence by ε. At ε = 2\ :sup:`−16` both are negligible, and the two Newton-Raphson steps that a 24-bit result would need would add 10 cycles to the loop.
+The reciprocal unit takes a value normalised to [2\ :sup:`23`, 2\ :sup:`24`) and returns y ≈ 2\ :sup:`47` / x from a 129-entry table R[i] = min(2\ :sup:`24` − 1, round(2\ :sup:`47` / (2\ :sup:`23` + 2\ :sup:`16` i))) with linear interpolation on bits 15:7 of x. The chord overestimates 1/x by at most 2\ :sup:`−16` relative. No Newton-Raphson step follows the seed. A relative error ε in E or in the step scales each gradient term and the step length by 1 + ε. The fixed point of the iteration (g = 0) then moves by about ε times the noise-limited standard deviation of the coefficients, and the step length error only slows convergence by ε. At ε = 2\ :sup:`−16` both are negligible, and the two Newton-Raphson steps that a 24-bit result would need would add 10 cycles to the loop.
 
 Lane
 ~~~~
@@ -259,7 +259,7 @@ Clock tree
 
 The core clock enters on the south edge beside the PHY (``core_clk`` at x = 46.0 µm) and reaches every sink through one tree, which the tree builder makes in ``flow/cts.tcl``. The memories' clock pins are sinks of the register tree and are balanced with the flip-flops, so there is no separate macro tree. Behind each clock gate the builder makes a subtree of its own.
 
-No separate trunk was built. An earlier version of this plan carried the clock on a trunk of our own, east along the band and north up each of the four channels to the field's mid-line, with the result port registers tapped early. The builder's tree meets both targets without it, for three reasons:
+No separate trunk was built. An earlier version of this plan carried the clock on a trunk of the project's own, east along the band and north up each of the four channels to the field's mid-line, with the result port registers tapped early. The builder's tree meets both targets without it, for three reasons:
 
 - SLVT buffers with leaves of up to 32 sinks reach the farthest sinks, about half a millimetre from the pin, in seven or eight levels, 81.4 ps inside the insertion limit at SS;
 - the builder balances every level from the pin, so the skew stays near half its limit at every corner and the memories' clock pins fall inside the spread of the flip-flops;
@@ -471,7 +471,7 @@ Setup is checked with 35 ps of uncertainty and hold with 10 ps, as the specifica
      - repair after the tree
      - the routed ``scan_mode`` tree came out 10% over the slew limit that repair had met on estimated wires (runs/004)
 
-The 5 ps before routing does not hold after it. The first routed design still missed shift hold by up to 14 ps at FF (runs/004), and a margin of 25 ps before routing took 7,036 hold buffers (runs/005). We therefore repair hold again after routing, on extracted wires, with the constraints read again over them as sign-off reads them. In runs/008 the func round took −2.12 ps to +3.28 ps with 8 hold buffers, and the shift round found +3.28 ps and changed nothing. The memories' inputs need about 50 ps of hold at every corner, so the HB delay cells, which the platform bars, are freed for hold repair.
+The 5 ps before routing does not hold after it. The first routed design still missed shift hold by up to 14 ps at FF (runs/004), and a margin of 25 ps before routing took 7,036 hold buffers (runs/005). Hold is therefore repaired again after routing, on extracted wires, with the constraints read again over them as sign-off reads them. In runs/008 the func round took −2.12 ps to +3.28 ps with 8 hold buffers, and the shift round found +3.28 ps and changed nothing. The memories' inputs need about 50 ps of hold at every corner, so the HB delay cells, which the platform bars, are freed for hold repair.
 
 Every hold repair, after the tree, on global routes and in the ECO rounds, mends only the ends that miss its margin. The router's repair otherwise also pads ends that already meet it, and that padding was most of the 4,984 hold buffers of runs/005 (runs/007). With this and the AXI chain matched at the fast corner, the layout of runs/008 carries 1,432 hold buffers: 837 after the tree, 111 in shift mode, 476 on global routes and 8 in the ECO rounds (runs/007).
 

@@ -11,7 +11,7 @@ First tree, with the cells the tree builder picks (RVT) and its own leaf slew ai
     Path depth 8 - 11, 1,174 buffers
     425 ps at u_lane.part_digit_negative[17] (behind the clock gate u_lane.u_part_gate)
 
-The tree had eight buffer levels before the leaves, 41 to 56 ps each at SS, because the leaves drove 13 to 14 sinks at the sharp slew aim. We gave it SLVT buffers (BUFx4 to BUFx24), leaves of up to 32 sinks and a slew aim of 60 ps at SS, with ``-max_skew 40``. The tree then reached 235 to 268 ps in 7 to 8 levels. The tree builder treats the memories' clock pins as sinks of the register tree: at SS their late arrivals lay at 253 to 274 ps against 247 to 282 ps at the flops, so no disconnection was needed.
+The tree had eight buffer levels before the leaves, 41 to 56 ps each at SS, because the leaves drove 13 to 14 sinks at the sharp slew aim. It was then given SLVT buffers (BUFx4 to BUFx24), leaves of up to 32 sinks and a slew aim of 60 ps at SS, with ``-max_skew 40``. The tree then reached 235 to 268 ps in 7 to 8 levels. The tree builder treats the memories' clock pins as sinks of the register tree: at SS their late arrivals lay at 253 to 274 ps against 247 to 282 ps at the flops, so no disconnection was needed.
 
 The AXI registers sit near their west port and got the clock at 124 ps mean against the core's 245 ps. A chain of eight BUFx2 SLVT cells ahead of the AXI clock mux brings the AXI tree to 242 ps. The first read of the constraints after the tree showed -270 ps of hold at the ports, from the input delays of the placement's constraints, which count from an ideal clock; with the constraints read again behind the tree (port budgets from the mean arrival) that went away.
 

@@ -1,7 +1,7 @@
 006 Field channels kept to their own bank
 =========================================
 
-Global routing of runs/005 (commit 73eb012) ended with 381 tracks over the adjusted capacity on 380 gcell edges, 356 of them on M6, which detailed routing then cleared. Detailed routing should start from none, so we read the congestion report and traced every net that it names back through buffers to the register, macro or gate that drives it.
+Global routing of runs/005 (commit 73eb012) ended with 381 tracks over the adjusted capacity on 380 gcell edges, 356 of them on M6, which detailed routing then cleared. Detailed routing should start from none, so every net that the congestion report names was traced back through buffers to the register, macro or gate that drives it.
 
 Cause
 -----

@@ -1,7 +1,7 @@
 007 Hold buffers by cause
 =========================
 
-The routed design of runs/005 carries 4,984 hold buffers. We rebuilt it from commit 9001e68 (variant ``base``, 3 threads) and its repairs inserted exactly the counts of runs/005: 229 and 1,887 after the tree (``4_2_cts_repair``, the first inside the setup repair), 342 in shift mode (``4_3_shift_hold``), 2,285 on global routes (``5_1_grt``), none in the functional ECO round and 241 in the shift ECO round. ``make hold-report`` read ``build/flow/results/asap7/harissa_bde/base/6_final.def`` of that build, with each stage's database written as a DEF to tell the stage that added each buffer.
+The routed design of runs/005 carries 4,984 hold buffers. It was rebuilt from commit 9001e68 (variant ``base``, 3 threads) and its repairs inserted exactly the counts of runs/005: 229 and 1,887 after the tree (``4_2_cts_repair``, the first inside the setup repair), 342 in shift mode (``4_3_shift_hold``), 2,285 on global routes (``5_1_grt``), none in the functional ECO round and 241 in the shift ECO round. ``make hold-report`` read ``build/flow/results/asap7/harissa_bde/base/6_final.def`` of that build, with each stage's database written as a DEF to tell the stage that added each buffer.
 
 Repair names every hold buffer ``holdN``, and all 4,984 are buffers (2,823 BUFx2 and BUFx4, 2,161 HB1 to HB4; the global route stage bars the HB cells, as the platform's list does). The report traces each one through repeaters to the pins it feeds and back through logic to the registers and ports that launch its data. Slack before repair is read on ``4_1_cts.odb``, the tree before any repair, timed as the flow times it (placement estimates, clock wires on M5) one corner a session, with the flow's constraints (``scan_en`` free) and with ``constraints/shift.sdc``. The database is read by the router, because a DEF loses the clock nets' layers: timed from the DEF the core tree arrived 22 ps later at FF (194.7 against 172.6 ps mean), and hold slack moved by up to 20 ps. ``make hold-report-fails`` renames a clock buffer to ``hold0`` in a copy of the DEF and passes only if the report then fails, which it does::
 

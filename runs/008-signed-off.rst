@@ -115,7 +115,7 @@ Excepted endpoints
 
 Sign-off's ``excepted_endpoints`` is the sum, over every exception line of the constraints, of the endpoints that the line's ``-from`` and ``-to`` select, on setup and hold paths alike. Only ``constraints/func.sdc`` has exceptions, five pairs of a ``set_max_delay`` and a ``set_false_path -hold``, so every endpoint under a pair counts twice. Run ``rel1``'s exceptions audit (``timing/func/SS/audit.tsv``) gives 10, 10, 6, 6, 17, 17, 77, 57, 77 and 57 for lines 76 to 93, which is 334.
 
-The layout of runs/005 was compared in the same way. Its sign-off folder and its own routed DEF were gone, but the copy that ``make check-layout-fails`` wrote from it for its planted faults was left. The faults there change no functional connection: every RVT cell renamed to its SLVT twin with the same pins, one cell and one port moved, one M7 segment put on M9, the PHY's VDD pin joined to VDDA, and one scan input cut. We counted the endpoints of each exception in an OpenROAD session of our own on that copy and on the DEF of run ``rel1``, with ``func.sdc`` read, the delay limits applied first and each exception's ``-from`` and ``-to`` timed for setup and hold, as sign-off does. The session gives 334 on ``rel1``, as sign-off does, and 208 on the copy, which is the figure of runs/005 (so the cut scan input was on no excepted hop). Parasitics play no part, since the endpoints follow from the connections alone.
+The layout of runs/005 was compared in the same way. Its sign-off folder and its own routed DEF were gone, but the copy that ``make check-layout-fails`` wrote from it for its planted faults was left. The faults there change no functional connection: every RVT cell renamed to its SLVT twin with the same pins, one cell and one port moved, one M7 segment put on M9, the PHY's VDD pin joined to VDDA, and one scan input cut. The endpoints of each exception were counted in a separate OpenROAD session on that copy and on the DEF of run ``rel1``, with ``func.sdc`` read, the delay limits applied first and each exception's ``-from`` and ``-to`` timed for setup and hold, as sign-off does. The session gives 334 on ``rel1``, as sign-off does, and 208 on the copy, which is the figure of runs/005 (so the cut scan input was on no excepted hop). Parasitics play no part, since the endpoints follow from the connections alone.
 
 .. list-table::
    :header-rows: 1

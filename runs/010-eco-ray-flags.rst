@@ -94,7 +94,7 @@ The new flag logic taps ``u_out.port_last``, ``u_out.port_data[60]`` and ``[62]`
 eco3 to eco6: keeping the port's timing
 ---------------------------------------
 
-Placing each new gate at the middle of the start nets that it taps (eco3) left 42.0 ps. On that layout the net of ``port_last`` carried 5.86 fF against 1.28 fF in release 1.0, and the path from ``port_last`` to ``m_axis_res_tlast`` arrived 43.4 ps later at SS (442.2 against 398.8 ps, in an OpenROAD session of our own on the views' SPEF). A buffer at the driver of every tapped start net (eco4) would have added 1,633 buffers, mostly on the read multiplexer's inputs, and 2,959 cells in all, over the goal. Buffers only where a tapped start net lies within three gates of a port (eco5: five nets) brought the outputs to within 8.6 ps, but ``m_axis_res_tready`` lost 19.1 ps of setup: the new flags were placed between their gates and the counters, and the path from the port to them was the input's worst. Placing a new flop by its inputs alone (eco6), so that the flags sit by the result port and cross to the counters in a cycle of their own, took the largest move to 8.3 ps:
+Placing each new gate at the middle of the start nets that it taps (eco3) left 42.0 ps. On that layout the net of ``port_last`` carried 5.86 fF against 1.28 fF in release 1.0, and the path from ``port_last`` to ``m_axis_res_tlast`` arrived 43.4 ps later at SS (442.2 against 398.8 ps, in a separate OpenROAD session on the views' SPEF). A buffer at the driver of every tapped start net (eco4) would have added 1,633 buffers, mostly on the read multiplexer's inputs, and 2,959 cells in all, over the goal. Buffers only where a tapped start net lies within three gates of a port (eco5: five nets) brought the outputs to within 8.6 ps, but ``m_axis_res_tready`` lost 19.1 ps of setup: the new flags were placed between their gates and the counters, and the path from the port to them was the input's worst. Placing a new flop by its inputs alone (eco6), so that the flags sit by the result port and cross to the counters in a cycle of their own, took the largest move to 8.3 ps:
 
 ::
 

@@ -138,7 +138,7 @@ Open, none of them a sign-off item:
 
 - Global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007.
 - Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010).
-- Two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. We think no port can show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it.
+- Two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. No port is thought to show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it.
 - Hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Stitching the chains after the tree, a leaf that clocks the memories no later than their line registers, and a functional exception on the scan inputs were proposed and not made (runs/007).
 - The clock tree is the tree builder's, not the plan's earlier own trunk; the plan derives why it meets both targets without one.
 - Equivalence runs with the control rule off, so glitches and crossings are left to the crossing check and the bench.
