@@ -114,3 +114,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - not reported by the ECO's incremental global route
      - 0 router, sign-off DRC and LVS passed
      - 12,775
+   * - `011 <011-release-1.1.rst>`_ rel11
+     - c52a0a5 (release 1.1)
+     - clean build of both layouts, views, both configurations with the release bars (PASS)
+     - +37.2
+     - 0
+     - +2.3 (1.0), +5.1 (1.1)
+     - 94 tracks on 94 edges (1.0, global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,741 (1.0), 12,775 (1.1)

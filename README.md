@@ -4,7 +4,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). Two releases stand. Release 1.0, commit b8359fb, was signed off by run `rel2` (runs/009). Release 1.1, the commit that runs/011 names, adds the `RAY_FLAGS` register as an ECO on the routed database of release 1.0 and was signed off with it by run `rel11` (runs/011): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS for both sign-off configurations with their record checks matched, and every own check passed on both layouts (see Release 1.0, Release 1.1 and Status). The RTL of release 1.0 is frozen (see RTL freeze); release 1.1 changes it only through the patches in `eco/ray_flags`.
+The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`). Two releases stand. Release 1.0, commit b8359fb, was signed off by run `rel2` (runs/009). Release 1.1, commit c52a0a5, adds the `RAY_FLAGS` register as an ECO on the routed database of release 1.0 and was signed off with it by run `rel11` (runs/011): `make signoff SIGNOFF_ARGS=--release` on a clean checkout gave SIGNOFF PASS for both sign-off configurations with their record checks matched, and every own check passed on both layouts (see Release 1.0, Release 1.1 and Status). The RTL of release 1.0 is frozen (see RTL freeze); release 1.1 changes it only through the patches in `eco/ray_flags`.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Release 1.0. Every figure of runs/008 is from `make signoff SIGNOFF_ARGS=--recor
 
 Figures resting on the memories' typical-only views are estimates: every timing path that touches a memory, and the power and drop, which take the memories' and the PHY's stated power on top of their Liberty power (plan, Power).
 
-Release 1.1, the ECO (`signoff/harissa_bde_ray_flags.toml`). The figures are from sign-off's run `eco6` with `--record` on the layout of commit 0d5c0f9 (runs/010), which the release run `rel11` is to repeat (runs/011); the own checks are from the layout of that run. Figures that the ECO leaves as in release 1.0 (outline, utilization at start, router and DRC outcome, drop, power) are sign-off's figures of that run too.
+Release 1.1, the ECO (`signoff/harissa_bde_ray_flags.toml`). The figures are from sign-off's run `eco6` with `--record` on the layout of commit 0d5c0f9 (runs/010), which the release run `rel11` repeated (runs/011); the own checks are from the layout of that run. Figures that the ECO leaves as in release 1.0 (outline, utilization at start, router and DRC outcome, drop, power) are sign-off's figures of that run too.
 
 | Target | Specification | Measured, release 1.1 | Run, commit |
 |---|---|---|---|
@@ -118,9 +118,9 @@ Release 1.0 is commit b8359fb. A clean checkout of it ran `make signoff SIGNOFF_
 
 ## Release 1.1
 
-Release 1.1 is the commit that runs/011 names. It adds `RAY_FLAGS` at 0x00028 (`doc/interface.rst`), counts of the rays that leave with `failed` and with `saturated` set, made the way a routed block takes a late change: patches in `eco/ray_flags` applied to a copy, the copy synthesized with release 1.0's settings, and a scripted ECO stage on release 1.0's routed, filled database, which make rebuilds unchanged. The ECO inserts the changed registers and their cones (1,307 cells, 34 of them flip-flops), removes the 1,084 start cells that no longer serve, keeps every start cell in its place, clocks each new flip-flop from the leaf of its nearest flip-flop, stitches it into that flip-flop's chain, and repairs each mode on sign-off's own extraction (plan, ECO: RAY_FLAGS; runs/010).
+Release 1.1 is commit c52a0a5. It adds `RAY_FLAGS` at 0x00028 (`doc/interface.rst`), counts of the rays that leave with `failed` and with `saturated` set, made the way a routed block takes a late change: patches in `eco/ray_flags` applied to a copy, the copy synthesized with release 1.0's settings, and a scripted ECO stage on release 1.0's routed, filled database, which make rebuilds unchanged. The ECO inserts the changed registers and their cones (1,307 cells, 34 of them flip-flops), removes the 1,084 start cells that no longer serve, keeps every start cell in its place, clocks each new flip-flop from the leaf of its nearest flip-flop, stitches it into that flip-flop's chain, and repairs each mode on sign-off's own extraction (plan, ECO: RAY_FLAGS; runs/010).
 
-Its release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout (run `rel11`), is recorded in runs/011.
+A clean checkout of it ran `make signoff SIGNOFF_ARGS=--release` (run `rel11`, runs/011, 1 h 43 min, empty build folder): `SIGNOFF PASS harissa_bde: 31 passed; not applicable: frozen, antenna, levels` and `SIGNOFF PASS harissa_bde-ray_flags: 32 passed; not applicable: antenna, levels`, both as release runs with their record checks matching all 17 figures of `runs/signoff.csv`, and every own check passed on both layouts (`SIGN-OFF RUN PASSED`). Both rebuilt layouts were identical to those of runs/009 and runs/010. The test command passed on the same commit, from a clean checkout with an empty home, in 14 min 49 s.
 
 Release 1.0's configuration and views stand as they were: `signoff/harissa_bde.toml` judges release 1.0's layout, and `views/` holds its views. Release 1.1's are `signoff/harissa_bde_ray_flags.toml` and `views/ray_flags/`; `doc/integration.rst` says what changed for the top (nothing at the pins) and how the timing models moved.
 
@@ -130,7 +130,7 @@ The RTL is frozen at commit 73eb012, with the outline that the 52% rule gave: a 
 
 ## Status
 
-Done: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: SIGNOFF PASS, 30 checks passed, with every own check passing (runs/008). `signoff/pending` is empty.
+Done: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: SIGNOFF PASS, 30 checks passed, with every own check passing (runs/008), and release 1.1's RAY_FLAGS ECO on that routed database with its own configuration, SIGNOFF PASS for both configurations in the release run `rel11` (runs/011). `signoff/pending` is empty.
 
 Closed on the way to it: the PHY's analog ports now reach its pins over short straight wires, so their parasitics are extracted and the tool row is gone; the field's channels hold only their own bank's logic during placement (runs/006); hold repair mends only the ends that miss their margin, and the AXI clock chain is matched at the fast corner (runs/007).
 
