@@ -118,7 +118,7 @@ tools-present:
 # UNIT BENCHES
 # Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
 unit:
-	for bench in periph loop lane seq; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
+	for bench in periph loop lane seq ray_flags; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
