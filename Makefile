@@ -376,7 +376,6 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func
 .PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
 
 views: views-block
-	$(MAKE) --no-print-directory eco-views
 
 views-block: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -467,12 +466,21 @@ check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
 	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
 	! grep -E 'FAIL$$' $(VIEWS_WORK)/planted.log | grep -Ev '^(m_axis_res_tvalid|core_rst_n) '
 
-# ECO: RAY_FLAGS
-# Release 1.0's RTL, bench, model and cases stay as they are. The change is a
-# set of patches in eco/ray_flags, applied in name order to a copy under
-# build/eco/ray_flags, whose cases the patched model writes again and whose
-# design.json names the copy. The copy is synthesized with the settings of 1.0.
-ECO = ray_flags
+# FUNCTIONAL ECO ON A ROUTED RELEASE
+# Kept for the next change after a release: the release's RTL, bench, model and
+# cases stay as they are, and the change is a set of patches in eco/$(ECO),
+# applied in name order to a copy under build/eco/$(ECO), whose cases the
+# patched model writes again and whose design.json names the copy. The copy is
+# synthesized with the release's settings, the changed cones are found against
+# the release's routed netlist and inserted into its routed database, and each
+# round after that is timed on sign-off's extraction. Release 1.1 was made so
+# (README, Releases). No ECO is open: each target below stops unless ECO names one.
+ECO ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error ECO names no change: give ECO=NAME with its patches in eco/NAME)
+endif
+endif
 ECO_DIR = build/eco/$(ECO)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_SOURCES = rtl tb model tests
@@ -499,26 +507,23 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
 
-# The copy's unit benches of the two changed blocks and of the register's
-# counting, clear and saturation (tests/unit/ray_flags), in Verilator and in the
-# four-state simulator. eco-unit-fails passes only when every fault that the
-# register's bench plants in a copy of the patched bde_axil or bde_out fails it.
+# The copy's unit benches, in Verilator and in the four-state simulator, and
+# the change's own bench (tests/unit/$(ECO) in the copy), whose faults mode
+# passes only when every fault that it plants fails it.
 ECO_UNIT_DIR = $(CURDIR)/$(ECO_DIR)/unit
 
 .PHONY: eco-unit eco-unit-fails
 
 eco-unit: eco-copy
-	status=0; \
-	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/periph/run.sh tb_out tb_axil || status=1; \
-	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/ray_flags/run.sh || status=1; \
-	exit $$status
+	status=0; for bench in $(ECO_DIR)/copy/tests/unit/*/run.sh; do \
+		OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $$bench || status=1; done; exit $$status
 
 eco-unit-fails: eco-copy
-	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/ray_flags/run.sh faults
+	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/$(ECO)/run.sh faults
 
 # ECO LAYOUT
 # The stages below start from the routed, filled database of the release
-# (FLOW_VARIANT base) and write the variant ray_flags. The cones come from the
+# (FLOW_VARIANT base) and write the variant named by ECO. The cones come from the
 # routed netlist of the release and the synthesized netlist of the copy. Each ECO round is timed
 # on sign-off's extraction of the layout before it, written by the same script
 # as the views' parasitics.
@@ -609,7 +614,7 @@ eco-gds: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # The views of the changed block, written by the release's view rules from the
-# ECO's routed design into build/eco/ray_flags/views; the bump sites are the
+# ECO's routed design into build/eco/$(ECO)/views; the bump sites are the
 # release's, since the ECO leaves the power grid as it was.
 ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_REPORTS=$(FLOW_REPORTS)
 
@@ -649,12 +654,11 @@ SIGNOFF_JOBS ?= 8
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
 
-# The ECO's configuration on its patched copy: the lock, the design and its bench.
+# An ECO's configuration on its patched copy: the lock, the design and its bench.
 eco-function: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-$(ECO)-function -j $(SIGNOFF_JOBS)
 
 test: function
-	$(MAKE) --no-print-directory eco-function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
@@ -662,21 +666,17 @@ test: function
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
 
 # SIGN-OFF
-# Release 1.0's routed, filled GDS with its ECO rounds and hand-off views, then
-# the RAY_FLAGS ECO on it and the changed block's views; the whole sign-off of
-# each configuration in both modes, then the own checks on each routed layout
-# (clock report, layout check, scan shift, four-state reset simulation, timing
-# model check). Every step runs even when one before it fails; the target fails
-# unless both configurations say SIGNOFF PASS and every own check passes on
-# both layouts. SIGNOFF_ARGS passes --record or --release on to both.
+# The routed, filled GDS with its ECO rounds and hand-off views; the whole
+# sign-off in both modes, then the own checks on the routed layout (clock
+# report, layout check, scan shift, four-state reset simulation, timing model
+# check). Every step runs even when one before it fails; the target fails
+# unless sign-off says SIGNOFF PASS and every own check passes. SIGNOFF_ARGS
+# passes --record or --release on.
 SIGNOFF_DIR ?= build/signoff
-ECO_SIGNOFF_DIR ?= build/signoff-$(ECO)
 SIGNOFF_ARGS ?=
 SIGNOFF_FULL_JOBS ?= 6
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
-ECO_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
-ECO_ROUTED_NETLIST = $(ECO_RESULTS)/6_final.v
 
 # One layout: $(1) name, $(2) configuration, $(3) sign-off folder, $(4) DEF,
 # $(5) netlist, $(6) settings of its gate simulations and views.
@@ -699,8 +699,5 @@ signoff: gds views
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
 	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
-	$(MAKE) --no-print-directory eco-except-check || failed="$$failed $(ECO):except-list"; \
-	$(call signoff_layout,$(ECO),$(ECO_CONFIG),$(ECO_SIGNOFF_DIR),$(ECO_ROUTED_DEF),$(ECO_ROUTED_NETLIST),GATE_DIR=build/gate-$(ECO) $(ECO_VIEWS)); \
-	$(MAKE) --no-print-directory eco-model-moves || failed="$$failed $(ECO):model-moves"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF RUN FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS for both configurations and every own check on $(ROUTED_DEF) and $(ECO_ROUTED_DEF)"
+	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS and every own check on $(ROUTED_DEF)"

@@ -248,3 +248,12 @@ def prev_word(ray):
     mask = (1 << COEF_BITS) - 1
     start = ray["next_start"]
     return (start[0] & mask) | ((start[1] & mask) << 20) | ((start[2] & mask) << 40)
+
+
+# RAY FLAGS REGISTER
+
+def ray_flags_count(register, beat0):
+    """RAY_FLAGS after the transfer of one ray's beat 0: failed rays in 15:0, saturated rays in 31:16."""
+    failed = min(0xFFFF, (register & 0xFFFF) + ((beat0 >> 60) & 1))
+    saturated = min(0xFFFF, (register >> 16) + ((beat0 >> 62) & 1))
+    return (saturated << 16) | failed

@@ -176,6 +176,21 @@ class Case:
         write_hex(prefix + ".cal.hex", words, 8)
         write_hex(prefix + ".frames.hex", [c for frame in self.frames for counts in frame for c in counts], 4)
         write_hex(prefix + ".expect.hex", [(b1 << 64) | b0 for row in self.results for _, (b0, b1) in row], 32)
+        write_hex(prefix + ".flags.hex", self.leading_flags(), 8)
+
+    def leading_flags(self):
+        # RAY_FLAGS after the rays of the pixels 0 to n - 1 of each view, where
+        # every one of them is a checked pixel; the first word is n.
+        leading = 0
+        while leading < len(self.pixels) and self.pixels[leading] == leading:
+            leading += 1
+        words = [leading]
+        for row in self.results:
+            register = 0
+            for _, (beat0, _) in row[:leading]:
+                register = bde.ray_flags_count(register, beat0)
+            words.append(register)
+        return words
 
     def summary(self):
         lines = []
@@ -220,6 +235,10 @@ def numeric_case():
     counts = {0: [0, 0, 0, 0], 1: [COUNT_MAX, 9000, 11000, 12000],
               5: [COUNT_MAX] * 4, 6: [COUNT_MAX - 1] * 4, 7: [2, 0, 1, 4],
               510: [60000, 60000, 60000, 60000], 511: [3, 1, 2, 5]}
+    # A block of rays with a saturated count, known to carry the saturated
+    # flag whatever their calibration, for the clear that meets a count.
+    for pixel in range(96, 160):
+        counts[pixel] = [COUNT_MAX, 3000, 3000, 3000]
     case = Case("numeric", [0, 1, 2, 3, 4, 5, 6, 7, 510, 511], 3, basis=basis, seed=6,
                 responses=responses, counts=counts)
     lam = [expected_counts(responses[p], basis, [2.0, 0.5, 0.1]) for p in (2, 4)]
@@ -236,7 +255,7 @@ def main():
         Case("two_basis", standard, 2, two_basis=True, seed=2),
         numeric_case(),
         Case("frames", [0, 1, 510, 511], 2, seed=4),
-        Case("resets", [0, 1, 2, 3], 2, seed=5),
+        Case("resets", [0, 1, 2, 3], 2, seed=5, counts={4: [COUNT_MAX, 2000, 2000, 2000]}),
         Case("axi", [0, 1, 2, 3, 254, 255], 2, seed=3),
     ]
     for case in cases:

@@ -93,6 +93,11 @@ reason = "scan flops and chains are added after placement"
 patch = "tests/faults/late_update.patch"
 fails = "bench"
 
+# RAY_FLAGS read with its two fields swapped.
+[[fault]]
+patch = "tests/faults/ray_flags_swap.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models against those that make views writes
 # from the routed design.

@@ -6,7 +6,10 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r3/unit}
 here=$root/tests/unit/periph
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The kit's cell models: the clock gate (SEQ) and the clock mux's inverter and
+# AND-OR cell (INVBUF, AO).
+stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
+kit="$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 mkdir -p "$out"
 status=0
 

@@ -60,6 +60,8 @@ module tb_axil;
   logic        frame_short = 1'b0;
   logic        frame_long = 1'b0;
   logic        lock_loss = 1'b0;
+  logic        ray_failed = 1'b0;
+  logic        ray_saturated = 1'b0;
   logic        link_run;
   logic [15:0] phy_cfg;
   logic        rx_lock = 1'b0;
@@ -464,7 +466,7 @@ module tb_axil;
     logic [31:0] data;
     logic [1:0]  response;
     logic [15:0] basis_expected [96];
-    logic [17:0] unmapped [12] = '{18'h0_0028, 18'h0_003C, 18'h0_004C, 18'h0_0080, 18'h0_0800, 18'h0_0FFC,
+    logic [17:0] unmapped [12] = '{18'h0_002C, 18'h0_003C, 18'h0_004C, 18'h0_0080, 18'h0_0800, 18'h0_0FFC,
                                    18'h0_1180, 18'h0_11FC, 18'h0_1200, 18'h0_2000, 18'h1_0000, 18'h1_FFFC};
 
     // REGISTER RESET VALUES
@@ -766,7 +768,7 @@ module tb_axil;
     repeat (8) @(posedge clk);
     check_read("ID in core reset", 18'h0_0000, 32'd0, SLVERR);
     check_write("CTRL in core reset", 18'h0_0004, 32'd1, SLVERR);
-    check_read("unmapped in core reset", 18'h0_0028, 32'd0, SLVERR);
+    check_read("unmapped in core reset", 18'h0_002C, 32'd0, SLVERR);
     transactions = cal_transactions;
     check_write("calibration in core reset", cal_address(5, 5, 0), 32'd1, SLVERR);
     core_rst_n_raw = 1'b1;

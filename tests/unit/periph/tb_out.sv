@@ -16,6 +16,8 @@ module tb_out;
   logic        m_axis_res_tvalid;
   logic        m_axis_res_tlast;
   logic        m_axis_res_tready = 1'b0;
+  logic        ray_failed;
+  logic        ray_saturated;
 
   int errors = 0;
   int cycle = 0;
