@@ -48,9 +48,9 @@ benches=${benches:-"tb_wrappers tb_prev tb_out tb_count tb_axil"}
 for bench in $benches; do
   case $bench in
     tb_wrappers) files="$root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv $root/rtl/bde_clk_gate.sv $root/rtl/bde_clk_mux.sv $root/rtl/bde_sram_256x64.sv $here/fakeram_256x64.sv $kit" ;;
-    tb_prev) files="$root/rtl/bde_prev.sv $root/rtl/bde_sram_256x64.sv $here/fakeram_256x64.sv" ;;
+    tb_prev) files="$root/rtl/bde_prev.sv $root/rtl/bde_sram_256x64.sv $root/rtl/bde_clk_gate.sv $here/fakeram_256x64.sv $kit" ;;
     tb_out) files="$root/rtl/bde_out.sv" ;;
-    tb_count) files="$root/rtl/bde_count.sv $root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv $root/rtl/bde_sram_256x64.sv $here/fakeram_256x64.sv" ;;
+    tb_count) files="$root/rtl/bde_count.sv $root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv $root/rtl/bde_sram_256x64.sv $root/rtl/bde_clk_gate.sv $here/fakeram_256x64.sv $kit" ;;
     tb_axil) files="$root/rtl/bde_axil.sv $root/rtl/bde_sync.sv $root/rtl/bde_rst_sync.sv" ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac

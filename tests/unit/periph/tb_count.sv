@@ -8,6 +8,7 @@ module tb_count;
   logic         core_rst_n_raw = 1'b1;
   logic         core_rst_sync;
   logic         rst_n = 1'b1;              // reset tree output
+  logic         test_enable = 1'b0;
   logic         link_run = 1'b1;
   logic         link_run_request = 1'b0;
   logic         rx_rst_sync;

@@ -5,6 +5,7 @@ module tb_prev;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         test_enable = 1'b0;
   logic         prev_ready;
   logic         prev_rd_en = 1'b0;
   logic [7:0]   prev_rd_word = 8'd0;

@@ -49,7 +49,8 @@ module tb_wrappers;
   );
 
   bde_sram_256x64 u_sram (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .ce    (ce),
     .we    (we),
     .addr  (addr),

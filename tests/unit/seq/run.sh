@@ -6,7 +6,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r1a/unit}
 here=$root/tests/unit/seq
-files="$here/tb_seq.sv $root/rtl/bde_seq.sv $root/rtl/bde_cal_bank.sv $root/rtl/bde_sram_256x256.sv $here/fakeram7_256x256.sv"
+files="$here/tb_seq.sv $root/rtl/bde_seq.sv $root/rtl/bde_cal_bank.sv $root/rtl/bde_sram_256x256.sv $root/rtl/bde_clk_gate.sv $here/fakeram7_256x256.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 runs=${*:-"p8 p8_two_basis p8_late p4 p4_late"}
 mkdir -p "$out"
 status=0

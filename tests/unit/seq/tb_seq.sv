@@ -157,6 +157,7 @@ module tb_seq;
     bde_cal_bank u_cal_bank (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_enable   (1'b0),
       .read          (bank_read[c]),
       .read_macro    (bank_read_macro),
       .read_word     (bank_read_word),
