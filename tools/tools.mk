@@ -118,12 +118,12 @@ tools-present:
 # UNIT BENCHES
 # Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
 unit:
-	for bench in periph loop lane seq ray_flags; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
+	for bench in periph loop lane seq ray_flags memgate; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
-# from unknown flops, releases the resets and checks the control outputs. Each -fails target plants a fault in a
-# copy or in the bench and passes only when the check reports it.
+# from unknown flops, releases the resets and checks the control outputs and the memory clock pins. Each -fails
+# target plants a fault in a copy or in the bench and passes only when the check reports it.
 GATE_DIR ?= build/gate
 SCAN_NETLIST ?= $(or $(NETLIST),build/flow/results/asap7/harissa_bde/base/6_final.v)
 XPROP_NETLIST ?= $(or $(NETLIST),$(SYNTH_DIR)/$(design_top).v)
@@ -151,11 +151,16 @@ scan-shift-fails:
 xprop:
 	sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop XPROP
 
-# PLANT_X holds the D input of the result valid register at x.
+# PLANT_X holds the D input of the result valid register at x. PLANT_MEMORY_X makes the request of the macro
+# u_cal_bank1.u_sram_hi_h0 unknown after reset.
 xprop-fails:
 	status=0; sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop-planted XPROP +define+PLANT_X || status=$$?; test $$status -eq 1
 	grep -q 'unknown m_axis_res_tvalid' $(GATE_DIR)/xprop-planted/xprop_tb.log
 	@echo "PASS xprop-fails: the planted unknown reaches m_axis_res_tvalid"
+	status=0; sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop-planted-memory XPROP +define+PLANT_MEMORY_X || status=$$?; test $$status -eq 1
+	grep -qE '^memory u_cal_bank1.u_sram_hi_h0: clock pin unknown [1-9][0-9]* times, [1-9][0-9]* rising edges with unknown ce_in' \
+		$(GATE_DIR)/xprop-planted-memory/xprop_tb.log
+	@echo "PASS xprop-fails: the planted unknown request clocks u_cal_bank1.u_sram_hi_h0 unknown"
 
 # RANDOM START
 # The testbench of BENCH_DESIGN from random register and memory values: in the simulator with the design in two
