@@ -52,6 +52,8 @@ export SCAN_CHAINS = 16
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+# The memory clock gates stand within this distance of their memory's clock pin.
+export MEMORY_GATE_REACH = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
@@ -72,6 +74,18 @@ export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 export CTS_CLUSTER_SIZE = 32
 export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
+# Each memory is clocked this far ahead of the registers that drive its
+# inputs at the fast corner, through its gate and a branch buffer placed at a
+# tap on the tree within the reach (um). The aim is taken on the tree's
+# estimated wires, and the routed leads came out 5 to 15 ps longer (r2 of
+# runs/012), since the router lays the branches' long wires above M5. An aim
+# of 20 ps gave 35 ps routed on one bank and a skew of 78.8 ps at the slow
+# corner, against the limit of 80.
+export MEMORY_LEAD_PS = 12
+export MEMORY_LEAD_TOLERANCE_PS = 4
+export MEMORY_TAP_REACH = 160
+export MEMORY_TAP_ROUNDS = 5
+export MEMORY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_AXI_TOLERANCE = 10
 
 # TIMING REPAIR

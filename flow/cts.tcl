@@ -6,11 +6,15 @@ load_design 3_place.odb 3_place.sdc
 set_wire_rc -clock -layer M5
 
 # CORE TREE
-# The memories' clock pins are sinks of the register tree here, balanced with
-# the flops; the tree builder makes no separate macro tree.
+# The memories are clocked through their own gates, which are tapped from the
+# tree once it is built (memory_lead.tcl).
+source $::env(FLOW_DIR)/memory_lead.tcl
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+source $::env(FLOW_DIR)/memory_lead.tcl
 
 # AXI TREE
 # The AXI registers sit near their west port and get the clock much earlier
@@ -42,6 +46,8 @@ while {$core_mean - $axi_mean > $::env(CTS_AXI_TOLERANCE)} {
 if {[llength $chain]} { set_dont_touch $chain }
 utl::info FLW 972 [format "AXI delay chain of %d buffers: axi_clk %.1f ps against core_clk %.1f ps." \
     [llength $chain] $axi_mean $core_mean]
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 detailed_placement
 check_placement

@@ -34,6 +34,15 @@ proc output_of {inst} {
     }
 }
 
+proc drives_memory_clock {inst} {
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "clk"} { return 1 }
+    }
+    return 0
+}
+
 # Scan inputs and output ports reached from a net through repeaters.
 proc scan_loads {net} {
     set found {}
@@ -433,9 +442,13 @@ if {[catch {
     if {$shortest == 0 || $longest > 1.1 * $shortest} { lappend chain_faults "lengths $shortest to $longest" }
     judge "scan chains" [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {; }] : "16 chains of $shortest to $longest flops"}]
 
-    # The scan enable reaches every scan flop through a buffer tree.
+    # The scan enable reaches every scan flop through a buffer tree, and the
+    # test enable of each memory's clock gate, which holds the gate open in
+    # shift mode.
     set enable_net [[$block findBTerm scan_en] getNet]
     set reached 0
+    set memory_gates 0
+    set strays {}
     set widest 0
     set repeaters 0
     set nets [list $enable_net]
@@ -446,17 +459,23 @@ if {[catch {
             if {![$iterm isInputSignal]} { continue }
             incr fanout
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SE"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SE" && [dict exists $scan_flops [$inst getName]]} {
                 incr reached
+            } elseif {$pin eq "SE" && [string match ICG* [[$inst getMaster] getName]] && [drives_memory_clock $inst]} {
+                incr memory_gates
             } elseif {[repeater $inst]} {
                 incr repeaters
                 lappend nets [[output_of $inst] getNet]
+            } else {
+                lappend strays "[$inst getName]/$pin"
             }
         }
         set widest [expr {max($widest, $fanout)}]
     }
-    judge "scan enable tree" [expr {$reached == [dict size $scan_flops] && $repeaters > 0 && $widest <= 64}] \
-        "$reached of [dict size $scan_flops] scan enables through $repeaters repeaters, widest fanout $widest"
+    judge "scan enable tree" [expr {$reached == [dict size $scan_flops] && $memory_gates == 22 && ![llength $strays]
+                                    && $repeaters > 0 && $widest <= 64}] \
+        "$reached of [dict size $scan_flops] scan enables and $memory_gates of 22 memory clock gates through $repeaters repeaters, widest fanout $widest[expr {[llength $strays] ? ", also [llength $strays] other pins such as [lindex $strays 0]" : ""}]"
 
     # SLVT SHARE
     # Fill, taps and decaps are left out of the count; their flavor is free.

@@ -1,7 +1,9 @@
 # Insertion delay from the core_clk pin and skew over every core-clock sink,
 # flops and memory clock pins alike, at each corner, against the plan's limits.
-# A sink's arrival is its late arrival, derates included. Exits 1 on a miss or
-# on anything it cannot measure.
+# The memory clock pins are also listed apart, each with its lead on the
+# registers that drive its inputs, and their slew is held to the memory view's
+# 227 ps. A sink's arrival is its late arrival, derates included. Exits 1 on a
+# miss or on anything it cannot measure.
 
 proc fail {message} {
     puts "FAIL $message"
@@ -99,6 +101,23 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $sinks] == 0} { fail "no core_clk sinks" }
 
+# The registers that drive each memory's inputs, for the memory's lead.
+set drivers {}
+dict for {name kind} $sinks {
+    if {$kind ne "memory"} { continue }
+    set memory [file dirname $name]
+    set inputs [get_pins -quiet -of_objects [get_cells $memory] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact [lmap pin $inputs { get_full_name $pin }] $name]
+    set registers {}
+    foreach start [get_fanin -to [get_pins $inputs] -flat -startpoints_only] {
+        set cell [get_cells -quiet -of_objects $start]
+        if {$cell eq "" || ![regexp {^(DFF|SDF)} [get_property [get_lib_cells -of_objects $cell] name]]} { continue }
+        dict set registers [get_full_name $cell]/CLK 1
+    }
+    if {![dict size $registers]} { fail "no register drives the inputs of $memory" }
+    dict set drivers $name [dict keys $registers]
+}
+
 proc spread {values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
@@ -136,6 +155,24 @@ foreach corner $corners {
     puts [format "  earliest %6.1f ps %s" {*}$earliest]
     lassign [spread $memory_arrivals] low high
     puts [format "  memories %6.1f to %6.1f ps" $low $high]
+    set register_arrivals {}
+    dict for {name kind} $sinks {
+        if {$kind eq "register"} { lappend register_arrivals [late_arrival [get_pins $name] $corner core_clk] }
+    }
+    lassign [spread $register_arrivals] low high
+    puts [format "  registers alone %6.1f to %6.1f ps, skew %5.1f ps" $low $high [expr {$high - $low}]]
+
+    # Lead: the mean arrival of the registers that drive a memory's inputs,
+    # less the memory's own.
+    set leads {}
+    dict for {name registers} $drivers {
+        set launch [lindex [spread [lmap pin $registers { late_arrival [get_pins $pin] $corner core_clk }]] 2]
+        set at [late_arrival [get_pins $name] $corner core_clk]
+        lappend leads [expr {$launch - $at}]
+        puts [format "  memory %-34s %6.1f ps, lead %5.1f ps on %d registers" [file dirname $name] $at [expr {$launch - $at}] [llength $registers]]
+    }
+    lassign [spread $leads] low high mean
+    puts [format "  memory lead %5.1f to %5.1f ps, mean %5.1f ps" $low $high $mean]
 
     # The result port registers and the AXI tree, for the port budgets and the hand-over.
     set port_arrivals [lmap pin [get_pins -quiet u_out.port_*/CLK] { late_arrival $pin $corner core_clk }]
@@ -163,6 +200,19 @@ dict for {name kind} $sinks {
     set text [report_text [list report_slews -scenes typical -digits 3 [get_pins $name]]]
     if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
     if {$kind eq "register" && ($worst eq "" || $slew > [lindex $worst 0])} { set worst [list $slew $name] }
+}
+foreach corner {typical slow} {
+    set memory_worst ""
+    dict for {name kind} $sinks {
+        if {$kind ne "memory"} { continue }
+        set text [report_text [list report_slews -scenes $corner -digits 3 [get_pins $name]]]
+        if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
+        if {$memory_worst eq "" || $slew > [lindex $memory_worst 0]} { set memory_worst [list $slew $name] }
+    }
+    set memory_verdict [expr {[lindex $memory_worst 0] <= 227 && ($corner ne "typical" || [lindex $memory_worst 0] <= $slew_limit) ? "PASS" : "FAIL"}]
+    if {$memory_verdict eq "FAIL"} { set missed 1 }
+    puts [format "%s slew at memory clock pins %5.1f ps at the %s corner (memory view 227 ps%s) at %s" $memory_verdict \
+        [lindex $memory_worst 0] $corner [expr {$corner eq "typical" ? ", clock target $slew_limit" : ""}] [lindex $memory_worst 1]]
 }
 set verdict PASS
 if {[lindex $worst 0] > $slew_limit} {
