@@ -86,7 +86,7 @@ $(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_STAMPS)/2_5_scan_swap.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan_swap
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_scan_swap_def
 
-$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl flow/field.tcl
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl flow/field.tcl flow/memory_gates.tcl
 $(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|PLACEMENT)
 $(FLOW_RESULTS)/3_1_place_gp_first.odb: $(FLOW_STAMPS)/3_1_place_gp_first.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/place_first.tcl RUN_LOG_NAME_STEM=3_1_place_gp_first
@@ -108,7 +108,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 # CLOCK TREE
 # The tree, then the constraints read again behind it (port budgets from the
 # mean clock arrival) and setup and hold repair at both corners.
-$(FLOW_STAMPS)/4_1_cts.sha256: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/cts.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/4_1_cts.sha256: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/cts.tcl flow/memory_lead.tcl flow/scan_order.tcl flow/layer_rc.tcl
 $(FLOW_STAMPS)/4_1_cts.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|CLOCK TREE)
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_STAMPS)/4_1_cts.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
@@ -152,10 +152,40 @@ $(FLOW_STAMPS)/5_4_eco_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|R
 $(FLOW_RESULTS)/5_4_eco_func.odb: $(FLOW_STAMPS)/5_4_eco_func.sha256
 	ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb ECO_SDC=5_1_grt.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func
 
-$(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_4_eco_func.odb constraints/shift.sdc flow/eco.tcl flow/layer_rc.tcl
-$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(FLOW_STAMPS)/5_5_eco_shift.sha256: $(FLOW_RESULTS)/5_4_eco_func.odb constraints/shift.sdc flow/eco.tcl flow/layer_rc.tcl
+$(FLOW_STAMPS)/5_5_eco_shift.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(FLOW_RESULTS)/5_5_eco_shift.odb: $(FLOW_STAMPS)/5_5_eco_shift.sha256
+	ECO_IN=5_4_eco_func.odb ECO_OUT=5_5_eco_shift.odb ECO_SDC=4_shift.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
+
+# Then a round in each mode timed on the parasitics that sign-off's extractor
+# gives for the layout before it (flow/eco_round.tcl, as for release 1.1's
+# ECO), with hold repaired to SIGNOFF_HOLD_TARGET: the flow's own extraction
+# left hold 2 to 3 ps short of sign-off's (runs/005, runs/010).
+SIGNOFF_HOLD_TARGET = 5
+ROUND_RUN = ECO_START_ALL=1 $(ORFS) ECO_HOLD_MARGIN=$(SIGNOFF_HOLD_TARGET) ECO_SETUP_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl
+.PRECIOUS: $(FLOW_RESULTS)/5_5_eco_shift.def $(FLOW_RESULTS)/5_5_eco_shift.spef $(FLOW_RESULTS)/5_6_round_func.def $(FLOW_RESULTS)/5_6_round_func.spef
+
+$(FLOW_RESULTS)/5_5_eco_shift.def $(FLOW_RESULTS)/5_6_round_func.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_def
+
+$(FLOW_RESULTS)/5_5_eco_shift.spef $(FLOW_RESULTS)/5_6_round_func.spef: $(FLOW_RESULTS)/%.spef: $(FLOW_RESULTS)/%.def flow/views_parasitics.tcl flow/layer_rc.tcl
+	VIEWS_LEFS="$(LAYOUT_LEFS)" VIEWS_DEF=$< VIEWS_LIBS="$(call corner_libs,TT,tt)" VIEWS_LAYER_RC=flow/layer_rc.tcl \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules VIEWS_SPEF=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit flow/views_parasitics.tcl > $(FLOW_REPORTS)/$*_parasitics.log 2>&1 \
+		|| { tail -20 $(FLOW_REPORTS)/$*_parasitics.log; exit 1; }
+	mv $@.new $@
+
+$(FLOW_STAMPS)/5_6_round_func.sha256: $(FLOW_RESULTS)/5_5_eco_shift.odb $(FLOW_RESULTS)/5_5_eco_shift.spef flow/eco_round.tcl flow/eco_fill.tcl
+$(FLOW_STAMPS)/5_6_round_func.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(SIGNOFF_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+$(FLOW_RESULTS)/5_6_round_func.odb: $(FLOW_STAMPS)/5_6_round_func.sha256
+	ECO_IN=5_5_eco_shift.odb ECO_OUT=5_6_round_func.odb ECO_SDC=5_1_grt.sdc ECO_SPEF=$(FLOW_RESULTS)/5_5_eco_shift.spef \
+		$(ROUND_RUN) RUN_LOG_NAME_STEM=5_6_round_func
+
+$(FLOW_STAMPS)/5_route.sha256: $(FLOW_RESULTS)/5_6_round_func.odb $(FLOW_RESULTS)/5_6_round_func.spef flow/eco_round.tcl flow/eco_fill.tcl
+$(FLOW_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(SIGNOFF_HOLD_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/5_route.sha256
-	ECO_IN=5_4_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_shift
+	ECO_IN=5_6_round_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc ECO_SPEF=$(FLOW_RESULTS)/5_6_round_func.spef \
+		$(ROUND_RUN) RUN_LOG_NAME_STEM=5_7_round_shift
 	$(ORFS) do-5_route.sdc
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -224,7 +254,8 @@ HOLD_RESULTS ?= $(FLOW_RESULTS)
 HOLD_DEF ?= $(HOLD_RESULTS)/6_final.def
 HOLD_BEFORE ?= $(HOLD_RESULTS)/4_1_cts.odb
 HOLD_WORK ?= $(FLOW_WORK)/check/hold
-HOLD_STAGES = 4_2_cts_repair=4_2_cts_repair 4_3_shift_hold=4_cts 5_1_grt=5_1_grt 5_4_eco_func=5_4_eco_func 5_5_eco_shift=5_route
+HOLD_STAGES = 4_2_cts_repair=4_2_cts_repair 4_3_shift_hold=4_cts 5_1_grt=5_1_grt 5_4_eco_func=5_4_eco_func 5_5_eco_shift=5_5_eco_shift \
+	5_6_round_func=5_6_round_func 5_7_round_shift=5_route
 HOLD_STAGE_DEFS = $(foreach stage,$(HOLD_STAGES),$(HOLD_WORK)/$(lastword $(subst =, ,$(stage))).def)
 HOLD_ENV = HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
@@ -360,7 +391,7 @@ check-flow-fails: place
 # The hand-off views of the routed block, in build/views: the GDS as the flow
 # merged it (memories and PHY as empty cells), the abstract, a timing model at
 # each corner, the netlist with and without fill, tap and decap cells,
-# parasitics for each corner and the SDC of each mode as signed off. The
+# parasitics for each corner and the SDC of each mode at each corner. The
 # abstract and the models are committed under views/, where sign-off compares
 # them with these.
 VIEWS_DIR ?= build/views
@@ -368,9 +399,10 @@ VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_REPORTS ?= $(FLOW_REPORTS)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
 kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v _func.sdc _shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)))
 
 .PHONY: views views-block check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
 .PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
@@ -384,11 +416,22 @@ $(VIEWS_DIR)/harissa_bde.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# The SDC of each mode is the file that sign-off read, port budgets and all;
-# it sources sign-off's helper for the clock's mean arrival.
-$(VIEWS_DIR)/harissa_bde_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The SDC of each mode is the file that sign-off read, with each port delay
+# that counts from the registers' mean clock arrival written as a number from
+# the clock port, so that it sources nothing. The arrival differs by corner,
+# and so does the file. Its stem is MODE_CORNER.
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+HANDOFF_TIMING = $(VIEWS_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef constraints/func.sdc constraints/shift.sdc
+
+$(VIEWS_DIR)/harissa_bde_%.sdc: $(HANDOFF_TIMING) scripts/handoff_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(call view_corner,$*)),$(call view_corner,$*))" \
+		HANDOFF_DEF=$(VIEWS_RESULTS)/6_final.def HANDOFF_SPEF=$(VIEWS_WORK)/harissa_bde.spef \
+		HANDOFF_SDC=constraints/$(call view_mode,$*).sdc HANDOFF_CORNER=$(call view_corner,$*) HANDOFF_OUT=$@.new \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_sdc.tcl > $(VIEWS_WORK)/handoff_$*.log 2>&1 \
+		|| { grep '^FAIL' $(VIEWS_WORK)/handoff_$*.log; tail -5 $(VIEWS_WORK)/handoff_$*.log; exit 1; }
+	mv $@.new $@
 
 $(VIEWS_DIR)/harissa_bde.lef $(VIEWS_DIR)/harissa_bde.v $(VIEWS_DIR)/harissa_bde_physical.v &: $(VIEWS_RESULTS)/6_final.def flow/views.tcl
 	mkdir -p $(VIEWS_WORK)
@@ -465,6 +508,59 @@ check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
 		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/planted.log; test $$status -eq 1
 	grep -Eq '^m_axis_res_tvalid .*FAIL$$' $(VIEWS_WORK)/planted.log
 	! grep -E 'FAIL$$' $(VIEWS_WORK)/planted.log | grep -Ev '^(m_axis_res_tvalid|core_rst_n) '
+
+# HAND-OFF SDC CHECK
+# In both modes at each corner, every port's worst setup and hold slack on the
+# routed block under the hand-off SDC against that under the signed-off SDC,
+# each timed in a session of its own. check-handoff-sdc-fails makes the setup
+# output delay of s_axil_rdata[3] 0.5 ps larger in a copy of the slow
+# functional SDC and passes only if the check then fails on that port alone,
+# and fails again when a copy sources the helper.
+HANDOFF_TOLERANCE_PS ?= 0.1
+HANDOFF_WORK = $(VIEWS_WORK)/handoff
+HANDOFF_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+port_slacks = mkdir -p $(HANDOFF_WORK); \
+	SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_LIBS="$(call corner_libs,$(call kit_corner,$(call view_corner,$(1))),$(call view_corner,$(1)))" \
+	SLACK_DEF=$(VIEWS_RESULTS)/6_final.def SLACK_SPEF=$(VIEWS_WORK)/harissa_bde.spef SLACK_SDC=$(2) SLACK_OUT=$(3).new \
+	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/port_slacks.tcl > $(3:.tsv=.log) 2>&1 \
+	|| { grep '^FAIL' $(3:.tsv=.log); tail -5 $(3:.tsv=.log); exit 1; }; \
+	grep -qx end $(3).new && mv $(3).new $(3)
+handoff_check = CHECK_SIGNED=$(HANDOFF_WORK)/signed_$(1).tsv CHECK_HANDOFF=$(2) CHECK_HANDOFF_SDC=$(3) \
+	CHECK_LABEL="$(call view_mode,$(1)) $(call kit_corner,$(call view_corner,$(1)))" CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	tclsh scripts/check_handoff_sdc.tcl
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fails $(addprefix check-handoff-sdc-,$(HANDOFF_CASES))
+.PRECIOUS: $(HANDOFF_WORK)/signed_%.tsv $(HANDOFF_WORK)/handoff_%.tsv
+
+$(HANDOFF_WORK)/signed_%.tsv: $(HANDOFF_TIMING) scripts/port_slacks.tcl
+	$(call port_slacks,$*,constraints/$(call view_mode,$*).sdc,$@)
+
+$(HANDOFF_WORK)/handoff_%.tsv: $(VIEWS_DIR)/harissa_bde_%.sdc $(HANDOFF_TIMING) scripts/port_slacks.tcl
+	$(call port_slacks,$*,$<,$@)
+
+check-handoff-sdc: $(addprefix check-handoff-sdc-,$(HANDOFF_CASES))
+
+$(addprefix check-handoff-sdc-,$(HANDOFF_CASES)): check-handoff-sdc-%: $(HANDOFF_WORK)/signed_%.tsv $(HANDOFF_WORK)/handoff_%.tsv
+	status=0; $(call handoff_check,$*,$(HANDOFF_WORK)/handoff_$*.tsv,$(VIEWS_DIR)/harissa_bde_$*.sdc) \
+		> $(HANDOFF_WORK)/check_$*.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(HANDOFF_WORK)/check_$*.log; exit $$status
+
+check-handoff-sdc-fails: $(HANDOFF_WORK)/signed_func_ss.tsv $(HANDOFF_WORK)/handoff_func_ss.tsv
+	awk '{ print } /^set_output_delay -clock axi_clk -max [-0-9.]+ \$$axi_outputs$$/ \
+		{ printf "set_output_delay -clock axi_clk -max %.3f [get_ports {s_axil_rdata[3]}]\n", $$5 + 0.5 }' \
+		$(VIEWS_DIR)/harissa_bde_func_ss.sdc > $(HANDOFF_WORK)/planted_func_ss.sdc
+	test $$(grep -c 's_axil_rdata\[3\]' $(HANDOFF_WORK)/planted_func_ss.sdc) -eq 1
+	$(call port_slacks,func_ss,$(HANDOFF_WORK)/planted_func_ss.sdc,$(HANDOFF_WORK)/planted_func_ss.tsv)
+	status=0; $(call handoff_check,func_ss,$(HANDOFF_WORK)/planted_func_ss.tsv,$(HANDOFF_WORK)/planted_func_ss.sdc) \
+		> $(HANDOFF_WORK)/planted.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(HANDOFF_WORK)/planted.log; test $$status -eq 1
+	grep -Eq '^s_axil_rdata\[3\] .*FAIL$$' $(HANDOFF_WORK)/planted.log
+	! grep -E 'FAIL$$' $(HANDOFF_WORK)/planted.log | grep -Ev '^s_axil_rdata\[3\] '
+	{ cat $(VIEWS_DIR)/harissa_bde_func_ss.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_WORK)/sourcing_func_ss.sdc
+	status=0; $(call handoff_check,func_ss,$(HANDOFF_WORK)/handoff_func_ss.tsv,$(HANDOFF_WORK)/sourcing_func_ss.sdc) \
+		> $(HANDOFF_WORK)/sourcing.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL)|FAIL$$' $(HANDOFF_WORK)/sourcing.log; test $$status -eq 1
+	grep -q 'needs a file outside the views' $(HANDOFF_WORK)/sourcing.log
 
 # FUNCTIONAL ECO ON A ROUTED RELEASE
 # Kept for the next change after a release: the release's RTL, bench, model and
@@ -669,7 +765,7 @@ test: function
 # The routed, filled GDS with its ECO rounds and hand-off views; the whole
 # sign-off in both modes, then the own checks on the routed layout (clock
 # report, layout check, scan shift, four-state reset simulation, timing model
-# check). Every step runs even when one before it fails; the target fails
+# check, hand-off SDC check). Every step runs even when one before it fails; the target fails
 # unless sign-off says SIGNOFF PASS and every own check passes. SIGNOFF_ARGS
 # passes --record or --release on.
 SIGNOFF_DIR ?= build/signoff
@@ -690,7 +786,8 @@ define signoff_layout
 	$(MAKE) --no-print-directory check-layout CHECK_DEF=$(4) || failed="$$failed $(1):check-layout"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(5) $(6) || failed="$$failed $(1):scan-shift"; \
 	$(MAKE) --no-print-directory xprop NETLIST=$(5) $(6) || failed="$$failed $(1):xprop"; \
-	$(MAKE) --no-print-directory check-views $(6) || failed="$$failed $(1):check-views"
+	$(MAKE) --no-print-directory check-views $(6) || failed="$$failed $(1):check-views"; \
+	$(MAKE) --no-print-directory check-handoff-sdc $(6) || failed="$$failed $(1):check-handoff-sdc"
 endef
 
 .PHONY: signoff

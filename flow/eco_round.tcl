@@ -12,13 +12,20 @@ load_design $::env(ECO_IN) $::env(ECO_SDC)
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/eco_fill.tcl
 
+# START CELLS
+# After a functional ECO, the cells of the release's database, as the
+# insertion listed them; in the flow's own rounds (ECO_START_ALL), every cell.
 set start_status [dict create]
-set names [open $::env(RESULTS_DIR)/eco_start_cells.txt]
-foreach name [split [string trim [read $names]] \n] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { dict set start_status $name [$inst getPlacementStatus] }
+if {[info exists ::env(ECO_START_ALL)] && $::env(ECO_START_ALL)} {
+    foreach inst [$block getInsts] { dict set start_status [$inst getName] [$inst getPlacementStatus] }
+} else {
+    set names [open $::env(RESULTS_DIR)/eco_start_cells.txt]
+    foreach name [split [string trim [read $names]] \n] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { dict set start_status $name [$inst getPlacementStatus] }
+    }
+    close $names
 }
-close $names
 
 foreach corner [sta::corners] { read_spef -corner [$corner name] $::env(ECO_SPEF) }
 read_sdc $::env(RESULTS_DIR)/$::env(ECO_SDC)
