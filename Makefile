@@ -747,7 +747,17 @@ eco-except-check: eco-layout
 # the RTL, and the early sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
 
-function:
+# BENCH CASES
+# The top-level testbench, locked as release 1.1 had it, reads its cases from
+# the folder of release 1.1's ECO copy. A copy of tests/cases is kept there.
+BENCH_CASES = build/eco/ray_flags/copy/tests/cases
+
+.PHONY: bench-cases
+
+bench-cases:
+	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES)
+
+function: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 # An ECO's configuration on its patched copy: the lock, the design and its bench.
@@ -792,7 +802,7 @@ endef
 
 .PHONY: signoff
 
-signoff: gds views
+signoff: gds views bench-cases
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
 	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
