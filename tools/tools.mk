@@ -172,7 +172,7 @@ VERILATOR_SEEDS ?= 1 2 3 4
 
 .PHONY: bench-random
 
-bench-random:
+bench-random: bench-cases
 	status=0; \
 	for seed in $(SIMULATOR_SEEDS); do sh tools/sim/bench.sh simulator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/simulator-$$seed $$seed || status=1; done; \
 	for seed in $(VERILATOR_SEEDS); do sh tools/sim/bench.sh verilator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/verilator-$$seed $$seed || status=1; done; \
