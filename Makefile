@@ -160,8 +160,10 @@ $(FLOW_RESULTS)/5_5_eco_shift.odb: $(FLOW_STAMPS)/5_5_eco_shift.sha256
 # Then a round in each mode timed on the parasitics that sign-off's extractor
 # gives for the layout before it (flow/eco_round.tcl, as for release 1.1's
 # ECO), with hold repaired to SIGNOFF_HOLD_TARGET: the flow's own extraction
-# left hold 2 to 3 ps short of sign-off's (runs/005, runs/010).
-SIGNOFF_HOLD_TARGET = 5
+# left hold 2 to 3 ps short of sign-off's (runs/005, runs/010). The target is
+# 1 ps over the specification's 5 ps, since the round's own rerouting moved a
+# memory input from 5 to 4.7 ps (runs/012).
+SIGNOFF_HOLD_TARGET = 6
 ROUND_RUN = ECO_START_ALL=1 $(ORFS) ECO_HOLD_MARGIN=$(SIGNOFF_HOLD_TARGET) ECO_SETUP_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl
 .PRECIOUS: $(FLOW_RESULTS)/5_5_eco_shift.def $(FLOW_RESULTS)/5_5_eco_shift.spef $(FLOW_RESULTS)/5_6_round_func.def $(FLOW_RESULTS)/5_6_round_func.spef
 
