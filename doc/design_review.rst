@@ -1,7 +1,7 @@
 Harissa-BDE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, and RV-1 to RV-6 from the review of the plan's Revision 2.0. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,34 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The output budget counts from the registers' mean clock arrival, since the constraints are read again behind the tree, so the result port registers sit near the mean and are not tapped early; the reset gate and the port buffer are in the budget (plan, Clock tree, Result port budget).
      - runs/005: the worst result output has 190.3 ps of slack at SS, and the port registers lie within 4.5 ps of the mean arrival
+   * - RV-1
+     - An ICGx1 on a memory's 25 fF clock pin gives a slew of about 385 ps at SS, beyond the memory view's 227 ps, and arrives 425 to 465 ps after the clock pin at SS.
+     - serious
+     - Each wrapper names ICGx8DC, 53 ps of slew into the pin at SS in Liberty and 50.6 ps of delay (25.2 ps at FF). The gate is fixed within 2.5 µm of its pin, and its delay is counted in the memory's branch in place of a leaf buffer (plan, Revision 2.0).
+     - ``make clock-report`` on the revision's routed layout: memory pins listed apart, slew and lead at every corner (runs/012)
+   * - RV-2
+     - The memory lead budgeted at SS leaves only 17 to 20 ps at FF, where the memories' 50 ps hold binds.
+     - serious
+     - The lead is aimed at FF (``MEMORY_LEAD_PS`` in ``flow/config.mk``) and checked against the 80 ps skew at SS, TT and FF. Hold buffers are reported by cause before and after, and are not a target.
+     - ``make clock-report`` and ``make hold-report`` on the revision's routed layout (runs/012)
+   * - RV-3
+     - The revision adds the gates and the RAY_FLAGS cells to a frozen outline, so the start utilization rises above 52%.
+     - moderate
+     - The outline stays as frozen. The start utilization is measured again with the new cells.
+     - ``make check-layout`` in CI (runs/012)
+   * - RV-4
+     - Stitching after the tree would leave no chain when CI checks the placed design.
+     - moderate
+     - Chains are stitched at placement as before. After the tree, only the order inside each chain follows the clock leaves (``flow/scan_order.tcl``).
+     - ``make check-layout`` in CI; ``make scan-shift`` on the routed netlist (runs/012)
+   * - RV-5
+     - A gate whose enable or test enable is tied to 1 changes no output, so the top-level bench cannot see it.
+     - moderate
+     - Each wrapper asserts that its macro is clocked exactly on its accesses in ``func`` and on every edge in ``shift``, in every bench run. A unit bench of both wrappers counts macro clock edges and fails on planted faults.
+     - ``tests/unit/memgate`` (faults: enable tied high, enable from ``we``, test enable tied low or high, gate bypassed); sign-off ``mutants``
+   * - RV-6
+     - Spare gates and flops with tied inputs serve no function of the block.
+     - moderate
+     - No spare cells are added.
+     - No test: no script of ``flow/`` creates a cell that no net loads.
+

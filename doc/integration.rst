@@ -3,7 +3,7 @@ Harissa-BDE integration notes
 
 Harissa-BDE is delivered as one hard block, ``harissa_bde``, in ASAP7 at 900 MHz. The chip carries eight of them, one for each 512-pixel detector module. Each block contains its own receive PHY (``serdes_rx_phy``, instance ``u_phy``), sixteen ``fakeram7_256x256`` and six ``fakeram_256x64`` memories. It takes its counts through the PHY's serial lane and its configuration through AXI4-Lite, and gives its results on AXI4-Stream. What is seen at the ports and registers is specified in ``doc/interface.rst``, and the derivations behind the figures here are in the plan.
 
-These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17), and to release 1.1, which adds the ``RAY_FLAGS`` register by an ECO on release 1.0's routed database (see Release 1.1 below, and runs/010 and runs/011). All figures below come from run ``rel1`` unless another source is named; what release 1.1 changes is in its own section.
+These notes belong to release 1.0 (commit b8359fb), signed off by run ``rel2`` (runs/009), which repeated the figures of the design of record, run ``rel1`` (runs/008, commit d735b17), and to release 1.1, which adds the ``RAY_FLAGS`` register by an ECO on release 1.0's routed database (see Release 1.1 below, and runs/010 and runs/011). All figures below come from run ``rel1`` unless another source is named; what release 1.1 changes is in its own section. Release 2.0, a new layout of the block in which every memory is clocked through a clock gate of its own, has its own section below; its figures come from run ``rec2`` (runs/012).
 
 Outline
 -------
@@ -23,7 +23,7 @@ The block's signals use M2 to M7 (M1 inside the cells) and nothing above M7. M8 
 Ports
 -----
 
-Positions are pin centres from the routed DEF of runs/008: y along the west and east edges, x along the south edge. A bus takes consecutive tracks with bit 0 lowest. The LEF is the reference. The budgets count from the mean clock arrival at the block's registers of that clock (see Clocks), with minimum delays of 0. The block was timed with ``BUFx2_ASAP7_75t_R`` driving every data input, ``BUFx4_ASAP7_75t_R`` driving the clock ports and 10 fF on every output, in both modes.
+Positions are pin centres from the routed DEF of runs/008: y along the west and east edges, x along the south edge. A bus takes consecutive tracks with bit 0 lowest. The LEF is the reference. The budgets count from the mean clock arrival at the block's registers of that clock (see Clocks), with minimum delays of 0. The hand-off SDC gives them as delays from the clock port (see Port delays in the hand-off SDC). The block was timed with ``BUFx2_ASAP7_75t_R`` driving every data input, ``BUFx4_ASAP7_75t_R`` driving the clock ports and 10 fF on every output, in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -250,29 +250,121 @@ The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the s
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds.
+``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds. Those committed now are release 2.0's, whose abstract is byte-identical to release 1.0's. Release 1.1's were in ``views/ray_flags/`` at commit c52a0a5.
 
 - ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
 - ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance. Without them the outputs read better than the flat block: in setup by up to 24.0 ps at SS (``s_axil_rdata[29]``, the result outputs 18.1 to 19.2 ps), 16.5 ps at TT and 12.7 ps at FF, and in hold by up to 21.1, 15.3 and 12.1 ps. The inputs do not move, since the models' setup and hold checks are not cell delays. These figures are from the committed views of release 1.0, which equal those that ``make views`` builds from the layout of run ``rel2``, each in the test top of ``make check-views`` with the derate on the block's instance set to 1.0, against the flat routed block. The models cover functional mode only, in which ``scan_en`` is held at 0, so the paths from ``scan_in`` are cut in them (and in the flat timing that checks them).
 - ``harissa_bde.v`` and ``harissa_bde_physical.v``: the routed netlist without and with fill, tap and decap cells.
 - ``harissa_bde_ss.spef``, ``_tt.spef``, ``_ff.spef``: the kit's extraction rules hold one model, so the three are the same extraction, as at sign-off.
-- ``harissa_bde_func.sdc`` and ``harissa_bde_shift.sdc``: the constraints as signed off. They source the sign-off command's SDC helper for the registers' mean clock arrival, from which the port budgets count, so a top that reads them needs that helper.
+- ``harissa_bde_MODE_CORNER.sdc``, one for each mode (``func``, ``shift``) at each corner (``ss``, ``tt``, ``ff``), for example ``harissa_bde_func_ss.sdc``: the constraints of that mode as signed off, with every port delay given as a number from the clock port for that corner's clock tree. They source nothing, so a top can read them without the sign-off command (see Port delays in the hand-off SDC below). Each file states in comments the reference register and the arrivals that its delays include.
 - ``harissa_bde.gds``: the merged, filled layout, with the memories and the PHY as empty cells named as in their LEFs, for the top to fill with their layouts.
 
 ``make check-views`` reads each corner's model into a test top under the block's port constraints and compares every port's worst setup and hold slack with those of the flat routed block at that corner, within 2 ps. ``make check-views-fails`` makes one arc 3 ps slower in a copy of the slow model and passes only if the check then fails on that port alone.
+
+Port delays in the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off constraints give each port budget from the mean clock arrival at the block's registers, through the sign-off command's SDC helper. At each corner the helper picks the register whose clock arrival, taken midway between its early and late arrival, lies nearest the mean over the registers of that clock, and names its clock pin as the ``-reference_pin`` of each port delay. The timer then counts an input or output delay from that pin's late arrival for setup and from its early arrival for hold. The hand-off SDC writes that arrival into the numbers, so that each delay counts from the clock port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - ``-min``
+     - ``-max``
+   * - input
+     - minimum budget plus the early arrival
+     - budget plus the late arrival
+   * - output
+     - minimum budget less the early arrival
+     - budget less the late arrival
+
+The reset bound (``set_max_delay 1111 -ignore_clock_latency`` from ``core_rst_n`` and ``axi_rst_n``) needs one more line for each group of outputs that it reaches. Because the bound ignores clock latency, the timer leaves the reference arrival out of the output delay on those paths, while the plain delay now carries it. The hand-off SDC therefore bounds the paths to the AXI and result outputs by 1,111 ps less the late arrival of their clock, which keeps the 111 ps that the signed-off constraints leave on the AXI side. Input delays need no such line, because the timer keeps the arrival in an input delay under the same kind of bound. The rest of each file is as signed off.
+
+The late arrival at SS is 84 to 111 ps later than at FF, and an SDC holds one minimum and one maximum for each port, so each mode has one file per corner. We did not use a virtual clock with ``set_clock_latency`` instead. The uncertainties and exceptions name the real clocks, and the timer takes an ideal capture clock's early latency for setup, whereas with a reference pin the late arrival counts for setup at inputs and outputs alike.
+
+The arrivals below were measured on release 1.0's routed layout (run ``rel2``), which release 1.1 rebuilds unchanged before its ECO, with the views' extracted parasitics. They hold for that clock tree only. ``make views`` measures them again on every layout. On release 2.0's layout (run ``rec2``) the reference arrivals are: ``axi_clk`` 270.662 ps mean (251.244 early, 290.078 late) at SS, 201.697 (187.847, 215.573) at TT and 163.054 (152.249, 173.856) at FF; ``core_clk`` 240.613 (221.386, 259.842), 186.153 (172.297, 200.007) and 158.039 (145.672, 170.404); ``scan_clk`` 240.478 (221.516, 259.436), 185.969 (172.105, 199.830) and 157.813 (145.488, 170.135). The ECO layout of release 1.1 was not measured. The table below is release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock (mode)
+     - Mean (ps)
+     - Early (ps)
+     - Late (ps)
+     - Reference register
+   * - SS
+     - ``axi_clk`` (func)
+     - 258.370
+     - 239.296
+     - 277.444
+     - ``u_axil.rdata_q[27]``
+   * - SS
+     - ``core_clk`` (func)
+     - 231.369
+     - 213.603
+     - 249.134
+     - ``u_lane.u_exp.fraction_two[3]``
+   * - SS
+     - ``scan_clk`` (shift)
+     - 231.393
+     - 214.916
+     - 247.867
+     - ``u_lane.basis_value[8]``
+   * - TT
+     - ``axi_clk`` (func)
+     - 192.510
+     - 178.943
+     - 206.076
+     - ``u_axil.w_data[29]``
+   * - TT
+     - ``core_clk`` (func)
+     - 179.902
+     - 166.651
+     - 193.152
+     - ``u_loop_mul.u_recip.reciprocal[14]``
+   * - TT
+     - ``scan_clk`` (shift)
+     - 179.875
+     - 166.074
+     - 193.673
+     - ``u_seq.counts[1][43]``
+   * - FF
+     - ``axi_clk`` (func)
+     - 155.657
+     - 145.100
+     - 166.213
+     - ``u_axil.rdata_q[19]``
+   * - FF
+     - ``core_clk`` (func)
+     - 152.994
+     - 141.772
+     - 164.217
+     - ``u_seq.pairs_started[12]``
+   * - FF
+     - ``scan_clk`` (shift)
+     - 152.933
+     - 141.724
+     - 164.140
+     - ``u_out.buffer_entry[0][59]``
+
+At SS in functional mode on that layout, for example, the AXI inputs get ``-min 239.296 -max 1277.444``, the AXI outputs ``-min -239.296 -max 722.556``, the result stream's inputs ``-min 213.603 -max 859.134`` and its outputs ``-min -213.603 -max 360.866``, and the reset bound becomes 833.556 ps at the AXI outputs and 861.866 ps at the result outputs.
+
+``make check-handoff-sdc`` times the routed block at each corner in both modes, once under the signed-off SDC and once under the hand-off SDC, each in a session of its own, and compares every port's worst setup and hold slack within 0.1 ps. It also fails on a hand-off SDC that sources a file. On release 1.0's layout all 222 ports agreed within 0.001 ps in all six cases. On release 2.0's layout (run ``rec2``) all 222 ports agreed within 0.001 ps in all six cases. ``make check-handoff-sdc-fails`` makes the setup output delay of ``s_axil_rdata[3]`` 0.5 ps larger in a copy of the slow functional SDC and passes only if the check then fails on that port alone, and fails again on a copy that sources the helper.
 
 Release 1.1
 -----------
 
 Release 1.1 adds one register, ``RAY_FLAGS`` at 0x00028 (ports and registers, Address map), made as a functional ECO on the routed database of release 1.0 (plan, ECO: RAY_FLAGS). For the top:
 
-- Nothing changes at the pins. The abstract of release 1.1 (``views/ray_flags/harissa_bde.lef``) is identical to that of release 1.0 (``views/harissa_bde.lef``), byte for byte: the same outline, pins, layers, obstructions, supply straps and bump sites. Every start cell stayed in its place (sign-off's ``frozen`` check, 0 cells moved), and the ports, their budgets and both modes' constraints are those of release 1.0.
+- Nothing changes at the pins. The abstract of release 1.1 (``views/ray_flags/harissa_bde.lef`` at commit c52a0a5) is identical to that of release 1.0 (``views/harissa_bde.lef``), byte for byte: the same outline, pins, layers, obstructions, supply straps and bump sites. Every start cell stayed in its place (sign-off's ``frozen`` check, 0 cells moved), and the ports, their budgets and both modes' constraints are those of release 1.0.
 - The register map gains ``RAY_FLAGS``. Every other register and every port behave as in release 1.0.
 - The scan chains keep their ports and order; the 34 new flip-flops joined chains beside their nearest flip-flops, so the 16 chains hold 761 to 780 flip-flops (``make check-layout``, ``make scan-shift`` on the layout of run ``eco6``).
 - The hold margin at FF is +5.1 ps, against +2.3 ps in release 1.0, from ``u_axil.response[0]`` to ``u_axil.bresp_q[0]``, with ``core_clk`` driven as for release 1.0 (``BUFx4_ASAP7_75t_R``, see Clocks). The ECO's rounds repaired hold to 5 ps on sign-off's own extraction. The advice to time the block flat at FF stands.
 - Clock insertion and skew moved by under 1.3 ps at every corner (269.8 and 38.1 ps at SS, 206.6 and 30.3 at TT, 174.6 and 28.5 at FF, ``make clock-report`` on run ``eco6``).
 
-The timing models of release 1.1 are ``views/ray_flags/harissa_bde_ss.lib``, ``_tt.lib`` and ``_ff.lib``. ``make eco-model-moves`` compares each port's worst setup and hold slack in the test top of the timing model check between the two releases' models. The largest moves are at the result port, whose flags the new register samples (run ``eco6``, runs/010):
+The timing models of release 1.1 are ``views/ray_flags/harissa_bde_ss.lib``, ``_tt.lib`` and ``_ff.lib`` at commit c52a0a5. There, ``make eco-model-moves`` compares each port's worst setup and hold slack in the test top of the timing model check between the two releases' models. The largest moves are at the result port, whose flags the new register samples (run ``eco6``, runs/010):
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +387,20 @@ The timing models of release 1.1 are ``views/ray_flags/harissa_bde_ss.lib``, ``_
      - 9
 
 A negative setup move is less slack, a later output; the outputs ``m_axis_res_tdata[60]``, ``[62]`` and ``[38]``, ``m_axis_res_tvalid`` and the input ``core_rst_n`` moved by 1 to 6.4 ps at SS, and the hold check of ``m_axis_res_tready`` by -1.9 ps at FF. Every other port moved by less than 1.2 ps. A top that closed on release 1.0's models with less than these margins at those ports must time again with release 1.1's.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block from a new synthesis, made mainly to cut power (plan, Revision 2.0). Its RTL carries release 1.1's ``RAY_FLAGS``, so the register map and every port behave as in release 1.1. Each memory is clocked through a clock gate of its own, enabled by the memory's registered request, so that it is clocked only on its accesses. In release 1.0 the memories' clock power was 53.2 mW of the block's 76.0 mW of Liberty power, although each memory is accessed in about 1% of cycles or less. The outline stays as frozen. Its sign-off is pending, and every figure below will come from its signed-off layout.
+
+- Pins. Nothing is expected to change at the pins. The abstract is byte-identical to release 1.0's, which release 1.1's equals too.
+- Timing models. Each port's setup and hold slack in the model check's test top moved, with release 2.0's models against release 1.1's, by up to 143 ps at SS and 79 ps at FF (``scripts/model_moves.py``). The largest moves are at the result port (143 ps at ``m_axis_res_tdata``, whose clock-to-output arc at SS is 467 ps against 328 ps in release 1.1 at the same load and clock slew), at the AXI inputs (135 ps at ``s_axil_wvalid``, 83 ps at ``s_axil_wstrb``) and at ``core_rst_n`` (85 ps); the AXI outputs moved by up to 45 ps. The block is a new synthesis and layout, and every port still meets its budget in the flat block (the least setup slack at a result output is 164 ps at SS); the cause of the longer result-port arcs was not traced. A top that closed on release 1.1's models with less margin than these moves must time again with release 2.0's. The models are again written without the block's 5% derates, so the top applies them to the block's instance as for release 1.0 (see Hand-off views).
+- Clocks. Over every core-clock sink, insertion and skew are 278.9 and 58.8 ps at SS, 221.0 and 56.7 ps at TT and 189.8 and 56.6 ps at FF, the registers alone spanning 39.3, 40.2 and 42.8 ps; the mean register arrivals are in the table of reference arrivals above (``make clock-report``, run ``rec2``). The memory clock pins arrive 5 to 38 ps ahead of the registers that drive their inputs. The port delays of the hand-off SDC follow from the same arrivals (see Port delays in the hand-off SDC).
+- Hold. The hold margin at FF is +6.2 ps, against +5.1 ps in release 1.1, for a rising transition on ``core_clk`` of 9.4 ps at FF (10.1 ps on the late side) from the ``BUFx4_ASAP7_75t_R`` that drives the port in sign-off (see Clocks). The advice to time the block flat at FF stands.
+- Power. Sign-off's power on the workload at TT is 117.78 mW, against 171.1 mW in release 1.1 and a goal of at most 125 mW, counted as for release 1.0 (111.6 mW with the memories and the PHY at their stated power alone). The static drop at the same bump sites is 2.01% on VDD and 1.82% on VSS.
+- Scan. The chains keep their ports. Their members and ends are fixed at placement, and after the clock tree the flip-flops of each chain are reordered by clock leaf, so the chain order must be read from release 2.0's routed netlist. The 16 chains hold 764 flip-flops each.
+
+The memory clock gates ask nothing new of the top. They add no pin and change no port. ``scan_en`` now also reaches the test enable of each memory's gate and holds the gate open in shift mode, so every memory is clocked on every shift edge as in release 1.1. Shift data may write the memories, as in release 1.1, so their contents are not kept across a scan test. ``scan_mode`` still opens the register clock gates. In ``func``, ``scan_en`` must be 0 as before.
 
 Estimates
 ---------

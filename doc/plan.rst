@@ -257,7 +257,7 @@ The power grid is M1 and M2 rails, M5 and M6 straps every 5.4 µm, M7 straps eve
 Clock tree
 ----------
 
-The core clock enters on the south edge beside the PHY (``core_clk`` at x = 46.0 µm) and reaches every sink through one tree, which the tree builder makes in ``flow/cts.tcl``. The memories' clock pins are sinks of the register tree and are balanced with the flip-flops, so there is no separate macro tree. Behind each clock gate the builder makes a subtree of its own.
+The core clock enters on the south edge beside the PHY (``core_clk`` at x = 46.0 µm) and reaches every sink through one tree, which the tree builder makes in ``flow/cts.tcl``. In releases 1.0 and 1.1 the memories' clock pins are sinks of the register tree and are balanced with the flip-flops, so there is no separate macro tree; from revision 2.0 each memory is clocked through its own gate, tapped from the tree ahead of its registers (see Revision 2.0). Behind each clock gate the builder makes a subtree of its own.
 
 No separate trunk was built. An earlier version of this plan carried the clock on a trunk of the project's own, east along the band and north up each of the four channels to the field's mid-line, with the result port registers tapped early. The builder's tree meets both targets without it, for three reasons:
 
@@ -563,7 +563,7 @@ The ``scan_out`` ports also carry 278 ps in func, but they are held low there th
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. Revision 2.0 changes the RTL for two reasons, release 1.1's ``RAY_FLAGS`` joining the source and the memories' clock power in sign-off's power report, and its RTL is frozen at commit f1f39f2, where the gated memories passed the bench; the outline stays as frozen.
 
 
 ECO: RAY_FLAGS
@@ -601,3 +601,117 @@ What it gave
 ~~~~~~~~~~~~
 
 Sign-off's run ``eco6`` (runs/010, commit ea7f25c, the layout of 0d5c0f9): SIGNOFF PASS for ``signoff/harissa_bde_ray_flags.toml``. Against release 1.0's routed database the frozen check counts 1,369 cells added (1,307 of the patched netlist, 5 tap buffers, 57 from repair and hold, within the goal of 2,900), 1,084 removed, 0 resized, 0 moved and 4,524 nets rerouted. Setup stays at +37.2 ps (func SS, the path of release 1.0) and hold rose from +2.3 to +5.1 ps at FF, for 30 hold buffers in the rounds. Clock insertion and skew moved by under 1.3 ps (269.8 and 38.1 ps at SS), the 16 chains hold 761 to 780 flip-flops and all shift, and the abstract is identical to release 1.0's. The timing models moved by up to 8.3 ps at the result port (integration notes, Release 1.1).
+
+
+Revision 2.0
+------------
+
+Revision 2.0 is the next base layout after release 1.1, made from a new synthesis, and its purpose is power. The memories' Liberty views charge 1.345 pJ on every clock edge whether or not the macro acts, 2.42 mW a memory at 900 MHz, and in release 1.1 that was 53.2 mW of the block's power, while each memory acts in about 1% of cycles or less. The RTL carries release 1.1's ``RAY_FLAGS`` in the source, and the outline stays as frozen. No spare cells are added.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper clocks its macro through a gate of its own (``bde_clk_gate`` with ``MACRO_PIN``), enabled by the wrapper's request ``ce``, a flop output of the unit, and held open by ``scan_en`` in shift mode. The gate latches ``ce`` while the clock is low and passes the edge at which the macro samples it, so the macro sees exactly the edges on which it acts. A write acts only with ``ce``. Between reads the macro's output holds, and nothing reads it then. After reset the request flops are 0, so no memory is clocked with an unknown request. The register banks' gates keep ``scan_mode`` as their test enable.
+
+The gate is ``ICGx8DC``. An ``ICGx1`` on the 25 fF macro pin gives about 385 ps of slew at SS, beyond the memory view's 227 ps. From Liberty, with 27 fF of load, ``ICGx8DC`` takes 50.6 ps at SS and 25.2 ps at FF with 53 and 23 ps of slew. It is fixed beside its memory's clock pin before placement, 2.5 µm from it (``flow/memory_gates.tcl``), and drives the pin alone.
+
+Each wrapper asserts at every falling edge of its clock that the macro received the rising edge before it exactly when the latched request was high in functional mode, and on every edge in shift mode. Cycles in which ``scan_en`` changes are left out.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+Hold at the memory inputs binds at FF (50 ps of macro hold and 10 ps of uncertainty), and release 1.0 padded it with 928 hold buffers. The revision clocks each memory ahead of the registers that drive its inputs. The gates leave ``core_clk`` while the tree is built, so the builder neither balances them with the registers nor builds below them (``flow/memory_lead.tcl``). Each group of gates that stand together, a bank's four or a pair of band memories, then gets one branch buffer (``BUFx12f``), placed at a tap on the built tree and driving the branch's wire to the gates. The buffer keeps the gates' load off the tree, whose arrivals barely move, and its delay and the gate's take the place of the branch's leaf buffer. The tap is chosen on the tree's estimated wires so that the mean arrival of the registers that drive the group's memories leads the memories' arrival by ``MEMORY_LEAD_PS`` at FF, 12 ps. The routed leads come out 5 to 15 ps longer than that aim, and an aim of 20 ps took the skew at SS to 78.8 ps (runs/012).
+
+The lead and the skew are measured by ``make clock-report`` over every core-clock sink, with the memory pins listed apart (run ``rec2``, runs/012):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, every sink
+     - Skew, registers alone
+     - Memory pins
+     - Memory lead
+   * - SS
+     - 278.9 ps
+     - 58.8 ps
+     - 39.3 ps
+     - 220.1 to 256.2 ps
+     - 6.3 to 38.2 ps
+   * - TT
+     - 221.0 ps
+     - 56.7 ps
+     - 40.2 ps
+     - 164.3 to 198.4 ps
+     - 5.0 to 29.3 ps
+   * - FF
+     - 189.8 ps
+     - 56.6 ps
+     - 42.8 ps
+     - 133.2 to 166.0 ps
+     - 5.3 to 26.5 ps
+
+The memory clock slew is 26.8 ps at TT and 41.6 ps at SS. Hold buffers at the memory inputs fell from 928 to 74 (``make hold-report``). Memory setup loses the lead, and its worst path keeps more than the block's worst setup slack.
+
+Scan order
+~~~~~~~~~~
+
+Chains are stitched at placement as before, so CI checks them on the placed design. After the tree, the flops of each chain are brought together by clock leaf, leaf after leaf in the order in which the chain first reached them, with the chain's members and ends unchanged (``flow/scan_order.tcl``). Leaf crossings inside the chains fell from 6,614 to 920, and hold buffers on scan hops from 212 to 53. The 16 chains hold 764 flops each.
+
+Hold and the rounds
+~~~~~~~~~~~~~~~~~~~
+
+After the flow's own ECO rounds, one round in each mode is timed on sign-off's extraction of the layout before it (``flow/eco_round.tcl``, as in release 1.1's ECO) and repairs hold to 6 ps, every earlier cell held. At 5 ps the round's own rerouting left a memory input at +4.7 ps (runs/012). Sign-off reads +6.2 ps at FF.
+
+Power of revision 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``power`` check of run ``rec2`` gives 117.78 mW at TT on the workload, within the goal of 125 mW. ``scripts/power_groups.py`` breaks down its table of every instance as follows (mW), beside release 1.1's run ``rel11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 Liberty
+     - Release 1.1 in the figure
+     - Revision 2.0 Liberty
+     - Revision 2.0 in the figure
+   * - Standard cells (84,316 and 83,673)
+     - 16.93
+     - 16.93
+     - 16.47
+     - 16.47
+   * - Memory clock gates (22)
+     -
+     -
+     - 0.02
+     - 0.02
+   * - Memory branch buffers (7)
+     -
+     -
+     - 0.15
+     - 0.15
+   * - ``fakeram7_256x256`` (16), internal and leakage
+     - 38.71 and 2.06
+     - 120.86
+     - 0.24 and 2.06
+     - 82.30
+   * - ``fakeram_256x64`` (6), internal and leakage
+     - 14.52 and 0.77
+     - 27.29
+     - 0.06 and 0.77
+     - 12.83
+   * - ``serdes_rx_phy``
+     - 3.00
+     - 6.00
+     - 3.00
+     - 6.00
+   * - Total
+     - 76.07
+     - 171.08
+     - 22.78
+     - 117.78
+
+The figure adds the stated power of the limits (95.0 mW for the memories and the PHY) to the Liberty power, as for release 1.1 (see Power). The memories' internal power fell from 53.2 to 0.30 mW, 0.6% of what it was, in line with their access rates: a response memory is read three times in 384 cycles, a count memory is written and read about once per ray in its half, and a previous-result memory is read and written once per ray in its half. Their leakage (2.83 mW) does not change, and the gates and branch buffers, which still switch on every edge, add 0.17 mW. With the memories and the PHY at the specification's figures alone, the block draws 16.64 + 95.0 = 111.6 mW.
+

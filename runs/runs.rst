@@ -123,3 +123,30 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 94 tracks on 94 edges (1.0, global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,741 (1.0), 12,775 (1.1)
+   * - `012 <012-revision-2.0.rst>`_ r2a, r2b
+     - e331e41
+     - revision 2.0 to GDS with memory clock gates (own clock report only)
+     -
+     -
+     -
+     - 237 tracks (the scripts of r2b, on the base variant)
+     -
+     -
+   * - `012 <012-revision-2.0.rst>`_ rec1
+     - 6d7819e
+     - whole sign-off with ``--record`` (FAIL: ``electrical``, one unbuffered input)
+     - +34.0
+     - 0
+     - +4.7
+     -
+     - 0 router, sign-off DRC and LVS passed
+     - 12,570
+   * - `012 <012-revision-2.0.rst>`_ rec2
+     - 1444e34, views db6dc2a
+     - whole sign-off with ``--record`` (PASS), every own check passed
+     - +33.9
+     - 0
+     - +6.2
+     - 164 tracks on 164 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,627
