@@ -150,3 +150,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 164 tracks on 164 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,627
+   * - `013 <013-release-2.0.rst>`_ rel20
+     - 396d81a (release 2.0)
+     - clean build, views, whole sign-off with the release bars (PASS, record 17 of 17), every own check passed
+     - +33.9
+     - 0
+     - +6.2
+     - 164 tracks on 164 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,627

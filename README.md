@@ -6,7 +6,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`).
 
-Two releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), and release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011). This checkout is revision 2.0, the next base layout, in which every memory is clocked only on its accesses. Its layout gave SIGNOFF PASS with every own check in run `rec2` (runs/012), and its release run is described under Releases.
+Three releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), and release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011). This checkout is revision 2.0, the next base layout, in which every memory is clocked only on its accesses. It is release 2.0, commit 396d81a, signed off by run `rel20` (runs/013): on a clean checkout `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the record check 17 of 17 matched and every own check passed, and rebuilt the layout of run `rec2` (runs/012) exactly.
 
 ## Revision 2.0
 
@@ -22,7 +22,7 @@ Revision 2.0 is made from a new synthesis, and its main purpose is power (plan, 
 
 With the memories clocked only on their accesses, the plan expected about 0.4 mW of their clock power to remain and sign-off's `power_mw` to fall from 171.1 mW to about 118 mW; sign-off measured 0.30 mW and 117.78 mW. The 95 mW of stated memory and PHY power that sign-off adds on top of the Liberty power does not change.
 
-The figures below are from run `rec2`, `make signoff SIGNOFF_ARGS=--record` in the working checkout on the layout of commit 1444e34 with the views of db6dc2a, recorded in runs/012; the record is commit 396d81a. The release run is described under Releases.
+The figures below are from run `rec2`, `make signoff SIGNOFF_ARGS=--record` in the working checkout on the layout of commit 1444e34 with the views of db6dc2a, recorded in runs/012; the record is commit 396d81a. The release run `rel20` on a clean checkout of 396d81a repeated them exactly (runs/013).
 
 | Target | Specification | Measured, revision 2.0 | Source |
 |---|---|---|---|
@@ -66,6 +66,7 @@ Each release is rebuilt from a clean checkout of its commit, with an empty `buil
 |---|---|---|---|
 | 1.0 | b8359fb | `rel2`, runs/009 | b8359fb (release 1.0 alone, 47 minutes), or c52a0a5 |
 | 1.1 | c52a0a5 | `rel11`, runs/011 | c52a0a5 (both releases, 1 h 43 min) |
+| 2.0 | 396d81a | `rel20`, runs/013 | 396d81a (1 h 37 min) |
 
 On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds neither release, since its RTL carries the changes of revision 2.0.
 
@@ -194,7 +195,7 @@ The RTL of release 1.0 was frozen at commit 73eb012, with the outline that the 5
 
 Done for the releases: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: SIGNOFF PASS, 30 checks passed, with every own check passing (runs/008), and release 1.1's RAY_FLAGS ECO on that routed database with its own configuration, SIGNOFF PASS for both configurations in the release run `rel11` (runs/011).
 
-Revision 2.0 is signed off by run `rec2` (SIGNOFF PASS, 30 checks, record written, every own check passed; runs/012). `signoff/pending` is empty.
+Revision 2.0 is release 2.0 (commit 396d81a): run `rec2` recorded it (runs/012) and the release run `rel20` on a clean checkout gave SIGNOFF PASS with the record matched and every own check passed (runs/013). The test command passed on a clean clone of f8a8e6b in 16 min 23 s. `signoff/pending` is empty.
 
 Closed on the way to it: the PHY's analog ports now reach its pins over short straight wires, so their parasitics are extracted and the tool row is gone; the field's channels hold only their own bank's logic during placement (runs/006); hold repair mends only the ends that miss their margin, and the AXI clock chain is matched at the fast corner (runs/007).
 
