@@ -281,7 +281,7 @@ The signed-off constraints give each port budget from the mean clock arrival at 
 
 The reset bound (``set_max_delay 1111 -ignore_clock_latency`` from ``core_rst_n`` and ``axi_rst_n``) needs one more line for each group of outputs that it reaches. Because the bound ignores clock latency, the timer leaves the reference arrival out of the output delay on those paths, while the plain delay now carries it. The hand-off SDC therefore bounds the paths to the AXI and result outputs by 1,111 ps less the late arrival of their clock, which keeps the 111 ps that the signed-off constraints leave on the AXI side. Input delays need no such line, because the timer keeps the arrival in an input delay under the same kind of bound. The rest of each file is as signed off.
 
-The late arrival at SS is 84 to 111 ps later than at FF, and an SDC holds one minimum and one maximum for each port, so each mode has one file per corner. We did not use a virtual clock with ``set_clock_latency`` instead. The uncertainties and exceptions name the real clocks, and the timer takes an ideal capture clock's early latency for setup, whereas with a reference pin the late arrival counts for setup at inputs and outputs alike.
+The late arrival at SS is 84 to 111 ps later than at FF, and an SDC holds one minimum and one maximum for each port, so each mode has one file per corner. A virtual clock with ``set_clock_latency`` was not used instead. The uncertainties and exceptions name the real clocks, and the timer takes an ideal capture clock's early latency for setup, whereas with a reference pin the late arrival counts for setup at inputs and outputs alike.
 
 The arrivals below were measured on release 1.0's routed layout (run ``rel2``), which release 1.1 rebuilds unchanged before its ECO, with the views' extracted parasitics. They hold for that clock tree only. ``make views`` measures them again on every layout. On release 2.0's layout (run ``rec2``) the reference arrivals are: ``axi_clk`` 270.662 ps mean (251.244 early, 290.078 late) at SS, 201.697 (187.847, 215.573) at TT and 163.054 (152.249, 173.856) at FF; ``core_clk`` 240.613 (221.386, 259.842), 186.153 (172.297, 200.007) and 158.039 (145.672, 170.404); ``scan_clk`` 240.478 (221.516, 259.436), 185.969 (172.105, 199.830) and 157.813 (145.488, 170.135). The ECO layout of release 1.1 was not measured. The table below is release 1.0's.
 
