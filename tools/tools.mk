@@ -34,7 +34,8 @@ endef
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
-SYNTH_INPUTS = $(design_files) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) views/serdes_rx_phy.lef
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_INPUTS = $(design_files) $(SYNTH_SDC) tools/synth.tcl $(MACRO_LIBS) views/serdes_rx_phy.lef
 
 synth: $(SYNTH_DIR)/$(design_top).v
 
@@ -44,10 +45,10 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 # The flow's copy of the constraints leaves scan_en free, so that the shift paths get hold repair too.
 $(SYNTH_DIR)/$(design_top).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl -top $(design_top) -out $(SYNTH_DIR) -sdc constraints/func.sdc -threads $(TOOL_THREADS) \
+	gatesyn tools/synth.tcl -top $(design_top) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -threads $(TOOL_THREADS) \
 		$(addprefix -lib ,$(SS_LIBS) $(MACRO_LIBS)) $(addprefix -parameter ,$(SYNTH_PARAMETERS)) \
 		-- $(design_files) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -v 'set_case_analysis .* scan_en' constraints/func.sdc > $(SYNTH_DIR)/$(design_top).sdc
+	grep -v 'set_case_analysis .* scan_en' $(SYNTH_SDC) > $(SYNTH_DIR)/$(design_top).sdc
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log | sed 's/^/estimate: /' >> $(SYNTH_DIR)/summary.txt
 	@cat $(SYNTH_DIR)/summary.txt
 
@@ -172,7 +173,7 @@ VERILATOR_SEEDS ?= 1 2 3 4
 
 .PHONY: bench-random
 
-bench-random: bench-cases
+bench-random:
 	status=0; \
 	for seed in $(SIMULATOR_SEEDS); do sh tools/sim/bench.sh simulator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/simulator-$$seed $$seed || status=1; done; \
 	for seed in $(VERILATOR_SEEDS); do sh tools/sim/bench.sh verilator $(BENCH_DESIGN) $(BENCH_RANDOM_DIR)/verilator-$$seed $$seed || status=1; done; \
