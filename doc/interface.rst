@@ -162,7 +162,7 @@ Address map
      - ``PHY_CTRL``
      - RW
      - 0
-     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write that sets it completes no earlier than 31 core cycles (two receiver clock periods) after the last ``PHY_CFG`` write, so the configuration is settled before the link leaves reset.
+     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write that sets it completes no earlier than 36 core cycles after the last ``PHY_CFG`` write (36 ns at 1 GHz and 40 ns at 900 MHz, against two receiver clock periods of 32 ns), so the configuration is settled before the link leaves reset.
    * - 0x00044
      - ``PHY_CFG``
      - RW

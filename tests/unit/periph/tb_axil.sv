@@ -189,7 +189,7 @@ module tb_axil;
     end
   end
 
-  // The link starts only after cfg has been stable for 31 core cycles
+  // The link starts only after cfg has been stable for 36 core cycles
   int cycle = 0;
   int cfg_changed_cycle = 0;
   logic [15:0] phy_cfg_seen = 16'd0;
@@ -201,7 +201,7 @@ module tb_axil;
       if (phy_cfg !== phy_cfg_seen) begin
         cfg_changed_cycle <= cycle;
       end
-      if (link_run === 1'b1 && link_run_seen !== 1'b1 && cycle - cfg_changed_cycle < 31) begin
+      if (link_run === 1'b1 && link_run_seen !== 1'b1 && cycle - cfg_changed_cycle < 36) begin
         $error("link started %0d cycles after a cfg change", cycle - cfg_changed_cycle);
         errors++;
       end
@@ -775,7 +775,9 @@ module tb_axil;
     expect_quiet("core reset with accesses", transactions);
     check_read("CTRL", 18'h0_0004, 32'd0, OKAY);
 
-    // Core reset while the core handles a calibration write: SLVERR, the write may be lost
+    // Core reset while the core handles a calibration write: SLVERR, the write may be lost. The
+    // core takes at least 10 cycles, so that the reset 5 cycles after the request always cuts it.
+    cal_latency_min = 10;
     cal_latency_max = 40;
     fork
       begin
