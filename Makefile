@@ -8,8 +8,18 @@ include tools/layout.mk
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 4
 FLOW_NETLIST ?= $(SYNTH_DIR)/harissa_bde.v
-FLOW_SDC ?= $(SYNTH_DIR)/harissa_bde.sdc
 FLOW_WORK = $(CURDIR)/build/flow
+
+# The layout closes at the 1 GHz grade, and the 900 MHz grade signs off the
+# same layout. Synthesis keeps the 900 MHz constraints: at 1 GHz it took the
+# start cells past the outline's bound (plan, Revision 3.0). The flow's copy
+# leaves scan_en free, so that the shift paths get hold repair too.
+FLOW_CONSTRAINTS ?= constraints/func_1g.sdc
+FLOW_SDC ?= $(FLOW_WORK)/constraints/$(notdir $(FLOW_CONSTRAINTS))
+
+$(FLOW_SDC): $(FLOW_CONSTRAINTS)
+	mkdir -p $(@D)
+	grep -v 'set_case_analysis .* scan_en' $< > $@
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/harissa_bde/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/harissa_bde/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -86,7 +96,7 @@ $(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_STAMPS)/2_5_scan_swap.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan_swap
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_scan_swap_def
 
-$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl flow/field.tcl flow/memory_gates.tcl
+$(FLOW_STAMPS)/3_1_place_gp_first.sha256: $(FLOW_RESULTS)/2_5_scan_swap.odb flow/place_first.tcl flow/field.tcl flow/memory_gates.tcl flow/port_registers.tcl
 $(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|PLACEMENT)
 $(FLOW_RESULTS)/3_1_place_gp_first.odb: $(FLOW_STAMPS)/3_1_place_gp_first.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/place_first.tcl RUN_LOG_NAME_STEM=3_1_place_gp_first
@@ -223,7 +233,7 @@ CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
 CLOCK_INSERTION_PS ?= 350
 CLOCK_SKEW_PS ?= 80
 CLOCK_SLEW_PS ?= 60
-CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=constraints/func.sdc \
+CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=$(FLOW_CONSTRAINTS) \
 	CLOCK_REPORT_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	CLOCK_REPORT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	CLOCK_REPORT_SLOW_LIBS="$(call corner_libs,SS,ss)" CLOCK_REPORT_FAST_LIBS="$(call corner_libs,FF,ff)" \
@@ -265,7 +275,7 @@ $(HOLD_WORK)/%.def: $(HOLD_RESULTS)/%.odb
 	mkdir -p $(@D)
 	ODB_FILE=$< DEF_FILE=$@ $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=hold_$*_def
 
-HOLD_CLASSIFY = HOLD_SDC=constraints/func.sdc HOLD_LIBS="$(call corner_libs,FF,ff)" $(HOLD_ENV) \
+HOLD_CLASSIFY = HOLD_SDC=$(FLOW_CONSTRAINTS) HOLD_LIBS="$(call corner_libs,FF,ff)" $(HOLD_ENV) \
 	HOLD_STAGES="$(foreach stage,$(HOLD_STAGES),$(firstword $(subst =, ,$(stage)))=$(HOLD_WORK)/$(lastword $(subst =, ,$(stage))).def)" \
 	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/hold_buffers.tcl
 
@@ -357,6 +367,23 @@ layout-picture: place
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl
 	test -s $(PICTURE_PNG)
 
+# SETUP CAUSES
+# The endpoints that miss setup at SS in the 1 GHz grade's functional mode, on
+# sign-off's extraction of a routed variant, each with its worst path, sorted
+# by unit and by cause (logic depth, a wire across the field, memory access,
+# clock lead or skew, port budget).
+SETUP_DIR ?= build/setup-1g/$(FLOW_VARIANT)
+
+.PHONY: setup-causes
+
+setup-causes:
+	signoff run $(SIGNOFF_CONFIG_1G) -D variant=$(FLOW_VARIANT) --only parasitics --out $(SETUP_DIR)/signoff -j 4
+	PATHS_LIBS="$(SLOW_LIBS)" PATHS_DB=$(SETUP_DIR)/signoff/layout/final.odb PATHS_SPEF=$(SETUP_DIR)/signoff/parasitics/SS.spef \
+		PATHS_SDC=$(FLOW_CONSTRAINTS) PATHS_OUT=$(SETUP_DIR)/setup_func_ss.tsv \
+		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/setup_paths.tcl > $(SETUP_DIR)/setup_paths.log 2>&1 \
+		|| { grep '^FAIL' $(SETUP_DIR)/setup_paths.log; tail -5 $(SETUP_DIR)/setup_paths.log; exit 1; }
+	python3 scripts/setup_causes.py $(SETUP_DIR)/setup_func_ss.tsv.json --table $(SETUP_DIR)/causes.tsv
+
 # FLOW CHECKS
 # The placed design stops the flow on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply, in each mode.
@@ -402,9 +429,13 @@ VIEWS_REPORTS ?= $(FLOW_REPORTS)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
+# The SDCs of the 1 GHz grade carry _1g after the mode, as in constraints/.
+VIEW_GRADES = 900 1g
+grade_suffix = $(if $(filter 1g,$(1)),_1g)
+VIEW_SDC_STEMS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)$(call grade_suffix,$(grade))_$(corner))))
 kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/harissa_bde,.gds .lef .v _physical.v \
-	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(VIEW_MODES),_$(mode)_$(corner).sdc)))
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach stem,$(VIEW_SDC_STEMS),_$(stem).sdc))
 
 .PHONY: views views-block check-views check-views-fails $(addprefix check-model-,$(VIEW_CORNERS))
 .PRECIOUS: $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_DIR)/harissa_bde_%.lib $(VIEWS_WORK)/flat_%.tsv
@@ -418,19 +449,21 @@ $(VIEWS_DIR)/harissa_bde.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# The SDC of each mode is the file that sign-off read, with each port delay
-# that counts from the registers' mean clock arrival written as a number from
-# the clock port, so that it sources nothing. The arrival differs by corner,
-# and so does the file. Its stem is MODE_CORNER.
+# The SDC of each grade and mode is the file that sign-off read, with each
+# port delay that counts from the registers' mean clock arrival written as a
+# number from the clock port, so that it sources nothing. The arrival differs
+# by corner, and so does the file. Its stem is MODE_CORNER or MODE_1g_CORNER,
+# and view_sdc names the constraints that it comes from.
 view_mode = $(word 1,$(subst _, ,$(1)))
-view_corner = $(word 2,$(subst _, ,$(1)))
-HANDOFF_TIMING = $(VIEWS_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef constraints/func.sdc constraints/shift.sdc
+view_corner = $(lastword $(subst _, ,$(1)))
+view_sdc = constraints/$(patsubst %_$(call view_corner,$(1)),%,$(1)).sdc
+HANDOFF_TIMING = $(VIEWS_RESULTS)/6_final.def $(VIEWS_WORK)/harissa_bde.spef $(wildcard constraints/*.sdc)
 
 $(VIEWS_DIR)/harissa_bde_%.sdc: $(HANDOFF_TIMING) scripts/handoff_sdc.tcl
 	mkdir -p $(VIEWS_WORK)
 	HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(call view_corner,$*)),$(call view_corner,$*))" \
 		HANDOFF_DEF=$(VIEWS_RESULTS)/6_final.def HANDOFF_SPEF=$(VIEWS_WORK)/harissa_bde.spef \
-		HANDOFF_SDC=constraints/$(call view_mode,$*).sdc HANDOFF_CORNER=$(call view_corner,$*) HANDOFF_OUT=$@.new \
+		HANDOFF_SDC=$(call view_sdc,$*) HANDOFF_CORNER=$(call view_corner,$*) HANDOFF_OUT=$@.new \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_sdc.tcl > $(VIEWS_WORK)/handoff_$*.log 2>&1 \
 		|| { grep '^FAIL' $(VIEWS_WORK)/handoff_$*.log; tail -5 $(VIEWS_WORK)/handoff_$*.log; exit 1; }
 	mv $@.new $@
@@ -463,7 +496,7 @@ $(VIEWS_DIR)/harissa_bde_%.spef: $(VIEWS_WORK)/harissa_bde.spef
 # paths are cut for the models and for the flat timing they are checked
 # against: two chains start on receiver flops, whose only paths from the
 # port lie under the core-to-receiver exception, which a model leaves out.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/func_model.sdc $(VIEWS_WORK)/func_1g_model.sdc: $(VIEWS_WORK)/%_model.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	echo 'set_false_path -from [get_ports scan_in*]' >> $@
@@ -484,27 +517,38 @@ $(VIEWS_DIR)/harissa_bde_%.lib: $(VIEWS_RESULTS)/6_final.def $(VIEWS_WORK)/haris
 # path may come from the clock or through the reset gate, and passes only if
 # the check then fails on that port, and on core_rst_n alone beside it, whose
 # worst path ends there.
+# The one set of models serves both grades, and is checked against each
+# grade's functional constraints: a case is CORNER or 1g_CORNER.
 MODEL_TOLERANCE_PS ?= 2
+MODEL_CASES = $(VIEW_CORNERS) $(addprefix 1g_,$(VIEW_CORNERS))
+model_corner = $(lastword $(subst _, ,$(1)))
+model_sdc = $(VIEWS_WORK)/func$(if $(findstring 1g_,$(1)),_1g)_model.sdc
 cell_libs = $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=$(VIEWS_WORK)/func_model.sdc \
-	CHECK_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(1)))" CHECK_WORK=$(VIEWS_WORK) CHECK_CORNER=$(call kit_corner,$(1)) \
+model_check = CHECK_MODEL=$(2) CHECK_FLAT=$(VIEWS_WORK)/flat_$(1).tsv CHECK_SDC=$(call model_sdc,$(1)) \
+	CHECK_CELL_LIBS="$(call cell_libs,$(call kit_corner,$(call model_corner,$(1))))" CHECK_WORK=$(VIEWS_WORK)/model_$(1) \
+	CHECK_CORNER=$(call kit_corner,$(call model_corner,$(1))) \
 	CHECK_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) sta -no_splash -exit scripts/check_model.tcl
 
-$(VIEWS_WORK)/flat_%.tsv: $(VIEWS_RESULTS)/6_final.def $(VIEWS_DIR)/harissa_bde_%.spef $(VIEWS_WORK)/func_model.sdc scripts/check_model_flat.tcl
-	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$*),$*)" CHECK_DEF=$(VIEWS_RESULTS)/6_final.def \
-		CHECK_SPEF=$(VIEWS_DIR)/harissa_bde_$*.spef CHECK_SDC=$(VIEWS_WORK)/func_model.sdc CHECK_FLAT=$@.new \
+.SECONDEXPANSION:
+$(addprefix $(VIEWS_WORK)/flat_,$(addsuffix .tsv,$(MODEL_CASES))): $(VIEWS_WORK)/flat_%.tsv: $(VIEWS_RESULTS)/6_final.def \
+	$$(VIEWS_DIR)/harissa_bde_$$(call model_corner,$$*).spef $$(call model_sdc,$$*) scripts/check_model_flat.tcl
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(call corner_libs,$(call kit_corner,$(call model_corner,$*)),$(call model_corner,$*))" \
+		CHECK_DEF=$(VIEWS_RESULTS)/6_final.def CHECK_SPEF=$(VIEWS_DIR)/harissa_bde_$(call model_corner,$*).spef \
+		CHECK_SDC=$(call model_sdc,$*) CHECK_FLAT=$@.new \
 		openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/check_model_flat.tcl > $(VIEWS_WORK)/flat_$*.log 2>&1 \
 		|| { grep '^FAIL' $(VIEWS_WORK)/flat_$*.log; tail -5 $(VIEWS_WORK)/flat_$*.log; exit 1; }
 	grep -qx end $@.new
 	mv $@.new $@
 
-check-views: $(addprefix check-model-,$(VIEW_CORNERS))
+check-views: $(addprefix check-model-,$(MODEL_CASES))
 
-$(addprefix check-model-,$(VIEW_CORNERS)): check-model-%: $(VIEWS_WORK)/flat_%.tsv $(VIEWS_DIR)/harissa_bde_%.lib
-	status=0; $(call model_check,$*,$(VIEWS_DIR)/harissa_bde_$*.lib) > $(VIEWS_WORK)/model_check_$*.log 2>&1 || status=$$?; \
+$(addprefix check-model-,$(MODEL_CASES)): check-model-%: $(VIEWS_WORK)/flat_%.tsv $$(VIEWS_DIR)/harissa_bde_$$(call model_corner,$$*).lib
+	mkdir -p $(VIEWS_WORK)/model_$*
+	status=0; $(call model_check,$*,$(VIEWS_DIR)/harissa_bde_$(call model_corner,$*).lib) > $(VIEWS_WORK)/model_check_$*.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log; exit $$status
 
 check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
+	mkdir -p $(VIEWS_WORK)/model_ss
 	tclsh scripts/plant_arc.tcl $(VIEWS_DIR)/harissa_bde_ss.lib $(VIEWS_WORK)/planted_ss.lib m_axis_res_tvalid all 3
 	status=0; $(call model_check,ss,$(VIEWS_WORK)/planted_ss.lib) > $(VIEWS_WORK)/planted.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/planted.log; test $$status -eq 1
@@ -520,7 +564,7 @@ check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
 # and fails again when a copy sources the helper.
 HANDOFF_TOLERANCE_PS ?= 0.1
 HANDOFF_WORK = $(VIEWS_WORK)/handoff
-HANDOFF_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_CASES = $(VIEW_SDC_STEMS)
 port_slacks = mkdir -p $(HANDOFF_WORK); \
 	SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_LIBS="$(call corner_libs,$(call kit_corner,$(call view_corner,$(1))),$(call view_corner,$(1)))" \
 	SLACK_DEF=$(VIEWS_RESULTS)/6_final.def SLACK_SPEF=$(VIEWS_WORK)/harissa_bde.spef SLACK_SDC=$(2) SLACK_OUT=$(3).new \
@@ -528,14 +572,14 @@ port_slacks = mkdir -p $(HANDOFF_WORK); \
 	|| { grep '^FAIL' $(3:.tsv=.log); tail -5 $(3:.tsv=.log); exit 1; }; \
 	grep -qx end $(3).new && mv $(3).new $(3)
 handoff_check = CHECK_SIGNED=$(HANDOFF_WORK)/signed_$(1).tsv CHECK_HANDOFF=$(2) CHECK_HANDOFF_SDC=$(3) \
-	CHECK_LABEL="$(call view_mode,$(1)) $(call kit_corner,$(call view_corner,$(1)))" CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	CHECK_LABEL="$(patsubst %_$(call view_corner,$(1)),%,$(1)) $(call kit_corner,$(call view_corner,$(1)))" CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
 	tclsh scripts/check_handoff_sdc.tcl
 
 .PHONY: check-handoff-sdc check-handoff-sdc-fails $(addprefix check-handoff-sdc-,$(HANDOFF_CASES))
 .PRECIOUS: $(HANDOFF_WORK)/signed_%.tsv $(HANDOFF_WORK)/handoff_%.tsv
 
 $(HANDOFF_WORK)/signed_%.tsv: $(HANDOFF_TIMING) scripts/port_slacks.tcl
-	$(call port_slacks,$*,constraints/$(call view_mode,$*).sdc,$@)
+	$(call port_slacks,$*,$(call view_sdc,$*),$@)
 
 $(HANDOFF_WORK)/handoff_%.tsv: $(VIEWS_DIR)/harissa_bde_%.sdc $(HANDOFF_TIMING) scripts/port_slacks.tcl
 	$(call port_slacks,$*,$<,$@)
@@ -749,24 +793,20 @@ eco-except-check: eco-layout
 # the RTL, and the early sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
 
-# BENCH CASES
-# The top-level testbench, locked as release 1.1 had it, reads its cases from
-# the folder of release 1.1's ECO copy. A copy of tests/cases is kept there.
-BENCH_CASES = build/eco/ray_flags/copy/tests/cases
+# FUNCTION
+# The bench, coverage, mutants and faults of each grade's configuration; the
+# grades differ in the periods that the bench runs at.
+SIGNOFF_CONFIG_1G ?= signoff/harissa_bde_1g.toml
 
-.PHONY: bench-cases
+.PHONY: function function-1g
 
-bench-cases:
-	rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES)
-
-function: bench-cases
+function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff-function -j $(SIGNOFF_JOBS)
 
-# An ECO's configuration on its patched copy: the lock, the design and its bench.
-eco-function: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-$(ECO)-function -j $(SIGNOFF_JOBS)
+function-1g:
+	signoff run $(SIGNOFF_CONFIG_1G) --only lock,design,bench --out build/signoff-function-1g -j $(SIGNOFF_JOBS)
 
-test: function
+test: function function-1g
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
@@ -775,11 +815,13 @@ test: function
 
 # SIGN-OFF
 # The routed, filled GDS with its ECO rounds and hand-off views; the whole
-# sign-off in both modes, then the own checks on the routed layout (clock
-# report, layout check, scan shift, four-state reset simulation, timing model
-# check, hand-off SDC check). Every step runs even when one before it fails; the target fails
-# unless sign-off says SIGNOFF PASS and every own check passes. SIGNOFF_ARGS
-# passes --record or --release on.
+# sign-off of the 900 MHz configuration in both modes, the own checks on the
+# routed layout (clock report, layout check, scan shift, four-state reset
+# simulation, and the timing model and hand-off SDC checks of both grades),
+# then the whole sign-off of the 1 GHz configuration on the same layout. Every
+# step runs even when one before it fails; the target fails unless sign-off
+# says SIGNOFF PASS in both and every own check passes. SIGNOFF_ARGS passes
+# --record or --release on.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_FULL_JOBS ?= 6
@@ -804,9 +846,13 @@ endef
 
 .PHONY: signoff
 
-signoff: gds views bench-cases
+signoff: gds views
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
 	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
+	echo "== 1g: sign-off of $(SIGNOFF_CONFIG_1G)"; \
+	signoff run $(SIGNOFF_CONFIG_1G) --out $(SIGNOFF_DIR)-1g -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/check/signoff_1g.log 2>&1; \
+	tail -n 40 $(FLOW_WORK)/check/signoff_1g.log; \
+	grep '^SIGNOFF ' $(FLOW_WORK)/check/signoff_1g.log | tail -n 1 | grep -q '^SIGNOFF PASS' || failed="$$failed 1g:sign-off"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF RUN FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS and every own check on $(ROUTED_DEF)"
+	echo "SIGN-OFF RUN PASSED: SIGNOFF PASS in both grades and every own check on $(ROUTED_DEF)"

@@ -16,7 +16,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/views/serdes_rx_phy_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/views/serdes_rx_phy_ff.lib
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PROJECT_DIR)/views/serdes_rx_phy_ss.lib
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_1g.sdc
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # OUTLINE
@@ -54,6 +54,8 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.68
 # The memory clock gates stand within this distance of their memory's clock pin.
 export MEMORY_GATE_REACH = 10
+# Port registers stand within this distance of their port (um).
+export PORT_REGISTER_REACH = 30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
@@ -83,9 +85,12 @@ export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # corner, against the limit of 80.
 export MEMORY_LEAD_PS = 12
 export MEMORY_LEAD_TOLERANCE_PS = 4
-export MEMORY_TAP_REACH = 160
+export MEMORY_TAP_REACH = 250
 export MEMORY_TAP_ROUNDS = 5
 export MEMORY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+# Repeaters on each branch's wire stand at most this far apart (um), which
+# keeps the slew at the gates' clock pins under the 60 ps target.
+export MEMORY_BRANCH_SPAN = 50
 export CTS_AXI_TOLERANCE = 10
 
 # TIMING REPAIR

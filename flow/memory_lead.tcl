@@ -2,13 +2,17 @@
 # Sourced twice by the tree stage. Before the tree, each memory clock gate
 # leaves the clock net, so the tree builder neither balances it with the
 # registers nor builds a tree below it. After the tree, the gates that stand
-# together (a bank's four, a pair of count or result memories) get one branch
-# buffer, placed at a tap on the tree and driving the branch's wire to the
-# gates. The tap is chosen so that the arrival there, with the branch's delay,
-# clocks the memories MEMORY_LEAD_PS ahead of the mean clock arrival of the
-# registers that drive their inputs, at the fast corner where the memories'
-# hold binds. The buffer keeps the branch's wire and gates off the tree, whose
-# arrivals then barely move, and stands in for the branch's leaf buffer.
+# together (a bank's four, a pair of count or result memories) get one branch,
+# a buffer placed at a tap on the tree and a chain of repeaters along the
+# branch's wire to the gates, the last beside the gates. The tap is chosen so
+# that the arrival there, with the branch's delay, clocks the memories
+# MEMORY_LEAD_PS ahead of the mean clock arrival of the registers that drive
+# their inputs, at the fast corner where the memories' hold binds. The branch
+# keeps its wire and gates off the tree, whose arrivals then barely move.
+#
+# Release 2.0 drove each branch's wire, up to 160 um, from the tap buffer
+# alone, and the gates' clock pins saw up to 166 ps of slew at the fast
+# corner. The repeaters stand at most MEMORY_BRANCH_SPAN apart.
 
 proc memory_gates {} {
     set gates {}
@@ -142,12 +146,9 @@ foreach members $branches {
     set y [expr {$y / [llength $members]}]
     set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block memory_clock_$index]
+    set net [odb::dbNet_create $block memory_clock_buffer_${index}_gates]
     $net setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} { $iterm connect $net }
-        if {[$iterm isInputSignal]} { set input $iterm }
-    }
+    set input [$buffer findITerm A]
     foreach pair $members {
         set gate [lindex $pair 0]
         $gate setDoNotTouch 0
@@ -159,12 +160,60 @@ foreach members $branches {
     incr index
 }
 
+# The branch from its tap: the tap buffer, then repeaters at equal steps on
+# the way to the gates, the last of them at the gates' centre.
+set ::memory_span [ord::microns_to_dbu $::env(MEMORY_BRANCH_SPAN)]
+set ::memory_buffer_master $buffer_master
+set ::memory_repeaters {}
+
 proc connect_tap {record tap} {
-    lassign $record buffer input
+    set block [ord::get_db_block]
+    lassign $record buffer input members launch registers x y
     lassign $tap net px py
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
     $buffer setLocation $px $py
+
+    set name [$buffer getName]
+    set output [$buffer findITerm Y]
+    set gates_net [$block findNet ${name}_gates]
+    if {[dict exists $::memory_repeaters $name]} {
+        foreach repeater [dict get $::memory_repeaters $name] {
+            foreach iterm [$repeater getITerms] {
+                set old [$iterm getNet]
+                if {$old ne "NULL" && $old ne $gates_net} {
+                    $iterm disconnect
+                    if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+                } elseif {$old ne "NULL"} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $repeater
+        }
+    }
+    if {[$output getNet] ne "NULL"} {
+        set old [$output getNet]
+        $output disconnect
+        if {$old ne $gates_net && [llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    }
+
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set count [expr {max(1, int(ceil(double($distance) / $::memory_span)))}]
+    set chain {}
+    set driver $output
+    for {set step 1} {$step <= $count} {incr step} {
+        set repeater [odb::dbInst_create $block $::memory_buffer_master ${name}_repeater_$step]
+        $repeater setLocation [expr {$px + ($x - $px) * $step / $count}] [expr {$py + ($y - $py) * $step / $count}]
+        $repeater setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block ${name}_wire_$step]
+        $wire setSigType CLOCK
+        $driver connect $wire
+        [$repeater findITerm A] connect $wire
+        set driver [$repeater findITerm Y]
+        lappend chain $repeater
+    }
+    $driver connect $gates_net
+    dict set ::memory_repeaters $name $chain
 }
 
 proc branch_arrival {record} {
@@ -261,10 +310,11 @@ for {set index 0} {$index < [llength $records]} {incr index} {
     lassign $record buffer input members launch registers
     lassign [branch_arrival $record] arrival pins tap_arrival
     $buffer setDoNotTouch 1
+    foreach repeater [dict get $::memory_repeaters [$buffer getName]] { $repeater setDoNotTouch 1 }
     lappend leads [expr {$launch - $arrival}]
     lassign [dict get $taps $index] net px py miss name distance
-    puts $report [format "%s tap %s at %.0f um: %d memories, launch %.1f ps (%d register clock pins), tap %.1f ps, memory clocks %s ps, lead %.1f ps at the fast corner" \
-        [$buffer getName] $name $distance [llength $members] $launch $registers $tap_arrival \
+    puts $report [format "%s tap %s at %.0f um, %d repeaters: %d memories, launch %.1f ps (%d register clock pins), tap %.1f ps, memory clocks %s ps, lead %.1f ps at the fast corner" \
+        [$buffer getName] $name $distance [llength [dict get $::memory_repeaters [$buffer getName]]] [llength $members] $launch $registers $tap_arrival \
         [join [lmap value $pins { format %.1f $value }] /] [expr {$launch - $arrival}]]
     foreach pair $members { puts $report "  [[lindex $pair 1] getName]" }
 }

@@ -171,8 +171,29 @@ foreach corner $corners {
         lappend leads [expr {$launch - $at}]
         puts [format "  memory %-34s %6.1f ps, lead %5.1f ps on %d registers" [file dirname $name] $at [expr {$launch - $at}] [llength $registers]]
     }
-    lassign [spread $leads] low high mean
-    puts [format "  memory lead %5.1f to %5.1f ps, mean %5.1f ps" $low $high $mean]
+    lassign [spread $leads] lead_low lead_high lead_mean
+    puts [format "  memory lead %5.1f to %5.1f ps, mean %5.1f ps" $lead_low $lead_high $lead_mean]
+    set bank3 {}
+    set others {}
+    foreach name [dict keys $drivers] lead $leads {
+        if {[string match u_cal_bank3.* $name]} { lappend bank3 $lead } else { lappend others $lead }
+    }
+    if {[llength $bank3] && [llength $others]} {
+        puts [format "  memory lead %5.1f to %5.1f ps without bank 3, bank 3 %5.1f to %5.1f ps" \
+            {*}[lrange [spread $others] 0 1] {*}[lrange [spread $bank3] 0 1]]
+    }
+
+    # What the lead costs at the memories' inputs: their worst setup slack in this corner.
+    if {$corner eq "slow"} {
+        dict for {name registers} $drivers {
+            set memory [file dirname $name]
+            set inputs [lsearch -all -inline -not -exact [lmap pin [get_pins -of_objects [get_cells $memory] -filter "direction == input"] \
+                { get_full_name $pin }] $name]
+            set worst_end [lindex [find_timing_paths -path_delay max -to [get_pins $inputs] -group_path_count 1 -corner $corner] 0]
+            if {$worst_end eq ""} { fail "no setup path to the inputs of $memory" }
+            puts [format "  memory %-34s setup slack at its inputs %6.1f ps" $memory [expr {[$worst_end slack] * 1e12}]]
+        }
+    }
 
     # The result port registers and the AXI tree, for the port budgets and the hand-over.
     set port_arrivals [lmap pin [get_pins -quiet u_out.port_*/CLK] { late_arrival $pin $corner core_clk }]
@@ -200,6 +221,39 @@ dict for {name kind} $sinks {
     set text [report_text [list report_slews -scenes typical -digits 3 [get_pins $name]]]
     if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
     if {$kind eq "register" && ($worst eq "" || $slew > [lindex $worst 0])} { set worst [list $slew $name] }
+}
+# The memory clock gates and the branches that feed them: every buffer input
+# from the tap down to the gates' clock pins, judged at the typical corner.
+set branch_pins {}
+dict for {name kind} $sinks {
+    if {$kind ne "memory"} { continue }
+    set gate [[[$block findITerm $name] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} { fail "no clock gate drives $name" }
+    set pin [[$gate getInst] findITerm CLK]
+    dict set branch_pins "[[$gate getInst] getName]/CLK" gate
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match memory_clock_buffer_* [[$driver getInst] getName]]} { break }
+        set pin [[$driver getInst] findITerm A]
+        dict set branch_pins "[[$driver getInst] getName]/A" branch
+    }
+}
+foreach corner {typical slow fast} {
+    set gate_worst ""
+    set branch_worst ""
+    dict for {name kind} $branch_pins {
+        set text [report_text [list report_slews -scenes $corner -digits 3 [get_pins $name]]]
+        if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
+        if {$kind eq "gate" && ($gate_worst eq "" || $slew > [lindex $gate_worst 0])} { set gate_worst [list $slew $name] }
+        if {$kind eq "branch" && ($branch_worst eq "" || $slew > [lindex $branch_worst 0])} { set branch_worst [list $slew $name] }
+    }
+    set gate_verdict [expr {$corner ne "typical" || [lindex $gate_worst 0] <= $slew_limit ? "PASS" : "FAIL"}]
+    if {$gate_verdict eq "FAIL"} { set missed 1 }
+    puts [format "%s slew at memory gate clock pins %5.1f ps at the %s corner%s at %s" $gate_verdict [lindex $gate_worst 0] $corner \
+        [expr {$corner eq "typical" ? " (clock target $slew_limit)" : ""}] [lindex $gate_worst 1]]
+    if {$branch_worst ne ""} {
+        puts [format "  branch buffer inputs %5.1f ps at the %s corner at %s" [lindex $branch_worst 0] $corner [lindex $branch_worst 1]]
+    }
 }
 foreach corner {typical slow} {
     set memory_worst ""
