@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit FORCE
+.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults FORCE
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -119,7 +119,11 @@ tools-present:
 # UNIT BENCHES
 # Each unit bench runs in Verilator and in the four-state simulator, whose command it takes from SIMULATOR.
 unit:
-	for bench in periph loop lane seq ray_flags memgate; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
+	for bench in periph loop lane seq ray_flags memgate link_wait resets; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh || exit 1; done
+
+# The planted faults of the benches at both speed grades, each of which must fail its own check.
+unit-faults:
+	for bench in link_wait resets; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh faults || exit 1; done
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
