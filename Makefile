@@ -384,6 +384,21 @@ setup-causes:
 		|| { grep '^FAIL' $(SETUP_DIR)/setup_paths.log; tail -5 $(SETUP_DIR)/setup_paths.log; exit 1; }
 	python3 scripts/setup_causes.py $(SETUP_DIR)/setup_func_ss.tsv.json --table $(SETUP_DIR)/causes.tsv
 
+# SETUP BY GROUP
+# The worst setup path of each group of endpoints (register to register, the
+# memories, each port group, the raw resets) at SS in functional mode, for each
+# grade on the extraction of its sign-off run.
+.PHONY: setup-groups
+
+setup_groups = GROUPS_LIBS="$(SLOW_LIBS)" GROUPS_DB=$(1)/layout/final.odb GROUPS_SPEF=$(1)/parasitics/SS.spef GROUPS_SDC=$(2) \
+	GROUPS_LABEL="$(3)" openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/setup_groups.tcl > $(1)/setup_groups.log 2>&1 \
+	|| { grep '^FAIL' $(1)/setup_groups.log; tail -5 $(1)/setup_groups.log; exit 1; }; \
+	sed -n '/^SETUP/,$$p' $(1)/setup_groups.log
+
+setup-groups:
+	$(call setup_groups,$(SIGNOFF_DIR),constraints/func.sdc,900 MHz grade func SS)
+	$(call setup_groups,$(SIGNOFF_DIR)-1g,constraints/func_1g.sdc,1 GHz grade func SS)
+
 # FLOW CHECKS
 # The placed design stops the flow on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply, in each mode.

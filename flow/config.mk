@@ -77,20 +77,24 @@ export CTS_MAX_SLEW = 60
 export CTS_CLUSTER_SIZE = 32
 export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # Each memory is clocked this far ahead of the registers that drive its
-# inputs at the fast corner, through its gate and a branch buffer placed at a
-# tap on the tree within the reach (um). The aim is taken on the tree's
-# estimated wires, and the routed leads came out 5 to 15 ps longer (r2 of
-# runs/012), since the router lays the branches' long wires above M5. An aim
-# of 20 ps gave 35 ps routed on one bank and a skew of 78.8 ps at the slow
-# corner, against the limit of 80.
+# inputs at the fast corner, through its gate and a branch placed at a tap on
+# the tree within the reach (um). The aim is taken on the tree's estimated
+# wires, and the routed leads came out 5 to 15 ps longer without repeaters
+# (r2 of runs/012) and 9 to 25 ps longer with them (g1i of runs/015), since
+# the router lays the branches' long wires above M5. An aim of 20 ps gave
+# 35 ps routed on one bank and a skew of 78.8 ps at the slow corner, against
+# the limit of 80.
 export MEMORY_LEAD_PS = 12
 export MEMORY_LEAD_TOLERANCE_PS = 4
 export MEMORY_TAP_REACH = 250
 export MEMORY_TAP_ROUNDS = 5
 export MEMORY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
-# Repeaters on each branch's wire stand at most this far apart (um), which
-# keeps the slew at the gates' clock pins under the 60 ps target.
-export MEMORY_BRANCH_SPAN = 50
+# Repeaters on each branch's wire stand at most this far apart (um), and the
+# last stands beside the gates. At 50 um the repeaters' own delay left bank 3
+# clocked 11 ps after its input registers at the fast corner (run g1b of
+# runs/015) and cost 488 hold buffers at its inputs; at 100 um every lead is
+# positive and the gates' clock pins see 21 ps of slew at the typical corner.
+export MEMORY_BRANCH_SPAN = 100
 export CTS_AXI_TOLERANCE = 10
 
 # TIMING REPAIR

@@ -12,7 +12,8 @@
 #
 # Release 2.0 drove each branch's wire, up to 160 um, from the tap buffer
 # alone, and the gates' clock pins saw up to 166 ps of slew at the fast
-# corner. The repeaters stand at most MEMORY_BRANCH_SPAN apart.
+# corner. The repeaters stand at most MEMORY_BRANCH_SPAN apart, the last
+# beside the gates.
 
 proc memory_gates {} {
     set gates {}
