@@ -839,7 +839,10 @@ test: function function-1g
 # --record or --release on.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_FULL_JOBS ?= 6
+SIGNOFF_FULL_JOBS ?= 10
+# The views, their models and the hand-off SDCs of both grades are written in
+# sessions of their own, several at a time.
+VIEW_JOBS ?= 6
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
@@ -855,13 +858,14 @@ define signoff_layout
 	$(MAKE) --no-print-directory check-layout CHECK_DEF=$(4) || failed="$$failed $(1):check-layout"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(5) $(6) || failed="$$failed $(1):scan-shift"; \
 	$(MAKE) --no-print-directory xprop NETLIST=$(5) $(6) || failed="$$failed $(1):xprop"; \
-	$(MAKE) --no-print-directory check-views $(6) || failed="$$failed $(1):check-views"; \
-	$(MAKE) --no-print-directory check-handoff-sdc $(6) || failed="$$failed $(1):check-handoff-sdc"
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) check-views $(6) || failed="$$failed $(1):check-views"; \
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) check-handoff-sdc $(6) || failed="$$failed $(1):check-handoff-sdc"
 endef
 
 .PHONY: signoff
 
-signoff: gds views
+signoff: gds
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
 	mkdir -p $(FLOW_WORK)/check
 	failed=""; \
 	$(call signoff_layout,release,$(SIGNOFF_CONFIG),$(SIGNOFF_DIR),$(ROUTED_DEF),$(ROUTED_NETLIST),); \
