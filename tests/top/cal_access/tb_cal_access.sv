@@ -1,0 +1,1305 @@
+`timescale 1ns/1ps
+// Top-level bench of AXI calibration accesses beside the engine's pair starts and pair ends.
+module tb_cal_access;
+
+  localparam int NUM_PIXELS = 512;
+  localparam int NUM_PAIRS = 256;
+  localparam int FRAME_WORDS = 2048;
+  localparam int CAL_WORDS = 64 * NUM_PIXELS;
+  localparam int PAIR_CYCLES = 384;
+  localparam int AXI_TIMEOUT_CYCLES = 4000;
+  localparam int SPAN = 12;                  // offsets -SPAN to +SPAN around each pair start or end
+  localparam int OFFSETS = 2 * SPAN + 1;
+  localparam int MAX_TRIES = 3;
+  localparam int MAX_REPORTS = 40;
+
+  localparam logic [1:0] OKAY = 2'b00;
+
+  localparam logic [17:0] CTRL = 18'h00004;
+  localparam logic [17:0] STATUS = 18'h00008;
+  localparam logic [17:0] LOOP_STATUS = 18'h00010;
+  localparam logic [17:0] PHY_CTRL = 18'h00040;
+  localparam logic [17:0] PHY_CFG = 18'h00044;
+  localparam logic [17:0] BASIS_BASE = 18'h01000;
+  localparam logic [17:0] CAL_BASE = 18'h20000;
+
+  localparam int STATUS_SWEEP_DONE = 2;
+  localparam int STATUS_RX_READY = 3;
+  localparam int STATUS_LINK_LOCKED = 4;
+
+  localparam int WRITE = 0;
+  localparam int READ = 1;
+
+  // Line sources seen by the bench's copy of each bank's line register
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_ENGINE = 1;
+  localparam int SOURCE_AXI = 2;
+  localparam int SOURCE_MERGED = 3;
+  localparam int SOURCE_STALE = 4;
+
+  typedef struct {
+    int kind;
+    int channel;
+    int offset;
+    int tries;
+  } item_t;
+
+  // CLOCKS AND RESETS
+  real  core_period_ns;
+  logic core_clk;
+  logic axi_clk;
+  logic phy_refclk;
+  logic core_rst_n;
+  logic axi_rst_n;
+
+  // PORTS
+  logic [17:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [17:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [63:0] m_axis_res_tdata;
+  logic        m_axis_res_tvalid;
+  logic        m_axis_res_tlast;
+  logic        m_axis_res_tready;
+  logic        phy_rxp;
+  logic        phy_rxn;
+  logic [15:0] scan_out;
+
+  harissa_bde dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .axi_clk           (axi_clk),
+    .axi_rst_n         (axi_rst_n),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .m_axis_res_tdata  (m_axis_res_tdata),
+    .m_axis_res_tvalid (m_axis_res_tvalid),
+    .m_axis_res_tlast  (m_axis_res_tlast),
+    .m_axis_res_tready (m_axis_res_tready),
+    .phy_refclk        (phy_refclk),
+    .phy_rxp           (phy_rxp),
+    .phy_rxn           (phy_rxn),
+    .scan_en           (1'b0),
+    .scan_mode         (1'b0),
+    .scan_in           (16'h0),
+    .scan_out          (scan_out)
+  );
+
+  // CASE DATA
+  string       case_dir;
+  logic [15:0] case_info [0:2];
+  logic [15:0] basis_mem [0:95];
+  logic [31:0] cal_mem [0:CAL_WORDS-1];
+  logic [15:0] frame_mem [0:FRAME_WORDS-1];
+  logic [127:0] expect_mem [0:NUM_PIXELS-1];
+  bit          expect_seen [0:NUM_PIXELS-1];
+
+  // REFERENCE STORE
+  logic [31:0] store [0:CAL_WORDS-1];
+  logic [31:0] before_write [0:CAL_WORDS-1];
+  bit          written [0:CAL_WORDS-1];
+  bit          line_listed [0:8*NUM_PIXELS-1];
+  int          readback_lines [$];
+  logic [31:0] last_read_data;
+
+  // STATE
+  int     errors;
+  int     reports;
+  longint cycle;
+  int     drive_parity;
+  int     k_write;                 // drive point to cal_req in the sequencer
+  int     k_read;
+  int     release_latency;         // tready raised to the pair start
+  int     reads_checked;
+  int     writes_done;
+  int     changing_writes;
+  int     filler_reads;
+
+  // CHECKS
+  // Each message starts with the name of its check, which counts its failures.
+  int failures [string];
+
+  task automatic fail(input string message);
+    string check;
+    check = message;
+    for (int i = 0; i < message.len(); i++)
+      if (message[i] == ":") begin
+        check = message.substr(0, i - 1);
+        break;
+      end
+    if (failures.exists(check))
+      failures[check]++;
+    else
+      failures[check] = 1;
+    errors++;
+    if (reports < MAX_REPORTS)
+      $error("%s", message);
+    else if (reports == MAX_REPORTS)
+      $display("further errors are counted, not printed");
+    reports++;
+  endtask
+
+  task automatic finish_bench();
+    print_summary();
+    foreach (failures[check])
+      $display("CHECK %s failed %0d times", check, failures[check]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "calibration access bench failed");
+    end
+  endtask
+
+  // CLOCKS
+  initial begin
+    core_period_ns = 1.111;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("core clock period %0.3f ns", core_period_ns);
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    phy_refclk = 1'b0;
+    forever #4.0 phy_refclk = !phy_refclk;
+  end
+
+  // Cycle n runs from the n-th rising core edge to the next; everything is
+  // sampled at the falling edge inside it.
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+    end
+  end
+
+  initial begin
+    #(3.0e6);
+    fail($sformatf("watchdog at %0.1f us", $realtime / 1000.0));
+    finish_bench();
+  end
+
+  // The design's assertions see unreset state before the first reset.
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b0 && axi_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1 && axi_rst_n === 1'b1);
+    $asserton;
+  end
+
+  // TIMING POINTS
+  task automatic core_point();
+    @(negedge core_clk);
+  endtask
+
+  task automatic axi_drive_point();
+    @(negedge axi_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic axi_sample_point();
+    #(core_period_ns / 4.0);
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Waits for the drive point in cycle target, which must be one.
+  task automatic wait_drive_cycle(input longint target, input string what);
+    do
+      axi_drive_point();
+    while (cycle < target);
+    if (cycle != target)
+      fail($sformatf("%s: planned for cycle %0d, which is not a drive point (now %0d)", what, target, cycle));
+  endtask
+
+  // SEQUENCER MONITOR
+  longint pair_start_cycle [$];
+  longint last_pair_start;
+  longint last_pair_end;
+  int     pairs_started;
+  longint request_cycle;
+  longint start_cycle;
+  bit     request_seen;
+  longint engine_read_cycle [4];
+  longint writeback_cycle [4];
+  int     min_writeback_gap;
+  int     writeback_gaps [0:8];
+  int     line_source [4];
+  int     pending_source [4][2];
+  int     quiet_gap [2][0:SPAN];   // accesses started k cycles before a pair start
+  int     quiet_ends [2];          // accesses started in the first cycle allowed after a pair end
+  longint access_start_cycle [$];
+  bit     access_start_write [$];
+  longint pair_end_cycle [$];
+
+  function automatic longint nearest_pair_start(input longint at);
+    longint best;
+    best = -1000000;
+    foreach (pair_start_cycle[i])
+      if ((pair_start_cycle[i] - at) * (pair_start_cycle[i] - at) < (best - at) * (best - at))
+        best = pair_start_cycle[i];
+    return best;
+  endfunction
+
+  function automatic void note_gap(input int gap);
+    if (gap < min_writeback_gap)
+      min_writeback_gap = gap;
+    if (gap <= 8)
+      writeback_gaps[gap]++;
+  endfunction
+
+  initial begin
+    last_pair_start = -1;
+    last_pair_end = -1;
+    pairs_started = 0;
+    request_cycle = -1;
+    start_cycle = -1;
+    request_seen = 1'b0;
+    min_writeback_gap = 1000;
+    for (int c = 0; c < 4; c++) begin
+      engine_read_cycle[c] = -1000;
+      writeback_cycle[c] = -1000;
+      line_source[c] = SOURCE_NONE;
+      pending_source[c][0] = SOURCE_NONE;
+      pending_source[c][1] = SOURCE_NONE;
+    end
+    forever begin
+      longint n;
+      core_point();
+      n = cycle;
+      if (core_rst_n !== 1'b1)
+        continue;
+
+      if (dut.u_seq.start_pair === 1'b1) begin
+        pair_start_cycle.push_back(n);
+        last_pair_start = n;
+        pairs_started++;
+      end
+      if (dut.u_seq.pair_running === 1'b1 && dut.u_seq.pair_last === 1'b1)
+        last_pair_end = n;
+
+      if (dut.u_seq.cal_req === 1'b1 && !request_seen)
+        request_cycle = n;
+      request_seen = dut.u_seq.cal_req === 1'b1;
+      if (dut.u_seq.cal_start === 1'b1) begin
+        start_cycle = n;
+        access_start_cycle.push_back(n);
+        access_start_write.push_back(dut.u_seq.cal_write === 1'b1);
+      end
+      if (dut.u_seq.pair_running === 1'b1 && dut.u_seq.pair_last === 1'b1)
+        pair_end_cycle.push_back(n);
+
+      // Write-backs beside the engine's line reads on the same bank, counted
+      // between the requests of the two macro operations.
+      for (int c = 0; c < 4; c++) begin
+        bit engine_read;
+        bit writeback;
+        engine_read = dut.u_seq.bank_read[c] === 1'b1;
+        writeback = dut.u_seq.bank_cal_write[c] === 1'b1;
+        if (engine_read && writeback)
+          fail($sformatf("write-back: bank %0d writes back in cycle %0d, in which the engine reads a line", c, n));
+        if (engine_read) begin
+          engine_read_cycle[c] = n;
+          note_gap(int'(n - writeback_cycle[c]));
+        end
+        if (writeback) begin
+          writeback_cycle[c] = n;
+          note_gap(int'(n - engine_read_cycle[c]));
+        end
+      end
+
+      // The bench's copy of each line register's source. A macro operation
+      // requested in cycle n loads the line at the end of n + 2, a merge at
+      // the end of n. Selects read the line as it stands in n.
+      for (int c = 0; c < 4; c++) begin
+        int requested;
+        if (dut.u_seq.bank_select[c] === 1'b1 && line_source[c] != SOURCE_ENGINE)
+          fail($sformatf("line source: bank %0d: the engine selects in cycle %0d from a line that %s loaded",
+                         c, n, source_name(line_source[c])));
+        if (dut.u_seq.bank_cal_select[c] === 1'b1 && line_source[c] != SOURCE_AXI)
+          fail($sformatf("line source: bank %0d: an AXI read selects in cycle %0d from a line that %s loaded",
+                         c, n, source_name(line_source[c])));
+        if (dut.u_seq.bank_cal_write[c] === 1'b1 && line_source[c] != SOURCE_AXI)
+          fail($sformatf("line source: bank %0d: an AXI write merges in cycle %0d into a line that %s loaded",
+                         c, n, source_name(line_source[c])));
+        if (pending_source[c][1] != SOURCE_NONE)
+          line_source[c] = pending_source[c][1];
+        else if (dut.u_seq.bank_cal_write[c] === 1'b1)
+          line_source[c] = SOURCE_MERGED;
+        requested = SOURCE_NONE;
+        if (dut.u_seq.bank_read[c] === 1'b1)
+          requested = SOURCE_ENGINE;
+        else if (dut.u_seq.bank_cal_read[c] === 1'b1)
+          requested = SOURCE_AXI;
+        else if (dut.u_seq.bank_cal_write[c] === 1'b1)
+          requested = SOURCE_STALE;
+        pending_source[c][1] = pending_source[c][0];
+        pending_source[c][0] = requested;
+      end
+    end
+  end
+
+  function automatic string source_name(input int source);
+    case (source)
+      SOURCE_ENGINE: return "an engine read";
+      SOURCE_AXI: return "an AXI access";
+      SOURCE_MERGED: return "an AXI merge";
+      SOURCE_STALE: return "a write-back";
+      default: return "nothing";
+    endcase
+  endfunction
+
+  // RESULT STREAM
+  // tready changes in the middle of the low phase, after tvalid is sampled
+  // there, so a beat moves at the next rising edge exactly when both were high.
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_COUNTED = 2;   // from ready_from until release_left beats have moved
+  localparam int READY_FROM = 3;      // from ready_from on
+
+  int          ready_mode;
+  longint      ready_from;
+  int          release_left;
+  int          stream_pixel;
+  bit          beat_half;
+  logic [63:0] first_beat;
+  bit          last_tvalid;
+  bit          last_tready;
+  logic [63:0] last_tdata;
+  bit          last_tlast;
+  int          results_checked;
+
+  initial begin
+    m_axis_res_tready = 1'b0;
+    ready_mode = READY_NEVER;
+    ready_from = 0;
+    release_left = 0;
+    stream_pixel = 0;
+    beat_half = 1'b0;
+    last_tvalid = 1'b0;
+    last_tready = 1'b0;
+    results_checked = 0;
+    forever begin
+      bit ready;
+      core_point();
+      if (core_rst_n !== 1'b1) begin
+        m_axis_res_tready = 1'b0;
+        continue;
+      end
+      if ($isunknown(m_axis_res_tvalid))
+        fail("m_axis_res_tvalid is unknown");
+      if (last_tvalid && !last_tready && (m_axis_res_tvalid !== 1'b1 || m_axis_res_tdata !== last_tdata
+                                          || m_axis_res_tlast !== last_tlast))
+        fail("a stream beat changed or left before it was taken");
+      case (ready_mode)
+        READY_ALWAYS: ready = 1'b1;
+        READY_COUNTED: ready = cycle >= ready_from && release_left > 0;
+        READY_FROM: ready = cycle >= ready_from;
+        default: ready = 1'b0;
+      endcase
+      m_axis_res_tready = ready;
+      if (m_axis_res_tvalid === 1'b1 && ready) begin
+        if (ready_mode == READY_COUNTED)
+          release_left--;
+        take_beat();
+      end
+      last_tvalid = m_axis_res_tvalid === 1'b1;
+      last_tready = ready;
+      last_tdata = m_axis_res_tdata;
+      last_tlast = m_axis_res_tlast;
+    end
+  end
+
+  task automatic take_beat();
+    if (!beat_half) begin
+      if (m_axis_res_tlast !== 1'b0)
+        fail($sformatf("result: pixel %0d: tlast on beat 0", stream_pixel));
+      first_beat = m_axis_res_tdata;
+      beat_half = 1'b1;
+      return;
+    end
+    if (m_axis_res_tlast !== 1'b1)
+      fail($sformatf("result: pixel %0d: no tlast on beat 1", stream_pixel));
+    if (stream_pixel < NUM_PIXELS) begin
+      if (first_beat !== expect_mem[stream_pixel][63:0])
+        fail($sformatf("result: pixel %0d beat 0: expected %h from the model, seen %h",
+                       stream_pixel, expect_mem[stream_pixel][63:0], first_beat));
+      if (m_axis_res_tdata !== expect_mem[stream_pixel][127:64])
+        fail($sformatf("result: pixel %0d beat 1: expected %h from the model, seen %h",
+                       stream_pixel, expect_mem[stream_pixel][127:64], m_axis_res_tdata));
+      expect_seen[stream_pixel] = 1'b1;
+      results_checked++;
+    end
+    else
+      fail($sformatf("result: a ray after the view's last pixel (%h %h)", first_beat, m_axis_res_tdata));
+    stream_pixel++;
+    beat_half = 1'b0;
+  endtask
+
+  // AXI MASTER
+  task automatic axi_write(input logic [17:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input bit now = 1'b0);
+    bit address_done;
+    bit data_done;
+    bit done;
+    int n;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    done = 1'b0;
+    response = 2'bxx;
+    n = 0;
+    while (!done) begin
+      if (!now || n > 0)
+        axi_drive_point();
+      s_axil_awaddr = address;
+      s_axil_awvalid = !address_done;
+      s_axil_wdata = data;
+      s_axil_wstrb = strobe;
+      s_axil_wvalid = !data_done;
+      s_axil_bready = 1'b1;
+      axi_sample_point();
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        data_done = 1'b1;
+      if (s_axil_bvalid === 1'b1) begin
+        response = s_axil_bresp;
+        done = 1'b1;
+      end
+      n++;
+      if (n > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("AXI write to %h: no response after %0d cycles", address, n));
+        finish_bench();
+      end
+    end
+    axi_drive_point();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [17:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input bit now = 1'b0);
+    bit address_done;
+    bit done;
+    int n;
+    address_done = 1'b0;
+    done = 1'b0;
+    response = 2'bxx;
+    data = 32'h0;
+    n = 0;
+    while (!done) begin
+      if (!now || n > 0)
+        axi_drive_point();
+      s_axil_araddr = address;
+      s_axil_arvalid = !address_done;
+      s_axil_rready = 1'b1;
+      axi_sample_point();
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        address_done = 1'b1;
+      if (s_axil_rvalid === 1'b1) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        done = 1'b1;
+      end
+      n++;
+      if (n > AXI_TIMEOUT_CYCLES) begin
+        fail($sformatf("AXI read of %h: no response after %0d cycles", address, n));
+        finish_bench();
+      end
+    end
+    axi_drive_point();
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic write_ok(input logic [17:0] address, input logic [31:0] data, input string what);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY)
+      fail($sformatf("%s: write of %h to %h: response %b", what, data, address, response));
+  endtask
+
+  task automatic read_register(input logic [17:0] address, output logic [31:0] data, input string what);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("%s: read of %h: response %b", what, address, response));
+  endtask
+
+  task automatic wait_status(input int bit_index, input real timeout_us, input string what);
+    logic [31:0] data;
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      read_register(STATUS, data, what);
+      if (data[bit_index] === 1'b1)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS[%0d] not set within %0.1f us (STATUS %h)", what, bit_index, timeout_us, data));
+        finish_bench();
+      end
+      wait_core_cycles(200);
+    end
+  endtask
+
+  // CALIBRATION STORE
+  // Word w of pixel p holds bins 2 (w % 2) and 2 (w % 2) + 1 of energy w / 2.
+  // Its line is that of energy group w / 8, on channel (w / 8) % 4.
+  function automatic logic [17:0] cal_address(input int pixel, input int word);
+    return CAL_BASE + 18'(256 * pixel + 4 * word);
+  endfunction
+
+  function automatic int line_index(input int pixel, input int word);
+    return 8 * pixel + word / 8;
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] value;
+    for (int b = 0; b < 4; b++)
+      value[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old[8*b +: 8];
+    return value;
+  endfunction
+
+  function automatic logic [255:0] store_line(input int pixel, input int group);
+    logic [255:0] line;
+    for (int k = 0; k < 8; k++)
+      line[32*k +: 32] = store[64 * pixel + 8 * group + k];
+    return line;
+  endfunction
+
+  function automatic void list_line(input int line);
+    if (!line_listed[line]) begin
+      line_listed[line] = 1'b1;
+      readback_lines.push_back(line);
+    end
+  endfunction
+
+  // Direct access to the macros for loading and for the final comparison.
+  // Channel c holds groups c (lo) and c + 4 (hi); the pixel half picks h0 or
+  // h1, and the word is the pixel pair.
+  task automatic macro_line(input int pixel, input int group, input bit load, inout logic [255:0] line);
+    int word;
+    word = pixel / 2;
+    case ({2'(group % 4), 1'(group / 4), 1'(pixel % 2)})
+      4'b00_0_0: if (load) dut.u_cal_bank0.u_sram_lo_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank0.u_sram_lo_h0.u_macro.mem[word];
+      4'b00_0_1: if (load) dut.u_cal_bank0.u_sram_lo_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank0.u_sram_lo_h1.u_macro.mem[word];
+      4'b00_1_0: if (load) dut.u_cal_bank0.u_sram_hi_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank0.u_sram_hi_h0.u_macro.mem[word];
+      4'b00_1_1: if (load) dut.u_cal_bank0.u_sram_hi_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank0.u_sram_hi_h1.u_macro.mem[word];
+      4'b01_0_0: if (load) dut.u_cal_bank1.u_sram_lo_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank1.u_sram_lo_h0.u_macro.mem[word];
+      4'b01_0_1: if (load) dut.u_cal_bank1.u_sram_lo_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank1.u_sram_lo_h1.u_macro.mem[word];
+      4'b01_1_0: if (load) dut.u_cal_bank1.u_sram_hi_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank1.u_sram_hi_h0.u_macro.mem[word];
+      4'b01_1_1: if (load) dut.u_cal_bank1.u_sram_hi_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank1.u_sram_hi_h1.u_macro.mem[word];
+      4'b10_0_0: if (load) dut.u_cal_bank2.u_sram_lo_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank2.u_sram_lo_h0.u_macro.mem[word];
+      4'b10_0_1: if (load) dut.u_cal_bank2.u_sram_lo_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank2.u_sram_lo_h1.u_macro.mem[word];
+      4'b10_1_0: if (load) dut.u_cal_bank2.u_sram_hi_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank2.u_sram_hi_h0.u_macro.mem[word];
+      4'b10_1_1: if (load) dut.u_cal_bank2.u_sram_hi_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank2.u_sram_hi_h1.u_macro.mem[word];
+      4'b11_0_0: if (load) dut.u_cal_bank3.u_sram_lo_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank3.u_sram_lo_h0.u_macro.mem[word];
+      4'b11_0_1: if (load) dut.u_cal_bank3.u_sram_lo_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank3.u_sram_lo_h1.u_macro.mem[word];
+      4'b11_1_0: if (load) dut.u_cal_bank3.u_sram_hi_h0.u_macro.mem[word] = line; else line = dut.u_cal_bank3.u_sram_hi_h0.u_macro.mem[word];
+      default:   if (load) dut.u_cal_bank3.u_sram_hi_h1.u_macro.mem[word] = line; else line = dut.u_cal_bank3.u_sram_hi_h1.u_macro.mem[word];
+    endcase
+  endtask
+
+  task automatic load_store();
+    logic [255:0] line;
+    for (int i = 0; i < CAL_WORDS; i++) begin
+      store[i] = cal_mem[i];
+      before_write[i] = cal_mem[i];
+      written[i] = 1'b0;
+    end
+    for (int p = 0; p < NUM_PIXELS; p++)
+      for (int g = 0; g < 8; g++) begin
+        line = store_line(p, g);
+        macro_line(p, g, 1'b1, line);
+      end
+  endtask
+
+  task automatic compare_store();
+    logic [255:0] line;
+    int lines_wrong;
+    lines_wrong = 0;
+    for (int p = 0; p < NUM_PIXELS; p++)
+      for (int g = 0; g < 8; g++) begin
+        macro_line(p, g, 1'b0, line);
+        if (line !== store_line(p, g)) begin
+          lines_wrong++;
+          fail($sformatf("store: pixel %0d group %0d: expected %h, the macro holds %h", p, g, store_line(p, g), line));
+        end
+      end
+    $display("store: %0d of %0d lines differ from the reference", lines_wrong, 8 * NUM_PIXELS);
+  endtask
+
+  // What a wrong read returned, as far as the bench can name it.
+  function automatic string explain(input int pixel, input int word, input logic [31:0] data);
+    int index;
+    index = 64 * pixel + word;
+    if (data === last_read_data)
+      return "the data of the read before";
+    if (written[index] && data === before_write[index])
+      return "the word's value before its last write";
+    for (int k = 0; k < 8; k++)
+      if (k != word % 8 && data === store[64 * pixel + 8 * (word / 8) + k])
+        return $sformatf("word %0d of the same line", 8 * (word / 8) + k);
+    for (int d = -2; d <= 2; d++)
+      if (d != 0 && pixel + d >= 0 && pixel + d < NUM_PIXELS && data === store[index + 64 * d])
+        return $sformatf("the same word of pixel %0d", pixel + d);
+    return "no word the bench can name";
+  endfunction
+
+  task automatic cal_write(input int pixel, input int word, input logic [31:0] data, input logic [3:0] strobe,
+                           input string what, input bit now = 1'b0);
+    logic [1:0] response;
+    int index;
+    index = 64 * pixel + word;
+    request_cycle = -1;
+    start_cycle = -1;
+    axi_write(cal_address(pixel, word), data, strobe, response, now);
+    writes_done++;
+    if (response !== OKAY) begin
+      fail($sformatf("cal write: %s: pixel %0d word %0d: response %b", what, pixel, word, response));
+      return;
+    end
+    before_write[index] = store[index];
+    store[index] = merge(store[index], data, strobe);
+    written[index] = 1'b1;
+    if (store[index] !== before_write[index])
+      changing_writes++;
+    list_line(line_index(pixel, word));
+  endtask
+
+  task automatic cal_read(input int pixel, input int word, input string what, input bit now = 1'b0,
+                          input string check = "cal read");
+    logic [31:0] data;
+    logic [1:0] response;
+    int index;
+    index = 64 * pixel + word;
+    request_cycle = -1;
+    start_cycle = -1;
+    axi_read(cal_address(pixel, word), data, response, now);
+    reads_checked++;
+    if (response !== OKAY)
+      fail($sformatf("%s: %s: pixel %0d word %0d: response %b", check, what, pixel, word, response));
+    else if (data !== store[index])
+      fail($sformatf("%s: %s: pixel %0d word %0d: expected %h, seen %h (%s)",
+                     check, what, pixel, word, store[index], data, explain(pixel, word, data)));
+    last_read_data = data;
+  endtask
+
+  // A write that leaves the word as the reference holds it: the strobed
+  // bytes carry the stored value and the others carry noise.
+  task automatic cal_rewrite(input int pixel, input int word, input string what, input bit now = 1'b0);
+    logic [3:0] strobe;
+    logic [31:0] noise;
+    logic [31:0] data;
+    strobe = 4'($urandom);
+    noise = $urandom;
+    for (int b = 0; b < 4; b++)
+      data[8*b +: 8] = strobe[b] ? store[64 * pixel + word][8*b +: 8] : noise[8*b +: 8];
+    cal_write(pixel, word, data, strobe, what, now);
+  endtask
+
+  // TIMED ACCESSES
+  function automatic int latency(input int kind);
+    return kind == WRITE ? k_write : k_read;
+  endfunction
+
+  function automatic int pixel_near(input int pair, input int choice);
+    int pixel;
+    pixel = 2 * pair + choice;
+    if (pixel < 0)
+      pixel = pixel + 4;
+    if (pixel >= NUM_PIXELS)
+      pixel = pixel - 6;
+    return pixel;
+  endfunction
+
+  function automatic int word_in_group(input int group);
+    return 8 * group + $urandom_range(7, 0);
+  endfunction
+
+  // One access of the given kind at the drive point in cycle at. It returns
+  // the cycles at which its request reached the sequencer and it started.
+  task automatic timed_access(input int kind, input int pixel, input int word, input longint at, input string what,
+                              output longint requested, output longint started);
+    wait_drive_cycle(at, what);
+    if (kind == WRITE)
+      cal_rewrite(pixel, word, what, 1'b1);
+    else
+      cal_read(pixel, word, what, 1'b1);
+    requested = request_cycle;
+    started = start_cycle;
+    if (requested < 0 || started < 0)
+      fail($sformatf("%s: the sequencer saw no request or no start (%0d, %0d)", what, requested, started));
+  endtask
+
+  function automatic void measure_latency(input int kind, input longint at, input longint requested);
+    if (kind == WRITE)
+      k_write = int'(requested - at);
+    else
+      k_read = int'(requested - at);
+  endfunction
+
+  // FILLER TRAFFIC
+  // Reads anywhere in the store, and now and then a write that changes a
+  // word of a pixel whose pair ended a pair or more ago, read back at once.
+  // A read waits at most about 70 cycles for its channel, so each access is
+  // started only with that much room before the next timed one.
+  localparam int READ_ROOM = 120;
+
+  task automatic filler_access(input int current_pair, input longint room);
+    int pixel;
+    int word;
+    if (room < READ_ROOM) begin
+      core_point();
+      return;
+    end
+    if (current_pair >= 2 && room >= 2 * READ_ROOM && $urandom_range(6, 0) == 0) begin
+      pixel = $urandom_range(2 * (current_pair - 2) + 1, 0);
+      word = $urandom_range(63, 0);
+      cal_write(pixel, word, $urandom, 4'($urandom), "write to a pixel of a finished pair");
+      cal_read(pixel, word, "read after a write that changed the word");
+    end
+    else begin
+      pixel = $urandom_range(NUM_PIXELS - 1, 0);
+      word = $urandom_range(63, 0);
+      cal_read(pixel, word, "read while the engine runs");
+    end
+    filler_reads++;
+  endtask
+
+  // PHASE 1: ACCESSES BESIDE BACK-TO-BACK PAIR STARTS
+  int phase1_hits [2][4][OFFSETS];
+
+  task automatic run_phase1(inout item_t items[$], input string name);
+    forever begin
+      longint next_start;
+      longint at;
+      longint requested;
+      longint started;
+      int chosen;
+      int pair;
+      int pixel;
+      int word;
+      int offset;
+      item_t item;
+
+      // Next pair start and the first item that its parity allows
+      next_start = last_pair_start + PAIR_CYCLES;
+      while (next_start < cycle + 2 * SPAN + 40)
+        next_start += PAIR_CYCLES;
+      chosen = -1;
+      foreach (items[i])
+        if (chosen < 0 && ((next_start + items[i].offset - latency(items[i].kind) - drive_parity) % 2) == 0)
+          chosen = i;
+      if (chosen < 0)
+        return;
+      item = items[chosen];
+      items.delete(chosen);
+      pair = pairs_started + int'((next_start - last_pair_start) / PAIR_CYCLES) - 1;
+      if (pair >= NUM_PAIRS - 2) begin
+        fail($sformatf("%s: the view ended with %0d accesses still to run", name, items.size() + 1));
+        return;
+      end
+
+      at = next_start + item.offset - latency(item.kind);
+      while (cycle + READ_ROOM < at)
+        filler_access(pairs_started - 1, at - cycle);
+
+      pixel = pixel_near(pair, int'($urandom_range(5, 0)) - 2);
+      word = word_in_group(item.channel + 4 * $urandom_range(1, 0));
+      timed_access(item.kind, pixel, word, at,
+                   $sformatf("%s %s on channel %0d at offset %0d of pair %0d", name,
+                             item.kind == WRITE ? "rewrite" : "read", item.channel, item.offset, pair),
+                   requested, started);
+      if (nearest_pair_start(requested) != next_start)
+        fail($sformatf("%s: no pair started at cycle %0d as planned", name, next_start));
+      offset = int'(requested - next_start);
+      if (offset >= -SPAN && offset <= SPAN)
+        phase1_hits[item.kind][item.channel][offset + SPAN]++;
+      measure_latency(item.kind, at, requested);
+      if (offset != item.offset) begin
+        item.tries++;
+        if (item.tries < MAX_TRIES)
+          items.push_back(item);
+        else
+          fail($sformatf("%s: offset %0d not reached in %0d tries", name, item.offset, MAX_TRIES));
+      end
+    end
+  endtask
+
+  // PHASE 2: ACCESSES BESIDE PAIRS THAT START FROM A QUIET ENGINE
+  // The stream is stalled so that the sequencer holds between pairs. Each
+  // trial lets exactly one pair start, at a cycle chosen against the first
+  // access, and meets the same pair's end with a second access.
+  int phase2_start_hits [2][OFFSETS];
+  int phase2_end_hits [2][OFFSETS];
+  int engine_pairs [$];
+
+  // Long enough for the last pair's rays to reach the result buffer, so
+  // that every beat released afterwards is already there.
+  task automatic wait_engine_stopped();
+    int quiet;
+    quiet = 0;
+    while (quiet < 80) begin
+      core_point();
+      quiet = (dut.u_seq.pair_running === 1'b0 && dut.u_seq.start_pair === 1'b0) ? quiet + 1 : 0;
+    end
+  endtask
+
+  task automatic stall_trial(inout item_t items[$], input item_t item);
+    longint first_drive;
+    longint at;
+    longint pair_start;
+    longint pair_end;
+    longint requested;
+    longint started;
+    int needed;
+    int pairs_before;
+    int pair;
+    int pixel;
+    int word;
+    int offset;
+    int start_offset;
+    int end_kind;
+    int end_offset;
+    string what;
+
+    needed = int'(dut.u_out.committed) - 4;
+    if (needed <= 0)
+      fail($sformatf("stall trial: the result buffer leaves room for a pair (%0d beats committed)", dut.u_out.committed));
+    pairs_before = pairs_started;
+    pair = pairs_started;
+    if (pair >= NUM_PAIRS - 1) begin
+      fail("stall trial: the view ended before every trial ran");
+      return;
+    end
+
+    // The pair start, placed against the request of the first access
+    axi_drive_point();
+    first_drive = cycle;
+    at = first_drive + 40;
+    ready_from = at + latency(item.kind) - item.offset - release_latency;
+    release_left = needed;
+    ready_mode = READY_COUNTED;
+
+    if (item.kind == WRITE) begin
+      // Never the engine's own first line, so that a merged line written to
+      // the wrong word shows.
+      case ($urandom_range(5, 0))
+        0: begin pixel = pixel_near(pair, 1); word = word_in_group(0); end
+        1: begin pixel = pixel_near(pair, 0); word = word_in_group(4); end
+        2: begin pixel = pixel_near(pair, 1); word = word_in_group(4); end
+        3: begin pixel = pixel_near(pair, -2); word = word_in_group(0); end
+        4: begin pixel = pixel_near(pair, -1); word = word_in_group(0); end
+        default: begin pixel = pixel_near(pair, 2); word = word_in_group(0); end
+      endcase
+    end
+    else begin
+      pixel = pixel_near(pair, int'($urandom_range(3, 0)) - 1);
+      word = word_in_group(4 * $urandom_range(1, 0));
+    end
+    what = $sformatf("stall trial %s on channel 0 at offset %0d of the start of pair %0d",
+                     item.kind == WRITE ? "rewrite" : "read", item.offset, pair);
+    timed_access(item.kind, pixel, word, at, what, requested, started);
+    while (pairs_started == pairs_before) begin
+      core_point();
+      if (cycle > at + 400) begin
+        fail({what, ": no pair started"});
+        finish_bench();
+      end
+    end
+    pair_start = pair_start_cycle[pair_start_cycle.size() - 1];
+    release_latency = int'(pair_start - ready_from);
+    measure_latency(item.kind, at, requested);
+    start_offset = int'(requested - pair_start);
+    if (start_offset >= -SPAN && start_offset <= SPAN)
+      phase2_start_hits[item.kind][start_offset + SPAN]++;
+    if (started <= pair_start && pair_start - started <= SPAN)
+      quiet_gap[item.kind][pair_start - started]++;
+    engine_pairs.push_back(pair);
+
+    // The same pair's end. Channel 3 holds the pair's last group, which the
+    // engine selects from its line until the sixth cycle after the pair's
+    // last cycle.
+    end_kind = item.kind == WRITE ? READ : WRITE;
+    pair_end = pair_start + PAIR_CYCLES;
+    at = pair_end + item.offset - latency(end_kind);
+    if (((at - drive_parity) % 2) != 0)
+      at++;
+    end_offset = int'(at + latency(end_kind) - pair_end);
+    case ($urandom_range(4, 0))
+      0: begin pixel = pixel_near(pair, 0); word = word_in_group(3); end
+      1: begin pixel = pixel_near(pair, 1); word = word_in_group(3); end
+      2: begin pixel = pixel_near(pair, 2); word = word_in_group(3); end
+      3: begin pixel = pixel_near(pair, -1); word = word_in_group(3); end
+      default: begin pixel = pixel_near(pair, 0); word = word_in_group(7); end
+    endcase
+    what = $sformatf("stall trial %s on channel 3 at offset %0d of the end of pair %0d",
+                     end_kind == WRITE ? "rewrite" : "read", end_offset, pair);
+    timed_access(end_kind, pixel, word, at, what, requested, started);
+    wait_engine_stopped();
+    if (last_pair_end != pair_end)
+      fail($sformatf("%s: the pair ended in cycle %0d, not %0d", what, last_pair_end, pair_end));
+    offset = int'(requested - pair_end);
+    if (offset >= -SPAN && offset <= SPAN)
+      phase2_end_hits[end_kind][offset + SPAN]++;
+    if (started - pair_end == 3)
+      quiet_ends[end_kind]++;
+
+    measure_latency(end_kind, at, requested);
+    if (pair_start_cycle[pair_start_cycle.size() - 1] != pair_start)
+      fail({what, ": a second pair started in the trial"});
+
+    if (start_offset != item.offset) begin
+      item.tries++;
+      if (item.tries < MAX_TRIES)
+        items.push_back(item);
+      else
+        fail($sformatf("stall trial: start offset %0d not reached in %0d tries", item.offset, MAX_TRIES));
+    end
+  endtask
+
+  // Lets the stalled engine go on at a pair start of the given parity.
+  task automatic resume_stream(input int parity);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int pairs_before;
+      longint pair_start;
+      pairs_before = pairs_started;
+      ready_from = cycle + 20;
+      if (((ready_from + release_latency - parity) % 2) != 0)
+        ready_from++;
+      ready_mode = READY_FROM;
+      while (pairs_started == pairs_before)
+        core_point();
+      pair_start = pair_start_cycle[pair_start_cycle.size() - 1];
+      if ((pair_start % 2) == parity)
+        return;
+      release_latency = int'(pair_start - ready_from);
+      ready_mode = READY_NEVER;
+      wait_engine_stopped();
+    end
+    fail("the stream could not be resumed at the wanted pair-start parity");
+  endtask
+
+  // RESULTS AND SUMMARY
+  // Every access start against the nearest event of the list, both sorted.
+  task automatic print_nearness(input longint events[$], input string name);
+    int near [2][OFFSETS];
+    int total [2];
+    int next;
+    string line;
+    next = 0;
+    total = '{0, 0};
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < OFFSETS; i++)
+        near[kind][i] = 0;
+    foreach (access_start_cycle[i]) begin
+      longint at;
+      longint best;
+      at = access_start_cycle[i];
+      while (next + 1 < events.size() && events[next + 1] <= at)
+        next++;
+      if (events.size() == 0)
+        break;
+      best = events[next];
+      if (next + 1 < events.size() && events[next + 1] - at < at - best)
+        best = events[next + 1];
+      if (at - best >= -SPAN && at - best <= SPAN) begin
+        int kind;
+        kind = access_start_write[i] ? WRITE : READ;
+        near[kind][int'(at - best) + SPAN]++;
+        total[kind]++;
+      end
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      line = "";
+      for (int i = 0; i < OFFSETS; i++)
+        line = {line, $sformatf(" %0d", near[kind][i])};
+      $display("%s of %0d accesses started -%0d..+%0d cycles from %s:%s (%0d)",
+               kind == WRITE ? "writes" : "reads", access_start_cycle.size(), SPAN, SPAN, name, line, total[kind]);
+    end
+  endtask
+
+  task automatic print_summary();
+    int total;
+    int quiet_total;
+    string line;
+    $display("accesses: %0d calibration reads checked, %0d writes (%0d of them changed the stored word), %0d filler accesses",
+             reads_checked, writes_done, changing_writes, filler_reads);
+    for (int kind = 0; kind < 2; kind++)
+      for (int c = 0; c < 4; c++) begin
+        line = "";
+        total = 0;
+        for (int i = 0; i < OFFSETS; i++) begin
+          line = {line, $sformatf(" %0d", phase1_hits[kind][c][i])};
+          total += phase1_hits[kind][c][i];
+        end
+        $display("phase 1 %s channel %0d, request at offsets -%0d..+%0d from a pair start:%s (%0d)",
+                 kind == WRITE ? "rewrites" : "reads", c, SPAN, SPAN, line, total);
+      end
+    for (int kind = 0; kind < 2; kind++) begin
+      line = "";
+      total = 0;
+      for (int i = 0; i < OFFSETS; i++) begin
+        line = {line, $sformatf(" %0d", phase2_start_hits[kind][i])};
+        total += phase2_start_hits[kind][i];
+      end
+      $display("phase 2 %s channel 0, request at offsets -%0d..+%0d from a quiet pair start:%s (%0d)",
+               kind == WRITE ? "rewrites" : "reads", SPAN, SPAN, line, total);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      line = "";
+      total = 0;
+      for (int i = 0; i < OFFSETS; i++) begin
+        line = {line, $sformatf(" %0d", phase2_end_hits[kind][i])};
+        total += phase2_end_hits[kind][i];
+      end
+      $display("phase 2 %s channel 3, request at offsets -%0d..+%0d from a pair end:%s (%0d)",
+               kind == WRITE ? "rewrites" : "reads", SPAN, SPAN, line, total);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      line = "";
+      quiet_total = 0;
+      for (int i = 0; i <= SPAN; i++) begin
+        line = {line, $sformatf(" %0d", quiet_gap[kind][i])};
+        quiet_total += quiet_gap[kind][i];
+      end
+      $display("%s started 0..%0d cycles before a pair that started from a quiet engine:%s (%0d)",
+               kind == WRITE ? "rewrites" : "reads", SPAN, line, quiet_total);
+      $display("%s started in the first cycle allowed after a pair end (its fourth cycle): %0d",
+               kind == WRITE ? "rewrites" : "reads", quiet_ends[kind]);
+    end
+    print_nearness(pair_start_cycle, "a pair start");
+    print_nearness(pair_end_cycle, "a pair end");
+    line = "";
+    for (int i = 0; i <= 8; i++)
+      line = {line, $sformatf(" %0d", writeback_gaps[i])};
+    $display("write-backs 0..8 cycles from an engine line read on the same bank:%s; closest %0d", line, min_writeback_gap);
+    $display("results: %0d rays checked against the model", results_checked);
+  endtask
+
+  // SET-UP
+  task automatic load_case();
+    if (!$value$plusargs("case=%s", case_dir))
+      case_dir = "build/top-cal/case";
+    $readmemh({case_dir, "/cal_access.info.hex"}, case_info);
+    $readmemh({case_dir, "/cal_access.basis.hex"}, basis_mem);
+    $readmemh({case_dir, "/cal_access.cal.hex"}, cal_mem);
+    $readmemh({case_dir, "/cal_access.frames.hex"}, frame_mem);
+    $readmemh({case_dir, "/cal_access.expect.hex"}, expect_mem);
+    if (case_info[0] !== 16'd3 || case_info[1] !== 16'd1 || case_info[2] !== 16'(NUM_PIXELS)) begin
+      fail($sformatf("case %s: expected three bases, one view and %0d pixels, read %h %h %h",
+                     case_dir, NUM_PIXELS, case_info[0], case_info[1], case_info[2]));
+      finish_bench();
+    end
+    if ($isunknown(cal_mem[CAL_WORDS - 1]) || $isunknown(expect_mem[NUM_PIXELS - 1]) || $isunknown(frame_mem[FRAME_WORDS - 1])) begin
+      fail($sformatf("case %s: a table is short", case_dir));
+      finish_bench();
+    end
+  endtask
+
+  task automatic send_frame();
+    for (int i = 0; i < FRAME_WORDS; i++)
+      phy_feed_pkg::words.push_back({1'b1, i == 0, frame_mem[i]});
+  endtask
+
+  // The sequencer's view of a quiet engine: one timed write and one timed
+  // read measure the cycles from a drive point to the request.
+  task automatic measure_idle_latency();
+    longint at;
+    longint requested;
+    longint started;
+    axi_drive_point();
+    at = cycle + 8;
+    timed_access(WRITE, 300, 17, at, "latency of a rewrite", requested, started);
+    measure_latency(WRITE, at, requested);
+    axi_drive_point();
+    at = cycle + 8;
+    timed_access(READ, 301, 40, at, "latency of a read", requested, started);
+    measure_latency(READ, at, requested);
+    $display("drive point to the sequencer's request: %0d cycles for a write, %0d for a read", k_write, k_read);
+  endtask
+
+  // The mapping of the direct load against the AXI map: one word of every
+  // macro and energy group, in both halves.
+  task automatic check_map();
+    for (int g = 0; g < 8; g++)
+      for (int h = 0; h < 2; h++)
+        for (int k = 0; k < 8; k += 3)
+          cal_read(2 * $urandom_range(255, 0) + h, 8 * g + k, "calibration loaded directly");
+  endtask
+
+  // MAIN
+  initial begin
+    item_t phase1_items [$];
+    item_t phase2_items [$];
+    logic [31:0] data;
+    int first_parity;
+
+    errors = 0;
+    reports = 0;
+    reads_checked = 0;
+    writes_done = 0;
+    changing_writes = 0;
+    filler_reads = 0;
+    release_latency = 6;
+    last_read_data = 32'hx;
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    s_axil_awaddr = 18'h0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = 32'h0;
+    s_axil_wstrb = 4'h0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = 18'h0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    phy_rxp = 1'b0;
+    phy_rxn = 1'b1;
+    phy_feed_pkg::words.delete();
+    phy_feed_pkg::lock = 1'b0;
+    phy_feed_pkg::status = 4'h0;
+    load_case();
+
+    // Reset and link
+    wait_core_cycles(40);
+    axi_drive_point();
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    axi_drive_point();
+    drive_parity = int'(cycle % 2);
+    wait_status(STATUS_SWEEP_DONE, 10.0, "sweep after reset");
+    write_ok(PHY_CFG, 32'h0005, "PHY_CFG");
+    write_ok(PHY_CTRL, 32'd1, "PHY_CTRL.link_run");
+    phy_feed_pkg::lock = 1'b1;
+    wait_status(STATUS_RX_READY, 20.0, "receiver ready");
+    wait_status(STATUS_LINK_LOCKED, 20.0, "link locked");
+    send_frame();
+
+    // Tables
+    for (int i = 0; i < 96; i++)
+      write_ok(BASIS_BASE + 18'(4 * i), {16'h0, basis_mem[i]}, $sformatf("BASIS[%0d][%0d]", i / 32, i % 32));
+    load_store();
+    check_map();
+    measure_idle_latency();
+    while (phy_feed_pkg::words.size() > 0)
+      wait_core_cycles(64);
+    wait_core_cycles(400);
+
+    // Back-to-back pairs
+    for (int kind = 0; kind < 2; kind++)
+      for (int c = 0; c < 4; c++)
+        for (int offset = -SPAN; offset <= SPAN; offset++)
+          if (c == 0 || c == 3 || ((offset + SPAN) % 2) == kind)
+            phase1_items.push_back('{kind, c, offset, 0});
+    phase1_items.shuffle();
+    ready_mode = READY_ALWAYS;
+    write_ok(CTRL, 32'd1, "CTRL.run");
+    while (pairs_started < 2)
+      core_point();
+    first_parity = int'(last_pair_start % 2);
+    run_phase1(phase1_items, "phase 1a");
+
+    // Quiet pair starts and pair ends
+    ready_mode = READY_NEVER;
+    wait_engine_stopped();
+    for (int offset = -SPAN; offset <= SPAN; offset++)
+      for (int kind = 0; kind < 2; kind++)
+        phase2_items.push_back('{kind, 0, offset, 0});
+
+    // More starts in the cycle of the pair start, the one offset at which
+    // a write-back one cycle out of place meets the pair's first line read.
+    for (int i = 0; i < 4; i++)
+      phase2_items.push_back('{WRITE, 0, 0, 0});
+    for (int i = 0; i < 2; i++)
+      phase2_items.push_back('{READ, 0, 0, 0});
+    while (phase2_items.size() > 0) begin
+      item_t item;
+      item = phase2_items.pop_front();
+      stall_trial(phase2_items, item);
+    end
+
+    // Back-to-back pairs at the other parity
+    resume_stream(1 - first_parity);
+    ready_mode = READY_ALWAYS;
+    run_phase1(phase1_items, "phase 1b");
+    if (phase1_items.size() > 0)
+      fail($sformatf("phase 1: %0d accesses found no pair start of their parity", phase1_items.size()));
+    $display("trials: done by pair %0d of %0d", pairs_started, NUM_PAIRS);
+
+    // The rest of the view
+    while (stream_pixel < NUM_PIXELS) begin
+      if (pairs_started < NUM_PAIRS)
+        filler_access(pairs_started - 1, 1000);
+      else
+        core_point();
+      if ($realtime > 2.5e6) begin
+        fail($sformatf("the view did not end (stream at pixel %0d)", stream_pixel));
+        finish_bench();
+      end
+    end
+    for (int p = 0; p < NUM_PIXELS; p++)
+      if (!expect_seen[p])
+        fail($sformatf("result: pixel %0d was never checked", p));
+    read_register(LOOP_STATUS, data, "LOOP_STATUS");
+    if (data[8] !== 1'b0)
+      fail($sformatf("LOOP_STATUS: late update set (%h)", data));
+
+    // Whole lines read back: every line written and the lines of the quiet
+    // pairs' engine reads next to the trials.
+    foreach (engine_pairs[i]) begin
+      list_line(8 * (2 * engine_pairs[i]) + 0);
+      list_line(8 * (2 * engine_pairs[i] + 1) + 7);
+    end
+    foreach (readback_lines[i])
+      for (int k = 0; k < 8; k++)
+        cal_read(readback_lines[i] / 8, 8 * (readback_lines[i] % 8) + k, "after the view", 1'b0, "line readback");
+    $display("line readback: %0d lines", readback_lines.size());
+    compare_store();
+    finish_bench();
+  end
+
+endmodule
