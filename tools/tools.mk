@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults FORCE
+.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults cal-access cal-access-fails FORCE
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -124,6 +124,13 @@ unit:
 # The planted faults of the benches at both speed grades, each of which must fail its own check.
 unit-faults:
 	for bench in link_wait resets; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh faults || exit 1; done
+
+# The calibration access bench on the whole block at both grades, and its planted faults.
+cal-access:
+	SIMULATOR="sh tools/sim/unit.sh" OUT=build/top-cal sh tests/top/cal_access/run.sh
+
+cal-access-fails:
+	SIMULATOR="sh tools/sim/unit.sh" OUT=build/top-cal sh tests/top/cal_access/run.sh faults
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
