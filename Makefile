@@ -560,7 +560,7 @@ check-views: $(addprefix check-model-,$(MODEL_CASES))
 $(addprefix check-model-,$(MODEL_CASES)): check-model-%: $(VIEWS_WORK)/flat_%.tsv $$(VIEWS_DIR)/harissa_bde_$$(call model_corner,$$*).lib
 	mkdir -p $(VIEWS_WORK)/model_$*
 	status=0; $(call model_check,$*,$(VIEWS_DIR)/harissa_bde_$(call model_corner,$*).lib) > $(VIEWS_WORK)/model_check_$*.log 2>&1 || status=$$?; \
-		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log; exit $$status
+		grep -E '^(PASS|FAIL)|FAIL$$' $(VIEWS_WORK)/model_check_$*.log | sed 's/^/$(if $(findstring 1g_,$*),1 GHz,900 MHz): /'; exit $$status
 
 check-views-fails: $(VIEWS_WORK)/flat_ss.tsv $(VIEWS_DIR)/harissa_bde_ss.lib
 	mkdir -p $(VIEWS_WORK)/model_ss

@@ -1,7 +1,7 @@
 Harissa-BDE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, and RV-1 to RV-6 from the review of the plan's Revision 2.0. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, and SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -137,4 +137,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - No spare cells are added.
      - No test: no script of ``flow/`` creates a cell that no net loads.
-
+   * - SG-1
+     - The raw resets drop the AXI valids through a gate into ports with a 1.0 ns output delay. Bounded by one core period, 1,000 ps at 1 GHz, the gate's path would have nothing left and fail by about 77 ps.
+     - serious
+     - The raw resets' bound is a time and stays 1,111 ps in both grades (``constraints/func_1g.sdc``); the crossing, PHY and link bounds scale to 1,000 ps. The gates stay, so the valids still fall with the reset.
+     - Sign-off ``slack`` and ``constrained`` of ``harissa_bde-1g``; ``make setup-groups`` lists the reset paths (runs/015); ``tests/unit/resets`` checks the valids low through resets at both grades
+   * - SG-2
+     - A register stage on the calibration bus makes every AXI calibration read return the previous word, and a macro read moved one cycle earlier lets an AXI write beside a pair start write its merged line over the engine's word.
+     - serious
+     - No stage was added on the calibration path or in the lane: the trial found no failing path there (runs/014), so the read timing and the read-modify-write are those of release 2.0.
+     - ``tests/top/cal_access``: AXI calibration writes and reads swept across each pair start and reads while the engine runs, at both grades, checked against the model, with planted capture and write-back faults
+   * - SG-3
+     - The link start is held 31 core cycles after the last configuration write. At 1 GHz the PHY sees the configuration settled for 32.0 ns, exactly the two receiver clock periods that the wait stands for, and nothing ran the bench at 1 GHz.
+     - serious
+     - The wait is 36 cycles (``CFG_SETTLE``), 37.0 ns at the PHY's pins at 1 GHz and 41.1 ns at 900 MHz. It is the only count in the RTL that stands for a time (plan, Revision 3.0). The 1 GHz configuration has its own design file at 1.000 and 2.000 ns, so its bench, gate simulation and power activity run at 1 GHz.
+     - ``tests/unit/link_wait`` at both periods, failing below 32 ns (faults: a settle count of 30, a count not restarted, a start not held); sign-off ``bench`` of ``harissa_bde-1g``
+   * - SG-4
+     - The frozen outline leaves about 127 µm² of start cells within the layout check's bound, and a synthesis at 1.000 ns moves the start area before any stage is added.
+     - serious
+     - Synthesis at 1.000 ns started at 52.67%, over the bound, so synthesis keeps the 900 MHz constraints and the layout is closed at 1 GHz by Vt, size and placement, with no pipeline stage (runs/014).
+     - runs/014 (start utilization of the 1 GHz synthesis); ``make check-layout`` on the revision's layout

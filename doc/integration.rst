@@ -250,16 +250,16 @@ The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the s
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds. Those committed now are release 2.0's, whose abstract is byte-identical to release 1.0's. Release 1.1's were in ``views/ray_flags/`` at commit c52a0a5.
+``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds. Those committed now are release 3.0's, which serve both speed grades; the abstract is byte-identical to releases 1.0 and 2.0. Release 1.1's were in ``views/ray_flags/`` at commit c52a0a5.
 
 - ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
 - ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance. Without them the outputs read better than the flat block: in setup by up to 24.0 ps at SS (``s_axil_rdata[29]``, the result outputs 18.1 to 19.2 ps), 16.5 ps at TT and 12.7 ps at FF, and in hold by up to 21.1, 15.3 and 12.1 ps. The inputs do not move, since the models' setup and hold checks are not cell delays. These figures are from the committed views of release 1.0, which equal those that ``make views`` builds from the layout of run ``rel2``, each in the test top of ``make check-views`` with the derate on the block's instance set to 1.0, against the flat routed block. The models cover functional mode only, in which ``scan_en`` is held at 0, so the paths from ``scan_in`` are cut in them (and in the flat timing that checks them).
 - ``harissa_bde.v`` and ``harissa_bde_physical.v``: the routed netlist without and with fill, tap and decap cells.
 - ``harissa_bde_ss.spef``, ``_tt.spef``, ``_ff.spef``: the kit's extraction rules hold one model, so the three are the same extraction, as at sign-off.
-- ``harissa_bde_MODE_CORNER.sdc``, one for each mode (``func``, ``shift``) at each corner (``ss``, ``tt``, ``ff``), for example ``harissa_bde_func_ss.sdc``: the constraints of that mode as signed off, with every port delay given as a number from the clock port for that corner's clock tree. They source nothing, so a top can read them without the sign-off command (see Port delays in the hand-off SDC below). Each file states in comments the reference register and the arrivals that its delays include.
+- ``harissa_bde_MODE_CORNER.sdc``, one for each mode (``func``, ``shift``) at each corner (``ss``, ``tt``, ``ff``), for example ``harissa_bde_func_ss.sdc``, and ``harissa_bde_MODE_1g_CORNER.sdc`` for the 1 GHz grade: the constraints of that grade and mode as signed off, with every port delay given as a number from the clock port for that corner's clock tree. They source nothing, so a top can read them without the sign-off command (see Port delays in the hand-off SDC below). Each file states in comments the reference register and the arrivals that its delays include.
 - ``harissa_bde.gds``: the merged, filled layout, with the memories and the PHY as empty cells named as in their LEFs, for the top to fill with their layouts.
 
-``make check-views`` reads each corner's model into a test top under the block's port constraints and compares every port's worst setup and hold slack with those of the flat routed block at that corner, within 2 ps. ``make check-views-fails`` makes one arc 3 ps slower in a copy of the slow model and passes only if the check then fails on that port alone.
+``make check-views`` reads each corner's model into a test top under the block's port constraints of each grade and compares every port's worst setup and hold slack with those of the flat routed block at that corner, within 2 ps. ``make check-views-fails`` makes one arc 3 ps slower in a copy of the slow model and passes only if the check then fails on that port alone.
 
 Port delays in the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,6 +401,57 @@ Release 2.0 is a new layout of the block from a new synthesis, made mainly to cu
 - Scan. The chains keep their ports. Their members and ends are fixed at placement, and after the clock tree the flip-flops of each chain are reordered by clock leaf, so the chain order must be read from release 2.0's routed netlist. The 16 chains hold 764 flip-flops each.
 
 The memory clock gates ask nothing new of the top. They add no pin and change no port. ``scan_en`` now also reaches the test enable of each memory's gate and holds the gate open in shift mode, so every memory is clocked on every shift edge as in release 1.1. Shift data may write the memories, as in release 1.1, so their contents are not kept across a scan test. ``scan_mode`` still opens the register clock gates. In ``func``, ``scan_en`` must be 0 as before.
+
+Release 3.0
+-----------
+
+Release 3.0 adds a 1 GHz speed grade to the block (plan, Revision 3.0). One layout, closed at 1 GHz, is signed off in two configurations: ``harissa_bde`` at the specification's 900 MHz with release 2.0's constraints, and ``harissa_bde-1g`` at 1 GHz. The RTL is release 2.0's with one change, the link start's wait, so the register map and every port behave as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 900 MHz (``harissa_bde``)
+     - 1 GHz (``harissa_bde-1g``)
+   * - ``core_clk``, ``axi_clk``
+     - 1.111 ns, 2.222 ns
+     - 1.000 ns, 2.000 ns
+   * - A view of 256 ray pairs
+     - 109.2 µs, 9.15 kHz
+     - 98.3 µs, 10.17 kHz
+   * - Crossings, PHY lock and status, PHY configuration and link reset
+     - bounded to 1,111 ps
+     - bounded to 1,000 ps
+   * - Raw resets (``core_rst_n``, ``axi_rst_n``)
+     - bounded to 1,111 ps
+     - bounded to 1,111 ps
+   * - Scan ports' share in ``func``
+     - 278 ps
+     - 250 ps
+   * - AXI port budgets, result stream budgets, shift mode
+     - 1.0 ns, 610 ps, 2.5 ns at 100 MHz
+     - the same
+   * - Hand-off SDCs
+     - ``harissa_bde_MODE_CORNER.sdc``
+     - ``harissa_bde_MODE_1g_CORNER.sdc``
+   * - Worst setup slack at sign-off
+     - +38.0 ps (register to register +186.4 ps)
+     - +38.0 ps (register to register +75.4 ps)
+   * - Worst hold slack at sign-off (FF)
+     - +6.0 ps
+     - +6.0 ps
+   * - Power on the workload (TT)
+     - 118.09 mW (release 2.0: 117.78 mW)
+     - 119.91 mW
+
+- Pins. Nothing changed at the pins. The abstract is byte-identical to releases 1.0 and 2.0, and one LEF serves both grades.
+- Timing models. One set of models (SS, TT, FF) serves both grades, since their arcs do not depend on the period, and ``make check-views`` checks them against the flat block under each grade's constraints. Against release 2.0's models, the result outputs' clock-to-output arcs are up to 237 ps shorter at SS (10 fF of load, 40 ps of clock slew): in release 2.0 the placer left some result registers and their output buffers up to 84 µm west of the east-edge ports, and the models carried that wire as up to 22.3 fF of pin capacitance on ``m_axis_res_tlast`` and ``m_axis_res_tdata``. The result and AXI output registers are now fixed beside their ports, and no result output carries more than 0.62 fF. Each port's setup and hold slack in the model check's test top moved against release 2.0's models by up to 112.7 ps at SS, 83.3 ps at TT and 66.5 ps at FF (``scripts/model_moves.py``). The largest moves are at the result port, which is now faster: setup at ``m_axis_res_tready`` +112.7 ps and at ``m_axis_res_tdata[27]`` +98.5 ps, hold at ``m_axis_res_tvalid`` -94.2 ps at SS, since its outputs now change sooner after the clock. Elsewhere the moves stay within 20 ps (``core_rst_n`` setup -19.4 ps, ``s_axil_wvalid`` hold -26.2 ps at SS). A top that closed hold at the result port on release 2.0's models with less margin than these moves must time it again.
+- Clocks. Over every core-clock sink, insertion and skew are 291.9 and 68.9 ps at SS, 223.6 and 58.3 ps at TT and 188.3 and 54.2 ps at FF, the registers alone spanning 45.4, 41.9 and 41.2 ps (``make clock-report``, run ``rec3``). Every memory clock pin arrives 12.5 to 34.5 ps ahead of the registers that drive its inputs at FF, bank 3 included. The mean register arrivals, and with them the hand-off SDCs' port delays, are those of sign-off's ``clocks`` check: ``core_clk`` 249.9, 193.0 and 163.1 ps and ``axi_clk`` 264.3, 196.8 and 159.2 ps at SS, TT and FF.
+- Link start. A write of ``PHY_CTRL`` that starts the link completes no earlier than 36 core cycles after the last ``PHY_CFG`` write, where release 2.0 waited 31. The PHY sees ``cfg`` settled for 37.0 ns before ``link_rst_n`` rises at 1 GHz and 41.1 ns at 900 MHz, against two receiver clock periods (32 ns).
+- Power. Sign-off's power on the workload at TT is 118.09 mW at 900 MHz and 119.91 mW at 1 GHz, within the goal of 125 mW in both, counted as before (the memories' and the PHY's stated power, 95.0 mW, on top of the Liberty power). The static drop at the same bump sites is 2.02% on VDD and 1.35% on VSS at 900 MHz, and 2.03% and 1.35% at 1 GHz.
+- Scan. The chains keep their ports and 764 flip-flops each. The chain order must be read from release 3.0's routed netlist.
+
+A top that timed release 2.0's models must time again with release 3.0's. At 1 GHz it uses the ``_1g`` SDCs, whose port delays come from the same clock tree.
 
 Estimates
 ---------

@@ -563,7 +563,7 @@ The ``scan_out`` ports also carry 278 ps in func, but they are held low there th
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. Revision 2.0 changes the RTL for two reasons, release 1.1's ``RAY_FLAGS`` joining the source and the memories' clock power in sign-off's power report, and its RTL is frozen at commit f1f39f2, where the gated memories passed the bench; the outline stays as frozen.
+The RTL is frozen at commit 73eb012 and is the same in the design of runs/008 (commit d735b17) and in release 1.0 (commit b8359fb, signed off in runs/009). The outline that the 52% rule gave is fixed in ``flow/outline.mk``: die 309.474 x 247.590 µm (76,622.7 µm²), from 11,733.7 µm² of start cells (runs/002, measured again in runs/005). A later RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/. Revision 2.0 changes the RTL for two reasons, release 1.1's ``RAY_FLAGS`` joining the source and the memories' clock power in sign-off's power report, and its RTL is frozen at commit f1f39f2, where the gated memories passed the bench; the outline stays as frozen. Revision 3.0 changes it for one reason, the link start's wait at 1 GHz (design review, SG-3), and its RTL is frozen at commit cbc53e1, where the bench passed in both grades. No pipeline stage was added (Revision 3.0).
 
 
 ECO: RAY_FLAGS
@@ -715,3 +715,191 @@ Sign-off's ``power`` check of run ``rec2`` gives 117.78 mW at TT on the workload
 
 The figure adds the stated power of the limits (95.0 mW for the memories and the PHY) to the Liberty power, as for release 1.1 (see Power). The memories' internal power fell from 53.2 to 0.30 mW, 0.6% of what it was, in line with their access rates: a response memory is read three times in 384 cycles, a count memory is written and read about once per ray in its half, and a previous-result memory is read and written once per ray in its half. Their leakage (2.83 mW) does not change, and the gates and branch buffers, which still switch on every edge, add 0.17 mW. With the memories and the PHY at the specification's figures alone, the block draws 16.64 + 95.0 = 111.6 mW.
 
+
+Revision 3.0: a 1 GHz speed grade
+----------------------------------
+
+Revision 3.0 adds a speed grade at 1 GHz (``core_clk`` 1.000 ns, ``axi_clk`` 2.000 ns): a view of 256 ray pairs then takes 98.3 µs, 10.17 kHz, against 109.2 µs at 900 MHz. The block keeps its outline, pins, pin order, memories and PHY, so that it drops into the same place in the processor. One layout is closed at 1 GHz and signed off in two configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``core_clk``
+     - ``axi_clk``
+     - Constraints
+     - Design file
+   * - ``harissa_bde`` (the specification)
+     - 1.111 ns
+     - 2.222 ns
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``, release 2.0's, unchanged
+     - ``design.json``
+   * - ``harissa_bde-1g``
+     - 1.000 ns
+     - 2.000 ns
+     - ``constraints/func_1g.sdc``, ``constraints/shift_1g.sdc``
+     - ``design_1g.json``
+
+The 1 GHz constraints are the 900 MHz ones with the numbers that follow from the period. The synchronizer and FIFO crossings, the PHY's lock and status, and its configuration and link reset are bounded to one core period, 1,000 ps. The scan ports' share in ``func`` is a quarter of the period, 250 ps. The raw resets keep their bound of 1,111 ps: it is a time, since the resets drop the port valids through a gate whose path also carries the AXI output delay of 1.0 ns, and one core period would leave that path nothing (design review, SG-1). Everything else is as specified, and shift mode, at 100 MHz, is the same in both grades. Each configuration's design file sets its periods, so its bench, gate simulation and power activity run at its own clock.
+
+Trial
+~~~~~
+
+Release 2.0's routed layout, timed with the 1 GHz constraints at SS, missed setup by 48.0 ps on 46 of 29,181 endpoints, 0.76 ns in all (runs/014). Sorted by cause: 24 endpoints of logic depth (the first stage of the loop pool's multiply-accumulates fed from the fitting unit's held operands, the solver's update adder and the loop's reciprocal, 18 to 31 cells each), 15 of port budget (``m_axis_res_tready`` to the port's data registers, spread up to 95 µm from their east-edge ports) and 7 of clock skew. No memory access and no wire across the field failed. A synthesis of the same RTL at 1.000 ns started at 52.67% utilization (11,951.6 µm² of start cells), over the layout check's bound of 52.5%, before any stage was added.
+
+Fixes
+~~~~~
+
+- Synthesis keeps the 900 MHz constraints, and the flow reads the 1 GHz functional constraints from placement on. Repair then meets 1 GHz by Vt and size alone. With no other change, the layout had +18.7 ps at global route.
+- No pipeline stage was added, so the RTL's latencies are release 2.0's: the Newton loop takes 41 of its 64 cycles, the budget table above holds for both grades, and a ray leaves every 192 cycles. The cheapest stage that would have cut the worst path, on the operands of the pool's eight multiply-accumulates, costs about 800 flops against a room of 349 within the outline's bound.
+- The registers that drive the result stream and the AXI outputs are fixed at the nearest free sites to their ports before global placement (``flow/port_registers.tcl``), within ``PORT_REGISTER_REACH`` (30 µm): 66 beside the east-edge result ports within 2.2 µm of their pins, and 41 beside the west edge, where the AXI outputs leave below the field, within 24.1 µm of theirs. In release 2.0 the placer left some result registers and their output buffers up to 84 µm west of their ports, and that wire made the result outputs' clock-to-output arcs in the timing models longer (integration notes, Release 3.0).
+- Each memory branch is a chain from its tap: the branch buffer at the tap, repeaters at most ``MEMORY_BRANCH_SPAN`` (100 µm) apart and the last beside the gates (``flow/memory_lead.tcl``). Taps may lie up to 250 µm from the gates.
+- The link start waits 36 core cycles after the last PHY configuration write instead of 31 (design review, SG-3).
+
+Cycle counts that stand for a time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL has one count that stands for a time, the link start's wait. The others count events or pipeline steps, and their times follow the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cycles
+     - Stands for
+     - At 900 MHz
+     - At 1 GHz
+   * - ``CFG_SETTLE`` in ``bde_axil`` (link start after the last ``PHY_CFG`` write)
+     - 36 (31 in release 2.0)
+     - two receiver clock periods, 32 ns
+     - 41.1 ns at the PHY's pins (35.6 ns before)
+     - 37.0 ns at the PHY's pins (32.0 ns before)
+   * - Reset synchronizers
+     - 2 to 3
+     - a number of cycles (interface description)
+     - 2.2 to 3.3 ns
+     - 2.0 to 3.0 ns
+   * - Ray interval, Newton loop
+     - 192, 64
+     - the specification's cycle counts
+     - 213.3 ns, 71.1 ns
+     - 192 ns, 64 ns
+
+The wait is released one cycle after the count ends, so the PHY sees ``cfg`` settled for one cycle more than the count: 31 gave exactly 32.0 ns at 1 GHz.
+
+Memory branches at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the branch buffer at the tap drove the whole branch wire, up to 160 µm, and the gates' clock pins saw up to 166 ps of slew at FF. The branch is now a chain: the buffer at the tap, repeaters (``BUFx12f``) at most 100 µm apart, and the last repeater beside the gates, which it drives over a few microns. Each repeater adds about 16 ps at FF. At 50 µm apart they left bank 3, which lies over 200 µm from any early tree net, clocked 10.8 ps after its input registers at FF, and its inputs took 488 hold buffers (runs/015). At 100 µm every memory leads its input registers, and the lead is set on the routed branches: the aim of 12 ps on estimated wires gives 12.5 to 34.5 ps routed at FF. The figures are from ``make clock-report`` on the layout of run ``rec3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, every sink
+     - Skew, registers alone
+     - Memory lead, banks 0 to 2 and the band
+     - Memory lead, bank 3
+     - Slew at the gates' clock pins
+   * - SS
+     - 291.9 ps
+     - 68.9 ps
+     - 45.4 ps
+     - 16.1 to 54.5 ps
+     - 22.6 to 23.7 ps
+     - 29.2 ps
+   * - TT
+     - 223.6 ps
+     - 58.3 ps
+     - 41.9 ps
+     - 14.5 to 40.8 ps
+     - 23.8 to 24.0 ps
+     - 20.8 ps
+   * - FF
+     - 188.3 ps
+     - 54.2 ps
+     - 41.2 ps
+     - 12.5 to 34.5 ps
+     - 23.6 to 23.8 ps
+     - 18.2 ps
+
+The lead comes out of the memory input paths at SS, up to 54.5 ps, and they keep at least 340 ps of setup slack at 1 GHz. Hold buffers at the memory inputs fell from 74 to 33, and 219 stand in all (``make hold-report``).
+
+Figures of revision 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rec3`` signed off the one layout in both configurations (runs/015). Worst setup slack at SS in ``func``, by group (``make setup-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 900 MHz
+     - 1 GHz
+   * - Register to register
+     - +186.4 ps, ``u_bin.derivative_queue[1][1][16]`` to ``u_loop_mul.g_mac[3].u_mac.stage_sum[30]/D``
+     - +75.4 ps, ``u_bin.derivative_queue[1][1][16]`` to ``u_loop_mul.g_mac[3].u_mac.stage_sum[30]/D``
+   * - Memory outputs
+     - +538.8 ps, ``u_cal_bank2.u_sram_lo_h0.u_macro/clk`` to ``u_cal_bank2.line[186]/D``
+     - +427.8 ps, ``u_cal_bank2.u_sram_lo_h0.u_macro/clk`` to ``u_cal_bank2.line[186]/D``
+   * - Memory inputs
+     - +451.3 ps, ``u_cal_bank3.line[8]`` to ``u_cal_bank3.u_sram_hi_h0.u_macro/wd_in[8]``
+     - +340.3 ps, ``u_cal_bank3.line[8]`` to ``u_cal_bank3.u_sram_hi_h0.u_macro/wd_in[8]``
+   * - AXI inputs
+     - +852.5 ps, ``s_axil_wvalid`` to ``u_axil.w_data[7]/D``
+     - +630.5 ps, ``s_axil_wvalid`` to ``u_axil.w_data[7]/D``
+   * - AXI outputs
+     - +971.2 ps, ``u_axil.rdata_q[26]`` to ``s_axil_rdata[26]``
+     - +749.2 ps, ``u_axil.rdata_q[26]`` to ``s_axil_rdata[26]``
+   * - Stream input
+     - +195.4 ps, ``m_axis_res_tready`` to ``u_out.skid0_valid/D``
+     - +84.4 ps, ``m_axis_res_tready`` to ``u_out.skid0_valid/D``
+   * - Stream outputs
+     - +257.1 ps, ``u_out.port_data[60]`` to ``m_axis_res_tdata[60]``
+     - +146.1 ps, ``u_out.port_data[60]`` to ``m_axis_res_tdata[60]``
+   * - Raw resets
+     - +38.0 ps, ``axi_rst_n`` to ``s_axil_rvalid``
+     - +38.0 ps, ``axi_rst_n`` to ``s_axil_rvalid``
+
+The worst setup overall is the raw reset's path to ``s_axil_rvalid`` in both grades, since its bound is the same 1,111 ps. Hold is +6.0 ps at FF in both (a scan input in ``shift``). The start cells grew by 25.8 µm² over release 2.0's to 11,812.5 µm² (52.05%), with the longer link start count and a new synthesis of the same constraints, and the SLVT share rose from 11.7% to 19.3% with the repair at 1 GHz.
+
+Sign-off's ``power`` on the workload at TT, by group (``scripts/power_groups.py``, mW), beside release 2.0's (run ``rec2``). The figure adds the memories' and the PHY's stated power (95.0 mW) to the Liberty power, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0, 900 MHz
+     - Revision 3.0, 900 MHz
+     - Revision 3.0, 1 GHz
+   * - Standard cells (83,673; 84,088)
+     - 16.47
+     - 16.67
+     - 18.43
+   * - Memory clock gates (22)
+     - 0.02
+     - 0.01
+     - 0.01
+   * - Memory branch buffers and repeaters (7; 19)
+     - 0.15
+     - 0.27
+     - 0.30
+   * - ``fakeram7_256x256`` (16)
+     - 82.30
+     - 82.30
+     - 82.33
+   * - ``fakeram_256x64`` (6)
+     - 12.83
+     - 12.83
+     - 12.83
+   * - ``serdes_rx_phy``
+     - 6.00
+     - 6.00
+     - 6.00
+   * - Total
+     - 117.78
+     - 118.09
+     - 119.91
+
+The Liberty part grows with the clock, and the memories' and the PHY's stated power does not. Both grades stay within the goal of 125 mW.

@@ -159,3 +159,30 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 164 tracks on 164 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,627
+   * - `014 <014-speed-grade-trial.rst>`_ trial
+     - 396d81a (release 2.0's layout), scripts of c69cd59
+     - release 2.0 timed with the 1 GHz constraints (``--only timing``), and a synthesis at 1.000 ns
+     - -48.0 (1 GHz)
+     - -761 (1 GHz)
+     - +6.2
+     - 164 tracks on 164 edges (global route)
+     -
+     - 12,627
+   * - `015 <015-speed-grade.rst>`_ g1a to g1i
+     - 9466fa6 to 23b1872
+     - the layout closed at 1 GHz: port registers, repeated memory branches (``--only timing`` at 1 GHz)
+     - +17.5 to +38.0 (1 GHz)
+     - 0
+     - +5.7 to +6.0
+     - 30 to 100 tracks (global route)
+     -
+     -
+   * - `015 <015-speed-grade.rst>`_ rec3
+     - f21d2da
+     - whole sign-off of both grades with ``--record``, every own check passed
+     - +38.0 (both grades)
+     - 0
+     - +6.0 (both grades)
+     - 100 tracks on 100 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,695

@@ -38,15 +38,15 @@ set groups [list \
     "memory outputs" [list -from $memory_outputs] \
     "memory inputs" [list -to $memory_inputs] \
     "AXI inputs" [list -from [get_ports s_axil_* -filter "direction == input"]] \
-    "AXI outputs" [list -to [get_ports s_axil_* -filter "direction == output"]] \
+    "AXI outputs" [list -from $registers -to [get_ports s_axil_* -filter "direction == output"]] \
     "stream input" [list -from [get_ports m_axis_res_tready]] \
-    "stream outputs" [list -to [get_ports m_axis_res_t* -filter "direction == output"]] \
+    "stream outputs" [list -from $registers -to [get_ports m_axis_res_t* -filter "direction == output"]] \
     "raw resets" [list -from [get_ports {core_rst_n axi_rst_n}]] \
 ]
 
 puts "SETUP $::env(GROUPS_LABEL)"
 foreach {label arguments} $groups {
-    set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
     if {![llength $ends]} { fail "no timed path for $label" }
     set end [lindex $ends 0]
     set pins [[$end path] pins]

@@ -1,62 +1,56 @@
 # Harissa-BDE
 
-Harissa-BDE is the basis decomposition engine of a photon-counting CT detector processor. For each ray (one pixel in one view, four 16-bit energy-bin counts) it fits two or three basis line integrals by Poisson maximum-likelihood Fisher scoring, three passes per ray from the pixel's previous result, and streams the coefficients and their variances out on AXI4-Stream. One block serves 512 pixels at up to 9 kHz views. It is taken to GDS in ASAP7 at 900 MHz as one flat level, `harissa_bde`, with sixteen `fakeram7_256x256` and six `fakeram_256x64` memories and the receive PHY `serdes_rx_phy` as a black box.
+Harissa-BDE is the basis decomposition engine of a photon-counting CT detector processor. For each ray (one pixel in one view, four 16-bit energy-bin counts) it fits two or three basis line integrals by Poisson maximum-likelihood Fisher scoring, three passes per ray from the pixel's previous result, and streams the coefficients and their variances out on AXI4-Stream. One block serves 512 pixels at up to 9 kHz views. It is taken to GDS in ASAP7 at 900 MHz, with a speed grade at 1 GHz on the same layout, as one flat level, `harissa_bde`, with sixteen `fakeram7_256x256` and six `fakeram_256x64` memories and the receive PHY `serdes_rx_phy` as a black box.
 
 ![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
 
-The picture is the routed design of run `rel1` (runs/008, commit d735b17): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers (`make layout-picture PICTURE_ROUTING=clock`).
+The picture is the routed design of revision 3.0, closed at 1 GHz, from run `rec3` (runs/015, commit f21d2da): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers, with the memory branches running up the field's channels (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock`).
 
-Three releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), and release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011). This checkout is revision 2.0, the next base layout, in which every memory is clocked only on its accesses. It is release 2.0, commit 396d81a, signed off by run `rel20` (runs/013): on a clean checkout `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the record check 17 of 17 matched and every own check passed, and rebuilt the layout of run `rec2` (runs/012) exactly.
+Three releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011), and release 2.0, in which every memory is clocked only on its accesses, is commit 396d81a, signed off by run `rel20` (runs/013). This checkout is revision 3.0, which adds the 1 GHz speed grade. Run `rec3` signed it off in both configurations with SIGNOFF PASS and every own check passed (runs/015).
 
-## Revision 2.0
+## Revision 3.0
 
-Revision 2.0 is made from a new synthesis, and its main purpose is power (plan, Revision 2.0). The memories' Liberty views charge 1.345 pJ on each clock edge whether or not the macro is accessed, so each memory draws 2.42 mW at 900 MHz. In runs/008 that came to 53.2 mW of the block's 76.0 mW of Liberty power, although every memory is accessed in about 1% of cycles or less. What changed:
+Revision 3.0 adds a 1 GHz speed grade (plan, Revision 3.0): `core_clk` at 1.000 ns and `axi_clk` at 2.000 ns, so that a view takes 98.3 µs (10.17 kHz) against 109.2 µs at 900 MHz. The outline, pins, pin order, memories and PHY stay as in release 2.0, so the block drops into the same place in the processor. One layout is closed at 1 GHz and signed off in two configurations: `harissa_bde`, the specification at 900 MHz with its limits and release 2.0's constraints unchanged, and `harissa_bde-1g` (`signoff/harissa_bde_1g.toml`), with its own locked limits, design file (`design_1g.json`) and constraints (`constraints/func_1g.sdc`, `constraints/shift_1g.sdc`). In the 1 GHz constraints the crossing, PHY and link bounds are one core period (1,000 ps) and the scan ports' share in `func` is 250 ps, while the raw resets keep their bound of 1,111 ps, a time that the reset-to-valid gates need beside the 1.0 ns AXI output delay. What changed:
 
-- Release 1.1's change is now in the source. `rtl/`, `model/`, the cases and the unit benches carry `RAY_FLAGS` as its patches made it, the top-level testbench is release 1.1's, and the `RAY_FLAGS` fault is planted in the RTL. The ECO configuration, its patches and its views are no longer in the head and stay at commit c52a0a5.
-- Each memory wrapper (`bde_sram_256x256`, `bde_sram_256x64`) clocks its macro through a clock gate of its own, enabled by the wrapper's registered request `ce`, with `scan_en` on the gate's test enable so that the memories are clocked on every edge while shifting. The gate is `ICGx8DC_ASAP7_75t_R`, named in `bde_clk_gate`, because an `ICGx1` would drive the macro's 25 fF clock pin with about 385 ps of slew at SS, beyond the memory view's 227 ps. Each wrapper asserts that its macro is clocked exactly on its accesses in functional mode and on every edge in shift mode.
-- Placement fixes each gate within 10 µm of its memory's clock pin (`flow/memory_gates.tcl`). The tree is built without the gates, and the gates are then tapped from it through branch buffers, one for each group of gates that stand together (a bank's four, a pair of band memories). Each tap is chosen so that the memories are clocked ahead of the registers that drive their inputs, by the lead that `flow/config.mk` sets at FF (`flow/memory_lead.tcl`). The lead is meant to cut the 928 hold buffers at the memory inputs of release 1.0.
-- After the tree, the flops of each scan chain are reordered by clock leaf (`flow/scan_order.tcl`), to cut the 212 hold buffers on scan hops. The members and ends of each chain stay as stitched at placement, where CI checks them.
-- The clock report lists the memory clock pins apart, with their leads and their slew against the memory view's 227 ps. The four-state reset simulation also checks that no memory clock pin is unknown or rises with an unknown request after reset, and the unit bench `tests/unit/memgate` plants faults in both wrappers.
-- The hand-off views carry one SDC for each mode and corner, with the port delays as numbers, and these source nothing (see Hand-off views).
-- No spare cells are added, and the outline stays as frozen.
+- Release 2.0's layout missed setup at 1 GHz by 48.0 ps on 46 endpoints: 24 of logic depth in the loop pool's first multiply stage and the solver, 15 of port budget at `m_axis_res_tready`, 7 of clock skew, none at a memory or across the field (runs/014, `make setup-causes`). A synthesis at 1.000 ns took the start cells to 52.67%, over the layout check's bound of 52.5%, before any stage. So synthesis keeps the 900 MHz constraints and the flow closes the layout at 1 GHz from placement on by Vt and size. No pipeline stage was added: the Newton loop stays at 41 cycles and a ray leaves every 192.
+- The result stream's and AXI outputs' registers are fixed beside their ports before placement (`flow/port_registers.tcl`). In release 2.0 some result output buffers stood up to 84 µm from their ports, and that wire had lengthened the result outputs' clock-to-output arcs of the timing models (from 328 ps in release 1.1 to 467 ps); no result output now carries more than 0.62 fF of pin capacitance.
+- Each memory branch is repeated at most every 100 µm, the last repeater beside the gates, so the gates' clock pins see 20.8 ps of slew at TT where release 2.0 had up to 166 ps at FF (`flow/memory_lead.tcl`). Every memory leads its input registers, bank 3 included.
+- The link start waits 36 core cycles after the last PHY configuration write instead of 31, which had left the PHY exactly 32.0 ns of settled configuration at 1 GHz (design review, SG-3).
+- New benches on the whole block, each run at both grades with planted faults that fail it: the link start wait (`tests/unit/link_wait`), the port valids through resets (`tests/unit/resets`) and AXI calibration accesses beside pair starts and while the engine runs (`tests/top/cal_access`).
 
-With the memories clocked only on their accesses, the plan expected about 0.4 mW of their clock power to remain and sign-off's `power_mw` to fall from 171.1 mW to about 118 mW; sign-off measured 0.30 mW and 117.78 mW. The 95 mW of stated memory and PHY power that sign-off adds on top of the Liberty power does not change.
+The figures below are from run `rec3`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit f21d2da, recorded in runs/015 (the own checks ran once on the one layout).
 
-The figures below are from run `rec2`, `make signoff SIGNOFF_ARGS=--record` in the working checkout on the layout of commit 1444e34 with the views of db6dc2a, recorded in runs/012; the record is commit 396d81a. The release run `rel20` on a clean checkout of 396d81a repeated them exactly (runs/013).
-
-| Target | Specification | Measured, revision 2.0 | Source |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written; every own check passed | `make signoff SIGNOFF_ARGS=--record`, run `rec2`, runs/012 |
-| Ray interval | 192 cycles at most | 192 | sign-off `bench`, `rec2` |
-| Newton loop | 64 cycles at most | 41 | sign-off `bench`, `rec2` |
-| Cells | about 52,000 (estimate) | 74,252 after synthesis (sign-off `size`); 83,673 placed standard cells | sign-off `size`, `power` table, `rec2` |
-| Setup, both modes, SS, TT and FF, extracted, 5% OCV | 0 ps | +33.9 ps (func SS, `axi_rst_n` to `s_axil_rvalid`); +63.0 ps register to register | sign-off `slack`, `rec2` |
-| Hold, both modes, all corners | 0 ps | +6.2 ps (FF, `u_lane.control_hold4[0]` to the scan input of `u_lane.u_exp.trans[21]`) | sign-off `slack`, `rec2` |
-| Hold at FF | at least +5 ps (plan, Revision 2.0) | +6.2 ps | sign-off `slack`, `rec2` |
-| Hold buffers by cause | reported before and after, not a target (release 1.0: 928 at memory inputs, 212 on scan hops, 137 AXI inputs, 86 AXI to core, 1,432 in all) | 74 at memory inputs, 53 on scan hops, 67 AXI inputs, 72 AXI to core, 299 in all | `make hold-report` on the layout of `rec2` |
-| Slew and capacitance | Liberty's limits | no miss; 256.5 ps worst at SS (limit 320); every switching port buffered | sign-off `electrical`, `rec2` |
-| Clock insertion and skew, core-clock sinks with the memories' clock pins | 350 ps and 80 ps at each corner | 278.9 and 58.8 ps at SS, 221.0 and 56.7 at TT, 189.8 and 56.6 at FF | `make clock-report`, `rec2` |
-| Clock insertion and skew, registers alone and memory clock pins apart | (reported) | registers' skew 39.3, 40.2 and 42.8 ps; memory pins 220.1 to 256.2, 164.3 to 198.4 and 133.2 to 166.0 ps, at SS, TT and FF | `make clock-report`, `rec2` |
-| Memory lead on the registers that drive the memory inputs | set at FF, with the skew target held at every corner | 5.3 to 26.5 ps at FF (mean 17.1); 6.3 to 38.2 at SS, 5.0 to 29.3 at TT | `make clock-report`, `rec2` |
-| Memory clock slew | 227 ps (memory view), and the 60 ps clock target at TT | 41.6 ps at SS, 26.8 ps at TT | `make clock-report`, `rec2` |
-| Port registers near the mean clock arrival | sign-off's port skew | 18.5 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` at SS | sign-off `clocks`, `rec2` |
-| Clock slew at register clock pins | 60 ps | 43.8 ps at TT (sign-off), 42.2 ps (clock report) | sign-off `clocks`, `rec2` |
-| SLVT share | 25% of cells at most | 11.7% routed | `make check-layout`, `rec2` |
-| Utilization at start | 52%, within the layout check's half point (52.5% at most) | 51.94% with the gates and `RAY_FLAGS` counted (11,786.7 µm² of start cells), against 51.71% in release 1.0 | `make check-layout`, `rec2` |
-| Outline | 1.25:1, fixed at RTL freeze (309.474 x 247.590 µm) | 76,623 µm², unchanged | sign-off `goals`, `rec2` |
-| Scan chains | 16, balanced within 10% | 16 of 764 flip-flops; all 16 shift in the routed netlist | `make check-layout`, `make scan-shift`, `rec2` |
-| No unknown control output or memory clock after reset | none | none in 400 cycles; 22 memory clocks known from the release of the resets, 512 rising edges | `make xprop`, `rec2` |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.82% | sign-off `ir`, `rec2` |
-| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | sign-off `routing`, `drc`, `lvs`, `rec2` |
-| Global route overflow | none | 164 tracks on 164 edges, at the previous-result memories as before (release 1.0: 94 tracks on 94 edges); cleared by detailed routing | the flow's global route log, `rec2` |
-| Timing models against the flat block | within 2 ps at every port | 0.83, 0.78 and 0.59 ps worst over 224 ports at SS, TT and FF | `make check-views`, `rec2` |
-| Timing models against release 1.1's | (reported) | up to 143 ps at SS (result port, whose clock-to-output arcs grew; cause not traced) and 79 ps at FF; a new synthesis and layout (integration notes, Release 2.0) | `scripts/model_moves.py` on the model check logs of both |
-| Hand-off SDC against the signed-off SDC | within 0.1 ps at every port, both modes, each corner | all 222 ports within 0.001 ps in both modes at SS, TT and FF | `make check-handoff-sdc`, `rec2` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off `coverage`, `rec2` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors of release 1.0) | sign-off `mutants`, `rec2` |
-| Power on the workload (TT) | `power_mw` at most 125 mW (locked goal) | 117.78 mW (171.1 in release 1.1); 111.6 mW with the stated memory and PHY power alone (plan, Revision 2.0) | sign-off `power`, `rec2` |
-
-Release 1.1's ECO row has no counterpart here, since the revision is a new layout and not an ECO. As for the releases, figures resting on the memories' typical-only views are estimates.
+| Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written | SIGNOFF PASS, 30 checks, record written | `make signoff SIGNOFF_ARGS=--record`, run `rec3` |
+| Ray interval | 192 cycles at most | 192 | 192 | sign-off `bench` |
+| Newton loop | 64 cycles at most | 41 | 41 | sign-off `bench` |
+| Setup, worst overall (both modes, SS, TT, FF, 5% OCV) | 0 ps | +38.0 ps (func SS, `axi_rst_n` to `s_axil_rvalid`, the raw reset's bound of 1,111 ps) | +38.0 ps (the same reset path, whose bound stays 1,111 ps) | sign-off `slack` |
+| Setup, register to register (func SS) | 0 ps | +186.4 ps (`u_bin.derivative_queue[1][1][16]` to `u_loop_mul.g_mac[3].u_mac.stage_sum[30]`) | +75.4 ps (the same path) | `make setup-groups` |
+| Setup at the memories (func SS) | 0 ps | inputs +451.3 ps, outputs +538.8 ps | inputs +340.3 ps, outputs +427.8 ps | `make setup-groups` |
+| Setup at the ports (func SS) | 0 ps | AXI inputs +852.5, AXI outputs +971.2, `m_axis_res_tready` +195.4, result outputs +257.1 ps | AXI inputs +630.5, AXI outputs +749.2, `m_axis_res_tready` +84.4, result outputs +146.1 ps | `make setup-groups` |
+| Hold, both modes, all corners | 0 ps, at least +5 ps at FF | +6.0 ps (FF, shift, `scan_in[11]` to `u_loop_mul.g_mac[0].u_mac.stage_sum[21]`) | +6.0 ps (the same path) | sign-off `slack` |
+| Hold buffers by cause | reported | 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs, 51 on the AXI and core hand-over, 5 at `m_axis_res_tready`, 5 register to register (release 2.0: 299) | the same layout | `make hold-report` on g1i, whose layout `rec3` rebuilt |
+| Slew and capacitance | Liberty's limits | no miss; 239.7 ps worst at SS (limit 320) | no miss; 239.7 ps worst at SS | sign-off `electrical` |
+| Clock insertion and skew, every core-clock sink | 350 ps and 80 ps at each corner | 291.9 and 68.9 ps at SS, 223.6 and 58.3 at TT, 188.3 and 54.2 at FF | the same tree | `make clock-report` |
+| Memory lead at each corner, bank 3 apart | reported | 16.1 to 54.5 ps at SS, 14.5 to 40.8 at TT, 12.5 to 34.5 at FF; bank 3 22.6 to 23.8 ps at every corner (release 2.0: 5.3 ps at FF) | the same tree | `make clock-report` |
+| Clock slew at the memory gates' and memories' clock pins | 60 ps at TT | gates 20.8 ps at TT, 29.2 at SS, 18.2 at FF; memories 25.8 at TT, 40.3 at SS | the same tree | `make clock-report` |
+| Clock slew at register clock pins, port skew | 60 ps; sign-off's port skew | 43.4 ps at TT; 15.8 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` | 43.4 ps at TT; 15.8 ps `core_clk` (limit 50), 0.8 ps `axi_clk` | sign-off `clocks` |
+| SLVT share | 25% of cells at most | 19.3% (16,205 of 84,006), 11.7% in release 2.0 | the same cells | `make check-layout` |
+| Utilization at start | within the layout check's bound, 52.5% | 52.05%, 11,812.5 µm² of start cells against release 2.0's 11,786.7 | the same cells | `make check-layout` |
+| Outline, pins | 1.25:1, frozen; pins and pin order as release 1.0 | 309.474 x 247.590 µm; abstract byte-identical to releases 1.0 and 2.0 | the same | sign-off `goals`, `rebuilt` |
+| Scan chains | 16, balanced within 10% | 16 of 764 to 765 flip-flops, all shifting in the routed netlist | the same | `make check-layout`, `make scan-shift` |
+| No unknown control output or memory clock after reset | none | none in 400 cycles | the same netlist | `make xprop` |
+| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.35% | VDD 2.03%, VSS 1.35% | sign-off `ir` |
+| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | the same layout | sign-off `routing`, `drc`, `lvs` |
+| Global route overflow | none | 100 tracks on 100 edges, cleared by detailed routing (release 2.0: 164) | the same layout | the flow's global route log |
+| Timing models against the flat block | within 2 ps at every port | 0.70, 0.45 and 0.26 ps worst over 224 ports at SS, TT and FF | the same under the 1 GHz constraints | `make check-views` |
+| Timing models against release 2.0's | reported | up to 112.7 ps at SS (the result port, now faster) and 66.5 ps at FF | one set of models | `scripts/model_moves.py` |
+| Hand-off SDC against the signed-off SDC | within 0.1 ps | every port within 0.001 ps, both modes, each corner | every port within 0.001 ps | `make check-handoff-sdc` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.4% of lines, 98.0% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) | sign-off `mutants` |
+| Power on the workload (TT) | `power_mw` at most 125 mW | 118.09 mW (release 2.0: 117.78) | 119.91 mW | sign-off `power` |
+| Bench from random starts | passes | 6 seeds, 42 runs passed | 6 seeds, 42 runs passed | `make bench-random` |
 
 ## Releases
 
@@ -134,16 +128,66 @@ The table belongs to commit c52a0a5, with the ECO's configuration `signoff/haris
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (none drawn in the new register) | sign-off `mutants`, runs/010 `eco6`, ea7f25c |
 | Power on the workload (TT) | | 171.1 mW, counted as for release 1.0 | sign-off `power`, runs/010 `eco6`, ea7f25c |
 
+### Release 2.0
+
+Release 2.0 (commit 396d81a, run `rel20`, runs/013) was made from a new synthesis, and its main purpose was power (plan, Revision 2.0). The memories' Liberty views charge 1.345 pJ on each clock edge whether or not the macro is accessed, so each memory draws 2.42 mW at 900 MHz. In runs/008 that came to 53.2 mW of the block's 76.0 mW of Liberty power, although every memory is accessed in about 1% of cycles or less. What changed:
+
+- Release 1.1's change is now in the source. `rtl/`, `model/`, the cases and the unit benches carry `RAY_FLAGS` as its patches made it, the top-level testbench is release 1.1's, and the `RAY_FLAGS` fault is planted in the RTL. The ECO configuration, its patches and its views are no longer in the head and stay at commit c52a0a5.
+- Each memory wrapper (`bde_sram_256x256`, `bde_sram_256x64`) clocks its macro through a clock gate of its own, enabled by the wrapper's registered request `ce`, with `scan_en` on the gate's test enable so that the memories are clocked on every edge while shifting. The gate is `ICGx8DC_ASAP7_75t_R`, named in `bde_clk_gate`, because an `ICGx1` would drive the macro's 25 fF clock pin with about 385 ps of slew at SS, beyond the memory view's 227 ps. Each wrapper asserts that its macro is clocked exactly on its accesses in functional mode and on every edge in shift mode.
+- Placement fixes each gate within 10 µm of its memory's clock pin (`flow/memory_gates.tcl`). The tree is built without the gates, and the gates are then tapped from it through branch buffers, one for each group of gates that stand together (a bank's four, a pair of band memories). Each tap is chosen so that the memories are clocked ahead of the registers that drive their inputs, by the lead that `flow/config.mk` sets at FF (`flow/memory_lead.tcl`). The lead is meant to cut the 928 hold buffers at the memory inputs of release 1.0.
+- After the tree, the flops of each scan chain are reordered by clock leaf (`flow/scan_order.tcl`), to cut the 212 hold buffers on scan hops. The members and ends of each chain stay as stitched at placement, where CI checks them.
+- The clock report lists the memory clock pins apart, with their leads and their slew against the memory view's 227 ps. The four-state reset simulation also checks that no memory clock pin is unknown or rises with an unknown request after reset, and the unit bench `tests/unit/memgate` plants faults in both wrappers.
+- The hand-off views carry one SDC for each mode and corner, with the port delays as numbers, and these source nothing (see Hand-off views).
+- No spare cells are added, and the outline stays as frozen.
+
+With the memories clocked only on their accesses, the plan expected about 0.4 mW of their clock power to remain and sign-off's `power_mw` to fall from 171.1 mW to about 118 mW; sign-off measured 0.30 mW and 117.78 mW. The 95 mW of stated memory and PHY power that sign-off adds on top of the Liberty power does not change.
+
+The figures below are from run `rec2`, `make signoff SIGNOFF_ARGS=--record` in the working checkout on the layout of commit 1444e34 with the views of db6dc2a, recorded in runs/012; the record is commit 396d81a. The release run `rel20` on a clean checkout of 396d81a repeated them exactly (runs/013).
+
+| Target | Specification | Measured, revision 2.0 | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written; every own check passed | `make signoff SIGNOFF_ARGS=--record`, run `rec2`, runs/012 |
+| Ray interval | 192 cycles at most | 192 | sign-off `bench`, `rec2` |
+| Newton loop | 64 cycles at most | 41 | sign-off `bench`, `rec2` |
+| Cells | about 52,000 (estimate) | 74,252 after synthesis (sign-off `size`); 83,673 placed standard cells | sign-off `size`, `power` table, `rec2` |
+| Setup, both modes, SS, TT and FF, extracted, 5% OCV | 0 ps | +33.9 ps (func SS, `axi_rst_n` to `s_axil_rvalid`); +63.0 ps register to register | sign-off `slack`, `rec2` |
+| Hold, both modes, all corners | 0 ps | +6.2 ps (FF, `u_lane.control_hold4[0]` to the scan input of `u_lane.u_exp.trans[21]`) | sign-off `slack`, `rec2` |
+| Hold at FF | at least +5 ps (plan, Revision 2.0) | +6.2 ps | sign-off `slack`, `rec2` |
+| Hold buffers by cause | reported before and after, not a target (release 1.0: 928 at memory inputs, 212 on scan hops, 137 AXI inputs, 86 AXI to core, 1,432 in all) | 74 at memory inputs, 53 on scan hops, 67 AXI inputs, 72 AXI to core, 299 in all | `make hold-report` on the layout of `rec2` |
+| Slew and capacitance | Liberty's limits | no miss; 256.5 ps worst at SS (limit 320); every switching port buffered | sign-off `electrical`, `rec2` |
+| Clock insertion and skew, core-clock sinks with the memories' clock pins | 350 ps and 80 ps at each corner | 278.9 and 58.8 ps at SS, 221.0 and 56.7 at TT, 189.8 and 56.6 at FF | `make clock-report`, `rec2` |
+| Clock insertion and skew, registers alone and memory clock pins apart | (reported) | registers' skew 39.3, 40.2 and 42.8 ps; memory pins 220.1 to 256.2, 164.3 to 198.4 and 133.2 to 166.0 ps, at SS, TT and FF | `make clock-report`, `rec2` |
+| Memory lead on the registers that drive the memory inputs | set at FF, with the skew target held at every corner | 5.3 to 26.5 ps at FF (mean 17.1); 6.3 to 38.2 at SS, 5.0 to 29.3 at TT | `make clock-report`, `rec2` |
+| Memory clock slew | 227 ps (memory view), and the 60 ps clock target at TT | 41.6 ps at SS, 26.8 ps at TT | `make clock-report`, `rec2` |
+| Port registers near the mean clock arrival | sign-off's port skew | 18.5 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` at SS | sign-off `clocks`, `rec2` |
+| Clock slew at register clock pins | 60 ps | 43.8 ps at TT (sign-off), 42.2 ps (clock report) | sign-off `clocks`, `rec2` |
+| SLVT share | 25% of cells at most | 11.7% routed | `make check-layout`, `rec2` |
+| Utilization at start | 52%, within the layout check's half point (52.5% at most) | 51.94% with the gates and `RAY_FLAGS` counted (11,786.7 µm² of start cells), against 51.71% in release 1.0 | `make check-layout`, `rec2` |
+| Outline | 1.25:1, fixed at RTL freeze (309.474 x 247.590 µm) | 76,623 µm², unchanged | sign-off `goals`, `rec2` |
+| Scan chains | 16, balanced within 10% | 16 of 764 flip-flops; all 16 shift in the routed netlist | `make check-layout`, `make scan-shift`, `rec2` |
+| No unknown control output or memory clock after reset | none | none in 400 cycles; 22 memory clocks known from the release of the resets, 512 rising edges | `make xprop`, `rec2` |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.82% | sign-off `ir`, `rec2` |
+| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | sign-off `routing`, `drc`, `lvs`, `rec2` |
+| Global route overflow | none | 164 tracks on 164 edges, at the previous-result memories as before (release 1.0: 94 tracks on 94 edges); cleared by detailed routing | the flow's global route log, `rec2` |
+| Timing models against the flat block | within 2 ps at every port | 0.83, 0.78 and 0.59 ps worst over 224 ports at SS, TT and FF | `make check-views`, `rec2` |
+| Timing models against release 1.1's | (reported) | up to 143 ps at SS (result port, whose clock-to-output arcs grew; cause not traced) and 79 ps at FF; a new synthesis and layout (integration notes, Release 2.0) | `scripts/model_moves.py` on the model check logs of both |
+| Hand-off SDC against the signed-off SDC | within 0.1 ps at every port, both modes, each corner | all 222 ports within 0.001 ps in both modes at SS, TT and FF | `make check-handoff-sdc`, `rec2` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | sign-off `coverage`, `rec2` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors of release 1.0) | sign-off `mutants`, `rec2` |
+| Power on the workload (TT) | `power_mw` at most 125 mW (locked goal) | 117.78 mW (171.1 in release 1.1); 111.6 mW with the stated memory and PHY power alone (plan, Revision 2.0) | sign-off `power`, `rec2` |
+
+Release 1.1's ECO row has no counterpart here, since the revision is a new layout and not an ECO. As for the releases, figures resting on the memories' typical-only views are estimates.
+
 ## Layout of the repository
 
-- `rtl/`: the SystemVerilog, one module per file, with release 1.1's `RAY_FLAGS` and the memory clock gates; `design.json` lists it.
-- `tb/`: the self-checking top-level testbench (seven runs), its PHY feed package and memory models for the project's own simulator runs. `tests/cases/` holds the vectors that `model/gen_cases.py` writes from the bit-exact reference model `model/bde_model.py`, `tests/unit/` the unit benches (`memgate` for the memory clock gates), `tests/gate/` the gate-level scan shift and four-state reset benches, and `tests/faults/` the planted faults of the sign-off configuration.
+- `rtl/`: the SystemVerilog, one module per file, with release 1.1's `RAY_FLAGS` and the memory clock gates; `design.json` lists it with the 900 MHz periods and `design_1g.json` with the 1 GHz ones.
+- `tb/`: the self-checking top-level testbench (seven runs), its PHY feed package and memory models for the project's own simulator runs. `tests/cases/` holds the vectors that `model/gen_cases.py` writes from the bit-exact reference model `model/bde_model.py`, `tests/unit/` the unit benches (`memgate` for the memory clock gates, `link_wait` for the link start's wait and `resets` for the port valids through resets, both on the whole block at both grades), `tests/top/cal_access/` the directed calibration access bench on the whole block, `tests/gate/` the gate-level scan shift and four-state reset benches, and `tests/faults/` the planted faults of the sign-off configuration.
 - `doc/`: the plan (`plan.rst`, the specification with its numerics, floorplan, clock tree and margins), the ports and registers (`interface.rst`), the integration notes for the chip team (`integration.rst`) and the design review table (`design_review.rst`).
-- `constraints/`: `func.sdc` and `shift.sdc`, in ps.
-- `flow/`: outline (`outline.mk`, frozen), floorplan, power grid, pins, taps, scan swap and stitch, placement with the field's regions and the memory clock gates beside their pins (`memory_gates.tcl`), clock tree with the memories' branches (`memory_lead.tcl`) and the scan order by leaf (`scan_order.tcl`), repair, routing, the ECO rounds on the routed database (`eco.tcl`), the stages of a functional ECO on a routed release (`eco_insert.tcl`, `eco_round.tcl`, `eco_fill.tcl`), the hand-off views, the picture and the flow checks.
-- `views/`: the block's abstract LEF and timing models at SS, TT and FF, written by `make views` (revision 2.0's; the abstract is byte-identical to release 1.0's), and the PHY's LEF, Liberty (SS, TT, FF) and simulation model, with their generator.
-- `scripts/`: the layout check, the clock report, the hold buffer report, the timing model check, the hand-off SDC writer (`handoff_sdc.tcl`) and its check (`port_slacks.tcl`, `check_handoff_sdc.tcl`), the scan chain tracer, the cell models for the gate-level benches, and for a functional ECO the cone search (`eco_cones.py`), the frozen check's except list (`eco_except.py`) and the comparison of two sets of timing models (`model_moves.py`).
-- `signoff/`: the sign-off configuration (`harissa_bde.toml`), the locked limits with the revision's power goal, and the open items (`signoff/pending`).
+- `constraints/`: `func.sdc` and `shift.sdc` for the specification's 900 MHz, `func_1g.sdc` and `shift_1g.sdc` for the 1 GHz grade, in ps.
+- `flow/`: outline (`outline.mk`, frozen), floorplan, power grid, pins, taps, scan swap and stitch, placement with the field's regions, the memory clock gates beside their pins (`memory_gates.tcl`) and the port registers beside their ports (`port_registers.tcl`), clock tree with the memories' repeated branches (`memory_lead.tcl`) and the scan order by leaf (`scan_order.tcl`), repair, routing, the ECO rounds on the routed database (`eco.tcl`), the stages of a functional ECO on a routed release (`eco_insert.tcl`, `eco_round.tcl`, `eco_fill.tcl`), the hand-off views, the picture and the flow checks.
+- `views/`: the block's abstract LEF and timing models at SS, TT and FF, written by `make views` (revision 3.0's, which serve both grades; the abstract is byte-identical to releases 1.0 and 2.0), and the PHY's LEF, Liberty (SS, TT, FF) and simulation model, with their generator.
+- `scripts/`: the layout check, the clock report, the hold buffer report, the timing model check, the hand-off SDC writer (`handoff_sdc.tcl`) and its check (`port_slacks.tcl`, `check_handoff_sdc.tcl`), the scan chain tracer, the cell models for the gate-level benches, and for a functional ECO the cone search (`eco_cones.py`), the frozen check's except list (`eco_except.py`) and the comparison of two sets of timing models (`model_moves.py`); for the speed grade, the failing setup endpoints by unit and cause (`setup_paths.tcl`, `setup_causes.py`) and the worst setup path by group (`setup_groups.tcl`).
+- `signoff/`: the sign-off configurations of both grades (`harissa_bde.toml` at 900 MHz, `harissa_bde_1g.toml`, named `harissa_bde-1g`, at 1 GHz) with what they share (`block.toml`), the locked limits of each, and the open items (`signoff/pending`).
 - `runs/`: the run table and a record of each run that decided something.
 - `tools/`: everything that names the synthesis, place-and-route, simulation and equivalence tools; `tools/README.rst` gives their versions and which tool runs each step.
 
@@ -155,27 +199,30 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make equivalence`); and `signoff run --early` on the placed design (`make early`). On the releases' commits it took 13 to 15 minutes.
+It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; `signoff run signoff/harissa_bde_1g.toml --only lock,design,bench`, the bench at 1 GHz (`make function-1g`); synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make equivalence`); and `signoff run --early` on the placed design (`make early`). On the releases' commits it took 13 to 15 minutes.
 
 The whole flow, the hand-off views and the sign-off, which CI does not run:
 
     make signoff
 
-It builds the block from synthesis through the routed, filled GDS with its ECO rounds (`make gds`) and the hand-off views (`make views`), and runs `signoff run signoff/harissa_bde.toml` in full with `-j 6`. Then it runs the own checks on the routed layout: the clock report, the layout check, the scan shift and four-state reset simulations, the timing model check and the hand-off SDC check (`make check-handoff-sdc`). It signs off one configuration, and the releases are rebuilt from their own commits (see Releases). `SIGNOFF_ARGS=--record` or `--release` is passed on to the sign-off run. Every step runs even when one before it fails, and the target fails unless sign-off gives SIGNOFF PASS and every own check passes. For revision 2.0 the flow to GDS took about 20 minutes and the views 15, the sign-off run 45 and the own checks 15, on the default 4 threads (`rec2`).
+It builds the block from synthesis through the routed, filled GDS with its ECO rounds (`make gds`) and the hand-off views of both grades (`make views`), and runs `signoff run signoff/harissa_bde.toml` in full with `-j 10`. Then it runs the own checks on the routed layout: the clock report, the layout check, the scan shift and four-state reset simulations, and the timing model check and the hand-off SDC check of both grades (`make check-views`, `make check-handoff-sdc`). Last it runs `signoff run signoff/harissa_bde_1g.toml` in full on the same layout. It signs off both configurations of the one layout, and the releases are rebuilt from their own commits (see Releases). `SIGNOFF_ARGS=--record` or `--release` is passed on to the sign-off run. Every step runs even when one before it fails, and the target fails unless sign-off gives SIGNOFF PASS and every own check passes. For revision 3.0 the flow to GDS took about 12 minutes on the default 4 threads, the views 10 with six at a time, each sign-off run 22 on ten jobs and the own checks 16 (`rec3`).
 
 Own checks, for what the sign-off command does not measure, each with a target that must see it fail on a planted fault:
 
 | Check | Target | Planted fault |
 |---|---|---|
 | Utilization, aspect, keep-out (cells and supply shapes), PHY supply isolation and its port wires, macro orientation, pin sides, routing layers, scan chains and their balance, scan enable tree with the 22 memory clock gates, SLVT share | `make check-layout` (`CHECK_DEF=` a routed DEF) | `make check-layout-fails`: one fault a judge |
-| Clock insertion and skew over every core-clock sink at each corner, the registers alone, the memory clock pins apart with their leads and their slew (227 ps, memory view), port registers, clock slew | `make clock-report CLOCK_DEF=...` | `make clock-report-fails`: a 10 ps skew limit |
+| Clock insertion and skew over every core-clock sink at each corner, the registers alone, the memory clock pins apart with their leads (bank 3 apart) and their slew (227 ps, memory view), the memory gates' clock pins and branch buffers' slew at each corner, the memory inputs' setup slack at SS, port registers, clock slew | `make clock-report CLOCK_DEF=...` | `make clock-report-fails`: a 10 ps skew limit |
 | Scan shift through every chain of the routed netlist | `make scan-shift` | `make scan-shift-fails`: one scan input cut |
 | No unknown control output after reset, and no memory clock pin unknown or rising with an unknown request, four-state | `make xprop NETLIST=...` | `make xprop-fails`: an unknown at the result valid register, and an unknown request at one memory |
 | Unconstrained endpoints and constraints that match nothing, both modes | `make check-flow` | `make check-flow-fails` |
-| Every port's setup and hold slack of each corner's timing model in a test top against the flat routed block, within 2 ps | `make check-views` | `make check-views-fails`: one arc 3 ps slower |
-| Every port's setup and hold slack on the routed block under the hand-off SDC against the signed-off SDC, both modes at each corner, within 0.1 ps, and no file sourced | `make check-handoff-sdc` | `make check-handoff-sdc-fails`: one output delay 0.5 ps larger, and a copy that sources the helper |
+| Every port's setup and hold slack of each corner's timing model in a test top against the flat routed block, within 2 ps, under each grade's constraints | `make check-views` | `make check-views-fails`: one arc 3 ps slower |
+| Every port's setup and hold slack on the routed block under the hand-off SDC against the signed-off SDC, both grades and both modes at each corner, within 0.1 ps, and no file sourced | `make check-handoff-sdc` | `make check-handoff-sdc-fails`: one output delay 0.5 ps larger, and a copy that sources the helper |
 | Every hold buffer sorted by the pins it feeds and what launches them | `make hold-report` | `make hold-report-fails`: a clock buffer named as a hold buffer |
 | Each memory clocked on its accesses alone in functional mode and on every edge in shift mode, both wrappers | `make unit` (`tests/unit/memgate`) | `tests/unit/memgate/run.sh faults`: enable tied high, enable from `we`, test enable tied low or high, the gate bypassed, the test enable ORed with the clock after the gate, each in both wrappers and both simulators |
+| The link start held at least 32 ns after the last PHY configuration write at the PHY's pins, at 1.000 and 1.111 ns | `make unit` (`tests/unit/link_wait`) | `make unit-faults`: a settle count of 30, a count not restarted, a start not held |
+| AXI valids low through every AXI reset and the stream's `tvalid` through every core reset, at both grades | `make unit` (`tests/unit/resets`) | `make unit-faults`: each valid ungated or gated by the synchronized reset |
+| AXI calibration writes and reads beside pair starts and ends and while the engine runs, against a reference store and the model, at both grades | `make cal-access` | `make cal-access-fails`: read capture a cycle early or late, the engine's line read a cycle early, the write-back a cycle late, the AXI line read a cycle early |
 
 Flat timing across a hierarchy does not apply: the block is one level, with the PHY and the memories as black boxes timed by their Liberty views.
 
@@ -185,30 +232,33 @@ Other targets: `make synth`, `make synth-p4` (the count at P = 4), `make floorpl
 
 ## Hand-off views
 
-`make views` writes the views into `build/views` from the routed database: the merged, filled GDS with the memories and the PHY as empty cells; the abstract LEF (pins on their layers and sides, obstructions on M1 to M7, the M8 and M9 supplies with the bump sites and the PHY's VDDA and VSSA feeds); a Liberty timing model at SS, TT and FF, each written in a session of its own from the functional constraints without `set_driving_cell`; the routed netlist with and without physical cells; SPEF for each corner; and an SDC for each mode at each corner (`harissa_bde_func_ss.sdc` and so on, six files). Each SDC is the signed-off constraints of its mode with every port delay written as a number from the clock port for that corner's clock tree, so it sources nothing (`scripts/handoff_sdc.tcl`). The LEF and the three Liberty files are committed under `views/`, and the configuration's `rebuilt` check compares them with those it rebuilds. `doc/integration.rst` gives the outline, the ports and their budgets, the clocks, power, resets, scan, the derivation of the hand-off SDC's port delays and the use of the views.
+`make views` writes the views into `build/views` from the routed database: the merged, filled GDS with the memories and the PHY as empty cells; the abstract LEF (pins on their layers and sides, obstructions on M1 to M7, the M8 and M9 supplies with the bump sites and the PHY's VDDA and VSSA feeds); a Liberty timing model at SS, TT and FF, each written in a session of its own from the functional constraints without `set_driving_cell`; the routed netlist with and without physical cells; SPEF for each corner; and an SDC for each grade and mode at each corner (`harissa_bde_func_ss.sdc` and so on for 900 MHz, `harissa_bde_func_1g_ss.sdc` and so on for 1 GHz, twelve files). Each SDC is the signed-off constraints of its mode with every port delay written as a number from the clock port for that corner's clock tree, so it sources nothing (`scripts/handoff_sdc.tcl`). The LEF and the three Liberty files are committed under `views/`, and the configuration's `rebuilt` check compares them with those it rebuilds. `doc/integration.rst` gives the outline, the ports and their budgets, the clocks, power, resets, scan, the derivation of the hand-off SDC's port delays and the use of the views.
 
 ## RTL freeze
 
-The RTL of release 1.0 was frozen at commit 73eb012, with the outline that the 52% rule gave: a die of 309.474 x 247.590 µm, 76,622.7 µm², written by `flow/outline.tcl` from 11,733.7 µm² of start cells and kept in `flow/outline.mk`, from which the floorplan now reads it (runs/002 `int`, measured again by the layout check of runs/008). The core stops one row inside the die's south and north edges. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the RTL only through its patches. Revision 2.0 changes it for two reasons: release 1.1's `RAY_FLAGS` joins the source, and the memory clock gates answer the memories' clock power in sign-off's power report (runs/008). The outline stays as frozen, so the start utilization rises a little above 52% with the gates and release 1.1's cells, which the start figure never counted. It was measured again at 51.94% (11,786.7 µm² of start cells), within the layout check's bound of 52% (run `rec2`). Revision 2.0's RTL freeze is declared at commit f1f39f2, the gates having passed the bench there; later RTL changes need a reason from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit 73eb012, with the outline that the 52% rule gave: a die of 309.474 x 247.590 µm, 76,622.7 µm², written by `flow/outline.tcl` from 11,733.7 µm² of start cells and kept in `flow/outline.mk`, from which the floorplan now reads it (runs/002 `int`, measured again by the layout check of runs/008). The core stops one row inside the die's south and north edges. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 changed the RTL only through its patches. Revision 2.0 changes it for two reasons: release 1.1's `RAY_FLAGS` joins the source, and the memory clock gates answer the memories' clock power in sign-off's power report (runs/008). The outline stays as frozen, so the start utilization rises a little above 52% with the gates and release 1.1's cells, which the start figure never counted. It was measured again at 51.94% (11,786.7 µm² of start cells), within the layout check's bound of 52% (run `rec2`). Revision 2.0's RTL freeze is declared at commit f1f39f2, the gates having passed the bench there; later RTL changes need a reason from a report, a review or a failing test. Revision 3.0 reopened the freeze for the reasons that its speed grade allows, and one applied: the link start's wait, 31 core cycles, gave the PHY 32.0 ns of settled configuration at 1 GHz, exactly the two receiver clock periods that it stands for (design review, SG-3), so it became 36 cycles (commit cbc53e1). No pipeline stage was needed (runs/014, runs/015). The RTL of revision 3.0 is frozen again at commit cbc53e1, where the bench passed in both grades.
 
 ## Status
 
-Done for the releases: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: SIGNOFF PASS, 30 checks passed, with every own check passing (runs/008), and release 1.1's RAY_FLAGS ECO on that routed database with its own configuration, SIGNOFF PASS for both configurations in the release run `rel11` (runs/011).
+Done for the releases: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: release 1.0 (runs/009), release 1.1's RAY_FLAGS ECO (runs/011) and release 2.0's memory clock gates (runs/013), each SIGNOFF PASS on a clean checkout of its commit with every own check passing.
 
-Revision 2.0 is release 2.0 (commit 396d81a): run `rec2` recorded it (runs/012) and the release run `rel20` on a clean checkout gave SIGNOFF PASS with the record matched and every own check passed (runs/013). The test command passed on a clean clone of f8a8e6b in 16 min 23 s. `signoff/pending` is empty.
+Revision 3.0 adds the 1 GHz speed grade on one layout: run `rec3` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/015). Release 3.0 is made from this revision by `make signoff SIGNOFF_ARGS=--release` on a clean checkout, which builds the one layout and signs off both configurations (see Releases). `signoff/pending` is empty, and it held no tool row to try again.
 
-Closed on the way to it: the PHY's analog ports now reach its pins over short straight wires, so their parasitics are extracted and the tool row is gone; the field's channels hold only their own bank's logic during placement (runs/006); hold repair mends only the ends that miss their margin, and the AXI clock chain is matched at the fast corner (runs/007).
+Closed in revision 3.0: the result port's longer clock-to-output arcs of release 2.0 are traced to output buffers up to 84 µm from their ports and fixed by placing the port registers beside the ports; the memory branches are repeated, so the gates' clock pins see 18 to 29 ps of slew instead of up to 166 ps; bank 3 leads its input registers by 23.6 ps at FF instead of 5.3; global route overflow fell from 164 to 100 tracks; `make bench-random` ran on the revision in both grades.
 
 Open items. None of them concerns sign-off.
 
-- Two banks of the field get a smaller memory lead than the rest: bank 3 leads its registers by 5.3 to 6.2 ps at FF, against 13 to 26.5 ps elsewhere, since no early clock net runs near it and a longer branch wire eats what an earlier tap would give. Hold at the memory inputs is met with 74 hold buffers in all.
-- Against release 1.1's timing models, revision 2.0's moved by up to 143 ps at SS at the result port: the clock-to-output arc of `m_axis_res_tdata[27]` is 467 ps at SS against 328 ps. The flat block keeps at least 164 ps of setup slack at every result output within its 610 ps budget, and the cause of the longer arcs was not traced. A top that closed on release 1.1's models must time again with these.
-- The memory branches' long wires reach the gates' clock pins with up to 166 ps of slew at FF (sign-off's worst slew in the fast corner, limit 320 ps); the gates drive the memory pins at 41.6 ps at SS.
+- Resets shorter than two rising edges of their clock (tests/unit/resets, listed `MISS`): the outputs stay low while such a reset lasts, but the registers behind the gates clear only at the second edge, so a held response can reappear after the reset, a read in the first cycle after it can be lost, and a stale `tvalid` can follow a core reset. No document gives a shortest reset; the interface description should state two rising edges of the domain's clock, or the RTL should change. Nothing was changed for it.
+- The calibration path's margins are those of release 2.0 and thin (tests/top/cal_access): at a pair that starts from an idle sequencer, the read-modify-write's write-back comes one cycle before the engine's first line read, and at a pair's end a channel 3 access may reload the line at the same edge at which the engine's last select reads it. Both are correct, and any later change that reads the AXI line earlier or selects later breaks them; the bench's planted faults show it. The interface description gives no order for a write that changes a word the engine is about to read ("order free"), so the bench checks that case only with writes that keep the value.
+- The link start's wait is released one cycle after its count ends: 36 cycles give 37.0 ns at the PHY's pins at 1 GHz. Release 2.0's 31 cycles gave 32.0 ns, not the 31 ns that the design review assumed.
+- `tools/sim/bench.sh`, which `make bench-random` uses, lists the cell models ahead of the locked testbench, which has no timescale of its own, so the simulator rounds a period of 1.111 ns to 1.12 ns (Verilator to 1.112 ns); 1.000 ns is exact. Sign-off's own bench runs at 1.112 ns, as its power check notes. Not changed.
+- The tap buffers of the memory branches sit on tree nets and see those nets' slew, up to 84.3 ps at TT at the far end of one; the tree's own buffers on the same nets see the same. Every clock pin of a register, a memory gate and a memory is within 60 ps at TT.
+- The memory lead is set at FF on estimated wires and comes out 9 to 25 ps longer routed; at SS it reaches 54.5 ps and costs the memory input paths that much, which keep at least 340 ps of setup slack at 1 GHz.
 - The memory clock gate unit bench has a listed miss. A `scan_en` pulse, high or low, across exactly one rising edge and no falling edge makes the wrappers' own assertions fire although the macro gets the right edges, since the assertions see the test enable only at falling edges of the clock and miss a pulse between two of them. `tests/unit/memgate/run.sh` runs that case apart and reports it on a `MISS` line, and fails only when something else fails in it. No change was made for it.
-- In releases 1.0 and 1.1, global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007. Revision 2.0 ends global routing with 164 tracks on 164 edges, at the same previous-result memories (tightest gcell at x = 227 µm, y = 43 µm), which detailed routing clears; no fourth attempt was made, since it shows no new cause (runs/012).
-- Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010). Revision 2.0 runs rounds on sign-off's extraction after the flow's own, aimed at 6 ps, and sign-off reads +6.2 ps at FF (runs/012).
-- In releases 1.0 and 1.1 two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. No port is thought to show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it. Revision 2.0's mutants give the same two survivors, 28 of 30 and 20 of 20.
-- In releases 1.0 and 1.1, hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Revision 2.0 orders the chains by clock leaf after the tree and clocks the memories ahead of their input registers: 74 hold buffers at memory inputs, 53 on scan hops, 67 at AXI inputs and 72 on the AXI-to-core hand-over, 299 in all (runs/012). A functional exception on the scan inputs was proposed and not made (runs/007).
+- In releases 1.0 and 1.1, global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007. Revision 2.0 ends global routing with 164 tracks on 164 edges, at the same previous-result memories (tightest gcell at x = 227 µm, y = 43 µm), which detailed routing clears; no fourth attempt was made, since it shows no new cause (runs/012). Revision 3.0 ends it with 100 tracks on 100 edges (runs/015).
+- Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010). Revision 2.0 runs rounds on sign-off's extraction after the flow's own, aimed at 6 ps, and sign-off reads +6.2 ps at FF (runs/012), and +6.0 ps in revision 3.0 (runs/015).
+- In releases 1.0 and 1.1 two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. No port is thought to show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it. Revision 2.0's mutants give the same two survivors, 28 of 30 and 20 of 20, and so do revision 3.0's in both grades.
+- In releases 1.0 and 1.1, hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Revision 2.0 orders the chains by clock leaf after the tree and clocks the memories ahead of their input registers: 74 hold buffers at memory inputs, 53 on scan hops, 67 at AXI inputs and 72 on the AXI-to-core hand-over, 299 in all (runs/012). Revision 3.0 has 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs and 51 on the hand-over (runs/015). A functional exception on the scan inputs was proposed and not made (runs/007).
 - The clock tree is the tree builder's, not the plan's earlier own trunk; the plan derives why it meets both targets without one. In revision 2.0 the memory branches are tapped from that tree.
 - Equivalence runs with the control rule off, so glitches and crossings are left to the crossing check and the bench.
 - Release 1.1's cones are found by simulating both netlists on 32,768 patterns and matching nets by value and support (plan, ECO: RAY_FLAGS), so the match itself is no proof; sign-off's equivalence check of the ECO's routed netlist against the patched copy's netlist is. Synthesis restructured the whole read multiplexer of the AXI slave once a word joined the map, so the ECO replaced it (1,307 cells in, 1,084 out) where a hand-made ECO would have kept it and added one leg; that smaller change was not tried.
