@@ -405,7 +405,7 @@ The memory clock gates ask nothing new of the top. They add no pin and change no
 Release 3.0
 -----------
 
-Release 3.0 adds a 1 GHz speed grade to the block (plan, Revision 3.0). One layout, closed at 1 GHz, is signed off in two configurations: ``harissa_bde`` at the specification's 900 MHz with release 2.0's constraints, and ``harissa_bde-1g`` at 1 GHz. The RTL is release 2.0's with one change, the link start's wait, so the register map and every port behave as in release 2.0.
+Release 3.0, commit 9331c4f (run ``rel30``), adds a 1 GHz speed grade to the block (plan, Revision 3.0). One layout, closed at 1 GHz, is signed off in two configurations: ``harissa_bde`` at the specification's 900 MHz with release 2.0's constraints, and ``harissa_bde-1g`` at 1 GHz. The RTL is release 2.0's with one change, the link start's wait, so the register map and every port behave as in release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -186,3 +186,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 100 tracks on 100 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,695
+   * - `016 <016-release-3.0.rst>`_ rel30
+     - 9331c4f (release 3.0)
+     - clean build, views, whole sign-off of both grades with the release bars (PASS, record 17 of 17 in each), every own check passed
+     - +38.0 (both grades)
+     - 0
+     - +6.0 (both grades)
+     - 100 tracks on 100 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,695

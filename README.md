@@ -6,7 +6,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 The picture is the routed design of revision 3.0, closed at 1 GHz, from run `rec3` (runs/015, commit f21d2da): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers, with the memory branches running up the field's channels (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock`).
 
-Three releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011), and release 2.0, in which every memory is clocked only on its accesses, is commit 396d81a, signed off by run `rel20` (runs/013). This checkout is revision 3.0, which adds the 1 GHz speed grade. Run `rec3` signed it off in both configurations with SIGNOFF PASS and every own check passed (runs/015).
+Four releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011), and release 2.0, in which every memory is clocked only on its accesses, is commit 396d81a, signed off by run `rel20` (runs/013). This checkout is revision 3.0, which adds the 1 GHz speed grade. It is release 3.0, commit 9331c4f, signed off by run `rel30` (runs/016): on a clean checkout `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations, `harissa_bde` at 900 MHz and `harissa_bde-1g` at 1 GHz, with each record check 17 of 17 matched and every own check passed, and rebuilt the layout of run `rec3` (runs/015) exactly.
 
 ## Revision 3.0
 
@@ -18,7 +18,7 @@ Revision 3.0 adds a 1 GHz speed grade (plan, Revision 3.0): `core_clk` at 1.000 
 - The link start waits 36 core cycles after the last PHY configuration write instead of 31, which had left the PHY exactly 32.0 ns of settled configuration at 1 GHz (design review, SG-3).
 - New benches on the whole block, each run at both grades with planted faults that fail it: the link start wait (`tests/unit/link_wait`), the port valids through resets (`tests/unit/resets`) and AXI calibration accesses beside pair starts and while the engine runs (`tests/top/cal_access`).
 
-The figures below are from run `rec3`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit f21d2da, recorded in runs/015 (the own checks ran once on the one layout).
+The figures below are from run `rec3`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit f21d2da, recorded in runs/015 (the own checks ran once on the one layout); the record is commit 9331c4f. The release run `rel30` on a clean checkout of 9331c4f repeated them exactly (runs/016).
 
 | Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Source |
 |---|---|---|---|---|
@@ -61,8 +61,9 @@ Each release is rebuilt from a clean checkout of its commit, with an empty `buil
 | 1.0 | b8359fb | `rel2`, runs/009 | b8359fb (release 1.0 alone, 47 minutes), or c52a0a5 |
 | 1.1 | c52a0a5 | `rel11`, runs/011 | c52a0a5 (both releases, 1 h 43 min) |
 | 2.0 | 396d81a | `rel20`, runs/013 | 396d81a (1 h 37 min) |
+| 3.0 | 9331c4f | `rel30`, runs/016 | 9331c4f (both grades on one layout, 1 h 11 min) |
 
-On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds neither release, since its RTL carries the changes of revision 2.0.
+On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 3.0 and neither earlier release, since its RTL carries the changes of revisions 2.0 and 3.0.
 
 ### Release 1.0
 
@@ -242,7 +243,7 @@ The RTL of release 1.0 was frozen at commit 73eb012, with the outline that the 5
 
 Done for the releases: specification, reference model, RTL at full size and frozen, testbench, constraints by mode, synthesis, floorplan, power grid, scan stitching, placement, clock tree, repair, routing with ECO rounds, fill and GDS, the hand-off views and the integration notes, and the whole sign-off in both modes: release 1.0 (runs/009), release 1.1's RAY_FLAGS ECO (runs/011) and release 2.0's memory clock gates (runs/013), each SIGNOFF PASS on a clean checkout of its commit with every own check passing.
 
-Revision 3.0 adds the 1 GHz speed grade on one layout: run `rec3` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/015). Release 3.0 is made from this revision by `make signoff SIGNOFF_ARGS=--release` on a clean checkout, which builds the one layout and signs off both configurations (see Releases). `signoff/pending` is empty, and it held no tool row to try again.
+Revision 3.0 adds the 1 GHz speed grade on one layout: run `rec3` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/015). Release 3.0 is commit 9331c4f: the release run `rel30` on a clean checkout built the one layout and gave SIGNOFF PASS for both configurations with both records matched and every own check passed (runs/016). The test command passed on a clean clone of 9331c4f in 13 min 35 s. `signoff/pending` is empty, and it held no tool row to try again.
 
 Closed in revision 3.0: the result port's longer clock-to-output arcs of release 2.0 are traced to output buffers up to 84 µm from their ports and fixed by placing the port registers beside the ports; the memory branches are repeated, so the gates' clock pins see 18 to 29 ps of slew instead of up to 166 ps; bank 3 leads its input registers by 23.6 ps at FF instead of 5.3; global route overflow fell from 164 to 100 tracks; `make bench-random` ran on the revision in both grades.
 
