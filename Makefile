@@ -36,9 +36,12 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT
 # Lines of flow/config.mk above its first section and in the named sections.
 settings = $(shell awk -v want='^\# ($(1))$$' '/^\# [A-Z ]+$$/ { seen = 1; on = ($$0 ~ want) } !seen || on' flow/config.mk)
 
+# The spares' name prefix, by which the checks tell them apart.
+SPARE_PREFIX := $(shell awk '$$1 == "export" && $$2 == "SPARE_PREFIX" { print $$4 }' flow/config.mk)
+
 VIEWS = views/serdes_rx_phy.lef views/serdes_rx_phy_ss.lib views/serdes_rx_phy_ff.lib
 
-.PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails layout-picture check-layout check-layout-fails
+.PHONY: outline freeze-outline floorplan place cts grt route final gds clock-report clock-report-fails clock-report-slew-fails layout-picture check-layout check-layout-fails
 .PHONY: check-flow check-flow-fails hold-report hold-report-fails function eco-function test
 
 $(FLOW_STAMPS)/%.sha256: FORCE
@@ -91,7 +94,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # SCAN AND PLACEMENT
 $(FLOW_STAMPS)/2_5_scan_swap.sha256: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_swap.tcl flow/area.tcl
-$(FLOW_STAMPS)/2_5_scan_swap.sha256: STAGE_SETTINGS = $(call settings,SCAN)
+$(FLOW_STAMPS)/2_5_scan_swap.sha256: STAGE_SETTINGS = $(call settings,SCAN|SPARE CELLS)
 $(FLOW_RESULTS)/2_5_scan_swap.odb: $(FLOW_STAMPS)/2_5_scan_swap.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan_swap
 	ODB_FILE=$@ DEF_FILE=$(@:.odb=.def) $(ORFS_RUN)=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_5_scan_swap_def
@@ -101,8 +104,13 @@ $(FLOW_STAMPS)/3_1_place_gp_first.sha256: STAGE_SETTINGS = $(call settings,FLOOR
 $(FLOW_RESULTS)/3_1_place_gp_first.odb: $(FLOW_STAMPS)/3_1_place_gp_first.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/place_first.tcl RUN_LOG_NAME_STEM=3_1_place_gp_first
 
-$(FLOW_STAMPS)/3_2_place_stitch.sha256: $(FLOW_RESULTS)/3_1_place_gp_first.odb flow/scan_stitch.tcl
-$(FLOW_STAMPS)/3_2_place_stitch.sha256: STAGE_SETTINGS = $(call settings,SCAN)
+$(FLOW_STAMPS)/3_1_spares.sha256: $(FLOW_RESULTS)/3_1_place_gp_first.odb flow/place_spares.tcl flow/spares.tcl
+$(FLOW_STAMPS)/3_1_spares.sha256: STAGE_SETTINGS = $(call settings,FLOORPLAN|SPARE CELLS)
+$(FLOW_RESULTS)/3_1_spares.odb: $(FLOW_STAMPS)/3_1_spares.sha256
+	$(ORFS_RUN)=$(CURDIR)/flow/place_spares.tcl RUN_LOG_NAME_STEM=3_1_spares
+
+$(FLOW_STAMPS)/3_2_place_stitch.sha256: $(FLOW_RESULTS)/3_1_spares.odb flow/scan_stitch.tcl
+$(FLOW_STAMPS)/3_2_place_stitch.sha256: STAGE_SETTINGS = $(call settings,SCAN|SPARE CELLS)
 $(FLOW_RESULTS)/3_2_place_stitch.odb: $(FLOW_STAMPS)/3_2_place_stitch.sha256
 	$(ORFS_RUN)=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_2_place_stitch
 	cp $@ $(FLOW_RESULTS)/3_2_place_iop.odb
@@ -314,7 +322,8 @@ LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeram_256x64.lef views/serdes_rx_phy.lef
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
 CHECK_START_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
-CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_START_DEF=$(CHECK_START_DEF) CHECK_CONFIG=flow/config.mk \
+CHECK_SPARES_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) CHECK_CONFIG=flow/config.mk \
 	openroad -no_splash -exit scripts/check_layout.tcl
 
 check-layout: place
@@ -325,8 +334,8 @@ check-layout: place
 # result port moved off the east edge, phy_rxp moved from below its PHY pin,
 # one scan input cut from its chain, the PHY's digital supply pin put on VDDA,
 # on a routed design one signal wire moved to M9 and the phy_rxn wire moved
-# out of its column, and settings with M8 for signals and a utilization
-# target of 45%.
+# out of its column, and settings with M8 for signals, a utilization
+# target of 45% and a spare reach of 10 um.
 PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' \
 	-e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
 	-e '0,/_ASAP7_75t_[A-Z]+ \+ PLACED/s/_ASAP7_75t_([A-Z]+) \+ PLACED \( -?[0-9]+ -?[0-9]+ \)/_ASAP7_75t_\1 + PLACED ( 44000 2000 )/' \
@@ -339,13 +348,24 @@ PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +
 	-e '/- phy_rxn \( PIN phy_rxn \)/{n;s/ROUTED M5 \( [0-9]+ /ROUTED M5 ( 28000 /}'
 PLANTED_FAILS = 'macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' 'SLVT share' 'keep-out cells' \
 	'keep-out grid' 'pin sides .*m_axis_res_tvalid' 'pin sides .*phy_rxp' 'scan chains' 'PHY isolation .*VDDA joins' \
-	'routing layers .*MAX_ROUTING_LAYER M8' 'utilization'
+	'routing layers .*MAX_ROUTING_LAYER M8' 'utilization ' 'utilization margin' 'spare reach'
+
+# The spare faults go into a second copy, which is judged against the placed
+# design: one spare removed, and one spare flop's data input taken from its
+# tie net onto the net of scan_in[3].
+SPARE_PLANTS = -e '/^ +- $(SPARE_PREFIX)g00_xor2_0 /d' \
+	-e 's/ \( $(SPARE_PREFIX)g00_xor2_0 [A-Z0-9]+ \)//g' \
+	-e 's/ \( $(SPARE_PREFIX)g00_dff_0 D \)//' \
+	-e 's/^( +- scan_in\[3\] \( PIN scan_in\[3\] \))/\1 ( $(SPARE_PREFIX)g00_dff_0 D )/'
+SPARE_PLANTED_FAILS = 'spares +$(SPARE_PREFIX)g00 lacks xor2' 'spares as placed .*$(SPARE_PREFIX)g00_xor2_0 removed' 'spare ties .*$(SPARE_PREFIX)g00_dff_0/D on scan_in\[3\]' \
+	'scan chains .*chain 3 reaches spare $(SPARE_PREFIX)g00_dff_0/D'
 
 check-layout-fails: place
 	mkdir -p $(FLOW_WORK)/check
 	sed -E $(PLANTS) $(CHECK_DEF) > $(FLOW_WORK)/check/planted.def
 	sed -E -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' \
-		-e 's/^export FP_UTILIZATION = .*/export FP_UTILIZATION = 0.45/' flow/config.mk > $(FLOW_WORK)/check/planted.mk
+		-e 's/^export FP_UTILIZATION = .*/export FP_UTILIZATION = 0.45/' -e 's/^export SPARE_REACH = .*/export SPARE_REACH = 10/' \
+		flow/config.mk > $(FLOW_WORK)/check/planted.mk
 	! cmp -s $(CHECK_DEF) $(FLOW_WORK)/check/planted.def
 	status=0; CHECK_DEF=$(FLOW_WORK)/check/planted.def $(subst CHECK_CONFIG=flow/config.mk,CHECK_CONFIG=$(FLOW_WORK)/check/planted.mk,$(CHECK_RUN)) \
 		> $(FLOW_WORK)/check/planted.log || status=$$?; \
@@ -354,6 +374,11 @@ check-layout-fails: place
 	! grep -Eq '^ +NEW M7 \( ' $(CHECK_DEF) || grep -Eq '^FAIL routing layers .* on M9' $(FLOW_WORK)/check/planted.log
 	! { grep -A1 -E '^ +- phy_rxn \( PIN phy_rxn \)' $(CHECK_DEF) | grep -q ROUTED; } \
 		|| grep -Eq '^FAIL PHY isolation .*phy_rxn wire at' $(FLOW_WORK)/check/planted.log
+	sed -E $(SPARE_PLANTS) $(CHECK_DEF) > $(FLOW_WORK)/check/planted_spares.def
+	test $$(grep -c '$(SPARE_PREFIX)g00_xor2_0\|$(SPARE_PREFIX)g00_dff_0 D )' $(FLOW_WORK)/check/planted_spares.def) -eq 1
+	status=0; CHECK_DEF=$(FLOW_WORK)/check/planted_spares.def $(CHECK_RUN) > $(FLOW_WORK)/check/planted_spares.log || status=$$?; \
+		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/planted_spares.log; test $$status -eq 1
+	for judge in $(SPARE_PLANTED_FAILS); do grep -Eq "^FAIL $$judge" $(FLOW_WORK)/check/planted_spares.log || { echo "planted fault not seen: $$judge"; exit 1; }; done
 
 # PICTURE
 PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def

@@ -6,7 +6,7 @@ proc scan_twin {master_name} {
 }
 
 # Standard cells as placed at the start, with each flop that the scan swap
-# takes counted at its scan twin's area. Taps, endcaps and fill are left out.
+# takes counted at its scan twin's area, and spares at their own. Taps, endcaps and fill are left out.
 proc start_cell_area {block} {
     set db [ord::get_db]
     set area 0.0
@@ -14,7 +14,7 @@ proc start_cell_area {block} {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE"} { continue }
         set twin [scan_twin [$master getName]]
-        if {$twin ne ""} { set master [$db findMaster $twin] }
+        if {$twin ne "" && ![string match "$::env(SPARE_PREFIX)*" [$inst getName]]} { set master [$db findMaster $twin] }
         set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
     return $area

@@ -61,6 +61,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_release.tcl
 
+# SPARE CELLS
+# Spares carry this prefix, by which the scan steps, repair and the checks
+# know them. Every register lies within the reach (um) of a cluster.
+export SPARE_PREFIX = spare_
+export SPARE_REACH = 30
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_1_place_gp_first.odb 2_floorplan.sdc
+load_design 3_1_spares.odb 2_floorplan.sdc
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -21,9 +21,11 @@ proc first_stage {inst} {
 }
 
 # Flops west to east, cut into one run a chain; runs differ by one flop at most.
+# Spare flops never join a chain: their clocks are tied.
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} { continue }
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} { continue }
     lappend flops [list $inst [[$inst getBBox] xCenter] [[$inst getBBox] yCenter]]
 }
 set flops [lsort -integer -index 1 $flops]

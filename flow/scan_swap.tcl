@@ -12,6 +12,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept [dict create]
 foreach inst [$block getInsts] {
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} { continue }
     set master [$inst getMaster]
     set twin [scan_twin [$master getName]]
     if {$twin eq ""} {

@@ -1,5 +1,7 @@
 # openroad -exit scripts/check_layout.tcl, with CHECK_LEFS, CHECK_START_DEF (the
-# floorplan), CHECK_DEF (the placed design) and CHECK_CONFIG (flow/config.mk).
+# floorplan), CHECK_DEF (the placed or routed design), CHECK_SPARES_DEF (the
+# placed design, whose spares CHECK_DEF must hold) and CHECK_CONFIG
+# (flow/config.mk).
 
 set failures 0
 set results {}
@@ -11,6 +13,13 @@ proc judge {name passed detail} {
 }
 
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+proc spare {name} { return [string match "$::spare_prefix*" $name] }
+
+proc note {text} {
+    global results
+    lappend results "     $text"
+}
 
 proc inside {box region} {
     lassign $region x1 y1 x2 y2
@@ -53,7 +62,9 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            if {[spare [$inst getName]]} {
+                lappend found [list spare $inst [[$iterm getMTerm] getName]]
+            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
             } elseif {[repeater $inst]} {
                 lappend nets [[output_of $inst] getNet]
@@ -67,6 +78,65 @@ proc scan_loads {net} {
         }
     }
     return $found
+}
+
+# A spare met on a chain's nets is a fault of that chain and is not followed.
+proc chain_loads {net chain} {
+    global chain_faults
+    set loads {}
+    foreach load [scan_loads $net] {
+        lassign $load kind inst pin
+        if {$kind eq "spare"} {
+            lappend chain_faults "chain $chain reaches spare [$inst getName]/$pin"
+        } else {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
+# Spare components of a DEF by name: master, placement status and place.
+proc def_spares {path} {
+    set found [dict create]
+    set channel [open $path]
+    set listing 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} { set listing 1; continue }
+        if {!$listing} { continue }
+        if {[string match "END COMPONENTS*" $line]} { break }
+        if {![regexp {^\s*-\s+(\S+)\s} $line -> name] || ![spare $name]} { continue }
+        if {![regexp {^\s*-\s+\S+\s+(\S+)\s.*\+\s*(FIXED|PLACED|COVER|UNPLACED)(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?} $line -> master status x y orient]} {
+            close $channel
+            error "unread component line \"[string trim $line]\" in $path"
+        }
+        dict set found $name [list $master $status $x $y $orient]
+    }
+    close $channel
+    if {!$listing} { error "no COMPONENTS section in $path" }
+    return $found
+}
+
+proc spare_place {entry} {
+    lassign $entry master status x y orient
+    if {$x eq ""} { return "$master $status" }
+    return [format "%s %s at %.3f %.3f %s" $master $status [um $x] [um $y] $orient]
+}
+
+# The largest distance from a register to the nearest of the points, with
+# that register's name and place.
+proc farthest {registers points} {
+    set worst [list -1 "" 0 0]
+    foreach register $registers {
+        lassign $register name x y
+        set nearest Inf
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {hypot($x - $px, $y - $py)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > [lindex $worst 0]} { set worst [list $nearest $name $x $y] }
+    }
+    return $worst
 }
 
 # The layer and box of a PHY pin.
@@ -94,7 +164,7 @@ proc route_points {body} {
 }
 
 if {[catch {
-    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_CONFIG} {
+    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_SPARES_DEF CHECK_CONFIG} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
     }
     source [file join [file dirname [file normalize [info script]]] .. flow area.tcl]
@@ -105,14 +175,16 @@ if {[catch {
         if {[regexp {^export\s+(\w+)\s*=\s*([^$]*?)\s*$} $line -> name value]} { dict set settings $name $value }
     }
     close $channel
-    foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FP_UTILIZATION FP_ASPECT FP_STRIP_MIN FP_KEEPOUT} {
-        if {![dict exists $settings $name]} { error "the flow settings lack $name" }
+    foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER FP_UTILIZATION FP_ASPECT FP_STRIP_MIN FP_KEEPOUT SPARE_PREFIX SPARE_REACH} {
+        if {![dict exists $settings $name] || [dict get $settings $name] eq ""} { error "the flow settings lack $name" }
     }
+    set spare_prefix [dict get $settings SPARE_PREFIX]
 
     foreach lef $::env(CHECK_LEFS) { read_lef $lef }
     set db [ord::get_db]
 
-    # Cells at the start, from the floorplan's component list.
+    # Cells at the start, from the floorplan's component list. Spares are
+    # counted from the checked design, whichever stage inserted them.
     set start_area 0.0
     set start_cells 0
     set channel [open $::env(CHECK_START_DEF)]
@@ -120,7 +192,7 @@ if {[catch {
     foreach line [split [read $channel] "\n"] {
         if {[string match "COMPONENTS *" $line]} { set listing 1; continue }
         if {[string match "END COMPONENTS*" $line]} { break }
-        if {$listing && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        if {$listing && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name] && ![spare $name]} {
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { error "the floorplan names $master_name, which no LEF defines" }
             if {[$master getType] ne "CORE"} { continue }
@@ -138,6 +210,13 @@ if {[catch {
     set die [$block getDieArea]
     set width [um [$die dx]]
     set height [um [$die dy]]
+
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[spare [$inst getName]]} { lappend spares $inst }
+    }
+    set checked_spares [def_spares $::env(CHECK_DEF)]
+    set placed_spares [def_spares $::env(CHECK_SPARES_DEF)]
 } message]} {
     puts "FAIL cannot read the inputs: $message"
     exit 2
@@ -161,7 +240,13 @@ if {[catch {
     # OUTLINE AND UTILIZATION
     set blocked [blocked_area $block]
     set free [expr {$width * $height - $blocked}]
-    set utilization [expr {$start_area / $free}]
+    set spare_area 0.0
+    foreach inst $spares {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set bare_utilization [expr {$start_area / $free}]
+    set utilization [expr {($start_area + $spare_area) / $free}]
     set target [dict get $settings FP_UTILIZATION]
     set field_bottom $height
     foreach inst $field { set field_bottom [expr {min($field_bottom, [um [[$inst getBBox] yMin]])}] }
@@ -174,11 +259,16 @@ if {[catch {
     set by_band [expr {$field_bottom - [um [lindex $keepout_region 3]] < 1.0}]
     # The outline is drawn from the synthesized cells, and the floorplan's
     # first sizing moves their area by some tenths of a percent, hence the
-    # half point either way.
+    # half point either way. The spares count in the start figure, and a tenth
+    # of a point stays free below the bound for such a move.
     set bound [expr {abs($utilization - $target) <= 0.005 ? "the 52% rule" : $by_field ? "the field's width" : $by_band ? "the band's height" : "nothing"}]
     judge "utilization" [expr {$utilization <= $target + 0.005 && $bound ne "nothing"}] \
-        [format "%.2f%% at the start: %.1f um2 of cells over %.1f um2 free (die %.1f less %.1f blocked), bound by %s" \
-            [expr {100 * $utilization}] $start_area $free [expr {$width * $height}] $blocked $bound]
+        [format "%.2f%% at the start with spares, %.2f%% without: %.1f um2 of cells and %.1f um2 of spares over %.1f um2 free (die %.1f less %.1f blocked), bound by %s" \
+            [expr {100 * $utilization}] [expr {100 * $bare_utilization}] $start_area $spare_area $free [expr {$width * $height}] $blocked $bound]
+    set headroom [expr {$target + 0.005 - $utilization}]
+    judge "utilization margin" [expr {$headroom >= 0.001}] \
+        [format "%.2f%% of the free area (%.1f um2) below the bound of %.1f%% with spares, at least 0.10%% (%.1f um2)" \
+            [expr {100 * $headroom}] [expr {$headroom * $free}] [expr {100 * ($target + 0.005)}] [expr {0.001 * $free}]]
     judge "aspect" [expr {abs($width / $height - [dict get $settings FP_ASPECT]) < 0.002}] \
         [format "%.3f x %.3f um, %.4f to 1" $width $height [expr {$width / $height}]]
 
@@ -410,16 +500,22 @@ if {[catch {
     judge "routing layers" [expr {![llength $layer_faults]}] [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 3] {; }] : "signals M2 to M7 in the settings, none above M7 in $wired routed segments"}]
 
     # SCAN CHAINS
+    # Spare flops are neither chain members nor unchained flops, and a chain
+    # that reaches any spare pin fails.
     set scan_flops [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
+        if {[$inst findITerm SI] ne "NULL" && ![spare [$inst getName]]} { dict set scan_flops [$inst getName] 0 }
+    }
+    set spare_flops 0
+    foreach inst $spares {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { incr spare_flops }
     }
     set lengths {}
     set chain_faults {}
     for {set chain 0} {$chain < 16} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
         if {$port eq "NULL"} { lappend chain_faults "no scan_in\[$chain\]"; continue }
-        set loads [scan_loads [$port getNet]]
+        set loads [chain_loads [$port getNet] $chain]
         set length 0
         set last ""
         while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
@@ -427,7 +523,7 @@ if {[catch {
             if {[dict get $scan_flops [$last getName]]} { lappend chain_faults "chain $chain loops at [$last getName]"; break }
             dict set scan_flops [$last getName] 1
             incr length
-            set loads [scan_loads [[$last findITerm QN] getNet]]
+            set loads [chain_loads [[$last findITerm QN] getNet] $chain]
         }
         if {$loads ne [list [list port "scan_out\[$chain\]"]]} {
             lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
@@ -440,7 +536,7 @@ if {[catch {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     if {$shortest == 0 || $longest > 1.1 * $shortest} { lappend chain_faults "lengths $shortest to $longest" }
-    judge "scan chains" [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {; }] : "16 chains of $shortest to $longest flops"}]
+    judge "scan chains" [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {; }] : "16 chains of $shortest to $longest flops, $spare_flops spare flops outside them"}]
 
     # The scan enable reaches every scan flop through a buffer tree, and the
     # test enable of each memory's clock gate, which holds the gate open in
@@ -477,19 +573,190 @@ if {[catch {
                                     && $repeaters > 0 && $widest <= 64}] \
         "$reached of [dict size $scan_flops] scan enables and $memory_gates of 22 memory clock gates through $repeaters repeaters, widest fanout $widest[expr {[llength $strays] ? ", also [llength $strays] other pins such as [lindex $strays 0]" : ""}]"
 
+    # SPARE CELLS
+    # Each type with the master it must have. Grid clusters hold every type
+    # but the asynchronous flop and the high tie; port clusters hold all.
+    set spare_masters {
+        inv INVx inv2 INVx buf BUFx buf4 BUFx nand2 NAND2x nor2 NOR2x and2 AND2x or2 OR2x xor2 XOR2x
+        aoi22 AOI22x oai22 OAI22x dff DFFHQNx dffasr DFFASRHQNx tielo TIELOx tiehi TIEHIx
+    }
+    set port_only {dffasr tiehi}
+    set spare_faults {}
+    set clusters [dict create]
+    set by_type [dict create]
+    set type_area [dict create]
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^([gp])(\d+)_(tielo|tiehi|([a-z0-9]+)_\d+)$} [string range $name [string length $spare_prefix] end] -> kind number whole type]} {
+            lappend spare_faults "$name unnamed"
+            continue
+        }
+        if {$type eq ""} { set type $whole }
+        set cluster $spare_prefix$kind$number
+        if {![dict exists $spare_masters $type]} {
+            lappend spare_faults "$name of unknown type"
+        } elseif {![string match "[dict get $spare_masters $type]*" $master]} {
+            lappend spare_faults "$name is $master"
+        }
+        if {![string match "*_ASAP7_75t_L" $master]} { lappend spare_faults "$name not LVT" }
+        if {![$inst isFixed]} { lappend spare_faults "$name [$inst getPlacementStatus]" }
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend clusters $cluster [list $inst $type $x $y]
+        dict incr by_type $type
+        if {![dict exists $type_area $type]} { dict set type_area $type 0.0 }
+        dict set type_area $type [expr {[dict get $type_area $type] + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+    set grid_clusters 0
+    foreach cluster [dict keys $clusters] {
+        set kind [string index $cluster [string length $spare_prefix]]
+        if {$kind eq "g"} { incr grid_clusters }
+        set types [lsort -unique [lmap member [dict get $clusters $cluster] {lindex $member 1}]]
+        set expected {}
+        foreach {type master} $spare_masters {
+            if {$kind eq "p" || $type ni $port_only} { lappend expected $type }
+        }
+        set expected [lsort $expected]
+        set missing {}
+        foreach type $expected { if {$type ni $types} { lappend missing $type } }
+        set extra {}
+        foreach type $types { if {$type ni $expected} { lappend extra $type } }
+        if {[llength $missing]} { lappend spare_faults "$cluster lacks [join $missing {, }]" }
+        if {[llength $extra]} { lappend spare_faults "$cluster holds [join $extra {, }]" }
+    }
+    if {![llength $spares]} { lappend spare_faults "no spares" }
+    judge "spares" [expr {![llength $spare_faults]}] [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 3] {; }] :
+        [format "%d spares, %.1f um2, in %d clusters (%d grid, %d port), each with its full mix, every one fixed and LVT" \
+            [llength $spares] $spare_area [dict size $clusters] $grid_clusters [expr {[dict size $clusters] - $grid_clusters}]]}]
+    if {[dict size $by_type]} { note [format "%-8s %6s %8s" type cells um2] }
+    foreach {type master} $spare_masters {
+        if {[dict exists $by_type $type]} { note [format "%-8s %6d %8.2f" $type [dict get $by_type $type] [dict get $type_area $type]] }
+    }
+
+    # Every spare input, clock pins included, on its own cluster's tie nets,
+    # every output open but the tie cells', and the tie nets holding nothing
+    # else, so that no spare touches a functional or scan net.
+    set tie_faults [dict create]
+    set open_clocks 0
+    set tied 0
+    foreach cluster [dict keys $clusters] {
+        set ties [list ${cluster}_low ${cluster}_high]
+        foreach member [dict get $clusters $cluster] {
+            lassign $member inst type
+            foreach iterm [$inst getITerms] {
+                set sig_type [[$iterm getMTerm] getSigType]
+                if {$sig_type in {POWER GROUND}} { continue }
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+                if {[$iterm isOutputSignal]} {
+                    set wanted [expr {$type eq "tielo" ? "${cluster}_low" : $type eq "tiehi" ? "${cluster}_high" : ""}]
+                    if {$net_name ne $wanted} { dict lappend tie_faults "outputs not as tied" "$pin drives [expr {$net_name eq "" ? "nothing" : $net_name}]" }
+                } elseif {$net_name eq ""} {
+                    if {$sig_type eq "CLOCK"} { incr open_clocks }
+                    dict lappend tie_faults "inputs open" $pin
+                } elseif {$net_name ni $ties} {
+                    dict lappend tie_faults "inputs on other nets" "$pin on $net_name"
+                } else {
+                    incr tied
+                }
+            }
+        }
+        foreach net_name $ties {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { continue }
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {![string match ${cluster}_* $inst_name]} { dict lappend tie_faults "other pins on tie nets" "$net_name reaches $inst_name/[[$iterm getMTerm] getName]" }
+            }
+            foreach bterm [$net getBTerms] { dict lappend tie_faults "other pins on tie nets" "$net_name reaches port [$bterm getName]" }
+        }
+    }
+    set tie_lines {}
+    dict for {fault pins} $tie_faults {
+        set clocks [expr {$fault eq "inputs open" && $open_clocks ? " ($open_clocks clock pins)" : ""}]
+        lappend tie_lines "$fault: [llength $pins]$clocks, such as [lindex $pins 0]"
+    }
+    if {![llength $spares]} { lappend tie_lines "no spares" }
+    judge "spare ties" [expr {![llength $tie_lines]}] [expr {[llength $tie_lines] ? [join $tie_lines {; }] :
+        "$tied spare inputs on their clusters' tie nets, clock pins included, outputs open, tie nets holding only their clusters"}]
+
+    # The spares as the placed design holds them: a spare removed, added,
+    # changed or moved after placement fails.
+    set moved {}
+    dict for {name placed} $placed_spares {
+        if {![dict exists $checked_spares $name]} {
+            lappend moved "$name removed"
+        } elseif {[dict get $checked_spares $name] ne $placed} {
+            lappend moved "$name [spare_place [dict get $checked_spares $name]], placed [spare_place $placed]"
+        }
+    }
+    dict for {name checked} $checked_spares {
+        if {![dict exists $placed_spares $name]} { lappend moved "$name added" }
+    }
+    if {![dict size $placed_spares]} { set moved [list "no spares in $::env(CHECK_SPARES_DEF)"] }
+    set more [expr {[llength $moved] > 4 ? ", [expr {[llength $moved] - 4}] more" : ""}]
+    judge "spares as placed" [expr {![llength $moved]}] [expr {[llength $moved] ? "[join [lrange $moved 0 3] {; }]$more" :
+        "[dict size $checked_spares] spares by type, master and place as in $::env(CHECK_SPARES_DEF)"}]
+
+    # SPARE REACH
+    # The straight-line distance from every register, wherever it stands, to
+    # the nearest cluster's centre and to the nearest spare of each type. The
+    # clusters aim at tiles sized for the reach but stand up to some
+    # micrometres off their aim where via columns and macros are in the way,
+    # so the judge allows a fifth over the reach.
+    set sequential {^(DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)}
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] || [spare [$inst getName]] || ![regexp $sequential [[$inst getMaster] getName]]} { continue }
+        set box [$inst getBBox]
+        lappend registers [list [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set centres {}
+    set points [dict create]
+    dict for {cluster members} $clusters {
+        set xs [lmap member $members {lindex $member 2}]
+        set ys [lmap member $members {lindex $member 3}]
+        lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                             [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+        foreach member $members { dict lappend points [lindex $member 1] [lrange $member 2 3] }
+    }
+    set reach [dict get $settings SPARE_REACH]
+    set limit [expr {1.2 * $reach}]
+    if {[llength $centres] && [llength $registers]} {
+        lassign [farthest $registers $centres] worst worst_name worst_x worst_y
+        judge "spare reach" [expr {$worst <= $limit}] \
+            [format "%d registers, the farthest %.1f um from a cluster (reach %g um, judged at %.1f um): %s at %.1f %.1f um" \
+                [llength $registers] $worst $reach $limit $worst_name $worst_x $worst_y]
+        note [format "%-8s %8s  %s" type um "farthest register from the nearest spare of the type"]
+        foreach {type master} $spare_masters {
+            if {![dict exists $points $type]} { continue }
+            lassign [farthest $registers [dict get $points $type]] distance name x y
+            note [format "%-8s %8.1f  %s at %.1f %.1f um" $type $distance $name $x $y]
+        }
+    } else {
+        judge "spare reach" 0 [expr {[llength $centres] ? "no registers" : "no spares"}]
+    }
+
     # SLVT SHARE
     # Fill, taps and decaps are left out of the count; their flavor is free.
+    # Spares count as cells. Tie cells, spare or not, are of another class and
+    # are left out.
     set logic_cells 0
     set slvt_cells 0
+    set counted_spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE" || [regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} [$master getName]]} { continue }
         incr logic_cells
+        if {[spare [$inst getName]]} { incr counted_spares }
         if {[string match "*_SL" [$master getName]]} { incr slvt_cells }
     }
     set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
     judge "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= 25.0}] \
-        [format "%d of %d cells (%.1f%%, limit 25%%)" $slvt_cells $logic_cells $slvt_share]
+        [format "%d of %d cells (%.1f%%, limit 25%%), %d spares among them" $slvt_cells $logic_cells $slvt_share $counted_spares]
 } message]} {
     judge "check" 0 "stopped: $message"
 }
