@@ -145,20 +145,28 @@ BROKEN_CHAIN ?= 7
 
 scan-shift:
 	mkdir -p $(GATE_DIR)/scan-shift
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --header $(GATE_DIR)/scan-shift/chains.svh --report $(GATE_DIR)/scan-shift/chains.txt
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --spare-prefix "$(SPARE_PREFIX)" --header $(GATE_DIR)/scan-shift/chains.svh \
+		--report $(GATE_DIR)/scan-shift/chains.txt
 	sh tools/sim/gate.sh scan_shift_tb $(SCAN_NETLIST) $(GATE_DIR)/scan-shift "SCAN SHIFT"
 
 # The scan input of the middle flop of one chain is tied low in a copy. The check must fail on that chain
-# alone, and the bench must see it without shifting (measured none), whatever the trace says.
+# alone, and the bench must see it without shifting (measured none), whatever the trace says. In a second
+# copy a spare flop's data input is put on the scan input net of a flop of the same chain, which the trace
+# must report.
 scan-shift-fails:
 	mkdir -p $(GATE_DIR)/scan-broken
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --header $(GATE_DIR)/scan-broken/intact.svh --report $(GATE_DIR)/scan-broken/intact.txt \
-		--tie $(BROKEN_CHAIN) 380 $(GATE_DIR)/scan-broken/broken.v > /dev/null
-	python3 scripts/scan_chains.py $(GATE_DIR)/scan-broken/broken.v --header $(GATE_DIR)/scan-broken/chains.svh --report $(GATE_DIR)/scan-broken/chains.txt
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --spare-prefix "$(SPARE_PREFIX)" --header $(GATE_DIR)/scan-broken/intact.svh \
+		--report $(GATE_DIR)/scan-broken/intact.txt --tie $(BROKEN_CHAIN) 380 $(GATE_DIR)/scan-broken/broken.v \
+		--spare-on-chain $(BROKEN_CHAIN) 380 $(GATE_DIR)/scan-broken/spare.v > /dev/null
+	status=0; python3 scripts/scan_chains.py $(GATE_DIR)/scan-broken/spare.v --spare-prefix "$(SPARE_PREFIX)" \
+		--header $(GATE_DIR)/scan-broken/spare.svh --report $(GATE_DIR)/scan-broken/spare.txt || status=$$?; test $$status -eq 1
+	grep -qE '^chain $(BROKEN_CHAIN) reaches spare $(SPARE_PREFIX)[a-z0-9_]+/D$$' $(GATE_DIR)/scan-broken/spare.txt
+	python3 scripts/scan_chains.py $(GATE_DIR)/scan-broken/broken.v --spare-prefix "$(SPARE_PREFIX)" --header $(GATE_DIR)/scan-broken/chains.svh \
+		--report $(GATE_DIR)/scan-broken/chains.txt
 	status=0; sh tools/sim/gate.sh scan_shift_tb $(GATE_DIR)/scan-broken/broken.v $(GATE_DIR)/scan-broken "SCAN SHIFT" || status=$$?; test $$status -eq 1
 	grep -qE '^chain +$(BROKEN_CHAIN) .* measured none +FAIL' $(GATE_DIR)/scan-broken/scan_shift_tb.log
 	test $$(grep -cE '^chain .* PASS$$' $(GATE_DIR)/scan-broken/scan_shift_tb.log) -eq 15
-	@echo "PASS scan-shift-fails: chain $(BROKEN_CHAIN) alone reported as failing"
+	@echo "PASS scan-shift-fails: chain $(BROKEN_CHAIN) alone reported as failing, and a spare on it reported"
 
 xprop:
 	sh tools/sim/gate.sh xprop_tb $(XPROP_NETLIST) $(GATE_DIR)/xprop XPROP
