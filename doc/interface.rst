@@ -301,4 +301,56 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - The receiver and the write side of its FIFO. The core drops an open frame and empties the read side.
      - Full count buffers, which the engine still processes
 
-Neither reset alone makes the hand-over between the AXI and core domains issue an access. While one side is in reset, the other side ignores its request and acknowledge toggles, and the side in reset copies the other side's toggle, so both agree when the reset ends. An access can be started in the first ``axi_clk`` cycle after either reset ends. For the core reset, the end is the release of the core's own reset tree, two to three core cycles after ``core_rst_n`` rises; an access that arrives before that completes with SLVERR, unmapped addresses included. The PHY keeps ``rx_clk`` running while ``link_rst_n`` is low, so the receiver's reset takes effect.
+Neither reset alone makes the hand-over between the AXI and core domains issue an access. While one side is in reset, the other side ignores its request and acknowledge toggles, and the side in reset copies the other side's toggle, so both agree when the reset ends. The PHY keeps ``rx_clk`` running while ``link_rst_n`` is low, so the receiver's reset takes effect.
+
+Shortest reset
+~~~~~~~~~~~~~~
+
+The synchronizers clear asynchronously, so their outputs fall with the raw reset, but the registers behind the port gates have synchronous resets from the tree. The first rising edge of the domain's clock inside the reset loads the tree register with the synchronizer's low output, and the second clears the port registers. Until then only the raw-reset gates hold the ports low. The driver must therefore hold each reset low across at least two rising edges of its own clock while that clock runs, that is, assert it before one rising edge and release it after the next. A reset of two clock periods always does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edge 1 loads
+     - Edge 2 clears
+     - Shortest reset
+   * - ``axi_rst_n``
+     - ``rst_n_axil_axi`` from ``u_axi_rst_sync``
+     - ``awready_q``, ``wready_q``, ``arready_q``, ``bvalid_q`` and ``rvalid_q`` in ``u_axil``
+     - 2 rising edges of ``axi_clk``
+   * - ``core_rst_n``
+     - ``rst_n_out`` from ``u_core_rst_sync``
+     - ``port_valid``, ``port_last`` and the skid and result buffers' state in ``u_out``
+     - 2 rising edges of ``core_clk``
+   * - Receiver reset
+     - ``rst_n_count_rx`` from ``u_rx_rst_sync``
+     - the receiver's registers in ``u_count``, which drive no port
+     - nothing beyond ``core_rst_n``
+
+The receiver has no reset input of its own. Its synchronizer is cleared at once by ``core_rst_n`` and held clear while ``link_run`` is 0. A core reset clears ``link_run``, so the receiver stays in reset until after ``link_run`` is set again, and it needs only a running ``rx_clk``.
+
+A shorter reset is outside this specification. Every ready and valid is still low while it lasts, but the registers behind the gates are cleared only at the second edge, after the gates have opened. A held AXI response or a held stream beat then shows again when the reset ends, and after a reset that spans no edge at all an AXI access in the first cycles can be accepted and lost.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``axi_rst_n`` rises, AWREADY, WREADY and ARREADY are low at the first four rising edges of ``axi_clk`` and rise just after the fourth, and BVALID and RVALID stay low until an access of their own completes. An access whose valids rise at the first edge after the reset, as early as AXI allows, is therefore accepted at the fifth edge and executed once, and no response from before the reset is given. If the core had taken an access before the reset, the new one waits until that access has completed inside the core.
+
+After ``core_rst_n`` rises, ``m_axis_res_tvalid`` stays low until the first result of a view started after the reset, since the result and skid buffers are empty. ``tready`` may be high from the first cycle. The core registers and the core's side of the hand-over leave reset at the third rising edge of ``core_clk`` after ``core_rst_n`` rises. The AXI slave is not reset, so it accepts an access at once and passes it to the core at the next ``axi_clk`` edge. An access passed on at or before that third core edge completes with SLVERR and has no effect, unmapped addresses included, and a later one is executed. For an access presented in the first cycle after the reset, the outcome follows from where the release falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` rises after
+     - Accepted at
+     - Passed to the core at
+     - Outcome
+   * - a ``core_clk`` edge that is also an ``axi_clk`` edge
+     - ``core_clk`` edge 2 after the release
+     - ``core_clk`` edge 4
+     - Executed
+   * - a ``core_clk`` edge between two ``axi_clk`` edges
+     - ``core_clk`` edge 1 after the release
+     - ``core_clk`` edge 3
+     - SLVERR, no effect

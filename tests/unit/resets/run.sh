@@ -11,12 +11,13 @@ mkdir -p "$out"
 status=0
 
 # With the argument "faults", each fault is planted in a copy of bde_axil or
-# bde_out, and both grades must fail in both simulators with the output named
-# by the fault seen high during its reset. The AXI faults run only the AXI
-# trials and the stream faults only the core trials. Each plant must change
-# the copy.
+# bde_out, and both grades must fail in both simulators with a failed check
+# that matches the fault's pattern (after "FAIL "). The AXI faults run only
+# AXI trials and the stream faults only core trials. Each plant must change
+# the copy. The deeper faults move port registers one stage further down
+# their reset tree, which only a reset of exactly the shortest width sees.
 if [ "$1" = faults ]; then
-  while read -r name module trials output edit; do
+  while read -r name module trials pattern edit; do
     dir=$out/faults/$name
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -31,23 +32,26 @@ if [ "$1" = faults ]; then
     for sim in verilator simulator; do
       for grade in 1g 900m; do
         log=$dir/$bench.$grade.$sim.log
-        seen=$(grep -c "^FAIL [a-z]*_reset .*$output=" "$log" || true)
-        checks=$(sed -n 's/^BENCH FAIL ([0-9]* errors, \([0-9]*\) at the AXI ports, \([0-9]*\) at the stream port).*/AXI ports \1, stream port \2/p' "$log")
+        seen=$(grep -c -E "^FAIL $pattern" "$log" || true)
+        checks=$(sed -n 's/^BENCH FAIL (\([0-9]*\) errors, \([0-9]*\) at the AXI ports, \([0-9]*\) at the stream port).*/\1 errors, in reset \2 at the AXI ports and \3 at the stream port/p' "$log")
         if grep -q "^FAIL $sim $grade" "$dir/result.txt" && [ "$seen" -gt 0 ]; then
-          echo "PASS $sim $grade fails on $name: failed checks in reset at the ${checks:-(no count)}, first: $(grep -m 1 "^FAIL [a-z]*_reset .*$output=" "$log" | cut -c6-)"
+          echo "PASS $sim $grade fails on $name: ${checks:-(no count)}, first: $(grep -m 1 -E "^FAIL $pattern" "$log" | cut -c6-)"
         else
-          echo "FAIL $sim $grade passes with $name: $output not seen in reset"
+          echo "FAIL $sim $grade passes with $name: no failed check matches $pattern"
           status=1
         fi
       done
     done
   done <<'EOF'
-bvalid_ungated bde_axil axi s_axil_bvalid s/assign s_axil_bvalid = bvalid_q \& axi_rst_n_raw;/assign s_axil_bvalid = bvalid_q;/
-rvalid_ungated bde_axil axi s_axil_rvalid s/assign s_axil_rvalid = rvalid_q \& axi_rst_n_raw;/assign s_axil_rvalid = rvalid_q;/
-rvalid_on_tree bde_axil axi s_axil_rvalid s/assign s_axil_rvalid = rvalid_q \& axi_rst_n_raw;/assign s_axil_rvalid = rvalid_q \& axi_rst_n;/
-awready_ungated bde_axil axi s_axil_awready s/assign s_axil_awready = awready_q \& axi_rst_n_raw;/assign s_axil_awready = awready_q;/
-tvalid_ungated bde_out core m_axis_res_tvalid s/assign m_axis_res_tvalid = port_valid \& rst_n_raw;/assign m_axis_res_tvalid = port_valid;/
-tvalid_on_tree bde_out core m_axis_res_tvalid s/assign m_axis_res_tvalid = port_valid \& rst_n_raw;/assign m_axis_res_tvalid = port_valid \& rst_n;/
+bvalid_ungated bde_axil axi [a-z]*_reset.*s_axil_bvalid= s/assign s_axil_bvalid = bvalid_q \& axi_rst_n_raw;/assign s_axil_bvalid = bvalid_q;/
+rvalid_ungated bde_axil axi [a-z]*_reset.*s_axil_rvalid= s/assign s_axil_rvalid = rvalid_q \& axi_rst_n_raw;/assign s_axil_rvalid = rvalid_q;/
+rvalid_on_tree bde_axil axi [a-z]*_reset.*s_axil_rvalid= s/assign s_axil_rvalid = rvalid_q \& axi_rst_n_raw;/assign s_axil_rvalid = rvalid_q \& axi_rst_n;/
+awready_ungated bde_axil axi [a-z]*_reset.*s_axil_awready= s/assign s_axil_awready = awready_q \& axi_rst_n_raw;/assign s_axil_awready = awready_q;/
+tvalid_ungated bde_out core [a-z]*_reset.*m_axis_res_tvalid= s/assign m_axis_res_tvalid = port_valid \& rst_n_raw;/assign m_axis_res_tvalid = port_valid;/
+tvalid_on_tree bde_out core [a-z]*_reset.*m_axis_res_tvalid= s/assign m_axis_res_tvalid = port_valid \& rst_n_raw;/assign m_axis_res_tvalid = port_valid \& rst_n;/
+ready_deeper bde_axil shortest_axi shortest_after_axi_reset s/^  \/\/ HAND-OVER, AXI SIDE$/  logic axi_rst_n_late;\n  always_ff @(posedge axi_clk) axi_rst_n_late <= axi_rst_n;\n\n&/;/assign abandon = /,/awready_q <= 1'b0;/s/if (!axi_rst_n)/if (!axi_rst_n_late)/
+valid_deeper bde_axil shortest_axi shortest_after_axi_reset s/^  \/\/ HAND-OVER, AXI SIDE$/  logic axi_rst_n_late;\n  always_ff @(posedge axi_clk) axi_rst_n_late <= axi_rst_n;\n\n&/;/request_write <= start_write;/,/bvalid_q <= 1'b0;/s/if (!axi_rst_n)/if (!axi_rst_n_late)/
+tvalid_deeper bde_out shortest_core shortest_after_core_reset s/^  assign pop = port_valid \& m_axis_res_tready;$/  logic rst_n_late;\n  always_ff @(posedge clk) rst_n_late <= rst_n;\n\n&/;/assign pop = /,/port_last <= 1'b0;/s/if (!rst_n)/if (!rst_n_late)/
 EOF
   exit $status
 fi
@@ -108,13 +112,10 @@ for grade in 1g 900m; do
   fi
 done
 
-# Listed miss: a reset that spans fewer than two rising edges of its clock
-# keeps every ready and valid low while it lasts, but the registers behind the
-# gates are cleared only at the second edge. A response or beat from before
-# such a reset can then show after it, and an AXI access taken in the first
-# cycle after it can be lost. No shortest reset is given for the ports. This
-# run fails the script only when a check other than those after the reset
-# fails.
+# Resets shorter than the shortest (none or one rising edge of their
+# clock) are outside the specification. Every ready and valid must still be
+# low while they last, and anything else fails the script. What they show
+# after the reset is printed, and fails nothing.
 if [ $# -eq 0 ] && [ -z "$RTL" ]; then
   for grade in 1g 900m; do
     case $grade in
@@ -131,15 +132,13 @@ if [ $# -eq 0 ] && [ -z "$RTL" ]; then
       else
         echo "not run" > "$log"
       fi
-      misses=$(grep -c "^FAIL short_after_" "$log" || true)
-      others=$(grep -v "^FAIL short_after_" "$log" | grep -c -E "^FAIL|%Error|Assertion failed" || true)
-      if ! grep -q "^BENCH" "$log" || [ "$others" -gt 0 ]; then
-        echo "FAIL $sim $grade short resets (see $log)"
-        status=1
-      elif [ "$misses" -gt 0 ]; then
-        echo "MISS $sim $grade short resets: $misses failures after the reset, first: $(grep -m 1 '^FAIL short_after_' "$log" | cut -c6-)"
+      if grep -q "^BENCH PASS" "$log" && ! grep -q -E "^FAIL|BENCH FAIL|%Error|Assertion failed" "$log" \
+         && [ "$(grep -c '^OUTSIDE SPEC' "$log")" -eq 2 ]; then
+        echo "PASS $sim $grade short resets: every ready and valid low while they last"
+        grep "^OUTSIDE SPEC" "$log" | sed "s/^\(OUTSIDE SPEC reset of [0-9]* rising edges*\):/\1 ($sim $grade):/"
       else
-        echo "PASS $sim $grade short resets: $(grep '^BENCH PASS' "$log")"
+        echo "FAIL $sim $grade short resets (see $log): $(grep -E '^FAIL|^BENCH|%Error' "$log" | head -n 1)"
+        status=1
       fi
     done
   done
