@@ -230,9 +230,13 @@ final: $(FLOW_RESULTS)/6_final.def
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # CLOCK REPORT
-# Insertion and skew over every core-clock sink at each corner, on the
-# tree's DEF by default. clock-report-fails gives a skew limit of 10 ps and
-# passes only if the report then fails on it.
+# Insertion and skew over every core-clock sink at each corner, and slew over
+# the whole clock network, on the tree's DEF by default. clock-report-fails
+# gives a skew limit of 10 ps and takes the result port registers for spares,
+# and passes only if the report then fails on both.
+# clock-report-slew-fails puts the weakest buffer of the kit in place of the
+# tree's root buffer in a copy of the DEF, and passes only if the report then
+# fails on the tree nets' slew with the root's net as the worst clock net.
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
@@ -241,7 +245,9 @@ CLOCK_DEF ?= $(FLOW_RESULTS)/4_cts.def
 CLOCK_INSERTION_PS ?= 350
 CLOCK_SKEW_PS ?= 80
 CLOCK_SLEW_PS ?= 60
-CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=$(FLOW_CONSTRAINTS) \
+CLOCK_WORK ?= $(FLOW_WORK)/check
+CLOCK_WEAK_CELL = HB1xp67_ASAP7_75t_SL
+CLOCK_RUN = SPARE_PREFIX=$(SPARE_PREFIX) CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=$(FLOW_CONSTRAINTS) \
 	CLOCK_REPORT_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	CLOCK_REPORT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	CLOCK_REPORT_SLOW_LIBS="$(call corner_libs,SS,ss)" CLOCK_REPORT_FAST_LIBS="$(call corner_libs,FF,ff)" \
@@ -249,18 +255,35 @@ CLOCK_RUN = CLOCK_REPORT_LEFS="$(LAYOUT_LEFS)" CLOCK_REPORT_SDC=$(FLOW_CONSTRAIN
 	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
 
 clock-report:
-	mkdir -p $(FLOW_WORK)/check
-	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_REPORT_LOG=$(FLOW_WORK)/check/clock_report.log \
-		$(CLOCK_RUN) > $(FLOW_WORK)/check/clock_report.log 2>&1 \
-		|| { grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log; tail -3 $(FLOW_WORK)/check/clock_report.log; exit 1; }
-	grep -E '^(PASS|FAIL|CLOCK|  )' $(FLOW_WORK)/check/clock_report.log
+	mkdir -p $(CLOCK_WORK)
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_REPORT_LOG=$(CLOCK_WORK)/clock_report.log \
+		$(CLOCK_RUN) > $(CLOCK_WORK)/clock_report.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL|CLOCK|  )' $(CLOCK_WORK)/clock_report.log; tail -3 $(CLOCK_WORK)/clock_report.log; exit 1; }
+	grep -E '^(PASS|FAIL|CLOCK|  )' $(CLOCK_WORK)/clock_report.log
 
+clock-report-fails: SPARE_PREFIX = u_out.port_
 clock-report-fails:
-	mkdir -p $(FLOW_WORK)/check
-	status=0; CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=10 CLOCK_REPORT_LOG=$(FLOW_WORK)/check/clock_tight.log \
-		$(CLOCK_RUN) > $(FLOW_WORK)/check/clock_tight.log 2>&1 || status=$$?; \
-		grep -E '^(PASS|FAIL|CLOCK)' $(FLOW_WORK)/check/clock_tight.log; test $$status -eq 1
-	grep -q '^FAIL corner slow .*(limit 10)' $(FLOW_WORK)/check/clock_tight.log
+	mkdir -p $(CLOCK_WORK)
+	status=0; CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_SKEW_PS=10 CLOCK_REPORT_LOG=$(CLOCK_WORK)/clock_tight.log \
+		$(CLOCK_RUN) > $(CLOCK_WORK)/clock_tight.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|CLOCK)' $(CLOCK_WORK)/clock_tight.log; test $$status -eq 1
+	grep -q '^FAIL corner slow .*(limit 10)' $(CLOCK_WORK)/clock_tight.log
+	grep -q '^FAIL spare flops .* with the prefix u_out.port_, [1-9][0-9]* on a clock net' $(CLOCK_WORK)/clock_tight.log
+
+clock-report-slew-fails:
+	mkdir -p $(CLOCK_WORK)
+	set -e; buffer=$$(awk '/^NETS/ { on = 1 } on && $$1 == "-" && $$2 == "core_clk" { net = 1 } \
+		net { for (i = 1; i < NF; i++) if ($$i == "(" && $$(i + 1) ~ /^clkbuf_/) { print $$(i + 1); exit } } /;/ { net = 0 }' $(CLOCK_DEF)); \
+	test -n "$$buffer" || { echo "no tree buffer on core_clk in $(CLOCK_DEF)"; exit 1; }; \
+	awk -v buffer="$$buffer" '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$2 == buffer { $$3 = "$(CLOCK_WEAK_CELL)" } { print }' \
+		$(CLOCK_DEF) > $(CLOCK_WORK)/clock_weak.def; \
+	test $$(grep -c -- "- $$buffer $(CLOCK_WEAK_CELL) " $(CLOCK_WORK)/clock_weak.def) -eq 1; \
+	echo "$$buffer is $(CLOCK_WEAK_CELL)"; \
+	status=0; CLOCK_REPORT_DEF=$(CLOCK_WORK)/clock_weak.def CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_REPORT_LOG=$(CLOCK_WORK)/clock_weak.log \
+		$(CLOCK_RUN) > $(CLOCK_WORK)/clock_weak.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|CLOCK)|^  net ' $(CLOCK_WORK)/clock_weak.log; test $$status -eq 1; \
+	grep -q '^FAIL slew at clock tree nets .* typical corner' $(CLOCK_WORK)/clock_weak.log; \
+	grep -m 1 '^  net ' $(CLOCK_WORK)/clock_weak.log | grep -q " driven by $$buffer ($(CLOCK_WEAK_CELL))"
 
 # HOLD BUFFERS
 # Each hold buffer of HOLD_DEF by the pins it feeds and what launches them,

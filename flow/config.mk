@@ -81,6 +81,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 export CTS_CLUSTER_SIZE = 32
+# The tree's own nets are held to the clock slew target too, and the tree
+# builder's slew aim covers the register pins alone. Release 3.0 left nets of
+# up to 354 um of wire between two cells of the tree, with 108 ps of slew at
+# the typical corner; no cell of the tree now stands farther than this (um)
+# from the cell that drives it.
+export CTS_BUF_DISTANCE = 80
 export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # Each memory is clocked this far ahead of the registers that drive its
 # inputs at the fast corner, through its gate and a branch placed at a tap on
@@ -99,8 +105,9 @@ export MEMORY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 # last stands beside the gates. At 50 um the repeaters' own delay left bank 3
 # clocked 11 ps after its input registers at the fast corner (run g1b of
 # runs/015) and cost 488 hold buffers at its inputs; at 100 um every lead is
-# positive and the gates' clock pins see 21 ps of slew at the typical corner.
-export MEMORY_BRANCH_SPAN = 100
+# positive and the gates' clock pins see 21 ps of slew at the typical corner,
+# but a branch wire routed to 129 um had 63 ps at a repeater's input.
+export MEMORY_BRANCH_SPAN = 80
 export CTS_AXI_TOLERANCE = 10
 
 # TIMING REPAIR

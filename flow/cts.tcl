@@ -10,7 +10,8 @@ set_wire_rc -clock -layer M5
 # tree once it is built (memory_lead.tcl).
 source $::env(FLOW_DIR)/memory_lead.tcl
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+    -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

@@ -1,9 +1,12 @@
 # Insertion delay from the core_clk pin and skew over every core-clock sink,
 # flops and memory clock pins alike, at each corner, against the plan's limits.
 # The memory clock pins are also listed apart, each with its lead on the
-# registers that drive its inputs, and their slew is held to the memory view's
-# 227 ps. A sink's arrival is its late arrival, derates included. Exits 1 on a
-# miss or on anything it cannot measure.
+# registers that drive its inputs. The clock network is traced from every
+# clock's source, and the slew at each of its pins is held to the clock slew
+# target at the typical corner, class by class, and at the memories also to
+# their view's 227 ps. A sink's arrival is its late arrival, derates included.
+# Spare flops are counted apart and are never sinks. Exits 1 on a miss or on
+# anything it cannot measure.
 
 proc fail {message} {
     puts "FAIL $message"
@@ -11,7 +14,7 @@ proc fail {message} {
 }
 
 foreach name {CLOCK_REPORT_DEF CLOCK_REPORT_LOG CLOCK_REPORT_LEFS CLOCK_REPORT_SDC CLOCK_REPORT_RC CLOCK_INSERTION_PS CLOCK_SKEW_PS
-              CLOCK_SLEW_PS CLOCK_REPORT_SLOW_LIBS CLOCK_REPORT_FAST_LIBS CLOCK_REPORT_TYPICAL_LIBS} {
+              CLOCK_SLEW_PS CLOCK_REPORT_SLOW_LIBS CLOCK_REPORT_FAST_LIBS CLOCK_REPORT_TYPICAL_LIBS SPARE_PREFIX} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 foreach file [concat $::env(CLOCK_REPORT_DEF) $::env(CLOCK_REPORT_LEFS) $::env(CLOCK_REPORT_SDC) \
@@ -84,15 +87,113 @@ proc late_arrival {pin corner clock} {
     dict get $found $clock
 }
 
+# CLOCK NETWORK
+# Every net from each clock's source through buffers, inverters, muxes and
+# clock gates down to the register and memory clock pins, and the class of
+# each of its pins. A spare flop on a clock net is noted and not followed.
+set spare_prefix $::env(SPARE_PREFIX)
+set network_nets {}
+set network_pins {}
+set pin_class {}
+set spares_reached {}
+set queue {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [[$block findITerm $name] getNet]}]
+        if {$net eq "NULL"} { fail "the source $name of [get_name $clock] drives no net" }
+        lappend queue $net
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $network_nets [$net getName]]} { continue }
+    set pins {}
+    foreach bterm [$net getBTerms] {
+        set name [$bterm getName]
+        dict set network_pins $name [get_ports $name]
+        dict set pin_class $name tree
+        lappend pins $name
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set name [get_full_name $pin]
+        if {[string match ${spare_prefix}* [$inst getName]] && [$master isSequential]} {
+            dict set spares_reached $name 1
+            continue
+        }
+        dict set network_pins $name $pin
+        lappend pins $name
+        if {[$iterm isOutputSignal]} {
+            dict set pin_class $name tree
+        } elseif {[$master isBlock]} {
+            if {![string match fakeram* [$master getName]]} { fail "a clock reaches $name, which is no memory clock pin" }
+            dict set pin_class $name memory
+        } elseif {[get_property $pin is_register_clock]} {
+            dict set pin_class $name register
+        } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            fail "a clock reaches $name, a data pin of a register"
+        } else {
+            dict set pin_class $name [expr {[string match memory_clock_buffer_* [$inst getName]] ? "tap" : "tree"}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    dict set network_nets [$net getName] [list $net $pins]
+}
+
+# The clock gate of each memory is the one that drives its clock pin.
+dict for {name class} $pin_class {
+    if {$class ne "memory"} { continue }
+    set gate [[[$block findITerm $name] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![[[$gate getInst] getMaster] isSequential]} { fail "no clock gate drives $name" }
+    set clock_pins {}
+    foreach iterm [[$gate getInst] getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend clock_pins "[[$gate getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {[llength $clock_pins] != 1} { fail "the clock gate of $name has [llength $clock_pins] clock pins" }
+    set gate_pin [get_full_name [get_pins [lindex $clock_pins 0]]]
+    if {![dict exists $pin_class $gate_pin]} { fail "no clock reaches $gate_pin" }
+    dict set pin_class $gate_pin gate
+}
+
+set classes {tree "clock tree nets" tap "memory branch taps" gate "memory gate clock pins" memory "memory clock pins" \
+             register "register clock pins"}
+set class_counts {}
+foreach {class label} $classes {
+    dict set class_counts $class [llength [lsearch -all [dict values $pin_class] $class]]
+    if {[dict get $class_counts $class] == 0} { fail "no $label on the clock network" }
+}
+
+# SPARES
+set spare_cells 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} { continue }
+    incr spare_cells
+    if {[[$inst getMaster] isSequential]} { incr spare_flops }
+}
+
 # SINKS
 # Edge-triggered registers that core_clk reaches in this mode, and the
 # memories' clock pins. Clock gates lead to sinks and are no sinks themselves.
-# A register that no clock reaches cannot be judged.
+# A register that no clock reaches cannot be judged, unless it is a spare,
+# whose clock pin is tied.
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
     set clocks [dict keys [rising_arrivals $pin slow]]
-    if {![llength $clocks]} { fail "no clock reaches [get_full_name $pin]" }
-    if {"core_clk" in $clocks} { dict set sinks [get_full_name $pin] register }
+    if {[string match ${spare_prefix}* $name]} {
+        if {[llength $clocks]} { dict set spares_reached $name 1 }
+        continue
+    }
+    if {![llength $clocks]} { fail "no clock reaches $name" }
+    if {![dict exists $pin_class $name]} { fail "$name is clocked but off the clock network traced from the sources" }
+    if {"core_clk" in $clocks} { dict set sinks $name register }
 }
 foreach inst [$block getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -130,6 +231,8 @@ set skew_limit $::env(CLOCK_SKEW_PS)
 set missed 0
 set memories [llength [lsearch -all [dict values $sinks] memory]]
 puts "CLOCK def $::env(CLOCK_REPORT_DEF), $parasitics parasitics, [dict size $sinks] sinks ($memories memory clock pins)"
+puts [format "CLOCK network of %s: %d nets, %d tree net pins, %d memory branch taps, %d memory gates, %d memories, %d registers" \
+    [join [lmap clock [all_clocks] { get_name $clock }] ", "] [dict size $network_nets] {*}[dict values $class_counts]]
 foreach corner $corners {
     set arrivals {}
     set latest ""
@@ -214,67 +317,106 @@ foreach corner $corners {
 }
 
 # SLEW
-# The clock slew limit at register clock pins holds at the typical corner.
+# The worse of the rising and falling slew at each pin of the clock network.
+# Every class is judged at the typical corner against the clock slew target,
+# and the memories also against their view's 227 ps at every corner.
+proc pin_slew {pin corner} {
+    set text [report_text [list report_slews -scenes $corner -digits 3 $pin]]
+    set found [lmap {-> value} [regexp -all -inline {\s[\^v]\s[-0-9.e]+:([-0-9.e]+)} $text] { set value }]
+    if {![llength $found]} { fail "no slew at [get_full_name $pin] in $corner: [string trim $text]" }
+    tcl::mathfunc::max {*}$found
+}
+
 set slew_limit $::env(CLOCK_SLEW_PS)
-set worst ""
-dict for {name kind} $sinks {
-    set text [report_text [list report_slews -scenes typical -digits 3 [get_pins $name]]]
-    if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
-    if {$kind eq "register" && ($worst eq "" || $slew > [lindex $worst 0])} { set worst [list $slew $name] }
-}
-# The memory clock gates and the branches that feed them: every buffer input
-# from the tap down to the gates' clock pins, judged at the typical corner.
-set branch_pins {}
-dict for {name kind} $sinks {
-    if {$kind ne "memory"} { continue }
-    set gate [[[$block findITerm $name] getNet] getFirstOutput]
-    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} { fail "no clock gate drives $name" }
-    set pin [[$gate getInst] findITerm CLK]
-    dict set branch_pins "[[$gate getInst] getName]/CLK" gate
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match memory_clock_buffer_* [[$driver getInst] getName]]} { break }
-        set pin [[$driver getInst] findITerm A]
-        dict set branch_pins "[[$driver getInst] getName]/A" branch
-    }
-}
+set memory_limit 227
+set slews {}
 foreach corner {typical slow fast} {
-    set gate_worst ""
-    set branch_worst ""
-    dict for {name kind} $branch_pins {
-        set text [report_text [list report_slews -scenes $corner -digits 3 [get_pins $name]]]
-        if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
-        if {$kind eq "gate" && ($gate_worst eq "" || $slew > [lindex $gate_worst 0])} { set gate_worst [list $slew $name] }
-        if {$kind eq "branch" && ($branch_worst eq "" || $slew > [lindex $branch_worst 0])} { set branch_worst [list $slew $name] }
+    set worst {}
+    dict for {name pin} $network_pins {
+        set slew [pin_slew $pin $corner]
+        dict set slews $name $corner $slew
+        set class [dict get $pin_class $name]
+        if {![dict exists $worst $class] || $slew > [lindex [dict get $worst $class] 0]} { dict set worst $class [list $slew $name] }
     }
-    set gate_verdict [expr {$corner ne "typical" || [lindex $gate_worst 0] <= $slew_limit ? "PASS" : "FAIL"}]
-    if {$gate_verdict eq "FAIL"} { set missed 1 }
-    puts [format "%s slew at memory gate clock pins %5.1f ps at the %s corner%s at %s" $gate_verdict [lindex $gate_worst 0] $corner \
-        [expr {$corner eq "typical" ? " (clock target $slew_limit)" : ""}] [lindex $gate_worst 1]]
-    if {$branch_worst ne ""} {
-        puts [format "  branch buffer inputs %5.1f ps at the %s corner at %s" [lindex $branch_worst 0] $corner [lindex $branch_worst 1]]
+    foreach {class label} $classes {
+        lassign [dict get $worst $class] slew name
+        set verdict PASS
+        if {($corner eq "typical" && $slew > $slew_limit) || ($class eq "memory" && $slew > $memory_limit)} {
+            set verdict FAIL
+            set missed 1
+        }
+        if {$class eq "memory"} {
+            puts [format "%s slew at %s %5.1f ps at the %s corner (memory view %s ps%s) at %s" $verdict $label $slew $corner \
+                $memory_limit [expr {$corner eq "typical" ? ", clock target $slew_limit" : ""}] $name]
+        } elseif {$corner ne "typical"} {
+            puts [format "  slew at %s %5.1f ps at the %s corner at %s" $label $slew $corner $name]
+        } elseif {$class eq "register"} {
+            puts [format "%s slew at %s %5.1f ps at the typical corner (limit %s) at %s" $verdict $label $slew $slew_limit $name]
+        } else {
+            puts [format "%s slew at %s %5.1f ps at the typical corner (clock target %s) at %s" $verdict $label $slew $slew_limit $name]
+        }
     }
 }
-foreach corner {typical slow} {
-    set memory_worst ""
-    dict for {name kind} $sinks {
-        if {$kind ne "memory"} { continue }
-        set text [report_text [list report_slews -scenes $corner -digits 3 [get_pins $name]]]
-        if {![regexp {\^ [-0-9.e]+:([-0-9.e]+)} $text -> slew]} { fail "no slew at $name: [string trim $text]" }
-        if {$memory_worst eq "" || $slew > [lindex $memory_worst 0]} { set memory_worst [list $slew $name] }
+
+# Each clock net with a pin over the target at the typical corner: its driver,
+# load count and wire, the routed length where it is routed, else the
+# half-perimeter of its cells.
+set over {}
+dict for {net_name record} $network_nets {
+    lassign $record net pins
+    set worst ""
+    set count 0
+    foreach name $pins {
+        set slew [dict get $slews $name typical]
+        if {$slew > $slew_limit} { incr count }
+        if {$worst eq "" || $slew > [lindex $worst 0]} { set worst [list $slew $name [dict get $slews $name slow]] }
     }
-    set memory_verdict [expr {[lindex $memory_worst 0] <= 227 && ($corner ne "typical" || [lindex $memory_worst 0] <= $slew_limit) ? "PASS" : "FAIL"}]
-    if {$memory_verdict eq "FAIL"} { set missed 1 }
-    puts [format "%s slew at memory clock pins %5.1f ps at the %s corner (memory view 227 ps%s) at %s" $memory_verdict \
-        [lindex $memory_worst 0] $corner [expr {$corner eq "typical" ? ", clock target $slew_limit" : ""}] [lindex $memory_worst 1]]
+    if {$count} { lappend over [concat $worst [list $net $count]] }
 }
-set verdict PASS
-if {[lindex $worst 0] > $slew_limit} {
-    set verdict FAIL
+puts [format "  clock nets over the target at the typical corner: %d" [llength $over]]
+foreach entry [lsort -real -decreasing -index 0 $over] {
+    lassign $entry slew name slow_slew net count
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        set source [format "%s (%s) at %.1f, %.1f um" [$inst getName] [[$inst getMaster] getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set source [format "port %s at %.1f, %.1f um" [[lindex [$net getBTerms] 0] getName] \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {[$net getWire] ne "NULL"} {
+        utl::redirectStringBegin
+        report_wire_length -net [$net getName] -detailed_route
+        set text [utl::redirectStringEnd]
+        if {![regexp {wire length: ([0-9.]+) ?um} $text -> length]} { fail "no routed length of [$net getName]: [string trim $text]" }
+        set wire [format "wire %.1f um" $length]
+    } else {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set wire [format "unrouted, cells span %.1f um" [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+    }
+    puts [format "  net %s driven by %s: %d loads, %s, %d pins over, slew %5.1f ps at the typical corner and %5.1f ps at the slow corner at %s" \
+        [$net getName] $source $loads $wire $count $slew $slow_slew $name]
+}
+
+# Spare flops stay off every clock net.
+if {[dict size $spares_reached]} {
     set missed 1
+    puts [format "FAIL spare flops %d with the prefix %s, %d on a clock net: %s" $spare_flops $spare_prefix \
+        [dict size $spares_reached] [join [lrange [dict keys $spares_reached] 0 4] ", "]]
+} else {
+    puts [format "PASS spare flops %d with the prefix %s (of %d spare cells), none on a clock net" $spare_flops $spare_prefix $spare_cells]
 }
-puts [format "%s slew at register clock pins %5.1f ps at the typical corner (limit %s) at %s" $verdict [lindex $worst 0] \
-    $slew_limit [lindex $worst 1]]
 
 if {$missed} { exit 1 }
 puts "CLOCK PASS"
