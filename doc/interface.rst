@@ -191,7 +191,11 @@ The engine is idle when ``run`` is 0 and no view is in progress. Clearing ``run`
 Calibration store
 ~~~~~~~~~~~~~~~~~
 
-The calibration response of pixel p at energy sample e for bin b is a 16-bit unsigned value in units of 1/16 count. It lies at byte address 0x20000 + 256 p + 8 e + 2 b: the word at offset 0 holds bins 0 and 1 (bin 0 in bits 15:0), the word at offset 4 holds bins 2 and 3. Reads and writes are allowed at any time, also while the engine runs. A write is merged into the 256-bit memory line of its pixel and energy group by a read-modify-write in a cycle where that calibration channel is not needed by the engine, so its order against the engine's reads of the same line is free: a ray in flight sees either the old or the new value of each energy group, never a mixture within one line. The store is not initialised by reset; pixels that are processed must be written first.
+The calibration response of pixel p at energy sample e for bin b is a 16-bit unsigned value in units of 1/16 count. It lies at byte address 0x20000 + 256 p + 8 e + 2 b: the word at offset 0 holds bins 0 and 1 (bin 0 in bits 15:0), the word at offset 4 holds bins 2 and 3. Reads and writes are allowed at any time, also while the engine runs. A write is merged into the 256-bit memory line of its pixel and energy group (eight words, four energy samples) by a read-modify-write of the whole line, in cycles where the engine does not use that calibration channel. The store is not initialised by reset; pixels that are processed must be written first.
+
+A ray reads each of its eight lines once in each of its three passes and takes the four energy samples of that pass from that one read. The order of a write against these reads is free per pass: a ray in flight uses the line as it was before the write up to some pass and the written line from the next pass on, so it uses the written line from pass 1, 2 or 3, or never. Within one pass a ray never uses old and new words of the same line together. Which of the four cases a ray gives depends on where the write falls in the engine's schedule.
+
+Each write is a separate event. A change of several words, such as both words of one energy sample, can therefore reach a ray in flight in part, with each pass seeing the writes in their order and a later pass seeing at least as many as an earlier one. A pixel's calibration that must change as a whole is written while its ray is not in flight, for example before its view starts.
 
 Result stream
 -------------
@@ -256,7 +260,7 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI calibration write and the engine's read of the same line
-     - Order free. The write waits for a cycle where its channel is not in use, so the engine reads the whole line either before or after the write.
+     - Order free per pass: a ray in flight uses the written line from pass 1, 2 or 3, or never (see Calibration store).
    * - AXI calibration read while the engine runs
      - Returns the stored value; waits for a free cycle of its channel.
    * - ``BASIS``, ``BASIS_COUNT`` write while the engine is not idle

@@ -64,7 +64,8 @@ passed() {
 if [ "$1" = faults ]; then
   period=1.000
   for fault in capture_early:"cal read" capture_late:"cal read" early_line_read:"result" \
-               late_writeback:"result" early_axi_read:"result"; do
+               late_writeback:"result" early_axi_read:"result" mixed_line:"in-flight pass" \
+               ignored_strobe:"in-flight result"; do
     name=${fault%%:*}
     check=${fault#*:}
     copy=$out/faults/$name
@@ -111,6 +112,7 @@ for period in 1.111 1.000; do
     log=$out/design.$sim.$period.log
     if [ $code -eq 0 ] && passed "$log"; then
       echo "PASS $sim $period ns: $(grep '^results:' "$log"), $(grep '^accesses:' "$log" | sed 's/^accesses: //') in $(cat "$out/design.$sim.$period.time") s"
+      grep '^in-flight writes' "$log" | sed 's/^/  /'
     else
       echo "FAIL $sim $period ns, exit $code (see $log)"
       grep -E '^CHECK |^no simulator' "$log" | head -8 | sed 's/^/  /'

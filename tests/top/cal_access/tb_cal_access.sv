@@ -12,6 +12,8 @@ module tb_cal_access;
   localparam int OFFSETS = 2 * SPAN + 1;
   localparam int MAX_TRIES = 3;
   localparam int MAX_REPORTS = 40;
+  localparam int SLOT_CYCLES = PAIR_CYCLES / 192;
+  localparam int PASS_CYCLES = PAIR_CYCLES / 3;
 
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -121,11 +123,14 @@ module tb_cal_access;
   logic [15:0] frame_mem [0:FRAME_WORDS-1];
   logic [127:0] expect_mem [0:NUM_PIXELS-1];
   bit          expect_seen [0:NUM_PIXELS-1];
+  logic [63:0] inflight_plan [0:2*NUM_PIXELS-1];      // {strobe, word, data} of plan q of pixel p at 2 p + q
+  logic [127:0] inflight_expect [0:6*NUM_PIXELS-1];   // result with the line new from pass k at 3 (2 p + q) + k - 1
 
   // REFERENCE STORE
   logic [31:0] store [0:CAL_WORDS-1];
   logic [31:0] before_write [0:CAL_WORDS-1];
   bit          written [0:CAL_WORDS-1];
+  bit          pixel_changed [0:NUM_PIXELS-1];
   bit          line_listed [0:8*NUM_PIXELS-1];
   int          readback_lines [$];
   logic [31:0] last_read_data;
@@ -273,6 +278,22 @@ module tb_cal_access;
   bit     access_start_write [$];
   longint pair_end_cycle [$];
 
+  // Every line read of the view, one for each group of a ray in each pass,
+  // and the write-back of each pixel's in-flight write.
+  localparam int NEVER = 4;          // outcome: the line is new from pass 1, 2 or 3, or never
+  localparam int NO_MATCH = 5;
+
+  int     read_lead;                 // pair start to ray A's first line read
+  int     select_lag;                // line read to the line's first energy select
+  longint bank_read_at [4];
+  longint line_read_cycle [0:8*NUM_PIXELS-1][0:2];
+  int     line_read_count [0:8*NUM_PIXELS-1];
+  int     watch_plan [0:NUM_PIXELS-1];        // the pixel's in-flight write, or -1
+  int     watch_kind [0:NUM_PIXELS-1];
+  int     watch_word [0:NUM_PIXELS-1];
+  longint watch_writeback [0:NUM_PIXELS-1];
+  int     watch_result [0:NUM_PIXELS-1];
+
   function automatic longint nearest_pair_start(input longint at);
     longint best;
     best = -1000000;
@@ -297,6 +318,15 @@ module tb_cal_access;
     start_cycle = -1;
     request_seen = 1'b0;
     min_writeback_gap = 1000;
+    read_lead = -1;
+    select_lag = -1;
+    for (int i = 0; i < 8 * NUM_PIXELS; i++)
+      line_read_count[i] = 0;
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      watch_plan[p] = -1;
+      watch_writeback[p] = -1;
+      watch_result[p] = 0;
+    end
     for (int c = 0; c < 4; c++) begin
       engine_read_cycle[c] = -1000;
       writeback_cycle[c] = -1000;
@@ -376,6 +406,29 @@ module tb_cal_access;
           requested = SOURCE_STALE;
         pending_source[c][1] = pending_source[c][0];
         pending_source[c][0] = requested;
+      end
+
+      // Line reads and in-flight write-backs
+      for (int c = 0; c < 4; c++) begin
+        if (dut.u_seq.bank_read[c] === 1'b1) begin
+          int line;
+          line = 8 * (2 * int'(dut.u_seq.bank_read_word) + int'(dut.u_seq.bank_read_macro[0]))
+               + 4 * int'(dut.u_seq.bank_read_macro[1]) + c;
+          if (line_read_count[line] < 3)
+            line_read_cycle[line][line_read_count[line]] = n;
+          line_read_count[line]++;
+          if (c == 0 && dut.u_seq.bank_read_macro === 2'b00 && last_pair_start >= 0 && n - last_pair_start < PASS_CYCLES)
+            read_lead = int'(n - last_pair_start);
+          bank_read_at[c] = n;
+        end
+        if (dut.u_seq.bank_select[c] === 1'b1 && dut.u_seq.bank_select_energy === 2'd0)
+          select_lag = int'(n - bank_read_at[c]);
+        if (dut.u_seq.bank_cal_write[c] === 1'b1) begin
+          int pixel;
+          pixel = int'(dut.u_seq.cal_addr[14:6]);
+          if (watch_plan[pixel] >= 0 && watch_writeback[pixel] < 0 && int'(dut.u_seq.cal_addr[5:0]) == watch_word[pixel])
+            watch_writeback[pixel] = n;
+        end
       end
     end
   end
@@ -462,12 +515,16 @@ module tb_cal_access;
     if (m_axis_res_tlast !== 1'b1)
       fail($sformatf("result: pixel %0d: no tlast on beat 1", stream_pixel));
     if (stream_pixel < NUM_PIXELS) begin
-      if (first_beat !== expect_mem[stream_pixel][63:0])
-        fail($sformatf("result: pixel %0d beat 0: expected %h from the model, seen %h",
-                       stream_pixel, expect_mem[stream_pixel][63:0], first_beat));
-      if (m_axis_res_tdata !== expect_mem[stream_pixel][127:64])
-        fail($sformatf("result: pixel %0d beat 1: expected %h from the model, seen %h",
-                       stream_pixel, expect_mem[stream_pixel][127:64], m_axis_res_tdata));
+      if (watch_plan[stream_pixel] >= 0)
+        inflight_result(stream_pixel, {m_axis_res_tdata, first_beat});
+      else begin
+        if (first_beat !== expect_mem[stream_pixel][63:0])
+          fail($sformatf("result: pixel %0d beat 0: expected %h from the model, seen %h",
+                         stream_pixel, expect_mem[stream_pixel][63:0], first_beat));
+        if (m_axis_res_tdata !== expect_mem[stream_pixel][127:64])
+          fail($sformatf("result: pixel %0d beat 1: expected %h from the model, seen %h",
+                         stream_pixel, expect_mem[stream_pixel][127:64], m_axis_res_tdata));
+      end
       expect_seen[stream_pixel] = 1'b1;
       results_checked++;
     end
@@ -475,6 +532,29 @@ module tb_cal_access;
       fail($sformatf("result: a ray after the view's last pixel (%h %h)", first_beat, m_axis_res_tdata));
     stream_pixel++;
     beat_half = 1'b0;
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    if (outcome == NEVER)
+      return "never new";
+    return $sformatf("new from pass %0d", outcome);
+  endfunction
+
+  // A ray whose line an in-flight write changed gives the model's result
+  // with the new line from pass 1, 2 or 3, or never.
+  task automatic inflight_result(input int pixel, input logic [127:0] seen);
+    int index;
+    index = 2 * pixel + watch_plan[pixel];
+    watch_result[pixel] = NO_MATCH;
+    for (int k = 1; k <= 3; k++)
+      if (seen === inflight_expect[3 * index + k - 1])
+        watch_result[pixel] = k;
+    if (seen === expect_mem[pixel])
+      watch_result[pixel] = NEVER;
+    if (watch_result[pixel] == NO_MATCH)
+      fail($sformatf("in-flight result: pixel %0d, word %0d written: %h is none of the model's results with the line new from pass 1 (%h), 2 (%h), 3 (%h) or never (%h)",
+                     pixel, watch_word[pixel], seen, inflight_expect[3 * index], inflight_expect[3 * index + 1],
+                     inflight_expect[3 * index + 2], expect_mem[pixel]));
   endtask
 
   // AXI MASTER
@@ -650,6 +730,8 @@ module tb_cal_access;
       written[i] = 1'b0;
     end
     for (int p = 0; p < NUM_PIXELS; p++)
+      pixel_changed[p] = 1'b0;
+    for (int p = 0; p < NUM_PIXELS; p++)
       for (int g = 0; g < 8; g++) begin
         line = store_line(p, g);
         macro_line(p, g, 1'b1, line);
@@ -704,8 +786,10 @@ module tb_cal_access;
     before_write[index] = store[index];
     store[index] = merge(store[index], data, strobe);
     written[index] = 1'b1;
-    if (store[index] !== before_write[index])
+    if (store[index] !== before_write[index]) begin
       changing_writes++;
+      pixel_changed[pixel] = 1'b1;
+    end
     list_line(line_index(pixel, word));
   endtask
 
@@ -1023,6 +1107,192 @@ module tb_cal_access;
     fail("the stream could not be resumed at the wanted pair-start parity");
   endtask
 
+  // PHASE 3: WRITES THAT CHANGE A WORD WHILE ITS RAY IS IN FLIGHT
+  // Each write changes one word of a pixel whose ray is about to start or is
+  // running, and is placed against the ray's reads of the written line, one
+  // in each pass. A directed write lands between the pass-1 and pass-2 reads,
+  // either from the middle of that gap or requested while the ray still
+  // selects from its pass-1 line (a word of the line's last energy, so that
+  // a write merged into that line too early shows). The others are aimed
+  // close to one of the three reads or anywhere around the ray.
+  localparam int BETWEEN = 0;
+  localparam int BESIDE = 1;
+  localparam int ANYWHERE = 2;
+  localparam int DIRECTED_EACH = 4;
+  localparam int ANYWHERE_MAX = 80;
+
+  typedef struct {
+    int kind;
+    int ray;
+    int read;      // the line read aimed at, 1 to 3
+    int delta;     // request cycle against that read
+    int tries;
+  } inflight_t;
+
+  longint watch_first_read [0:NUM_PIXELS-1];
+
+  function automatic int line_read_slot(input int ray, input int group);
+    if (ray == 0)
+      return 4 * group;
+    return group == 0 ? 31 : 32 + 4 * group;
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      BETWEEN: return "write between passes 1 and 2";
+      BESIDE: return "write beside the pass-1 line read";
+      default: return "in-flight write";
+    endcase
+  endfunction
+
+  task automatic run_phase3();
+    inflight_t items [$];
+    for (int i = 0; i < DIRECTED_EACH; i++) begin
+      items.push_back('{BESIDE, i % 2, 1, int'($urandom_range(6, 0)) - 4, 0});
+      items.push_back('{BETWEEN, i % 2, 1, 50 + int'($urandom_range(20, 0)), 0});
+    end
+    for (int i = 0; i < ANYWHERE_MAX; i++)
+      if (i % 2 == 0)
+        items.push_back('{ANYWHERE, int'($urandom_range(1, 0)), 1 + int'($urandom_range(2, 0)),
+                          int'($urandom_range(44, 0)) - 30, 0});
+      else
+        items.push_back('{ANYWHERE, int'($urandom_range(1, 0)), 1, int'($urandom_range(2 * PASS_CYCLES + 140, 0)) - 80, 0});
+    if (read_lead < 0 || select_lag < 0) begin
+      fail("in-flight plan: no line read of a pair start was seen");
+      return;
+    end
+
+    while (items.size() > 0) begin
+      inflight_t item;
+      longint start;
+      longint at;
+      longint first_read;
+      longint requested;
+      int pair;
+      int pixel;
+      int plan;
+      int index;
+      int word;
+      int line;
+      bit landed;
+      string what;
+
+      // The first pair whose pixel is free and whose request is still ahead
+      item = items.pop_front();
+      plan = item.kind == BESIDE ? 1 : 0;
+      start = last_pair_start;
+      forever begin
+        pair = pairs_started - 1 + int'((start - last_pair_start) / PAIR_CYCLES);
+        pixel = 2 * pair + item.ray;
+        index = 2 * pixel + plan;
+        word = int'(inflight_plan[index][39:32]);
+        first_read = start + read_lead + SLOT_CYCLES * line_read_slot(item.ray, word / 8);
+        at = first_read + PASS_CYCLES * (item.read - 1) + item.delta - k_write;
+        if (((at - drive_parity) % 2) != 0)
+          at++;
+        if (pair >= NUM_PAIRS - 2 || (watch_plan[pixel] < 0 && at > cycle + 16))
+          break;
+        start += PAIR_CYCLES;
+      end
+      if (pair >= NUM_PAIRS - 2) begin
+        items.push_front(item);
+        foreach (items[i])
+          if (items[i].kind != ANYWHERE)
+            fail($sformatf("in-flight plan: the view ended before the %s of ray %0d", kind_name(items[i].kind), items[i].ray));
+        return;
+      end
+
+      while (cycle + READ_ROOM < at)
+        filler_access(pairs_started - 1, at - cycle);
+      if (pixel_changed[pixel])
+        fail($sformatf("in-flight plan: pixel %0d was changed before its in-flight write", pixel));
+      watch_plan[pixel] = plan;
+      watch_kind[pixel] = item.kind;
+      watch_word[pixel] = word;
+      watch_first_read[pixel] = first_read;
+      what = $sformatf("%s to pixel %0d word %0d, request planned %0d cycles from the pass-%0d line read",
+                       kind_name(item.kind), pixel, word, item.delta, item.read);
+      wait_drive_cycle(at, what);
+      cal_write(pixel, word, inflight_plan[index][31:0], inflight_plan[index][43:40], what, 1'b1);
+      requested = request_cycle;
+      if (item.kind == ANYWHERE)
+        continue;
+
+      // A directed write must have written back after the pass-1 read and
+      // before the pass-2 read; one beside the read must also have reached
+      // the sequencer by the line's first energy select.
+      line = 8 * pixel + word / 8;
+      landed = watch_writeback[pixel] >= 0 && line_read_count[line] == 1
+            && watch_writeback[pixel] > line_read_cycle[line][0];
+      if (item.kind == BESIDE)
+        landed = landed && requested >= line_read_cycle[line][0] - 8 && requested <= line_read_cycle[line][0] + select_lag;
+      if (!landed) begin
+        watch_kind[pixel] = ANYWHERE;
+        item.tries++;
+        if (item.tries < MAX_TRIES)
+          items.push_front(item);
+        else
+          fail($sformatf("in-flight plan: %s not placed in %0d tries", what, MAX_TRIES));
+      end
+    end
+  endtask
+
+  // Every in-flight write against the ray's line reads: a write-back after
+  // k of them makes the line new from pass k + 1, and the result must be
+  // the model's for that pass.
+  task automatic check_inflight();
+    int outcomes [3][1:NEVER];
+    int total;
+    int agreed;
+    total = 0;
+    agreed = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int k = 1; k <= NEVER; k++)
+        outcomes[kind][k] = 0;
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      int line;
+      int outcome;
+      if (watch_plan[p] < 0)
+        continue;
+      total++;
+      line = 8 * p + watch_word[p] / 8;
+      if (line_read_count[line] != 3) begin
+        fail($sformatf("in-flight pass: pixel %0d: %0d reads of the written line, not 3", p, line_read_count[line]));
+        continue;
+      end
+      if (watch_writeback[p] < 0) begin
+        fail($sformatf("in-flight pass: pixel %0d: the write to word %0d never wrote back", p, watch_word[p]));
+        continue;
+      end
+      if (line_read_cycle[line][0] != watch_first_read[p])
+        fail($sformatf("in-flight plan: pixel %0d: the line's pass-1 read came in cycle %0d, planned for %0d",
+                       p, line_read_cycle[line][0], watch_first_read[p]));
+      outcome = 1;
+      for (int j = 0; j < 3; j++)
+        if (line_read_cycle[line][j] < watch_writeback[p])
+          outcome++;
+      outcomes[watch_kind[p]][outcome]++;
+      if (watch_result[p] == outcome)
+        agreed++;
+      else if (watch_result[p] != NO_MATCH)
+        fail($sformatf("in-flight pass: pixel %0d (%s): the write-back in cycle %0d against the line reads in cycles %0d, %0d and %0d makes the line %s, but the result is the model's with the line %s",
+                       p, kind_name(watch_kind[p]), watch_writeback[p], line_read_cycle[line][0], line_read_cycle[line][1],
+                       line_read_cycle[line][2], outcome_name(outcome), outcome_name(watch_result[p])));
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      string name;
+      case (kind)
+        BETWEEN: name = "writes between passes 1 and 2 from mid-gap";
+        BESIDE: name = "writes between passes 1 and 2 beside the pass-1 line read";
+        default: name = "writes at other times";
+      endcase
+      $display("in-flight %s, line new from pass 1, 2, 3, never: %0d %0d %0d %0d",
+               name, outcomes[kind][1], outcomes[kind][2], outcomes[kind][3], outcomes[kind][NEVER]);
+    end
+    $display("in-flight writes: %0d checked, %0d results as the write-back against the ray's line reads gives",
+             total, agreed);
+  endtask
+
   // RESULTS AND SUMMARY
   // Every access start against the nearest event of the list, both sorted.
   task automatic print_nearness(input longint events[$], input string name);
@@ -1129,12 +1399,15 @@ module tb_cal_access;
     $readmemh({case_dir, "/cal_access.cal.hex"}, cal_mem);
     $readmemh({case_dir, "/cal_access.frames.hex"}, frame_mem);
     $readmemh({case_dir, "/cal_access.expect.hex"}, expect_mem);
+    $readmemh({case_dir, "/cal_access.inflight.hex"}, inflight_plan);
+    $readmemh({case_dir, "/cal_access.inflight_expect.hex"}, inflight_expect);
     if (case_info[0] !== 16'd3 || case_info[1] !== 16'd1 || case_info[2] !== 16'(NUM_PIXELS)) begin
       fail($sformatf("case %s: expected three bases, one view and %0d pixels, read %h %h %h",
                      case_dir, NUM_PIXELS, case_info[0], case_info[1], case_info[2]));
       finish_bench();
     end
-    if ($isunknown(cal_mem[CAL_WORDS - 1]) || $isunknown(expect_mem[NUM_PIXELS - 1]) || $isunknown(frame_mem[FRAME_WORDS - 1])) begin
+    if ($isunknown(cal_mem[CAL_WORDS - 1]) || $isunknown(expect_mem[NUM_PIXELS - 1]) || $isunknown(frame_mem[FRAME_WORDS - 1])
+        || $isunknown(inflight_plan[2 * NUM_PIXELS - 1]) || $isunknown(inflight_expect[6 * NUM_PIXELS - 1])) begin
       fail($sformatf("case %s: a table is short", case_dir));
       finish_bench();
     end
@@ -1270,6 +1543,10 @@ module tb_cal_access;
       fail($sformatf("phase 1: %0d accesses found no pair start of their parity", phase1_items.size()));
     $display("trials: done by pair %0d of %0d", pairs_started, NUM_PAIRS);
 
+    // Writes that change a word of a ray in flight
+    run_phase3();
+    $display("in-flight trials: done by pair %0d of %0d", pairs_started, NUM_PAIRS);
+
     // The rest of the view
     while (stream_pixel < NUM_PIXELS) begin
       if (pairs_started < NUM_PAIRS)
@@ -1299,6 +1576,7 @@ module tb_cal_access;
         cal_read(readback_lines[i] / 8, 8 * (readback_lines[i] % 8) + k, "after the view", 1'b0, "line readback");
     $display("line readback: %0d lines", readback_lines.size());
     compare_store();
+    check_inflight();
     finish_bench();
   end
 
