@@ -851,7 +851,8 @@ eco-except-check: eco-layout
 	python3 scripts/eco_except.py $(ECO_REPORTS)/eco_insert.txt $(ECO_CONFIG) --check
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench, coverage and mutants at sign-off, the flow
+# The README's test command: the bench, coverage and mutants at sign-off, the
+# proof of surviving mutant 19 and the bench that kills mutant 29, the flow
 # through placement with its checks, equivalence of the placed netlist with
 # the RTL, and the early sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
@@ -870,11 +871,23 @@ function-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) --only lock,design,bench --out build/signoff-function-1g -j $(SIGNOFF_JOBS)
 
 test: function function-1g
+	$(MAKE) --no-print-directory mutant-proofs buffer-release
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
 	$(MAKE) --no-print-directory equivalence PLACED_DEF=$(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
+
+# MUTANT PROOFS
+# Sign-off's surviving mutant 19 proved equivalent at the block's ports, and
+# the planted faults that those proofs must not pass (tests/formal/mutants).
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs:
+	sh tests/formal/mutants/run.sh
+
+mutant-proofs-fails:
+	sh tests/formal/mutants/run.sh fails
 
 # SIGN-OFF
 # The routed, filled GDS with its ECO rounds and hand-off views; the whole
