@@ -31,6 +31,7 @@ define stamp
 endef
 
 .PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults cal-access cal-access-fails FORCE
+.PHONY: buffer-release buffer-release-fails
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -131,6 +132,16 @@ cal-access:
 
 cal-access-fails:
 	SIMULATOR="sh tools/sim/unit.sh" OUT=build/top-cal sh tests/top/cal_access/run.sh faults
+
+# The count buffer released at a view's end while the next frame fills the other buffer, on the whole block at
+# both grades; buffer-release-fails plants sign-off's mutant 29, which the bench must catch.
+RELEASE_DIR ?= build/top-release
+
+buffer-release:
+	SIMULATOR="sh tools/sim/unit.sh" OUT=$(RELEASE_DIR) sh tests/top/buffer_release/run.sh
+
+buffer-release-fails:
+	SIMULATOR="sh tools/sim/unit.sh" OUT=$(RELEASE_DIR) sh tests/top/buffer_release/run.sh faults
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
