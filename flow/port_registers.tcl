@@ -136,6 +136,33 @@ foreach pattern {m_axis_res_t* s_axil_*} {
         }
     }
 }
+
+# The reset synchronizers stand beside their reset ports, each flop whose
+# asynchronous clear the raw reset drives, so that the spare clusters placed
+# beside them after this placement stay beside them.
+set synchronizers 0
+foreach port {core_rst_n axi_rst_n} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { utl::error FLW 948 "No net on the reset port $port." }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "RESETN" || ![[$inst getMaster] isSequential] || [$inst isFixed]} { continue }
+        set spot [port_site $inst [$pin_box xCenter] [$pin_box yCenter]]
+        if {$spot eq ""} { utl::error FLW 949 "No free site within $::env(PORT_REGISTER_REACH) um of $port for [$inst getName]." }
+        lassign $spot x y orient distance
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        lappend port_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        puts $report [format "%s %s at %.3f %.3f, %.2f um from the pin" $port [$inst getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $distance]]
+        incr synchronizers
+    }
+}
+if {$synchronizers != 4} { utl::error FLW 942 "Fixed $synchronizers reset synchronizer flops beside their ports; 4 expected." }
+
 close $report
 if {$fixed < 66} { utl::error FLW 946 "Fixed $fixed port registers; the result stream alone has 66." }
-utl::info FLW 947 "Fixed $fixed port registers beside their ports, $left left to the placer."
+utl::info FLW 947 "Fixed $fixed port registers and $synchronizers reset synchronizer flops beside their ports, $left left to the placer."

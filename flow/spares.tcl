@@ -13,7 +13,7 @@ set halo [ord::microns_to_dbu $::env(FP_HALO)]
 set keepout [ord::microns_to_dbu $::env(FP_KEEPOUT)]
 
 foreach inst [$block getInsts] {
-    if {[string match "${prefix}*" [$inst getName]]} { utl::error FLW 960 "The design holds spares already." }
+    if {[string match "${prefix}*" [$inst getName]]} { utl::error FLW 974 "The design holds spares already." }
 }
 
 # CLUSTER CONTENTS
@@ -30,7 +30,7 @@ set high_pins {SETN RESETN}
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
-    if {$master eq "NULL"} { utl::error FLW 961 "No master ${name}_ASAP7_75t_L." }
+    if {$master eq "NULL"} { utl::error FLW 975 "No master ${name}_ASAP7_75t_L." }
     return $master
 }
 
@@ -60,7 +60,7 @@ foreach net [$block getNets] {
     }
 }
 set columns [lsort -unique $columns]
-if {[llength $columns] == 0} { utl::error FLW 962 "No M5 straps found." }
+if {[llength $columns] == 0} { utl::error FLW 976 "No M5 straps found." }
 set column_margin [ord::microns_to_dbu 0.054]
 
 proc segment_free {x0 y0 x1 y1} {
@@ -253,7 +253,7 @@ proc group_centre {pattern} {
         incr sum_y [$box yCenter]
         incr count
     }
-    if {$count == 0} { utl::error FLW 963 "No placed register matches $pattern." }
+    if {$count == 0} { utl::error FLW 977 "No placed register matches $pattern." }
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 set port_groups {
@@ -288,7 +288,7 @@ foreach target $targets {
 
     set spots [cluster_spots $masters $target_x $target_y]
     if {[llength $spots] == 0} {
-        utl::error FLW 964 [format "No room for the %s cluster near %.1f %.1f um." $label \
+        utl::error FLW 978 [format "No room for the %s cluster near %.1f %.1f um." $label \
             [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
     }
     set cluster [format "%s%s%02d" $prefix [string index $kind 0] $number]
@@ -331,4 +331,4 @@ foreach target $targets {
 }
 close $report
 global_connect
-utl::info FLW 965 [format "Placed %d spare cells in %d clusters, %.2f um2." $count $number $area]
+utl::info FLW 979 [format "Placed %d spare cells in %d clusters, %.2f um2." $count $number $area]
