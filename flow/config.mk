@@ -95,11 +95,19 @@ export CTS_AXI_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # (r2 of runs/012) and 9 to 25 ps longer with them (g1i of runs/015), since
 # the router lays the branches' long wires above M5. An aim of 20 ps gave
 # 35 ps routed on one bank and a skew of 78.8 ps at the slow corner, against
-# the limit of 80.
-export MEMORY_LEAD_PS = 12
+# the limit of 80. With the tree held to 80 um between its cells (r4c of
+# runs/018) the leads came out 0 to 5 ps shorter routed than estimated, two
+# branches missed an aim of 12 ps by 6 to 8 ps, bank 2 and the
+# previous-result memories were clocked with their input registers at the
+# fast corner, and 481 hold buffers stood at memory inputs. An aim of 16 ps,
+# with each branch still off it trying its twelve next taps in turn, gave 6 to
+# 20 ps routed, 142 hold buffers there and a skew of 40.2 ps at the slow
+# corner (r4d).
+export MEMORY_LEAD_PS = 16
 export MEMORY_LEAD_TOLERANCE_PS = 4
 export MEMORY_TAP_REACH = 250
 export MEMORY_TAP_ROUNDS = 5
+export MEMORY_TAP_TRIES = 12
 export MEMORY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 # Repeaters on each branch's wire stand at most this far apart (um), and the
 # last stands beside the gates. At 50 um the repeaters' own delay left bank 3

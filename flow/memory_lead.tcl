@@ -268,9 +268,9 @@ for {set index 0} {$index < [llength $records]} {incr index} {
 }
 estimate_parasitics -placement
 
-# One branch at a time, a branch still off the lead tries the five next taps
-# and keeps the first that brings its lead closer, since taps near each other
-# move each other's arrivals.
+# One branch at a time, a branch still off the lead tries the next taps, up
+# to MEMORY_TAP_TRIES of them, and keeps the first that brings its lead
+# closer, since taps near each other move each other's arrivals.
 for {set pass 1} {$pass <= 3} {incr pass} {
     set points [tap_points]
     for {set index 0} {$index < [llength $records]} {incr index} {
@@ -290,7 +290,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             set predicted [expr {abs($launch - $lead - ($at + $base + $slope * $distance))}]
             lappend choices [list $net $px $py $predicted $name $distance]
         }
-        foreach choice [lrange [lsort -real -index 3 $choices] 0 4] {
+        foreach choice [lrange [lsort -real -index 3 $choices] 0 [expr {$::env(MEMORY_TAP_TRIES) - 1}]] {
             connect_tap $record $choice
             estimate_parasitics -placement
             lassign [branch_arrival $record] arrival
