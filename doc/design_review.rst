@@ -1,7 +1,7 @@
 Harissa-BDE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, and SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade, and SP-1 to SP-5 from the review of its Revision 4.0, the spare cells. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +135,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - RV-6
      - Spare gates and flops with tied inputs serve no function of the block.
      - moderate
-     - No spare cells are added.
-     - No test: no script of ``flow/`` creates a cell that no net loads.
+     - No spare cells are added (revisions 2.0 and 3.0). Revision 4.0 adds them for a stated reason (SP-5).
+     - No test: no script of ``flow/`` created a cell that no net loads until revision 4.0.
    * - SG-1
      - The raw resets drop the AXI valids through a gate into ports with a 1.0 ns output delay. Bounded by one core period, 1,000 ps at 1 GHz, the gate's path would have nothing left and fail by about 77 ps.
      - serious
@@ -157,3 +157,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Synthesis at 1.000 ns started at 52.67%, over the bound, so synthesis keeps the 900 MHz constraints and the layout is closed at 1 GHz by Vt, size and placement, with no pipeline stage (runs/014).
      - runs/014 (start utilization of the 1 GHz synthesis); ``make check-layout`` on the revision's layout
+   * - SP-1
+     - An asynchronously cleared term at each port would drop a valid for a reset pulse as short as the flop's minimum pulse width (31 to 33 ps), but its clear-to-output arc at SS is 66 to 91 ps, so the held beat shows again until the term falls, and neither the RTL bench nor sign-off sees that arc.
+     - serious
+     - No port term; the RTL is unchanged. The interface description states each domain's shortest reset, two rising edges of its own clock for ``axi_rst_n`` and ``core_rst_n``, from the depth of the reset tree to the port registers, as a requirement on the driver, and what the first access after each reset does.
+     - ``tests/unit/resets``: exactly two edges at every phase that the bench offers, each domain alone, in mid-traffic, with an access in the first cycle, in both grades and both simulators; one-edge and no-edge resets reported as outside the specification; three planted faults with a port register one stage deeper on its reset tree
+   * - SP-2
+     - The scan stitch takes every flop with a scan input and the scan swap every plain flop, so spare flops would join the chains with tied clocks; the floorplan's dead-logic removal and the placer's buffer removal would delete the spares.
+     - serious
+     - Spares carry the prefix ``spare_``, are inserted by their own stage after the first placement, fixed, with the gates and tie cells kept from repair, and are left out of the swap, the stitch and the scan order. The clock report, the layout check and the scan trace count them apart.
+     - runs/017 (scan shift, equivalence and sign-off's logic checks with spares); ``make check-layout`` compares the routed spares with those placed, with a spare removed and a spare on a chain planted in ``check-layout-fails``; ``make scan-shift-fails`` puts a spare on chain 7
+   * - SP-3
+     - Release 3.0's start cells leave 102 µm² under the layout check's bound, and the check read its start cells from the floorplan DEF, which spares inserted later are not in.
+     - moderate
+     - The count follows from the coverage rule (35 clusters, 58.8 µm²); the check adds the spares to the start cells and keeps at least 0.1% of the free area below the bound.
+     - runs/017 (52.05% without spares, 52.31% with); ``make check-layout`` (``utilization``, ``utilization margin``)
+   * - SP-4
+     - A write that changes a line between a ray's first and second pass gives a result that used the old line in pass 1 and the new one after, which neither the all-old nor the all-new result matches, so a bench that accepts only those rejects correct RTL.
+     - moderate
+     - The interface description states the rule per pass: new from pass 1, 2 or 3, or never, and never old and new words of one line within a pass.
+     - ``tests/top/cal_access``: value-changing writes while the ray is in flight, directed writes between pass 1 and pass 2 that must give new from pass 2, and a planted write-back that mixes a line within a pass
+   * - SP-5
+     - Spares serve no function of the block (RV-6), and clusters with only a scan flop could not rebuild a fix at a port or a reset, which needs a flop with an asynchronous clear.
+     - moderate
+     - Spares are kept because a released layout can take a fix on its base layers only if the cells are already placed, and release 1.1's fix changed every layer. They take 58.8 µm² (0.5% of the start cells) and count in the start utilization. The clusters beside the AXI and result port registers and the two reset synchronizers hold a ``DFFASRHQNx1``.
+     - ``make check-layout`` (``spares``: each cluster's mix by type; ``spare reach``); the spare report by type and place (integration notes, Release 4.0)

@@ -243,6 +243,8 @@ Resets and modes
 - ``axi_rst_n`` alone clears the AXI slave. The core registers, the engine and the link keep running.
 - The link reset (``PHY_CTRL.link_run`` at 0) holds the PHY's ``link_rst_n`` low and resets the receiver. Full count buffers are still processed. ``PHY_CFG`` can be written only while the link is held in reset. The receiver's reset acts on the PHY's ``rx_clk``, which runs from ``phy_refclk``, so the reference clock must run for it to take effect.
 
+Each reset must be held low across at least two rising edges of its own clock while that clock runs (``doc/interface.rst``, Shortest reset). A shorter reset is outside the specification: the ports' ready and valid stay low while it lasts, but a held response or stream beat can show again after it.
+
 The modes are ``func`` and ``shift`` (``constraints/func.sdc``, ``constraints/shift.sdc``). In ``func`` both ``scan_mode`` and ``scan_en`` must be 0.
 
 The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the six of the three reset synchronizers. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, in the i-th of 16 equal parts of the south edge east of ``scan_en``, and is stitched west to east. For shifting, the tester holds ``scan_mode`` and ``scan_en`` at 1 and both resets released, and clocks the chains through ``core_clk`` at 100 MHz with 2.5 ns of input and output delay on every port. ``scan_mode`` at 1 also opens every clock gate. The PHY is not scanned.
@@ -250,7 +252,7 @@ The block has 16 scan chains of 761 to 762 flip-flops, every flip-flop but the s
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds. Those committed now are release 3.0's, which serve both speed grades; the abstract is byte-identical to releases 1.0 and 2.0. Release 1.1's were in ``views/ray_flags/`` at commit c52a0a5.
+``make views`` builds the views from the routed database into ``build/views``. The LEF and the three Liberty files are also committed under ``views/``, and sign-off compares them with the ones it rebuilds. Those committed now are release 4.0's, which serve both speed grades; the abstract is byte-identical to releases 1.0, 2.0 and 3.0. Release 1.1's were in ``views/ray_flags/`` at commit c52a0a5.
 
 - ``harissa_bde.lef``: every pin on its drawn layer and side, obstructions on M1 to M7 with a clearance of two tracks round each pin, and the M8 and M9 supply straps with the VDD and VSS bump sites (``CLASS BUMP``) and the PHY's VDDA and VSSA feeds.
 - ``harissa_bde_ss.lib``, ``_tt.lib``, ``_ff.lib``: timing models written one corner a session from the functional SDC without ``set_driving_cell``, so that the top's own drivers time the inputs. The arcs are written without the block's 5% derates, so the top must apply the same early and late cell derates to the block's instance. Without them the outputs read better than the flat block: in setup by up to 24.0 ps at SS (``s_axil_rdata[29]``, the result outputs 18.1 to 19.2 ps), 16.5 ps at TT and 12.7 ps at FF, and in hold by up to 21.1, 15.3 and 12.1 ps. The inputs do not move, since the models' setup and hold checks are not cell delays. These figures are from the committed views of release 1.0, which equal those that ``make views`` builds from the layout of run ``rel2``, each in the test top of ``make check-views`` with the derate on the block's instance set to 1.0, against the flat routed block. The models cover functional mode only, in which ``scan_en`` is held at 0, so the paths from ``scan_in`` are cut in them (and in the flat timing that checks them).
@@ -452,6 +454,53 @@ Release 3.0, commit 9331c4f (run ``rel30``), adds a 1 GHz speed grade to the blo
 - Scan. The chains keep their ports and 764 flip-flops each. The chain order must be read from release 3.0's routed netlist.
 
 A top that timed release 2.0's models must time again with release 3.0's. At 1 GHz it uses the ``_1g`` SDCs, whose port delays come from the same clock tree.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new base layout of release 3.0's RTL with spare cells placed in it, so that a later fix of the released layout can be made in the metal layers alone (plan, Revision 4.0). Both grades, the constraints, the register map and every port behave as in release 3.0.
+
+Spare cells
+~~~~~~~~~~~
+
+35 clusters hold 568 LVT cells, 58.8 µm² in all. Each holds an ``INVx1``, an ``INVx2``, a ``BUFx2``, a ``BUFx4f``, two ``NAND2xp5``, two ``NOR2xp33``, an ``AND2x2``, an ``OR2x2``, an ``XOR2xp5``, an ``AOI22xp5``, an ``OAI22xp5``, two ``DFFHQNx1`` and a ``TIELOx1``. The four clusters beside the ports and reset synchronizers also hold a ``DFFASRHQNx1`` and a ``TIEHIx1``. Every input, the flops' clock pins included, is on the cluster's low tie net ``CLUSTER_low``, the asynchronous flop's clear and set are on ``CLUSTER_high``, and every output is open. The instances are named ``CLUSTER_TYPE_K``, for example ``spare_g07_nand2_1``, and are fixed. No spare flop is on a scan chain or a clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Where (lower left of the cluster's first cell, µm)
+   * - ``spare_g00`` to ``spare_g06``
+     - the band's lower row, y = 18.4, at x = 54.6, 81.9, 124.8, 168.0, 205.8, 245.9 and 286.8
+   * - ``spare_g07`` to ``spare_g14``
+     - the band's upper row: 16.8, 74.5 above the PHY, then y = 61.3 at x = 54.6, 92.4, 135.6, 168.0, 211.2, 249.0 and 286.8
+   * - ``spare_g15`` to ``spare_g30``
+     - four in each of the field's channels, at x = 38.4, 114.0, 189.6 and 270.6, each at y = 98.6, 140.7, 182.5 and 224.6
+   * - ``spare_p31``
+     - 2.9, 75.6, beside the AXI port registers at the west edge
+   * - ``spare_p32``
+     - 303.0, 11.1, beside the result port registers at the east edge
+   * - ``spare_p33``
+     - 1.5, 68.3, beside ``u_axi_rst_sync``, at ``axi_rst_n``
+   * - ``spare_p34``
+     - 49.5, 0.5, beside ``u_core_rst_sync``, at ``core_rst_n``
+
+Every register of the block lies within 28.7 µm of a cluster (``make check-layout``, ``spare reach``). The flow writes each cluster's place to ``spares.txt`` in its reports, and the routed DEF holds every spare.
+
+A metal-only fix uses them as follows:
+
+- The changed logic is mapped onto the types that the nearest clusters hold. Each spare input that the fix uses is taken off its tie net and put on the fix's net, and its output is connected. A spare flop's clock pin goes to the clock leaf net of its domain nearest to it, which adds a sink to that leaf, so the leaf's skew and hold must be timed again.
+- No cell is added, moved or resized: the fix routes only the nets whose pins it changes (incremental global route, the touched nets' wires destroyed, detailed route), and fill stays where it is.
+- The layout's spare judges (``make check-layout``) then find the used spares off their tie nets; a fix names them in its own configuration.
+
+What a metal-only fix cannot do: change a cell's Vt or size, which needs another cell; use a type that no cluster holds, such as a multiplexer, a three-input gate other than through an AOI or OAI, a scan flop or a clock gate; use more cells of a type than the clusters within reach hold; add a flop with an asynchronous clear away from the four clusters beside the ports and synchronizers; put a spare flop on a scan chain, since ``DFFHQNx1`` has no scan input; or add more buffers for timing or hold than the clusters hold.
+
+- Pins. Nothing changed at the pins. The abstract is byte-identical to releases 1.0, 2.0 and 3.0, and one LEF serves both grades.
+- Shortest reset. ``axi_rst_n`` and ``core_rst_n`` must each be held low across at least two rising edges of their own clock (see Resets and modes). This is a requirement on the top's reset driver that release 3.0 already had but did not state; the RTL is unchanged.
+- Timing models. One set of models (SS, TT, FF) serves both grades, as in release 3.0. Against release 3.0's, each port's setup and hold slack in the model check's test top moved by up to 54.5 ps at SS, 32.0 ps at TT and 26.5 ps at FF (``scripts/model_moves.py``), with the new clock tree: the AXI outputs and inputs lost setup (``s_axil_rdata[14]`` -54.5 ps, ``s_axil_awaddr[12]`` -33.9 ps, ``s_axil_wvalid`` -31.9 ps at SS), since the AXI registers' mean arrival at SS is now 27.3 ps after the core's where it was 14.1 ps after, and the result outputs' hold fell by up to 28.1 ps at SS and 18.1 ps at FF (``m_axis_res_tdata[60]``), since the result registers are clocked earlier against the mean. Every port still meets its budget in the flat block. A top that closed on release 3.0's models with less margin than these moves must time again with release 4.0's.
+- Clocks. Over every core-clock sink, insertion and skew are 290.1 and 40.2 ps at SS, 220.4 and 34.7 ps at TT and 182.5 and 32.2 ps at FF, the registers alone spanning 33.7, 24.8 and 23.0 ps (``make clock-report``, run ``rec4``; release 3.0: 291.9 and 68.9 ps at SS). Every pin of the clock network is within 60 ps of slew at TT: 41.6 ps on the tree's nets, 37.9 ps at the memory branches, 39.5 ps at register clock pins. Every memory clock pin arrives 6.0 to 20.3 ps ahead of the registers that drive its inputs at FF. The mean register arrivals, and with them the hand-off SDCs' port delays, are those of sign-off's ``clocks`` check: ``core_clk`` 251.9, 194.5 and 164.3 ps and ``axi_clk`` 278.2, 207.3 and 167.8 ps at SS, TT and FF.
+- Power. Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 1 GHz (release 3.0: 118.09 and 119.91 mW), counted as before; the spares' leakage is under 0.005 mW. The static drop at the same bump sites is 2.01% on VDD and 1.35% on VSS at 900 MHz, and 2.01% and 1.35% at 1 GHz.
+- Scan. The chains keep their ports and 764 to 765 flip-flops each, and no spare is on them. The chain order must be read from release 4.0's routed netlist.
 
 Estimates
 ---------

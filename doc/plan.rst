@@ -903,3 +903,129 @@ Sign-off's ``power`` on the workload at TT, by group (``scripts/power_groups.py`
      - 119.91
 
 The Liberty part grows with the clock, and the memories' and the PHY's stated power does not. Both grades stay within the goal of 125 mW.
+
+Revision 4.0: spare cells, the shortest reset and the tree's slew
+------------------------------------------------------------------
+
+Release 3.0 has no spare cells, so a fix of its released layout would have to add cells and change every layer, as release 1.1's did. Revision 4.0 is a new base layout with spare cells placed in it, so that the next fix of a released layout can be metal-only: the same cells in the same places, with only the wires changed. The RTL is release 3.0's, so synthesis gives release 3.0's netlist, and both grades, the outline, the pins and every target stay as in release 3.0. The revision also states the shortest reset, holds the clock tree's own nets to the clock slew target, states the calibration store's order-free rule per pass, and settles sign-off's two surviving mutants.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds a few of each cell that a small fix needs, all LVT, since a metal-only fix cannot change a cell's Vt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a grid cluster
+     - Beside the ports and synchronizers
+     - Area (µm²)
+   * - Inverters
+     - ``INVx1``, ``INVx2``
+     - 1 and 1
+     - 1 and 1
+     - 0.044, 0.058
+   * - Buffers
+     - ``BUFx2``, ``BUFx4f``
+     - 1 and 1
+     - 1 and 1
+     - 0.073, 0.117
+   * - NAND, NOR
+     - ``NAND2xp5``, ``NOR2xp33``
+     - 2 and 2
+     - 2 and 2
+     - 0.058 each
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 1 and 1
+     - 1 and 1
+     - 0.087 each
+   * - XOR
+     - ``XOR2xp5``
+     - 1
+     - 1
+     - 0.131
+   * - AOI, OAI
+     - ``AOI22xp5``, ``OAI22xp5``
+     - 1 and 1
+     - 1 and 1
+     - 0.087 each
+   * - Flip-flop
+     - ``DFFHQNx1``
+     - 2
+     - 2
+     - 0.292
+   * - Flip-flop with asynchronous clear and set
+     - ``DFFASRHQNx1``
+     - none
+     - 1
+     - 0.379
+   * - Tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 low
+     - 1 low, 1 high
+     - 0.044 each
+   * - Cluster
+     -
+     - 16 cells, 1.633 µm²
+     - 18 cells, 2.056 µm²
+     -
+
+Every input, the flops' clock pins included, is on the cluster's low tie net, and the asynchronous flop's clear and set on its high one. Outputs are open. A fix at a port or a reset synchronizer may need a flop with an asynchronous clear, which no scan flop of the kit has, so the clusters beside the AXI and result port registers and beside the two reset synchronizers hold one (design review, SP-5).
+
+The grid follows from the reach: every register should lie within about 30 µm (``SPARE_REACH``) of a cluster. A square tile of side 30 µm × √2 = 42.4 µm has no point farther than 30 µm from its centre. The band below the field, 309.5 × 79.1 µm, is cut into 8 × 2 tiles of 38.7 × 39.5 µm, and each of the field's four channels, about 10 µm wide between its memories' halos and 168 µm tall, into 1 × 4 tiles. A tile that the memories, their halos or the PHY and its keep-out cover for nine tenths or more holds no register and gets no cluster, which leaves out the band's tile over the PHY. The other 31 tiles each get a cluster, which aims at the point of the tile, of those that no macro or keep-out covers, whose farthest such point is nearest: for a tile that a memory cuts in two, this is where the rest of the tile is best served. The cluster then goes to the nearest rows where it fits between two of the M5 straps' via columns, 4.9 µm apart, in up to four rows, clear of every fixed cell. The four clusters beside the ports and synchronizers stand at the mean place of their registers. In all: 35 clusters, 568 cells, 58.8 µm².
+
+The spares are inserted by their own stage (``flow/spares.tcl``, run by ``flow/place_spares.tcl``) after the first global placement. That is after the floorplan's removal of dead logic and after the scan swap, either of which would delete them or turn their flops into scan flops, and before the scan stitch. The first placement also shows where the port registers stand, and the reset synchronizers are fixed beside their reset ports before it, so that the clusters beside them stay there (in the first run with spares the final placement moved the core synchronizer 130 µm away from its cluster). Each spare is fixed, and the gates and tie cells are kept from repair and buffer removal. The flops are left free, since the tree builder stops on a flop that it may not touch. The scan swap, the stitch and the layout check pass by every instance with the prefix ``spare_``. runs/017 records the trial on release 3.0's placement that chose this stage: the scan shift, the equivalence of the placed netlist, sign-off's early run and its logic checks all passed with the spares in.
+
+The spares count in the start utilization whichever stage inserts them: release 3.0's start cells are 52.05% of the free area, and with the spares 52.31%, 0.19% (42.6 µm²) below the layout check's bound of 52.5%, where the plan asks for at least 0.1% (design review, SP-3).
+
+The shortest reset
+~~~~~~~~~~~~~~~~~~
+
+A reset that spans fewer than two rising edges of its clock leaves the ports' ready and valid flops uncleared when the raw-reset gate opens, since the registered tree clears them only at the second edge. An asynchronously cleared term at each port would not close the gap, because its clear-to-output arc at SS (66 to 91 ps) is longer than the flop's minimum pulse width (design review, SP-1). The interface description therefore states each domain's shortest reset as a requirement on the driver: two rising edges of ``axi_clk`` for ``axi_rst_n`` and of ``core_clk`` for ``core_rst_n``, the depth of each domain's reset path to its port registers. ``tests/unit/resets`` tests exactly that width at every phase that it offers and reports shorter resets apart, as outside the specification.
+
+The clock tree's own nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock slew target, 60 ps at TT, held in release 3.0 at every register, memory gate and memory clock pin, but not on the tree's own nets. The tree builder aims its slew at the register pins alone, and left nets with up to 354 µm of wire between two of its cells, with 108.2 ps of slew at TT at a tree buffer's input and 84.3 ps at a memory branch's tap. No cell of the tree now stands more than 80 µm (``CTS_BUF_DISTANCE``) from the cell that drives it, and the memory branches' repeaters stand at most 80 µm apart (``MEMORY_BRANCH_SPAN``), where a 129 µm branch wire had given 63 ps. The clock report now judges every pin of the clock network at TT, by class: tree nets, taps, memory gates, memories and registers.
+
+Figures of revision 4.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rec4`` signed off the one layout in both configurations (runs/018). Worst setup slack at SS in ``func`` (``make setup-groups``), 900 MHz and 1 GHz: register to register +144.8 and +33.8 ps (``u_solver.pick[6][1]`` to ``u_loop_mul.g_mac[6].u_mac.stage_sum[11]``), memory inputs +427.9 and +316.9 ps, memory outputs +458.3 and +347.3 ps, AXI inputs +819.6 and +597.6 ps, AXI outputs +947.0 and +725.0 ps, ``m_axis_res_tready`` +164.3 and +53.3 ps, result outputs +259.7 and +148.7 ps, and the raw resets +31.5 ps in both, the worst overall. Hold is +5.6 ps at FF in both (a bank 2 address register to its memory).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew, every sink
+     - Skew, registers alone
+     - Memory lead, bank 3 apart
+     - Memory lead, bank 3
+     - Worst clock net slew
+   * - SS
+     - 290.1 ps
+     - 40.2 ps
+     - 33.7 ps
+     - -0.5 to 27.8 ps
+     - 11.6 to 12.8 ps
+     - 57.1 ps
+   * - TT
+     - 220.4 ps
+     - 34.7 ps
+     - 24.8 ps
+     - 4.3 to 24.1 ps
+     - 12.7 to 12.9 ps
+     - 41.6 ps
+   * - FF
+     - 182.5 ps
+     - 32.2 ps
+     - 23.0 ps
+     - 6.0 to 20.3 ps
+     - 12.3 to 12.4 ps
+     - 38.7 ps
+
+Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 1 GHz (release 3.0: 118.09 and 119.91 mW): the standard cells take 16.78 and 18.56 mW, the memory branch buffers 0.25 and 0.28 mW, the spares under 0.005 mW, and the memories and the PHY with their stated power 101.13 and 101.16 mW (``scripts/power_groups.py``). The SLVT share is 12.1%, 362 hold buffers stand (142 at memory inputs), and global routing ends with 143 tracks of overflow, which detailed routing clears.

@@ -195,3 +195,30 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 100 tracks on 100 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,695
+   * - `017 <017-spare-trial.rst>`_ trial
+     - 9331c4f layout, f434810
+     - spares on release 3.0's placement: layout check, scan shift, equivalence, early and logic sign-off checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `018 <018-revision-4.0.rst>`_ r4a to r4d
+     - f434810 to c9bdd96
+     - spares, tree distance 80 µm, synchronizers beside their ports, memory lead 16 ps (``--only parasitics,slack,electrical,clocks``)
+     - +25.9 to +32.0 (1 GHz)
+     - 0
+     - +5.6 to +5.7
+     - 65 to 143 tracks (global route)
+     -
+     -
+   * - `018 <018-revision-4.0.rst>`_ rec4
+     - 49a9345
+     - whole sign-off of both grades with ``--record``, every own check passed
+     - +31.5 (both grades)
+     - 0
+     - +5.6 (both grades)
+     - 143 tracks on 143 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,654

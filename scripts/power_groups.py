@@ -3,8 +3,8 @@
 
 Usage: power_groups.py INSTANCES_TSV LIMITS_TOML
 
-Groups: the memories' clock gates and branch buffers, fill, taps and decaps,
-the other standard cells, each memory size and the PHY. The stated power of [power] macro_mw in
+Groups: the memories' clock gates and branch buffers, the spare cells (named
+spare_), fill, taps and decaps, the other standard cells, each memory size and the PHY. The stated power of [power] macro_mw in
 the limits is added to each instance of a listed cell, as sign-off adds it.
 Prints one row a group in mW and fails on a line it cannot read or a table
 with no memory.
@@ -21,6 +21,8 @@ def group_of(instance, cell):
         return "memory clock gates"
     if instance.startswith("memory_clock_buffer_"):
         return "memory branch buffers"
+    if instance.startswith("spare_"):
+        return "spare cells"
     if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
         return "fill, taps and decaps"
     return "standard cells"
@@ -49,7 +51,7 @@ def main():
             row[4] += stated.get(cell, 0.0)
     if not any(name.startswith("fakeram") for name in groups):
         sys.exit(f"{sys.argv[1]}: no memory in the table")
-    order = ["standard cells", "fill, taps and decaps", "memory clock gates", "memory branch buffers"]
+    order = ["standard cells", "spare cells", "fill, taps and decaps", "memory clock gates", "memory branch buffers"]
     order += sorted(name for name in groups if name not in order)
     total = [0, 0.0, 0.0, 0.0, 0.0]
     print(f"{'group':24s} {'instances':>9s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'stated':>7s} {'in figure':>9s}")

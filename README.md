@@ -2,55 +2,55 @@
 
 Harissa-BDE is the basis decomposition engine of a photon-counting CT detector processor. For each ray (one pixel in one view, four 16-bit energy-bin counts) it fits two or three basis line integrals by Poisson maximum-likelihood Fisher scoring, three passes per ray from the pixel's previous result, and streams the coefficients and their variances out on AXI4-Stream. One block serves 512 pixels at up to 9 kHz views. It is taken to GDS in ASAP7 at 900 MHz, with a speed grade at 1 GHz on the same layout, as one flat level, `harissa_bde`, with sixteen `fakeram7_256x256` and six `fakeram_256x64` memories and the receive PHY `serdes_rx_phy` as a black box.
 
-![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey and the clock nets in colour](doc/figures/layout.png)
+![Routed design: the calibration field of sixteen memories in four channels above the logic band, the PHY at the south-west corner, the placed logic in grey, the clock nets in colour and a yellow cross at each cluster of spare cells](doc/figures/layout.png)
 
-The picture is the routed design of revision 3.0, closed at 1 GHz, from run `rec3` (runs/015, commit f21d2da): the memories in green, the PHY at the south-west corner, the placed cells in grey and the clock nets alone in the colours of their layers, with the memory branches running up the field's channels (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock`).
+The picture is the routed design of revision 4.0 from run `rec4` (runs/018, commit 49a9345): the memories in green, the PHY at the south-west corner, the placed cells in grey, the clock nets alone in the colours of their layers, and a yellow cross at the first cell of each of the 35 spare clusters, four in each of the field's channels, fifteen over the band and four beside the ports and reset synchronizers (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock PICTURE_MARK_PATTERN='spare_*'`).
 
-Four releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb, signed off by run `rel2` (runs/009), release 1.1 is commit c52a0a5, signed off by run `rel11` (runs/011), and release 2.0, in which every memory is clocked only on its accesses, is commit 396d81a, signed off by run `rel20` (runs/013). This checkout is revision 3.0, which adds the 1 GHz speed grade. It is release 3.0, commit 9331c4f, signed off by run `rel30` (runs/016): on a clean checkout `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations, `harissa_bde` at 900 MHz and `harissa_bde-1g` at 1 GHz, with each record check 17 of 17 matched and every own check passed, and rebuilt the layout of run `rec3` (runs/015) exactly.
+Five releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb (run `rel2`, runs/009), release 1.1 commit c52a0a5 (run `rel11`, runs/011), release 2.0, in which every memory is clocked only on its accesses, commit 396d81a (run `rel20`, runs/013), and release 3.0, which adds the 1 GHz speed grade, commit 9331c4f (run `rel30`, runs/016). This checkout is revision 4.0, a new base layout with spare cells for metal-only fixes. Its record run `rec4` gave SIGNOFF PASS for both configurations, `harissa_bde` at 900 MHz and `harissa_bde-1g` at 1 GHz, with every own check passed (runs/018); its release run is recorded in runs/019.
 
-## Revision 3.0
+## Revision 4.0
 
-Revision 3.0 adds a 1 GHz speed grade (plan, Revision 3.0): `core_clk` at 1.000 ns and `axi_clk` at 2.000 ns, so that a view takes 98.3 µs (10.17 kHz) against 109.2 µs at 900 MHz. The outline, pins, pin order, memories and PHY stay as in release 2.0, so the block drops into the same place in the processor. One layout is closed at 1 GHz and signed off in two configurations: `harissa_bde`, the specification at 900 MHz with its limits and release 2.0's constraints unchanged, and `harissa_bde-1g` (`signoff/harissa_bde_1g.toml`), with its own locked limits, design file (`design_1g.json`) and constraints (`constraints/func_1g.sdc`, `constraints/shift_1g.sdc`). In the 1 GHz constraints the crossing, PHY and link bounds are one core period (1,000 ps) and the scan ports' share in `func` is 250 ps, while the raw resets keep their bound of 1,111 ps, a time that the reset-to-valid gates need beside the 1.0 ns AXI output delay. What changed:
+Revision 4.0 is a new base layout of release 3.0's RTL with spare cells placed in it, so that the next fix of a released layout can be made in the metal layers alone (plan, Revision 4.0). Both grades, the outline, the pins and every target stay as in release 3.0. What changed:
 
-- Release 2.0's layout missed setup at 1 GHz by 48.0 ps on 46 endpoints: 24 of logic depth in the loop pool's first multiply stage and the solver, 15 of port budget at `m_axis_res_tready`, 7 of clock skew, none at a memory or across the field (runs/014, `make setup-causes`). A synthesis at 1.000 ns took the start cells to 52.67%, over the layout check's bound of 52.5%, before any stage. So synthesis keeps the 900 MHz constraints and the flow closes the layout at 1 GHz from placement on by Vt and size. No pipeline stage was added: the Newton loop stays at 41 cycles and a ray leaves every 192.
-- The result stream's and AXI outputs' registers are fixed beside their ports before placement (`flow/port_registers.tcl`). In release 2.0 some result output buffers stood up to 84 µm from their ports, and that wire had lengthened the result outputs' clock-to-output arcs of the timing models (from 328 ps in release 1.1 to 467 ps); no result output now carries more than 0.62 fF of pin capacitance.
-- Each memory branch is repeated at most every 100 µm, the last repeater beside the gates, so the gates' clock pins see 20.8 ps of slew at TT where release 2.0 had up to 166 ps at FF (`flow/memory_lead.tcl`). Every memory leads its input registers, bank 3 included.
-- The link start waits 36 core cycles after the last PHY configuration write instead of 31, which had left the PHY exactly 32.0 ns of settled configuration at 1 GHz (design review, SG-3).
-- New benches on the whole block, each run at both grades with planted faults that fail it: the link start wait (`tests/unit/link_wait`), the port valids through resets (`tests/unit/resets`) and AXI calibration accesses beside pair starts and while the engine runs (`tests/top/cal_access`).
+- 35 clusters of tied-off LVT cells, 568 cells and 58.8 µm², stand on a grid over the band and the field's four channels, so that every register lies within about 30 µm of one, and beside the AXI and result port registers and the two reset synchronizers (`flow/spares.tcl`). A cluster holds inverters, buffers, NAND, NOR, AND, OR, XOR, an AOI, an OAI and two flip-flops; those beside the ports and synchronizers also a flip-flop with an asynchronous clear. Their own stage inserts them after the first placement, fixed and kept from repair, the scan swap and the stitch, and the reset synchronizers are now fixed beside their reset ports. runs/017 records the trial on release 3.0's placement that chose the stage. They count in the start utilization, 52.31% with them and 52.05% without, within the layout check's bound of 52.5%. The integration notes say where they are, what each cluster holds and how a metal-only fix uses them.
+- No cell of the clock tree stands more than 80 µm from the cell that drives it, and the memory branches are repeated every 80 µm, so every clock net is within the 60 ps clock slew target at TT, the tree's own nets and the branch taps included (release 3.0: 108.2 ps on a tree net). The memory lead is aimed at 16 ps, which keeps every memory ahead of its input registers.
+- The interface description states each domain's shortest reset, two rising edges of its own clock, as a requirement on the driver, and what the first access after a reset does; `tests/unit/resets` tests exactly that width at every phase (design review, SP-1).
+- The interface description states the calibration store's order-free rule per pass, and `tests/top/cal_access` meets engine reads with writes that change the line (design review, SP-4).
+- Sign-off's surviving mutant 19 is proved equivalent to the design at `u_prev`'s ports under the sequencer's access rule, and that rule on the whole block, by k-induction (`make mutant-proofs`). Mutant 29 is not equivalent: it leaves a claimed count buffer in the reading state, so a view's release frees the buffer that a frame is filling and the next frame is dropped. `tests/top/buffer_release` catches it (`make buffer-release`); sign-off's own check runs only the locked testbench and still lists it.
+- The clock report judges every pin of the clock network by class, and the layout check and the scan trace count the spares apart.
 
-The figures below are from run `rec3`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit f21d2da, recorded in runs/015 (the own checks ran once on the one layout); the record is commit 9331c4f. The release run `rel30` on a clean checkout of 9331c4f repeated them exactly (runs/016).
+The figures below are from run `rec4`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit 49a9345, recorded in runs/018 (the own checks ran once on the one layout). Release 3.0's figures (run `rec3`, runs/015) stand beside them.
 
-| Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Source |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written | SIGNOFF PASS, 30 checks, record written | `make signoff SIGNOFF_ARGS=--record`, run `rec3` |
-| Ray interval | 192 cycles at most | 192 | 192 | sign-off `bench` |
-| Newton loop | 64 cycles at most | 41 | 41 | sign-off `bench` |
-| Setup, worst overall (both modes, SS, TT, FF, 5% OCV) | 0 ps | +38.0 ps (func SS, `axi_rst_n` to `s_axil_rvalid`, the raw reset's bound of 1,111 ps) | +38.0 ps (the same reset path, whose bound stays 1,111 ps) | sign-off `slack` |
-| Setup, register to register (func SS) | 0 ps | +186.4 ps (`u_bin.derivative_queue[1][1][16]` to `u_loop_mul.g_mac[3].u_mac.stage_sum[30]`) | +75.4 ps (the same path) | `make setup-groups` |
-| Setup at the memories (func SS) | 0 ps | inputs +451.3 ps, outputs +538.8 ps | inputs +340.3 ps, outputs +427.8 ps | `make setup-groups` |
-| Setup at the ports (func SS) | 0 ps | AXI inputs +852.5, AXI outputs +971.2, `m_axis_res_tready` +195.4, result outputs +257.1 ps | AXI inputs +630.5, AXI outputs +749.2, `m_axis_res_tready` +84.4, result outputs +146.1 ps | `make setup-groups` |
-| Hold, both modes, all corners | 0 ps, at least +5 ps at FF | +6.0 ps (FF, shift, `scan_in[11]` to `u_loop_mul.g_mac[0].u_mac.stage_sum[21]`) | +6.0 ps (the same path) | sign-off `slack` |
-| Hold buffers by cause | reported | 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs, 51 on the AXI and core hand-over, 5 at `m_axis_res_tready`, 5 register to register (release 2.0: 299) | the same layout | `make hold-report` on g1i, whose layout `rec3` rebuilt |
-| Slew and capacitance | Liberty's limits | no miss; 239.7 ps worst at SS (limit 320) | no miss; 239.7 ps worst at SS | sign-off `electrical` |
-| Clock insertion and skew, every core-clock sink | 350 ps and 80 ps at each corner | 291.9 and 68.9 ps at SS, 223.6 and 58.3 at TT, 188.3 and 54.2 at FF | the same tree | `make clock-report` |
-| Memory lead at each corner, bank 3 apart | reported | 16.1 to 54.5 ps at SS, 14.5 to 40.8 at TT, 12.5 to 34.5 at FF; bank 3 22.6 to 23.8 ps at every corner (release 2.0: 5.3 ps at FF) | the same tree | `make clock-report` |
-| Clock slew at the memory gates' and memories' clock pins | 60 ps at TT | gates 20.8 ps at TT, 29.2 at SS, 18.2 at FF; memories 25.8 at TT, 40.3 at SS | the same tree | `make clock-report` |
-| Clock slew at register clock pins, port skew | 60 ps; sign-off's port skew | 43.4 ps at TT; 15.8 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` | 43.4 ps at TT; 15.8 ps `core_clk` (limit 50), 0.8 ps `axi_clk` | sign-off `clocks` |
-| SLVT share | 25% of cells at most | 19.3% (16,205 of 84,006), 11.7% in release 2.0 | the same cells | `make check-layout` |
-| Utilization at start | within the layout check's bound, 52.5% | 52.05%, 11,812.5 µm² of start cells against release 2.0's 11,786.7 | the same cells | `make check-layout` |
-| Outline, pins | 1.25:1, frozen; pins and pin order as release 1.0 | 309.474 x 247.590 µm; abstract byte-identical to releases 1.0 and 2.0 | the same | sign-off `goals`, `rebuilt` |
-| Scan chains | 16, balanced within 10% | 16 of 764 to 765 flip-flops, all shifting in the routed netlist | the same | `make check-layout`, `make scan-shift` |
-| No unknown control output or memory clock after reset | none | none in 400 cycles | the same netlist | `make xprop` |
-| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.35% | VDD 2.03%, VSS 1.35% | sign-off `ir` |
-| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | the same layout | sign-off `routing`, `drc`, `lvs` |
-| Global route overflow | none | 100 tracks on 100 edges, cleared by detailed routing (release 2.0: 164) | the same layout | the flow's global route log |
-| Timing models against the flat block | within 2 ps at every port | 0.70, 0.45 and 0.26 ps worst over 224 ports at SS, TT and FF | the same under the 1 GHz constraints | `make check-views` |
-| Timing models against release 2.0's | reported | up to 112.7 ps at SS (the result port, now faster) and 66.5 ps at FF | one set of models | `scripts/model_moves.py` |
-| Hand-off SDC against the signed-off SDC | within 0.1 ps | every port within 0.001 ps, both modes, each corner | every port within 0.001 ps | `make check-handoff-sdc` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.4% of lines, 98.0% of branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) | sign-off `mutants` |
-| Power on the workload (TT) | `power_mw` at most 125 mW | 118.09 mW (release 2.0: 117.78) | 119.91 mW | sign-off `power` |
-| Bench from random starts | passes | 6 seeds, 42 runs passed | 6 seeds, 42 runs passed | `make bench-random` |
+| Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Release 3.0, 900 MHz / 1 GHz | Source |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written | SIGNOFF PASS, 30 checks, record written | the same | `make signoff SIGNOFF_ARGS=--record`, run `rec4` |
+| Ray interval, Newton loop | 192 and 64 cycles at most | 192, 41 | 192, 41 | 192, 41 | sign-off `bench` |
+| Setup, worst overall (both modes, SS, TT, FF, 5% OCV) | 0 ps | +31.5 ps (func SS, `axi_rst_n` to `s_axil_bvalid`, the raw reset's bound of 1,111 ps) | +31.5 ps (the same path and bound) | +38.0 / +38.0 ps | sign-off `slack` |
+| Setup, register to register (func SS) | 0 ps | +144.8 ps (`u_solver.pick[6][1]` to `u_loop_mul.g_mac[6].u_mac.stage_sum[11]`) | +33.8 ps (the same path) | +186.4 / +75.4 ps | `make setup-groups` |
+| Setup at the memories (func SS) | 0 ps | inputs +427.9 ps, outputs +458.3 ps | inputs +316.9 ps, outputs +347.3 ps | +451.3 and +538.8 / +340.3 and +427.8 ps | `make setup-groups` |
+| Setup at the ports (func SS) | 0 ps | AXI inputs +819.6, AXI outputs +947.0, `m_axis_res_tready` +164.3, result outputs +259.7 ps | AXI inputs +597.6, AXI outputs +725.0, `m_axis_res_tready` +53.3, result outputs +148.7 ps | tready +195.4 / +84.4 ps, result outputs +257.1 / +146.1 ps | `make setup-groups` |
+| Hold, both modes, all corners | 0 ps, at least +5 ps at FF | +5.6 ps (FF, `u_cal_bank2.macro_addr[7]` to its memory's `addr_in[7]`) | +5.6 ps (the same path) | +6.0 / +6.0 ps | sign-off `slack` |
+| Hold buffers by cause | reported | 362: 142 at memory inputs, 77 at AXI inputs, 77 on the AXI and core hand-over, 59 on scan hops, 7 at `m_axis_res_tready` | the same layout | 219 (33 at memory inputs) | `make hold-report` on the layout of `rec4` (the same as r4d) |
+| Slew and capacitance | Liberty's limits | no miss; 285.9 ps worst at SS (limit 320) | no miss | no miss | sign-off `electrical` |
+| Clock insertion and skew, every core-clock sink | 350 ps and 80 ps at each corner | 290.1 and 40.2 ps at SS, 220.4 and 34.7 at TT, 182.5 and 32.2 at FF | the same tree | 291.9 and 68.9 ps at SS | `make clock-report` |
+| Clock slew at TT, every clock net | 60 ps | tree nets 41.6 ps, memory branch taps 37.9, memory gates 19.7, memories 25.8, registers 39.5 ps (SS: 57.0, 41.5, 28.7, 40.3, 57.1) | the same tree | tree nets 108.2, taps 84.3 ps | `make clock-report` |
+| Memory lead at each corner, bank 3 apart | reported | 6.0 to 20.3 ps at FF, 4.3 to 24.1 at TT, -0.5 to 27.8 at SS; bank 3 11.6 to 12.9 ps at every corner | the same tree | 12.5 to 34.5 ps at FF | `make clock-report` |
+| Port skew | sign-off's | 11.8 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` | 11.8 ps `core_clk` (limit 50) | 15.8 ps | sign-off `clocks` |
+| SLVT share | 25% of cells at most | 12.1% (10,236 of 84,900, 529 spares among them) | the same cells | 19.3% | `make check-layout` |
+| Utilization at start | within the layout check's bound, 52.5%, 0.1% kept below it | 52.31% with the spares, 52.05% without (11,812.5 µm² of start cells and 58.8 µm² of spares), 0.19% below the bound | the same cells | 52.05% | `make check-layout` |
+| Spare cells | about 30 µm from every register | 35 clusters, 568 cells, 58.8 µm²; farthest register 28.7 µm from a cluster; by type 28.2 (flop) to 29.9 µm (inverter), the asynchronous flop 241.6 µm (four clusters only); the routed spares equal those placed | the same layout | none | `make check-layout` |
+| Outline, pins | 1.25:1, frozen; pins and pin order as release 1.0 | 309.474 x 247.590 µm; abstract byte-identical to releases 1.0, 2.0 and 3.0 | the same | the same | sign-off `goals`, `rebuilt` |
+| Scan chains | 16, balanced within 10% | 16 of 764 to 765 flip-flops, all shifting in the routed netlist, the 74 spare flops outside them | the same | the same chains | `make check-layout`, `make scan-shift` |
+| No unknown control output or memory clock after reset | none | none in 400 cycles | the same netlist | none | `make xprop` |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 1.35% | VDD 2.01%, VSS 1.35% | 2.02 / 2.03%, 1.35% | sign-off `ir` |
+| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | the same layout | the same | sign-off `routing`, `drc`, `lvs` |
+| Global route overflow | none | 143 tracks on 143 edges, cleared by detailed routing | the same layout | 100 tracks | the flow's global route log |
+| Timing models against the flat block | within 2 ps at every port | 0.86, 0.54 and 0.48 ps worst over 224 ports at SS, TT and FF | the same under the 1 GHz constraints | 0.70, 0.45, 0.26 ps | `make check-views` |
+| Timing models against release 3.0's | reported | up to 54.5 ps at SS (`s_axil_rdata[14]` setup), 32.0 at TT, 26.5 at FF | one set of models | | `scripts/model_moves.py` |
+| Hand-off SDC against the signed-off SDC | within 0.1 ps | every port within 0.1 ps, both modes, each corner | the same | the same | `make check-handoff-sdc` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.4%, 98.0% | the same | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (19 proved equivalent by `make mutant-proofs`, 29 caught by `make buffer-release`) | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Power on the workload (TT) | `power_mw` at most 125 mW | 118.18 mW (standard cells 16.78, branch buffers 0.25, spares under 0.005, memories and PHY 101.13) | 120.02 mW | 118.09 / 119.91 mW | sign-off `power`, `scripts/power_groups.py` |
 
 ## Releases
 
@@ -62,8 +62,9 @@ Each release is rebuilt from a clean checkout of its commit, with an empty `buil
 | 1.1 | c52a0a5 | `rel11`, runs/011 | c52a0a5 (both releases, 1 h 43 min) |
 | 2.0 | 396d81a | `rel20`, runs/013 | 396d81a (1 h 37 min) |
 | 3.0 | 9331c4f | `rel30`, runs/016 | 9331c4f (both grades on one layout, 1 h 11 min) |
+| 4.0 | see runs/019 | `rel40`, runs/019 | the commit of release 4.0 (both grades on one layout, with the spare cells) |
 
-On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 3.0 and neither earlier release, since its RTL carries the changes of revisions 2.0 and 3.0.
+On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 4.0 and no earlier release: its RTL is release 3.0's, but its layout has the spare cells and the new clock tree, so release 3.0 is rebuilt from its own commit.
 
 ### Release 1.0
 
@@ -179,6 +180,50 @@ The figures below are from run `rec2`, `make signoff SIGNOFF_ARGS=--record` in t
 
 Release 1.1's ECO row has no counterpart here, since the revision is a new layout and not an ECO. As for the releases, figures resting on the memories' typical-only views are estimates.
 
+### Release 3.0
+
+Revision 3.0 adds a 1 GHz speed grade (plan, Revision 3.0): `core_clk` at 1.000 ns and `axi_clk` at 2.000 ns, so that a view takes 98.3 µs (10.17 kHz) against 109.2 µs at 900 MHz. The outline, pins, pin order, memories and PHY stay as in release 2.0, so the block drops into the same place in the processor. One layout is closed at 1 GHz and signed off in two configurations: `harissa_bde`, the specification at 900 MHz with its limits and release 2.0's constraints unchanged, and `harissa_bde-1g` (`signoff/harissa_bde_1g.toml`), with its own locked limits, design file (`design_1g.json`) and constraints (`constraints/func_1g.sdc`, `constraints/shift_1g.sdc`). In the 1 GHz constraints the crossing, PHY and link bounds are one core period (1,000 ps) and the scan ports' share in `func` is 250 ps, while the raw resets keep their bound of 1,111 ps, a time that the reset-to-valid gates need beside the 1.0 ns AXI output delay. What changed:
+
+- Release 2.0's layout missed setup at 1 GHz by 48.0 ps on 46 endpoints: 24 of logic depth in the loop pool's first multiply stage and the solver, 15 of port budget at `m_axis_res_tready`, 7 of clock skew, none at a memory or across the field (runs/014, `make setup-causes`). A synthesis at 1.000 ns took the start cells to 52.67%, over the layout check's bound of 52.5%, before any stage. So synthesis keeps the 900 MHz constraints and the flow closes the layout at 1 GHz from placement on by Vt and size. No pipeline stage was added: the Newton loop stays at 41 cycles and a ray leaves every 192.
+- The result stream's and AXI outputs' registers are fixed beside their ports before placement (`flow/port_registers.tcl`). In release 2.0 some result output buffers stood up to 84 µm from their ports, and that wire had lengthened the result outputs' clock-to-output arcs of the timing models (from 328 ps in release 1.1 to 467 ps); no result output now carries more than 0.62 fF of pin capacitance.
+- Each memory branch is repeated at most every 100 µm, the last repeater beside the gates, so the gates' clock pins see 20.8 ps of slew at TT where release 2.0 had up to 166 ps at FF (`flow/memory_lead.tcl`). Every memory leads its input registers, bank 3 included.
+- The link start waits 36 core cycles after the last PHY configuration write instead of 31, which had left the PHY exactly 32.0 ns of settled configuration at 1 GHz (design review, SG-3).
+- New benches on the whole block, each run at both grades with planted faults that fail it: the link start wait (`tests/unit/link_wait`), the port valids through resets (`tests/unit/resets`) and AXI calibration accesses beside pair starts and while the engine runs (`tests/top/cal_access`).
+
+Release 3.0 is commit 9331c4f, signed off by run `rel30` (runs/016). The figures below are from run `rec3`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit f21d2da, recorded in runs/015 (the own checks ran once on the one layout); the record is commit 9331c4f. The release run `rel30` on a clean checkout of 9331c4f repeated them exactly (runs/016).
+
+| Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written | SIGNOFF PASS, 30 checks, record written | `make signoff SIGNOFF_ARGS=--record`, run `rec3` |
+| Ray interval | 192 cycles at most | 192 | 192 | sign-off `bench` |
+| Newton loop | 64 cycles at most | 41 | 41 | sign-off `bench` |
+| Setup, worst overall (both modes, SS, TT, FF, 5% OCV) | 0 ps | +38.0 ps (func SS, `axi_rst_n` to `s_axil_rvalid`, the raw reset's bound of 1,111 ps) | +38.0 ps (the same reset path, whose bound stays 1,111 ps) | sign-off `slack` |
+| Setup, register to register (func SS) | 0 ps | +186.4 ps (`u_bin.derivative_queue[1][1][16]` to `u_loop_mul.g_mac[3].u_mac.stage_sum[30]`) | +75.4 ps (the same path) | `make setup-groups` |
+| Setup at the memories (func SS) | 0 ps | inputs +451.3 ps, outputs +538.8 ps | inputs +340.3 ps, outputs +427.8 ps | `make setup-groups` |
+| Setup at the ports (func SS) | 0 ps | AXI inputs +852.5, AXI outputs +971.2, `m_axis_res_tready` +195.4, result outputs +257.1 ps | AXI inputs +630.5, AXI outputs +749.2, `m_axis_res_tready` +84.4, result outputs +146.1 ps | `make setup-groups` |
+| Hold, both modes, all corners | 0 ps, at least +5 ps at FF | +6.0 ps (FF, shift, `scan_in[11]` to `u_loop_mul.g_mac[0].u_mac.stage_sum[21]`) | +6.0 ps (the same path) | sign-off `slack` |
+| Hold buffers by cause | reported | 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs, 51 on the AXI and core hand-over, 5 at `m_axis_res_tready`, 5 register to register (release 2.0: 299) | the same layout | `make hold-report` on g1i, whose layout `rec3` rebuilt |
+| Slew and capacitance | Liberty's limits | no miss; 239.7 ps worst at SS (limit 320) | no miss; 239.7 ps worst at SS | sign-off `electrical` |
+| Clock insertion and skew, every core-clock sink | 350 ps and 80 ps at each corner | 291.9 and 68.9 ps at SS, 223.6 and 58.3 at TT, 188.3 and 54.2 at FF | the same tree | `make clock-report` |
+| Memory lead at each corner, bank 3 apart | reported | 16.1 to 54.5 ps at SS, 14.5 to 40.8 at TT, 12.5 to 34.5 at FF; bank 3 22.6 to 23.8 ps at every corner (release 2.0: 5.3 ps at FF) | the same tree | `make clock-report` |
+| Clock slew at the memory gates' and memories' clock pins | 60 ps at TT | gates 20.8 ps at TT, 29.2 at SS, 18.2 at FF; memories 25.8 at TT, 40.3 at SS | the same tree | `make clock-report` |
+| Clock slew at register clock pins, port skew | 60 ps; sign-off's port skew | 43.4 ps at TT; 15.8 ps `core_clk` (limit 55.6), 0.8 ps `axi_clk` | 43.4 ps at TT; 15.8 ps `core_clk` (limit 50), 0.8 ps `axi_clk` | sign-off `clocks` |
+| SLVT share | 25% of cells at most | 19.3% (16,205 of 84,006), 11.7% in release 2.0 | the same cells | `make check-layout` |
+| Utilization at start | within the layout check's bound, 52.5% | 52.05%, 11,812.5 µm² of start cells against release 2.0's 11,786.7 | the same cells | `make check-layout` |
+| Outline, pins | 1.25:1, frozen; pins and pin order as release 1.0 | 309.474 x 247.590 µm; abstract byte-identical to releases 1.0 and 2.0 | the same | sign-off `goals`, `rebuilt` |
+| Scan chains | 16, balanced within 10% | 16 of 764 to 765 flip-flops, all shifting in the routed netlist | the same | `make check-layout`, `make scan-shift` |
+| No unknown control output or memory clock after reset | none | none in 400 cycles | the same netlist | `make xprop` |
+| Static IR drop | 3% per rail | VDD 2.02%, VSS 1.35% | VDD 2.03%, VSS 1.35% | sign-off `ir` |
+| Router and DRC | clean | 0 routing faults; sign-off DRC and LVS passed | the same layout | sign-off `routing`, `drc`, `lvs` |
+| Global route overflow | none | 100 tracks on 100 edges, cleared by detailed routing (release 2.0: 164) | the same layout | the flow's global route log |
+| Timing models against the flat block | within 2 ps at every port | 0.70, 0.45 and 0.26 ps worst over 224 ports at SS, TT and FF | the same under the 1 GHz constraints | `make check-views` |
+| Timing models against release 2.0's | reported | up to 112.7 ps at SS (the result port, now faster) and 66.5 ps at FF | one set of models | `scripts/model_moves.py` |
+| Hand-off SDC against the signed-off SDC | within 0.1 ps | every port within 0.001 ps, both modes, each corner | every port within 0.001 ps | `make check-handoff-sdc` |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.0% of branches | 99.4% of lines, 98.0% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) | sign-off `mutants` |
+| Power on the workload (TT) | `power_mw` at most 125 mW | 118.09 mW (release 2.0: 117.78) | 119.91 mW | sign-off `power` |
+| Bench from random starts | passes | 6 seeds, 42 runs passed | 6 seeds, 42 runs passed | `make bench-random` |
+
 ## Layout of the repository
 
 - `rtl/`: the SystemVerilog, one module per file, with release 1.1's `RAY_FLAGS` and the memory clock gates; `design.json` lists it with the 900 MHz periods and `design_1g.json` with the 1 GHz ones.
@@ -194,13 +239,13 @@ Release 1.1's ECO row has no counterpart here, since the revision is a new layou
 
 ## Running
 
-The tools must be installed as on the chip machine: the four tools named in `tools/README.rst`, OpenROAD, OpenSTA, Yosys, Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`, which the project needs and does not contain.
+The tools must be installed as on the chip machine: the four tools named in `tools/README.rst`, OpenROAD, OpenSTA, Yosys, SymbiYosys with Yices, Verilator, KLayout, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`, which the project needs and does not contain.
 
 The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; `signoff run signoff/harissa_bde_1g.toml --only lock,design,bench`, the bench at 1 GHz (`make function-1g`); synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make equivalence`); and `signoff run --early` on the placed design (`make early`). On the releases' commits it took 13 to 15 minutes.
+It runs, in order: `signoff run signoff/harissa_bde.toml --only lock,design,bench,coverage,mutants,faults`; `signoff run signoff/harissa_bde_1g.toml --only lock,design,bench`, the bench at 1 GHz (`make function-1g`); the proof of sign-off's surviving mutant 19 (`make mutant-proofs`) and the bench that kills mutant 29 (`make buffer-release`); synthesis and the flow through placement (`make place`); the flow checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, in both modes (`make check-flow`, and `make check-flow-fails` to see them fail on a planted bad constraint); the layout check against the floorplan and scan targets (`make check-layout`, and `make check-layout-fails`, which plants one fault for each of its judges); equivalence of the placed, scan-stitched netlist with the RTL (`make equivalence`); and `signoff run --early` on the placed design (`make early`). On the releases' commits it took 13 to 15 minutes.
 
 The whole flow, the hand-off views and the sign-off, which CI does not run:
 
@@ -212,9 +257,9 @@ Own checks, for what the sign-off command does not measure, each with a target t
 
 | Check | Target | Planted fault |
 |---|---|---|
-| Utilization, aspect, keep-out (cells and supply shapes), PHY supply isolation and its port wires, macro orientation, pin sides, routing layers, scan chains and their balance, scan enable tree with the 22 memory clock gates, SLVT share | `make check-layout` (`CHECK_DEF=` a routed DEF) | `make check-layout-fails`: one fault a judge |
-| Clock insertion and skew over every core-clock sink at each corner, the registers alone, the memory clock pins apart with their leads (bank 3 apart) and their slew (227 ps, memory view), the memory gates' clock pins and branch buffers' slew at each corner, the memory inputs' setup slack at SS, port registers, clock slew | `make clock-report CLOCK_DEF=...` | `make clock-report-fails`: a 10 ps skew limit |
-| Scan shift through every chain of the routed netlist | `make scan-shift` | `make scan-shift-fails`: one scan input cut |
+| Utilization at the start with and without the spare cells and its margin below the bound, aspect, keep-out (cells and supply shapes), PHY supply isolation and its port wires, macro orientation, pin sides, routing layers, scan chains and their balance with no spare on them, scan enable tree with the 22 memory clock gates, SLVT share; the spares by type and cluster, their ties, their places against the placed design and their reach from every register | `make check-layout` (`CHECK_DEF=` a routed DEF, against `CHECK_SPARES_DEF`, the placed one) | `make check-layout-fails`: one fault a judge, a spare removed and a spare's input on a scan net |
+| Clock insertion and skew over every core-clock sink at each corner, the registers alone, the memory clock pins apart with their leads (bank 3 apart), the memory inputs' setup slack at SS, port registers; the slew of every pin of the clock network by class (tree nets, memory branch taps, memory gates, memories, registers) at TT against 60 ps and listed at SS and FF, the memories against their view's 227 ps, each clock net over the target named; no spare flop on a clock | `make clock-report CLOCK_DEF=...` | `make clock-report-fails`: a 10 ps skew limit, and port registers taken for spares; `make clock-report-slew-fails`: the kit's weakest buffer at the tree's root |
+| Scan shift through every chain of the routed netlist, with the spare flops counted apart | `make scan-shift` | `make scan-shift-fails`: one scan input cut, and a spare flop on a chain |
 | No unknown control output after reset, and no memory clock pin unknown or rising with an unknown request, four-state | `make xprop NETLIST=...` | `make xprop-fails`: an unknown at the result valid register, and an unknown request at one memory |
 | Unconstrained endpoints and constraints that match nothing, both modes | `make check-flow` | `make check-flow-fails` |
 | Every port's setup and hold slack of each corner's timing model in a test top against the flat routed block, within 2 ps, under each grade's constraints | `make check-views` | `make check-views-fails`: one arc 3 ps slower |
@@ -222,8 +267,10 @@ Own checks, for what the sign-off command does not measure, each with a target t
 | Every hold buffer sorted by the pins it feeds and what launches them | `make hold-report` | `make hold-report-fails`: a clock buffer named as a hold buffer |
 | Each memory clocked on its accesses alone in functional mode and on every edge in shift mode, both wrappers | `make unit` (`tests/unit/memgate`) | `tests/unit/memgate/run.sh faults`: enable tied high, enable from `we`, test enable tied low or high, the gate bypassed, the test enable ORed with the clock after the gate, each in both wrappers and both simulators |
 | The link start held at least 32 ns after the last PHY configuration write at the PHY's pins, at 1.000 and 1.111 ns | `make unit` (`tests/unit/link_wait`) | `make unit-faults`: a settle count of 30, a count not restarted, a start not held |
-| AXI valids low through every AXI reset and the stream's `tvalid` through every core reset, at both grades | `make unit` (`tests/unit/resets`) | `make unit-faults`: each valid ungated or gated by the synchronized reset |
-| AXI calibration writes and reads beside pair starts and ends and while the engine runs, against a reference store and the model, at both grades | `make cal-access` | `make cal-access-fails`: read capture a cycle early or late, the engine's line read a cycle early, the write-back a cycle late, the AXI line read a cycle early |
+| AXI valids low through every AXI reset and the stream's `tvalid` through every core reset; resets of exactly two rising edges at every phase, each domain alone, in mid-traffic, with an access in the first cycle after; shorter resets reported apart as outside the specification; both grades, both simulators | `make unit` (`tests/unit/resets`) | `make unit-faults`: each valid ungated or gated by the synchronized reset, and a port register one stage deeper on its reset tree (three faults) |
+| AXI calibration writes and reads beside pair starts and ends and while the engine runs, against a reference store and the model; writes that change a line while a ray that reads it is in flight, against the model's result with the new line from pass 1, 2 or 3 or never, and directed writes between pass 1 and pass 2 that must give new from pass 2; at both grades | `make cal-access` | `make cal-access-fails`: read capture a cycle early or late, the engine's line read a cycle early, the write-back a cycle late, the AXI line read a cycle early, a write-back that mixes a line within a pass, byte strobes ignored |
+| A count buffer released at a view's end while the next frame fills the other one, then a third frame: no frame dropped and every view run, at both grades and both simulators | `make buffer-release` | `make buffer-release-fails`: sign-off's mutant 29 |
+| Sign-off's surviving mutant 19 equal to the design at `u_prev`'s ports under the sequencer's access rule, and that rule on the whole block, by k-induction | `make mutant-proofs` | `make mutant-proofs-fails`: four planted faults, each of which must not prove |
 
 Flat timing across a hierarchy does not apply: the block is one level, with the PHY and the memories as black boxes timed by their Liberty views.
 
@@ -247,19 +294,23 @@ Revision 3.0 adds the 1 GHz speed grade on one layout: run `rec3` gave SIGNOFF P
 
 Closed in revision 3.0: the result port's longer clock-to-output arcs of release 2.0 are traced to output buffers up to 84 µm from their ports and fixed by placing the port registers beside the ports; the memory branches are repeated, so the gates' clock pins see 18 to 29 ps of slew instead of up to 166 ps; bank 3 leads its input registers by 23.6 ps at FF instead of 5.3; global route overflow fell from 164 to 100 tracks; `make bench-random` ran on the revision in both grades.
 
+Revision 4.0 adds spare cells for metal-only fixes on a new base layout: run `rec4` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/018). The test command passed on a clean clone of c9bdd96, whose code the record commit keeps, in 19 min 25 s, run beside the record run. Release 4.0's run is recorded in runs/019. `signoff/pending` is empty, and it held no tool row to try again.
+
+Closed in revision 4.0: the shortest reset is specified, two rising edges of each domain's clock, and tested at exactly that width (the resets bench's former `MISS` is now reported as outside the specification); every clock net, tree nets and taps included, is within 60 ps at TT; the calibration store's order-free rule is stated per pass and tested with writes that change a line under a ray in flight; mutant 19 is proved equivalent and mutant 29 has a test that catches it; `tools/sim/bench.sh` runs the design file's own period exactly.
+
 Open items. None of them concerns sign-off.
 
-- Resets shorter than two rising edges of their clock (tests/unit/resets, listed `MISS`): the outputs stay low while such a reset lasts, but the registers behind the gates clear only at the second edge, so a held response can reappear after the reset, a read in the first cycle after it can be lost, and a stale `tvalid` can follow a core reset. No document gives a shortest reset; the interface description should state two rising edges of the domain's clock, or the RTL should change. Nothing was changed for it.
-- The calibration path's margins are those of release 2.0 and thin (tests/top/cal_access): at a pair that starts from an idle sequencer, the read-modify-write's write-back comes one cycle before the engine's first line read, and at a pair's end a channel 3 access may reload the line at the same edge at which the engine's last select reads it. Both are correct, and any later change that reads the AXI line earlier or selects later breaks them; the bench's planted faults show it. The interface description gives no order for a write that changes a word the engine is about to read ("order free"), so the bench checks that case only with writes that keep the value.
+- Spare cells. A metal-only fix has not been made on this layout, so the way the integration notes describe has not been run; the layout check's spare judges would report the spares that such a fix uses, which its configuration must then name, and no target does that yet. The spare flops are on no scan chain, so a flop that a fix builds from one is not scanned. Only the four clusters beside the ports and the reset synchronizers hold a flop with an asynchronous clear. The farthest register lies 28.7 µm from a cluster, judged at 1.2 times the 30 µm reach.
+- Resets shorter than two rising edges of their clock are outside the specification, and `tests/unit/resets` reports what they do on lines of their own: a held response or stream beat can show again after such a reset, and after one that spans no edge an AXI access in the first cycles can be lost. The bench is zero-delay RTL, so it does not cover the reset's setup before the first edge, nor the race at the release between a raw-reset gate opening and its port flop clearing.
+- The calibration path's margins are those of release 2.0 and thin (tests/top/cal_access): at a pair that starts from an idle sequencer, the read-modify-write's write-back comes one cycle before the engine's first line read, and at a pair's end a channel 3 access may reload the line at the same edge at which the engine's last select reads it. Both are correct, and any later change that reads the AXI line earlier or selects later breaks them; the bench's planted faults show it. The interface description now gives the order-free rule per pass, and the bench checks writes that change a line under a ray in flight against each pass boundary; the rule that several writes to one line may be seen in part, in write order, is stated but not tested, and the bench's check of its own write planning (`in-flight plan`) has no planted fault.
 - The link start's wait is released one cycle after its count ends: 36 cycles give 37.0 ns at the PHY's pins at 1 GHz. Release 2.0's 31 cycles gave 32.0 ns, not the 31 ns that the design review assumed.
-- `tools/sim/bench.sh`, which `make bench-random` uses, lists the cell models ahead of the locked testbench, which has no timescale of its own, so the simulator rounds a period of 1.111 ns to 1.12 ns (Verilator to 1.112 ns); 1.000 ns is exact. Sign-off's own bench runs at 1.112 ns, as its power check notes. Not changed.
-- The tap buffers of the memory branches sit on tree nets and see those nets' slew, up to 84.3 ps at TT at the far end of one; the tree's own buffers on the same nets see the same. Every clock pin of a register, a memory gate and a memory is within 60 ps at TT.
-- The memory lead is set at FF on estimated wires and comes out 9 to 25 ps longer routed; at SS it reaches 54.5 ps and costs the memory input paths that much, which keep at least 340 ps of setup slack at 1 GHz.
+- Until revision 4.0, `tools/sim/bench.sh` ran a period of 1.111 ns as 1.12 ns (1.112 ns in Verilator), and `make bench-random` on `design_1g.json` ran at that period too, not at 1 GHz; the runs of revision 3.0 reported for the 1 GHz grade were therefore at 1.12 ns. It now runs the design file's own period, which a probe prints (`core_clk period measured 1.111000 ns over 1000 cycles`).
+- The memory lead is set at FF on estimated wires. In revision 3.0 it came out 9 to 25 ps longer routed; with revision 4.0's tree it came out up to 5 ps shorter, so the aim was raised from 12 to 16 ps, which gives 6.0 to 20.3 ps routed at FF (runs/018). 142 of the 362 hold buffers still stand at memory inputs, against 33 of 219 in release 3.0.
 - The memory clock gate unit bench has a listed miss. A `scan_en` pulse, high or low, across exactly one rising edge and no falling edge makes the wrappers' own assertions fire although the macro gets the right edges, since the assertions see the test enable only at falling edges of the clock and miss a pulse between two of them. `tests/unit/memgate/run.sh` runs that case apart and reports it on a `MISS` line, and fails only when something else fails in it. No change was made for it.
-- In releases 1.0 and 1.1, global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007. Revision 2.0 ends global routing with 164 tracks on 164 edges, at the same previous-result memories (tightest gcell at x = 227 µm, y = 43 µm), which detailed routing clears; no fourth attempt was made, since it shows no new cause (runs/012). Revision 3.0 ends it with 100 tracks on 100 edges (runs/015).
-- Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010). Revision 2.0 runs rounds on sign-off's extraction after the flow's own, aimed at 6 ps, and sign-off reads +6.2 ps at FF (runs/012), and +6.0 ps in revision 3.0 (runs/015).
-- In releases 1.0 and 1.1 two mutants survive (sign-off's survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`); the check passes at 28 of 30. The first only adds writes during a prefetch read, each of the last result to the very word being read in that cycle, which the memory returns with its old contents; the same pair's result rewrites that word before any later read, so no port can show it (a scratch copy that compared every read of that memory with a shadow found no difference in 1,828 extra writes over the seven bench runs). The second leaves a buffer that a frame claims in the free state instead of the filling state. No port is thought to show it, by an argument that no committed proof or check backs: the filling state is read only through the test for a free buffer, which matters only when a start of frame looks for a buffer, and that happens only while no frame is being filled; a buffer is in the filling state exactly while a frame fills it, because the claim starts the fill in the same cycle and every end of the fill (buffer full, lock loss, receiver closed) writes the buffer's next state in that cycle whatever its current one. Sign-off's own time-limited proof of this mutant ends undecided. Neither mutant has a test that catches it. Revision 2.0's mutants give the same two survivors, 28 of 30 and 20 of 20, and so do revision 3.0's in both grades.
-- In releases 1.0 and 1.1, hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Revision 2.0 orders the chains by clock leaf after the tree and clocks the memories ahead of their input registers: 74 hold buffers at memory inputs, 53 on scan hops, 67 at AXI inputs and 72 on the AXI-to-core hand-over, 299 in all (runs/012). Revision 3.0 has 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs and 51 on the hand-over (runs/015). A functional exception on the scan inputs was proposed and not made (runs/007).
+- In releases 1.0 and 1.1, global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts: regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), fewer hold buffers (kept, to 94). See runs/006 and runs/007. Revision 2.0 ends global routing with 164 tracks on 164 edges, at the same previous-result memories (tightest gcell at x = 227 µm, y = 43 µm), which detailed routing clears; no fourth attempt was made, since it shows no new cause (runs/012). Revision 3.0 ends it with 100 tracks on 100 edges (runs/015), and revision 4.0 with 143 on 143 (runs/018).
+- Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007); a 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010). Revision 2.0 runs rounds on sign-off's extraction after the flow's own, aimed at 6 ps, and sign-off reads +6.2 ps at FF (runs/012), +6.0 ps in revision 3.0 (runs/015) and +5.6 ps in revision 4.0 (runs/018).
+- Sign-off's mutant check keeps two survivors, 28 of 30 and 20 of 20, in every release: survivor 19, `u_prev.macro_we[0]` stuck at 1, and survivor 29, a constant bit inverted in `u_count.buffer_state`. Mutant 19 is proved equivalent at `u_prev`'s ports under the sequencer's access rule (no read beside a write, and a word that was read is written before it is read again), and that rule is proved on the whole block, by k-induction in SymbiYosys, with the memories modelled as returning the old word when it is written in the same cycle (`make mutant-proofs`); the equivalence checker compares memories at their pins, where the mutant does write, and cannot take it. Mutant 29 is not equivalent, contrary to the argument that releases 1.0 to 3.0 gave here, which was about another change: it puts a claimed buffer in the reading state instead of filling, so a view's release frees the buffer that a frame is filling and the next frame is dropped. `make buffer-release` catches it in both simulators at both grades. Sign-off's check runs only the locked testbench, whose runs never send a third frame across such a release, so it still lists the mutant.
+- In releases 1.0 and 1.1, hold buffers stand that have a cause other than the memories' hold requirement: scan hops between flip-flops on different clock leaves (212), the AXI input ports' budget (137) and the hand-over between the AXI and core trees (86). Revision 2.0 orders the chains by clock leaf after the tree and clocks the memories ahead of their input registers: 74 hold buffers at memory inputs, 53 on scan hops, 67 at AXI inputs and 72 on the AXI-to-core hand-over, 299 in all (runs/012). Revision 3.0 has 219: 33 at memory inputs, 50 on scan hops, 75 at AXI inputs and 51 on the hand-over (runs/015). Revision 4.0 has 362: 142 at memory inputs, 59 on scan hops, 77 at AXI inputs, 77 on the hand-over in both directions and 7 at `m_axis_res_tready` (runs/018). A functional exception on the scan inputs was proposed and not made (runs/007).
 - The clock tree is the tree builder's, not the plan's earlier own trunk; the plan derives why it meets both targets without one. In revision 2.0 the memory branches are tapped from that tree.
 - Equivalence runs with the control rule off, so glitches and crossings are left to the crossing check and the bench.
 - Release 1.1's cones are found by simulating both netlists on 32,768 patterns and matching nets by value and support (plan, ECO: RAY_FLAGS), so the match itself is no proof; sign-off's equivalence check of the ECO's routed netlist against the patched copy's netlist is. Synthesis restructured the whole read multiplexer of the AXI slave once a word joined the map, so the ECO replaced it (1,307 cells in, 1,084 out) where a hand-made ECO would have kept it and added one leg; that smaller change was not tried.
