@@ -458,7 +458,7 @@ A top that timed release 2.0's models must time again with release 3.0's. At 1 G
 Release 4.0
 -----------
 
-Release 4.0 is a new base layout of release 3.0's RTL with spare cells placed in it, so that a later fix of the released layout can be made in the metal layers alone (plan, Revision 4.0). Both grades, the constraints, the register map and every port behave as in release 3.0.
+Release 4.0, commit 0940ec4 (run ``rel40``), is a new base layout of release 3.0's RTL with spare cells placed in it, so that a later fix of the released layout can be made in the metal layers alone (plan, Revision 4.0). Both grades, the constraints, the register map and every port behave as in release 3.0.
 
 Spare cells
 ~~~~~~~~~~~

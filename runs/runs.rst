@@ -222,3 +222,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 143 tracks on 143 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,654
+   * - `019 <019-release-4.0.rst>`_ rel40
+     - 0940ec4 (release 4.0)
+     - clean build, views, whole sign-off of both grades with the release bars (PASS, record 17 of 17 in each), every own check passed
+     - +31.5 (both grades)
+     - 0
+     - +5.6 (both grades)
+     - 143 tracks on 143 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,654

@@ -6,7 +6,7 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 The picture is the routed design of revision 4.0 from run `rec4` (runs/018, commit 49a9345): the memories in green, the PHY at the south-west corner, the placed cells in grey, the clock nets alone in the colours of their layers, and a yellow cross at the first cell of each of the 35 spare clusters, four in each of the field's channels, fifteen over the band and four beside the ports and reset synchronizers (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock PICTURE_MARK_PATTERN='spare_*'`).
 
-Five releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb (run `rel2`, runs/009), release 1.1 commit c52a0a5 (run `rel11`, runs/011), release 2.0, in which every memory is clocked only on its accesses, commit 396d81a (run `rel20`, runs/013), and release 3.0, which adds the 1 GHz speed grade, commit 9331c4f (run `rel30`, runs/016). This checkout is revision 4.0, a new base layout with spare cells for metal-only fixes. Its record run `rec4` gave SIGNOFF PASS for both configurations, `harissa_bde` at 900 MHz and `harissa_bde-1g` at 1 GHz, with every own check passed (runs/018); its release run is recorded in runs/019.
+Five releases are signed off, and each is rebuilt from its own commit (see Releases): release 1.0 is commit b8359fb (run `rel2`, runs/009), release 1.1 commit c52a0a5 (run `rel11`, runs/011), release 2.0, in which every memory is clocked only on its accesses, commit 396d81a (run `rel20`, runs/013), and release 3.0, which adds the 1 GHz speed grade, commit 9331c4f (run `rel30`, runs/016). This checkout is revision 4.0, a new base layout with spare cells for metal-only fixes. It is release 4.0, commit 0940ec4, signed off by run `rel40` (runs/019): on a clean checkout `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations, `harissa_bde` at 900 MHz and `harissa_bde-1g` at 1 GHz, with each record check 17 of 17 matched and every own check passed, and rebuilt the layout of run `rec4` (runs/018) exactly.
 
 ## Revision 4.0
 
@@ -19,7 +19,7 @@ Revision 4.0 is a new base layout of release 3.0's RTL with spare cells placed i
 - Sign-off's surviving mutant 19 is proved equivalent to the design at `u_prev`'s ports under the sequencer's access rule, and that rule on the whole block, by k-induction (`make mutant-proofs`). Mutant 29 is not equivalent: it leaves a claimed count buffer in the reading state, so a view's release frees the buffer that a frame is filling and the next frame is dropped. `tests/top/buffer_release` catches it (`make buffer-release`); sign-off's own check runs only the locked testbench and still lists it.
 - The clock report judges every pin of the clock network by class, and the layout check and the scan trace count the spares apart.
 
-The figures below are from run `rec4`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit 49a9345, recorded in runs/018 (the own checks ran once on the one layout). Release 3.0's figures (run `rec3`, runs/015) stand beside them.
+The figures below are from run `rec4`, `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit 49a9345, recorded in runs/018 (the own checks ran once on the one layout); the record is commit 0940ec4. The release run `rel40` on a clean checkout of 0940ec4 repeated them exactly (runs/019). Release 3.0's figures (run `rec3`, runs/015) stand beside them.
 
 | Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Release 3.0, 900 MHz / 1 GHz | Source |
 |---|---|---|---|---|---|
@@ -62,7 +62,7 @@ Each release is rebuilt from a clean checkout of its commit, with an empty `buil
 | 1.1 | c52a0a5 | `rel11`, runs/011 | c52a0a5 (both releases, 1 h 43 min) |
 | 2.0 | 396d81a | `rel20`, runs/013 | 396d81a (1 h 37 min) |
 | 3.0 | 9331c4f | `rel30`, runs/016 | 9331c4f (both grades on one layout, 1 h 11 min) |
-| 4.0 | see runs/019 | `rel40`, runs/019 | the commit of release 4.0 (both grades on one layout, with the spare cells) |
+| 4.0 | 0940ec4 | `rel40`, runs/019 | 0940ec4 (both grades on one layout, with the spare cells, 1 h 13 min) |
 
 On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 4.0 and no earlier release: its RTL is release 3.0's, but its layout has the spare cells and the new clock tree, so release 3.0 is rebuilt from its own commit.
 
@@ -251,7 +251,7 @@ The whole flow, the hand-off views and the sign-off, which CI does not run:
 
     make signoff
 
-It builds the block from synthesis through the routed, filled GDS with its ECO rounds (`make gds`) and the hand-off views of both grades (`make views`), and runs `signoff run signoff/harissa_bde.toml` in full with `-j 10`. Then it runs the own checks on the routed layout: the clock report, the layout check, the scan shift and four-state reset simulations, and the timing model check and the hand-off SDC check of both grades (`make check-views`, `make check-handoff-sdc`). Last it runs `signoff run signoff/harissa_bde_1g.toml` in full on the same layout. It signs off both configurations of the one layout, and the releases are rebuilt from their own commits (see Releases). `SIGNOFF_ARGS=--record` or `--release` is passed on to the sign-off run. Every step runs even when one before it fails, and the target fails unless sign-off gives SIGNOFF PASS and every own check passes. For revision 3.0 the flow to GDS took about 12 minutes on the default 4 threads, the views 10 with six at a time, each sign-off run 22 on ten jobs and the own checks 16 (`rec3`).
+It builds the block from synthesis through the routed, filled GDS with its ECO rounds (`make gds`) and the hand-off views of both grades (`make views`), and runs `signoff run signoff/harissa_bde.toml` in full with `-j 10`. Then it runs the own checks on the routed layout: the clock report, the layout check, the scan shift and four-state reset simulations, and the timing model check and the hand-off SDC check of both grades (`make check-views`, `make check-handoff-sdc`). Last it runs `signoff run signoff/harissa_bde_1g.toml` in full on the same layout. It signs off both configurations of the one layout, and the releases are rebuilt from their own commits (see Releases). `SIGNOFF_ARGS=--record` or `--release` is passed on to the sign-off run. Every step runs even when one before it fails, and the target fails unless sign-off gives SIGNOFF PASS and every own check passes. For release 4.0 the whole target took 1 h 13 min on a clean checkout (`rel40`): the flow to GDS about 12 minutes on the default 4 threads, the views 10 with six at a time, each sign-off run about 25 on ten jobs and the own checks 16.
 
 Own checks, for what the sign-off command does not measure, each with a target that must see it fail on a planted fault:
 
@@ -294,7 +294,7 @@ Revision 3.0 adds the 1 GHz speed grade on one layout: run `rec3` gave SIGNOFF P
 
 Closed in revision 3.0: the result port's longer clock-to-output arcs of release 2.0 are traced to output buffers up to 84 µm from their ports and fixed by placing the port registers beside the ports; the memory branches are repeated, so the gates' clock pins see 18 to 29 ps of slew instead of up to 166 ps; bank 3 leads its input registers by 23.6 ps at FF instead of 5.3; global route overflow fell from 164 to 100 tracks; `make bench-random` ran on the revision in both grades.
 
-Revision 4.0 adds spare cells for metal-only fixes on a new base layout: run `rec4` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/018). The test command passed on a clean clone of c9bdd96, whose code the record commit keeps, in 19 min 25 s, run beside the record run. Release 4.0's run is recorded in runs/019. `signoff/pending` is empty, and it held no tool row to try again.
+Revision 4.0 adds spare cells for metal-only fixes on a new base layout: run `rec4` gave SIGNOFF PASS for both configurations with their records written and every own check passing (runs/018). The test command passed on a clean clone of c9bdd96, whose code the record commit keeps, in 19 min 25 s, run beside the record run. Release 4.0 is commit 0940ec4: the release run `rel40` on a clean checkout built the one layout and gave SIGNOFF PASS for both configurations with both records matched and every own check passed (runs/019). `make bench-random` passed 42 of 42 runs at each grade. `signoff/pending` is empty, and it held no tool row to try again.
 
 Closed in revision 4.0: the shortest reset is specified, two rising edges of each domain's clock, and tested at exactly that width (the resets bench's former `MISS` is now reported as outside the specification); every clock net, tree nets and taps included, is within 60 ps at TT; the calibration store's order-free rule is stated per pass and tested with writes that change a line under a ray in flight; mutant 19 is proved equivalent and mutant 29 has a test that catches it; `tools/sim/bench.sh` runs the design file's own period exactly.
 
