@@ -676,10 +676,11 @@ check-handoff-sdc-fails: $(HANDOFF_WORK)/signed_func_ss.tsv $(HANDOFF_WORK)/hand
 # Kept for the next change after a release: the release's RTL, bench, model and
 # cases stay as they are, and the change is a set of patches in eco/$(ECO),
 # applied in name order to a copy under build/eco/$(ECO), whose cases the
-# patched model writes again and whose design.json names the copy. The copy is
-# synthesized with the release's settings, the changed cones are found against
-# the release's routed netlist and inserted into its routed database, and each
-# round after that is timed on sign-off's extraction. Release 1.1 was made so
+# patched model writes again and whose design.json and design_1g.json name the
+# copy at each grade. The copy is synthesized with the release's settings, the
+# changed cones are found against the release's routed netlist and inserted
+# into its routed database, and each round after that is timed on sign-off's
+# extraction. Release 1.1 was made so
 # (README, Releases). No ECO is open: each target below stops unless ECO names one.
 ECO ?=
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
@@ -689,7 +690,7 @@ endif
 endif
 ECO_DIR = build/eco/$(ECO)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_SOURCES = rtl tb model tests
+ECO_SOURCES = rtl tb model tests scripts views
 ECO_CONFIG = signoff/harissa_bde_$(ECO).toml
 
 .PHONY: eco-copy eco-synth
@@ -697,35 +698,38 @@ ECO_CONFIG = signoff/harissa_bde_$(ECO).toml
 eco-copy: $(ECO_DIR)/design.json
 
 $(ECO_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(shell find $(ECO_SOURCES) -type f | sort),$(ECO_PATCHES))
+	$(call stamp,$(ECO_PATCHES) design.json design_1g.json $(shell find $(ECO_SOURCES) -type f | sort),$(ECO_PATCHES))
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/inputs.sha256
 	rm -rf $(ECO_DIR)/copy.new && mkdir -p $(ECO_DIR)/copy.new
-	cp -r $(ECO_SOURCES) $(ECO_DIR)/copy.new/
+	cp -r $(ECO_SOURCES) design.json design_1g.json $(ECO_DIR)/copy.new/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy.new < $$patch || exit 1; done
 	cd $(ECO_DIR)/copy.new && python3 model/gen_cases.py > /dev/null
 	rm -rf $(ECO_DIR)/copy && mv $(ECO_DIR)/copy.new $(ECO_DIR)/copy
-	python3 -c 'import json, sys; d = json.load(open("design.json")); c = sys.argv[1] + "/"; \
+	for grade in design design_1g; do python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = sys.argv[2] + "/"; \
 		d["files"] = [c + f for f in d["files"]]; b = d["bench"]; b["files"] = [c + f for f in b["files"]]; \
 		b["data"] = [c + f for f in b["data"]]; d["model"] = c + d["model"]; \
-		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR)/copy $@
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $$grade.json $(ECO_DIR)/copy $(ECO_DIR)/$$grade.json || exit 1; done
 
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth
 
 # The copy's unit benches, in Verilator and in the four-state simulator, and
 # the change's own bench (tests/unit/$(ECO) in the copy), whose faults mode
-# passes only when every fault that it plants fails it.
+# passes only when every fault that it plants fails it. ECO_PATCHES and
+# RELEASE_RTL let that mode plant the fault patches of eco/$(ECO)/faults in the
+# change's RTL patch and apply it to the release's RTL.
 ECO_UNIT_DIR = $(CURDIR)/$(ECO_DIR)/unit
 
 .PHONY: eco-unit eco-unit-fails
 
 eco-unit: eco-copy
 	status=0; for bench in $(ECO_DIR)/copy/tests/unit/*/run.sh; do \
-		OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $$bench || status=1; done; exit $$status
+		OUT=$(ECO_UNIT_DIR) SIMULATOR="sh $(CURDIR)/tools/sim/unit.sh" sh $$bench || status=1; done; exit $$status
 
 eco-unit-fails: eco-copy
-	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh tools/sim/unit.sh" sh $(ECO_DIR)/copy/tests/unit/$(ECO)/run.sh faults
+	OUT=$(ECO_UNIT_DIR) SIMULATOR="sh $(CURDIR)/tools/sim/unit.sh" ECO_PATCHES=$(CURDIR)/eco/$(ECO) RELEASE_RTL=$(CURDIR)/rtl \
+		sh $(ECO_DIR)/copy/tests/unit/$(ECO)/run.sh faults
 
 # ECO LAYOUT
 # The stages below start from the routed, filled database of the release
@@ -798,9 +802,12 @@ $(ECO_RESULTS)/5_eco_func.odb: $(ECO_STAMPS)/5_eco_func.sha256
 
 $(ECO_STAMPS)/5_route.sha256: $(ECO_RESULTS)/5_eco_func.odb $(ECO_RESULTS)/5_eco_func.spef constraints/shift.sdc flow/eco_round.tcl flow/eco_fill.tcl
 $(ECO_STAMPS)/5_route.sha256: STAGE_SETTINGS = $(call settings,LIBRARIES|ROUTING|TIMING REPAIR) $(ECO_HOLD_TARGET) $(ECO_SETUP_TARGET) $(LAYOUT_HOLD_REPAIR_ARGS)
+# A change with a spare map is a metal-only fix (below), and takes no cones.
+ifeq ($(wildcard eco/$(ECO)/spares.tcl),)
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/5_route.sha256
 	ECO_IN=5_eco_func.odb ECO_OUT=5_route.odb ECO_SDC=4_shift.sdc ECO_SPEF=$(ECO_RESULTS)/5_eco_func.spef \
 		$(ECO_STAGE_RUN)=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_shift
+endif
 
 # The final database, DEF, netlist, parasitics and GDS, as for the release.
 $(ECO_STAMPS)/6_final.sha256: $(ECO_RESULTS)/5_route.odb flow/layer_rc.tcl
@@ -818,6 +825,104 @@ eco-layout: eco-cones
 
 eco-gds: eco-layout
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# METAL-ONLY FIX ON THE RELEASE'S SPARES
+# The routed, filled database of the release (FLOW_VARIANT base) must match
+# the digest in eco/$(ECO)/start.sha256, or the fix stops. The fix's map
+# (eco/$(ECO)/spares.tcl) reconnects spare cells and existing nets, the
+# changed nets are routed alone in a scratch session where every other net is
+# special wiring, and their wiring is spliced into the fix's DEF, from which
+# the final database, netlist and GDS are written as for the release.
+FIX_MAP = eco/$(ECO)/spares.tcl
+FIX_BOTTOM_LAYER = M2
+FIX_TOP_LAYER = M4
+FIX_RUN = $(LAYOUT_EXE) -no_splash -threads $(FLOW_THREADS) -exit
+
+.PHONY: fix-start fix-layout fix-gds
+
+fix-start: $(ECO_BASE)/6_final.def
+	cd $(ECO_BASE) && sha256sum -c $(CURDIR)/eco/$(ECO)/start.sha256
+
+$(ECO_STAMPS)/5_fix_map.sha256: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.def eco/$(ECO)/start.sha256 $(FIX_MAP) flow/fix_spares.tcl
+$(ECO_STAMPS)/5_fix_map.sha256: STAGE_SETTINGS = $(SPARE_PREFIX)
+$(ECO_RESULTS)/5_fix_map.def: $(ECO_STAMPS)/5_fix_map.sha256
+	cd $(ECO_BASE) && sha256sum -c $(CURDIR)/eco/$(ECO)/start.sha256
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	FIX_IN=$(ECO_BASE)/6_final.odb SPARE_PREFIX=$(SPARE_PREFIX) FIX_MAP=$(FIX_MAP) FIX_REPORT=$(ECO_REPORTS)/fix_spares.txt \
+		FIX_NETS=$(ECO_RESULTS)/fix_nets.txt FIX_OUT=$(ECO_RESULTS)/5_fix_map.odb \
+		$(FIX_RUN) flow/fix_spares.tcl > $(ECO_REPORTS)/5_fix_map.log 2>&1 || { tail -5 $(ECO_REPORTS)/5_fix_map.log; exit 1; }
+	grep FLW-1016 $(ECO_REPORTS)/5_fix_map.log
+
+$(ECO_STAMPS)/5_fix_route.sha256: $(ECO_RESULTS)/5_fix_map.def flow/fix_route.tcl scripts/fix_splice.py
+$(ECO_STAMPS)/5_fix_route.sha256: STAGE_SETTINGS = $(FIX_BOTTOM_LAYER) $(FIX_TOP_LAYER)
+$(ECO_RESULTS)/5_fix_route.def: $(ECO_STAMPS)/5_fix_route.sha256
+	rm -f $(ECO_REPORTS)/fix_route.drc
+	FIX_LEFS="$(LAYOUT_LEFS)" FIX_DEF=$(ECO_RESULTS)/5_fix_map.def FIX_NETS=$(ECO_RESULTS)/fix_nets.txt \
+		FIX_BOTTOM_LAYER=$(FIX_BOTTOM_LAYER) FIX_TOP_LAYER=$(FIX_TOP_LAYER) FIX_DRC_REPORT=$(ECO_REPORTS)/fix_route.drc \
+		FIX_ROUTED_DEF=$(ECO_RESULTS)/5_fix_scratch.def \
+		$(FIX_RUN) flow/fix_route.tcl > $(ECO_REPORTS)/5_fix_route.log 2>&1 || { tail -5 $(ECO_REPORTS)/5_fix_route.log; exit 1; }
+	grep -E 'FLW-10(18|20)|Total wire length on LAYER M[1-9] = [1-9]' $(ECO_REPORTS)/5_fix_route.log
+	python3 scripts/fix_splice.py $(ECO_RESULTS)/5_fix_map.def $(ECO_RESULTS)/5_fix_scratch.def $(ECO_RESULTS)/fix_nets.txt $@.new
+	mv $@.new $@
+
+# The final stages read the spliced DEF; the constraints are the release's.
+$(ECO_STAMPS)/5_fix_final.sha256: $(ECO_RESULTS)/5_fix_route.def flow/fix_final.tcl
+ifneq ($(wildcard eco/$(ECO)/spares.tcl),)
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/5_fix_final.sha256
+	for sdc in 5_1_grt.sdc 4_shift.sdc 5_route.sdc; do cp $(ECO_BASE)/$$sdc $(ECO_RESULTS)/$$sdc; done
+	FIX_LEFS="$(LAYOUT_LEFS)" FIX_DEF=$(ECO_RESULTS)/5_fix_route.def FIX_OUT=$@ \
+		$(FIX_RUN) flow/fix_final.tcl > $(ECO_REPORTS)/5_fix_final.log 2>&1 || { tail -5 $(ECO_REPORTS)/5_fix_final.log; exit 1; }
+endif
+
+fix-layout: eco-copy
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+
+fix-gds: fix-layout
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# The fix's own checks. The layout check takes the used spares from the fix's
+# report and fails on a used spare that the report leaves out; the clock
+# report times the fix's flop on its leaf and fails on the fix's layout when
+# no fix names that flop.
+FIX_REPORT = $(ECO_REPORTS)/fix_spares.txt
+FIX_CHECK_WORK = $(ECO_DIR)/check
+FIX_CHECK_RUN = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_START_DEF=$(FLOW_RESULTS)/2_floorplan.def \
+	CHECK_SPARES_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/config.mk
+FIX_CLOCK_RUN = CLOCK_REPORT_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(CLOCK_RUN)
+
+.PHONY: fix-check-layout fix-check-layout-fails fix-clock-report fix-clock-report-fails
+
+fix-check-layout: fix-layout
+	$(FIX_CHECK_RUN) CHECK_FIX_REPORT=$(FIX_REPORT) openroad -no_splash -exit scripts/check_layout.tcl
+
+fix-check-layout-fails: fix-layout
+	mkdir -p $(FIX_CHECK_WORK)
+	grep -v '^used [^ ]* or2 ' $(FIX_REPORT) > $(FIX_CHECK_WORK)/unnamed.txt
+	! cmp -s $(FIX_REPORT) $(FIX_CHECK_WORK)/unnamed.txt
+	status=0; $(FIX_CHECK_RUN) CHECK_FIX_REPORT=$(FIX_CHECK_WORK)/unnamed.txt openroad -no_splash -exit scripts/check_layout.tcl \
+		> $(FIX_CHECK_WORK)/unnamed.log 2>&1 || status=$$?; grep -E '^FAIL' $(FIX_CHECK_WORK)/unnamed.log; test $$status -ne 0
+	grep -q '^FAIL spare ties.*inputs on other nets' $(FIX_CHECK_WORK)/unnamed.log
+
+fix-clock-report: fix-layout
+	mkdir -p $(FIX_CHECK_WORK)
+	CLOCK_REPORT_LOG=$(FIX_CHECK_WORK)/clock_report.log CLOCK_FIX_REPORT=$(FIX_REPORT) $(FIX_CLOCK_RUN) > $(FIX_CHECK_WORK)/clock_report.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL|CLOCK|FIX|  )' $(FIX_CHECK_WORK)/clock_report.log; tail -3 $(FIX_CHECK_WORK)/clock_report.log; exit 1; }
+	grep -E '^(PASS|FAIL|CLOCK|FIX|  )' $(FIX_CHECK_WORK)/clock_report.log
+
+fix-clock-report-fails: fix-layout
+	mkdir -p $(FIX_CHECK_WORK)
+	status=0; CLOCK_REPORT_LOG=$(FIX_CHECK_WORK)/clock_unnamed.log $(FIX_CLOCK_RUN) > $(FIX_CHECK_WORK)/clock_unnamed.log 2>&1 || status=$$?; \
+		grep -E '^(PASS|FAIL|CLOCK)' $(FIX_CHECK_WORK)/clock_unnamed.log; test $$status -eq 1
+	grep -q '^FAIL spare flops .*, 1 on a clock net: spare_g06_dff_0/CLK' $(FIX_CHECK_WORK)/clock_unnamed.log
+
+# The fix's views, as eco-views writes them, from the fix's layout.
+.PHONY: fix-views fix-check-views
+
+fix-views: fix-gds
+	$(MAKE) --no-print-directory views-block VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_REPORTS=$(FLOW_REPORTS)
+
+fix-check-views: fix-views
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_DIR)/views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_REPORTS=$(FLOW_REPORTS)
 
 # The views of the changed block, written by the release's view rules from the
 # ECO's routed design into build/eco/$(ECO)/views; the bump sites are the

@@ -62,7 +62,9 @@ proc scan_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
-            if {[spare [$inst getName]]} {
+            if {[dict exists $::fix_used [$inst getName]]} {
+                continue
+            } elseif {[spare [$inst getName]]} {
                 lappend found [list spare $inst [[$iterm getMTerm] getName]]
             } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
@@ -179,6 +181,18 @@ if {[catch {
         if {![dict exists $settings $name] || [dict get $settings $name] eq ""} { error "the flow settings lack $name" }
     }
     set spare_prefix [dict get $settings SPARE_PREFIX]
+
+    # Spares that a metal-only fix uses, as its report (CHECK_FIX_REPORT,
+    # optional) names them. They carry functional logic and may share nets
+    # with scan hops, which do not follow them.
+    set fix_used {}
+    if {[info exists ::env(CHECK_FIX_REPORT)] && $::env(CHECK_FIX_REPORT) ne ""} {
+        set file [open $::env(CHECK_FIX_REPORT)]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^used \S+ \S+ (\S+) } $line -> name]} { dict set fix_used $name 0 }
+        }
+        close $file
+    }
 
     foreach lef $::env(CHECK_LEFS) { read_lef $lef }
     set db [ord::get_db]
@@ -638,13 +652,33 @@ if {[catch {
     # Every spare input, clock pins included, on its own cluster's tie nets,
     # every output open but the tie cells', and the tie nets holding nothing
     # else, so that no spare touches a functional or scan net.
+    # A metal-only fix's report (CHECK_FIX_REPORT, optional) names the spares
+    # that the fix uses: each of those has every input off the tie nets and
+    # its output on a net, and every other spare stays tied.
     set tie_faults [dict create]
     set open_clocks 0
     set tied 0
+    if {[info exists ::env(CHECK_FIX_REPORT)] && $::env(CHECK_FIX_REPORT) ne "" && ![dict size $fix_used]} {
+        dict lappend tie_faults "fix report names no used spare" $::env(CHECK_FIX_REPORT)
+    }
     foreach cluster [dict keys $clusters] {
         set ties [list ${cluster}_low ${cluster}_high]
         foreach member [dict get $clusters $cluster] {
             lassign $member inst type
+            if {[dict exists $fix_used [$inst getName]]} {
+                dict set fix_used [$inst getName] 1
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+                    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} {
+                        dict lappend tie_faults "used spare pins open" $pin
+                    } elseif {[$iterm isInputSignal] && [$net getName] in $ties} {
+                        dict lappend tie_faults "used spare inputs still tied" $pin
+                    }
+                }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 set sig_type [[$iterm getMTerm] getSigType]
                 if {$sig_type in {POWER GROUND}} { continue }
@@ -679,9 +713,13 @@ if {[catch {
         set clocks [expr {$fault eq "inputs open" && $open_clocks ? " ($open_clocks clock pins)" : ""}]
         lappend tie_lines "$fault: [llength $pins]$clocks, such as [lindex $pins 0]"
     }
+    dict for {name found} $fix_used {
+        if {!$found} { lappend tie_lines "the fix names $name, which is no spare" }
+    }
     if {![llength $spares]} { lappend tie_lines "no spares" }
+    set used_text [expr {[dict size $fix_used] ? ", [dict size $fix_used] spares used by the fix as its report names them" : ""}]
     judge "spare ties" [expr {![llength $tie_lines]}] [expr {[llength $tie_lines] ? [join $tie_lines {; }] :
-        "$tied spare inputs on their clusters' tie nets, clock pins included, outputs open, tie nets holding only their clusters"}]
+        "$tied spare inputs on their clusters' tie nets, clock pins included, outputs open, tie nets holding only their clusters$used_text"}]
 
     # The spares as the placed design holds them: a spare removed, added,
     # changed or moved after placement fails.

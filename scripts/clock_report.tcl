@@ -92,6 +92,22 @@ proc late_arrival {pin corner clock} {
 # clock gates down to the register and memory clock pins, and the class of
 # each of its pins. A spare flop on a clock net is noted and not followed.
 set spare_prefix $::env(SPARE_PREFIX)
+
+# A metal-only fix's report (CLOCK_FIX_REPORT, optional) names each spare flop
+# that the fix put on a clock and its leaf. Those are sinks like any register.
+set fix_sinks {}
+if {[info exists ::env(CLOCK_FIX_REPORT)] && $::env(CLOCK_FIX_REPORT) ne ""} {
+    if {![file readable $::env(CLOCK_FIX_REPORT)]} { fail "no fix report $::env(CLOCK_FIX_REPORT)" }
+    set file [open $::env(CLOCK_FIX_REPORT)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^sink (\S+) (\S+) } $line -> inst leaf]} { dict set fix_sinks $inst $leaf }
+    }
+    close $file
+    if {![dict size $fix_sinks]} { fail "the fix report $::env(CLOCK_FIX_REPORT) names no sink" }
+}
+proc fix_sink {inst_name net_name} {
+    return [expr {[dict exists $::fix_sinks $inst_name] && [dict get $::fix_sinks $inst_name] eq $net_name}]
+}
 set network_nets {}
 set network_pins {}
 set pin_class {}
@@ -121,7 +137,7 @@ while {[llength $queue]} {
         set master [$inst getMaster]
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         set name [get_full_name $pin]
-        if {[string match ${spare_prefix}* [$inst getName]] && [$master isSequential]} {
+        if {[string match ${spare_prefix}* [$inst getName]] && [$master isSequential] && ![fix_sink [$inst getName] [$net getName]]} {
             dict set spares_reached $name 1
             continue
         }
@@ -187,7 +203,7 @@ set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set clocks [dict keys [rising_arrivals $pin slow]]
-    if {[string match ${spare_prefix}* $name]} {
+    if {[string match ${spare_prefix}* $name] && ![dict exists $fix_sinks [file dirname $name]]} {
         if {[llength $clocks]} { dict set spares_reached $name 1 }
         continue
     }
@@ -409,13 +425,57 @@ foreach entry [lsort -real -decreasing -index 0 $over] {
         [$net getName] $source $loads $wire $count $slew $slow_slew $name]
 }
 
-# Spare flops stay off every clock net.
+# FIX SINKS
+# Each spare flop that a fix names, on its leaf: the leaf's arrivals and skew
+# at every corner, and the worst setup and hold slack of the flop's data pin
+# and of every register on the leaf.
+dict for {inst leaf} $fix_sinks {
+    set sink_pin "$inst/CLK"
+    if {![dict exists $sinks $sink_pin]} {
+        set missed 1
+        puts "FAIL fix sink $sink_pin is not a core_clk sink"
+        continue
+    }
+    if {[[[$block findITerm $sink_pin] getNet] getName] ne $leaf} {
+        set missed 1
+        puts "FAIL fix sink $sink_pin is not on $leaf"
+        continue
+    }
+    set leaf_pins [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
+    set data_pins {}
+    foreach cell [get_cells -of_objects $leaf_pins] {
+        set data [get_pins -quiet "[get_full_name $cell]/D"]
+        if {$data ne ""} { lappend data_pins $data }
+    }
+    set flop_data [get_pins -quiet "[get_full_name [get_cells -of_objects [get_pins $sink_pin]]]/D"]
+    if {$flop_data eq "" || [llength $data_pins] < 2} { fail "no data pins found for the fix sink $sink_pin or its leaf" }
+    puts [format "FIX sink %s on %s with %d other sinks" $sink_pin $leaf [expr {[llength $leaf_pins] - 1}]]
+    foreach corner $corners {
+        set at [late_arrival [get_pins $sink_pin] $corner core_clk]
+        lassign [spread [lmap pin $leaf_pins { late_arrival $pin $corner core_clk }]] low high
+        set slacks {}
+        foreach {delay label} {max setup min hold} {
+            # A path is freed by the next search, so its slack is read at once.
+            lappend slacks $label
+            foreach to [list $flop_data $data_pins] {
+                set path [lindex [find_timing_paths -path_delay $delay -to $to -group_path_count 1 -corner $corner] 0]
+                if {$path eq ""} { fail "no $label path to $inst/D or the leaf's registers in $corner" }
+                lappend slacks [expr {[$path slack] * 1e12}]
+            }
+        }
+        puts [format "  %-7s insertion %6.1f ps, leaf %6.1f to %6.1f ps (skew %4.1f ps); %s slack %6.1f ps at the flop, %6.1f ps on the leaf; %s %6.1f ps, %6.1f ps" \
+            $corner $at $low $high [expr {$high - $low}] {*}$slacks]
+    }
+}
+
+# Spare flops stay off every clock net, but those that a fix names.
 if {[dict size $spares_reached]} {
     set missed 1
     puts [format "FAIL spare flops %d with the prefix %s, %d on a clock net: %s" $spare_flops $spare_prefix \
         [dict size $spares_reached] [join [lrange [dict keys $spares_reached] 0 4] ", "]]
 } else {
-    puts [format "PASS spare flops %d with the prefix %s (of %d spare cells), none on a clock net" $spare_flops $spare_prefix $spare_cells]
+    puts [format "PASS spare flops %d with the prefix %s (of %d spare cells), none on a clock net but the %d that a fix names" \
+        $spare_flops $spare_prefix $spare_cells [dict size $fix_sinks]]
 }
 
 if {$missed} { exit 1 }
