@@ -61,4 +61,4 @@ The report marks the run as a release run. Own checks of the target on the route
 
 The figures are those of runs/008 (setup +37.2 ps, hold +2.3 ps, drop VDD 2.20% and VSS 1.61%, 171.0 mW, 84,031 cells, 1.050 m of wire, 0 router markers). The test command ran on a clean checkout of the same commit in 13 min 18 s and passed.
 
-Open at the release, none of them a sign-off item: the global route overflow of 94 tracks (runs/006, runs/007), the thin hold margin, the two surviving mutants, and the hold buffers whose causes were found and not removed (runs/007); the README's Status lists them with their reasons. ``signoff/pending`` is empty.
+Open at the release, none of them a sign-off item: the global route overflow of 94 tracks (runs/006, runs/007), the thin hold margin, the two surviving mutants, and the hold buffers whose causes were found and not removed (runs/007); the release notes (Open items at release 4.0) list them with their reasons. ``signoff/pending`` is empty.

@@ -119,4 +119,4 @@ Own checks on the ECO's layout::
 
 The figures are those of runs/009 for release 1.0 (setup +37.2 ps, hold +2.3 ps) and of runs/010 for the ECO (setup +37.2 ps, hold +5.1 ps, 1,369 cells added, 1,084 removed, 0 resized, 0 moved, 4,524 nets rerouted, drop VDD 2.20%, 171.1 mW). The test command ran on a clean checkout of the same commit, with an empty home, in 14 min 49 s and passed.
 
-Open at the release, none of them a sign-off item: the items of release 1.0 (runs/009), and for release 1.1 that the cones rest on pattern matching with sign-off's equivalence check as the proof, that the ECO replaced the AXI slave's read multiplexer rather than adding a leg to it, that the result port's models moved by up to 8.3 ps, and that no mutant of either draw fell in the new register's logic; the README's Status lists them. ``signoff/pending`` is empty.
+Open at the release, none of them a sign-off item: the items of release 1.0 (runs/009), and for release 1.1 that the cones rest on pattern matching with sign-off's equivalence check as the proof, that the ECO replaced the AXI slave's read multiplexer rather than adding a leg to it, that the result port's models moved by up to 8.3 ps, and that no mutant of either draw fell in the new register's logic; the release notes list them (Release 1.1, and Open items at release 4.0). ``signoff/pending`` is empty.
