@@ -39,6 +39,9 @@ def parse(path):
     return text, cells, loads, aliases, widths
 
 
+FIX_USED = set()
+
+
 def next_stops(net, chain, cells, loads, aliases, prefix):
     """Scan inputs and the chain's own scan_out reached from net through buffers, inverters and assigns.
 
@@ -58,6 +61,8 @@ def next_stops(net, chain, cells, loads, aliases, prefix):
             todo.append((alias, inverted))
         for name, pin in loads.get(net, []):
             cell, pins = cells[name]
+            if name in FIX_USED:
+                continue
             if name.startswith(prefix):
                 stops.append(("spare", f"{name}/{pin}", inverted))
             elif pin == "SI":
@@ -108,8 +113,18 @@ def main():
                         help="write a copy with the scan input of one flop tied low")
     parser.add_argument("--spare-on-chain", nargs=3, metavar=("CHAIN", "POSITION", "OUT"),
                         help="write a copy with a spare flop's data input on the scan input net of one flop")
+    parser.add_argument("--fix-report", help="a metal-only fix's report, whose used spares are functional loads")
     args = parser.parse_args()
     prefix = args.spare_prefix
+    if args.fix_report:
+        for line in open(args.fix_report):
+            fields = line.split()
+            if fields[:1] == ["used"]:
+                if len(fields) != 5 or not fields[3].startswith(prefix):
+                    sys.exit(f"unread line in {args.fix_report}: {line.strip()}")
+                FIX_USED.add(fields[3])
+        if not FIX_USED:
+            sys.exit(f"{args.fix_report} names no used spare")
     if not prefix:
         sys.exit("the spare prefix is empty")
 
