@@ -157,7 +157,7 @@ BROKEN_CHAIN ?= 7
 scan-shift:
 	mkdir -p $(GATE_DIR)/scan-shift
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --spare-prefix "$(SPARE_PREFIX)" --header $(GATE_DIR)/scan-shift/chains.svh \
-		--report $(GATE_DIR)/scan-shift/chains.txt
+		--report $(GATE_DIR)/scan-shift/chains.txt $(if $(SCAN_FIX_REPORT),--fix-report $(SCAN_FIX_REPORT))
 	sh tools/sim/gate.sh scan_shift_tb $(SCAN_NETLIST) $(GATE_DIR)/scan-shift "SCAN SHIFT"
 
 # The scan input of the middle flop of one chain is tied low in a copy. The check must fail on that chain
