@@ -681,7 +681,8 @@ check-handoff-sdc-fails: $(HANDOFF_WORK)/signed_func_ss.tsv $(HANDOFF_WORK)/hand
 # changed cones are found against the release's routed netlist and inserted
 # into its routed database, and each round after that is timed on sign-off's
 # extraction. Release 1.1 was made so
-# (README, Releases). No ECO is open: each target below stops unless ECO names one.
+# (release notes, Release 1.1), and revision 4.1 takes its copy from eco/first_view.
+# Each target below stops unless ECO names a change.
 ECO ?=
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(ECO),)

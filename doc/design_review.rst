@@ -1,7 +1,7 @@
 Harissa-BDE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade, and SP-1 to SP-5 from the review of its Revision 4.0, the spare cells. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade, SP-1 to SP-5 from the review of its Revision 4.0, the spare cells, and MF-1 to MF-4 from the review of its Revision 4.1, the first-view flag made in the metal layers. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Spares are kept because a released layout can take a fix on its base layers only if the cells are already placed, and release 1.1's fix changed every layer. They take 58.8 µm² (0.5% of the start cells) and count in the start utilization. The clusters beside the AXI and result port registers and the two reset synchronizers hold a ``DFFASRHQNx1``.
      - ``make check-layout`` (``spares``: each cluster's mix by type; ``spare reach``); the spare report by type and place (integration notes, Release 4.0)
+   * - MF-1
+     - The leaf nearest ``u_seq`` can be a lane clock gate's output or a memory branch. A stage gate is closed through a core reset, so a flag register there would not be set by the reset and the first view after it would go out unflagged; a basis-word gate would never pass the set.
+     - serious
+     - The flop is clocked from ``clknet_leaf_148_core_clk``, the ungated leaf that clocks 13 of ``u_seq``'s ``out_data`` registers, and the fix's stage stops on a leaf behind anything but a plain clock buffer. The clock report counts the flop as a sink of that leaf and times the leaf's skew and hold again.
+     - ``make fix-clock-report ECO=first_view`` (the flop on its leaf at SS, TT and FF, skew 1.0 ps within the leaf); ``make fix-clock-report-fails`` (the same layout without the fix named fails); the patched bench's core reset in the middle of a view
+   * - MF-2
+     - The selected view index feeds only the enabled load of ``second_data``, so synthesis may fold the select into its hold logic; without that net an index test needs about twenty cells, nine NOR-type, over three clusters up to 60 µm apart.
+     - serious
+     - The flag is one register, set by the core reset and cleared by ``view_done``, mapped onto one ``DFFHQNx1`` and six gates of cluster ``spare_g06``, with no index test and no wrap.
+     - sign-off's equivalence of the fixed netlist with the patched synthesis and its RTL check against the patched RTL (runs/021); the patched bench's first and second views, with the flag checked on every ray
+   * - MF-3
+     - Incremental global and detailed routing on the routed database also moves neighbouring nets and clock trunks, whatever their wire type or dont_touch, so the layers that the fix must keep differ and a moved trunk shifts insertion, skew and the hold margin.
+     - serious
+     - The changed nets are routed alone in a scratch session from the routed DEF with every other net held as special wiring, and their wiring is spliced into the fix's DEF. An existing net that gains a load is routed again whole, so its old layers change with it; the frozen check lists the layers that the route leaves unchanged.
+     - sign-off's ``frozen`` check (base layers, clock tree with the one new sink, M6 to M9 and V5 to V8 unchanged) in both configurations of the fix (runs/021)
+   * - MF-4
+     - 129 views are 12.7 million core cycles, against a bench of four views that sign-off repeats on two netlists and for every mutant, and the bench may not preset the counter from inside the design, so a check across the index's wrap would time out or leave the wrap untested.
+     - moderate
+     - With the register of MF-2 there is no wrap. The first view, the second view and a core reset in the middle of a view fit in the bench's four views.
+     - the patched bench in both grades and both simulators within sign-off's bench time, and its planted faults (flag on the second view, flag not set again by a core reset, flag on beat 1)

@@ -1029,3 +1029,33 @@ Run ``rec4`` signed off the one layout in both configurations (runs/018). Worst 
      - 38.7 ps
 
 Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 1 GHz (release 3.0: 118.09 and 119.91 mW): the standard cells take 16.78 and 18.56 mW, the memory branch buffers 0.25 and 0.28 mW, the spares under 0.005 mW, and the memories and the PHY with their stated power 101.13 and 101.16 mW (``scripts/power_groups.py``). The SLVT share is 12.1%, 362 hold buffers stand (142 at memory inputs), and global routing ends with 143 tracks of overflow, which detailed routing clears.
+
+Revision 4.1: the first-view flag as a metal-only fix
+-----------------------------------------------------
+
+A result beat carries its ray's view index, the number of views started since the core reset modulo 128. After 128 views index 0 comes round again, so the stream cannot tell the readout which rays belong to the first view after a core reset, in which every pixel's fit starts from the cleared previous-result store. Revision 4.1 puts that in beat 0 bit 63, which is 0 in every earlier release: ``first_view`` is 1 on each ray of the first view after the core reset and 0 on every other ray. It is made on release 4.0's routed database in the metal layers alone, with the spare cells that release 4.0 placed, as a late change would be once the base layers are built.
+
+Function
+~~~~~~~~
+
+``first_view`` is one register of ``u_seq``, set by the core reset and cleared by ``view_done``. ``view_done`` rises a few cycles after beat 1 of pixel 511, the last ray of a view, and the next view's first beat 0 is formed tens of cycles later, so every ray of the first view has formed its beat 0 before the register clears and no ray of the second view has. A test on the ray's view index would need the selected index as a net, which synthesis folds into the hold logic of ``second_data``, and about twenty cells across three clusters. With the register there is no index test and no wrap. The change is written as patches in ``eco/first_view`` (RTL, model, bench, unit bench), applied to a copy of release 4.0's sources by ``make eco-copy ECO=first_view``. The head's RTL and bench stay release 4.0's.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched netlist differs from release 4.0's by the register and the logic that forms beat 0 bit 63. Release 4.0's ``out_data[63]`` register takes ``second_data[63]`` on a second beat, 0 on a first beat and holds otherwise, through an ``AO32``. With ``first_view`` in place of the constant, its data input becomes the old data input or'ed with a term that is 1 only while a first beat is loaded in the first view:
+
+- ``first_view_next = !(rst_n & (view_done | !first_view))``, one ``OAI22`` with both B inputs on the reset net;
+- ``out_data[63] D = old D | !(!update_valid | second_beat | !first_view)``, a ``NOR2`` of ``second_beat`` and the flop's QN, an inverter, a ``NOR2`` with the inverted ``update_valid`` and an ``OR2`` with the old data input.
+
+That is one ``DFFHQNx1``, two ``NOR2``, an ``OAI22``, an ``OR2``, an ``INVx1`` (``view_done`` from its register's QN) and an ``INVx2``, all from cluster ``spare_g06``, which lies among ``u_seq``'s result registers (13 of the 64 ``out_data`` registers are within 5 µm). The flop is clocked from ``clknet_leaf_148_core_clk``, the ungated leaf that clocks 13 ``out_data`` registers and ``view_done``, traced through plain clock buffers to ``core_clk``. A gated leaf may not run during a core reset or a view and would leave the register stale. The reset comes from ``net3025``, the branch of the core reset tree that resets ``update_valid``, traced back to the tree's register. The map is ``eco/first_view/spares.tcl``. The stage that applies it stops on a spare input that is not on its tie net, an output already in use, a leaf behind anything but a clock buffer, or a reset net that is not the tree's.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+Only the 14 nets whose pins change are routed: the seven new nets, the tie net that the used inputs leave, and six existing nets that gain a load or lose one (the leaf, the reset branch, ``view_done``'s and ``update_valid``'s QN nets, ``second_beat``'s buffered copy and the old data input of ``out_data[63]``). They are routed on M2 to M4 in a scratch session read from the fix's DEF, where every other net is special wiring, and their wiring is spliced back. An existing net is routed again whole, so the nets that the fix loads were chosen among those with no wiring above M4 where one was near: ``update_valid`` is taken inverted from its register (wiring up to M4) rather than from its buffered copy (up to M6). ``view_done`` and the reset branch have no such net near the cluster, and their old wiring on M5 goes, so M5 and V4 change. M1 changes by the vias onto the spares' pins. Every layer from M6 up is unchanged, as sign-off's frozen check confirms.
+
+Timing
+~~~~~~
+
+The new register's setup and hold are local: its data comes from its own QN through the ``OAI22`` on the same leaf, and ``out_data[63]``'s new term comes from registers within 15 µm. Setup and hold may be repaired only with spare buffers, inverter pairs and wire. If that cannot close them, the fix has failed as a metal-only change and release 4.0 stays.
