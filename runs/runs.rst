@@ -231,3 +231,21 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 143 tracks on 143 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,654
+   * - `020 <020-register-margin.rst>`_
+     - rec3 and rec4 layouts, cf51362
+     - register-to-register margin of release 4.0 traced against release 3.0 on sign-off's extraction (SS, func)
+     - +144.8 against +186.4 (900 MHz)
+     -
+     -
+     -
+     -
+     -
+   * - `021 <021-first-view-fix.rst>`_ fv1, fv1g
+     - a59898b (on release 4.0's layout)
+     - first-view flag as a metal-only fix, views, whole sign-off of both grades with ``--record`` (PASS)
+     - +31.5 (900 MHz), +31.5 (1 GHz)
+     - 0
+     - +5.6 (900 MHz), +5.6 (1 GHz)
+     - none (14 nets routed alone)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,654

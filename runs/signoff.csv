@@ -29,6 +29,36 @@ harissa_bde-1g,setup_slack_ns,0.031497
 harissa_bde-1g,synth_cells,74284
 harissa_bde-1g,timed_endpoints,58672
 harissa_bde-1g,wire_length_um,1.05495e+06
+harissa_bde-1g-first_view,bench_newton_loop_cycles,41
+harissa_bde-1g-first_view,bench_ray_interval_cycles,192
+harissa_bde-1g-first_view,cell_area_um2,12653.9
+harissa_bde-1g-first_view,core_area_um2,76455.6
+harissa_bde-1g-first_view,die_area_um2,76622.7
+harissa_bde-1g-first_view,excepted_endpoints,134
+harissa_bde-1g-first_view,exceptions,18
+harissa_bde-1g-first_view,hold_slack_ns,0.005602
+harissa_bde-1g-first_view,max_delays_ns,2.111
+harissa_bde-1g-first_view,period_ns,1
+harissa_bde-1g-first_view,power_mw,120.019
+harissa_bde-1g-first_view,setup_slack_ns,0.031497
+harissa_bde-1g-first_view,synth_cells,76852
+harissa_bde-1g-first_view,timed_endpoints,58674
+harissa_bde-1g-first_view,wire_length_um,1.05502e+06
+harissa_bde-first_view,bench_newton_loop_cycles,41
+harissa_bde-first_view,bench_ray_interval_cycles,192
+harissa_bde-first_view,cell_area_um2,12653.9
+harissa_bde-first_view,core_area_um2,76455.6
+harissa_bde-first_view,die_area_um2,76622.7
+harissa_bde-first_view,excepted_endpoints,134
+harissa_bde-first_view,exceptions,18
+harissa_bde-first_view,hold_slack_ns,0.005602
+harissa_bde-first_view,max_delays_ns,1.111
+harissa_bde-first_view,period_ns,1.111
+harissa_bde-first_view,power_mw,118.177
+harissa_bde-first_view,setup_slack_ns,0.031497
+harissa_bde-first_view,synth_cells,76852
+harissa_bde-first_view,timed_endpoints,58674
+harissa_bde-first_view,wire_length_um,1.05502e+06
 harissa_bde-ray_flags,bench_newton_loop_cycles,41
 harissa_bde-ray_flags,bench_ray_interval_cycles,192
 harissa_bde-ray_flags,cell_area_um2,12775.4

@@ -41,6 +41,18 @@ This checkout is release 4.0, commit 0940ec4, which puts release 3.0's RTL on a 
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (19 proved equivalent by `make mutant-proofs`, 29 caught by `make buffer-release`) | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Power on the workload (TT) | `power_mw` at most 125 mW | 118.18 mW (standard cells 16.78, branch buffers 0.25, spares under 0.005, memories and PHY 101.13) | 120.02 mW | sign-off `power`, `scripts/power_groups.py` |
 
+## Revision 4.1, not yet released
+
+Revision 4.1 makes beat 0 bit 63 of the result stream `first_view`, 1 on each ray of the first view after the core reset (interface description, Result stream), as a metal-only fix on release 4.0's routed layout: seven spare cells of one cluster, 14 nets routed alone on M2 to M4, no cell added, removed, moved or resized (plan, Revision 4.1). Its two configurations, `signoff/harissa_bde_first_view.toml` and `signoff/harissa_bde_first_view_1g.toml`, were signed off with `--record` in runs `fv1` and `fv1g` (runs/021, files of commit a59898b). No release run has been made of it, so `make signoff` still signs off release 4.0's configurations and release 4.0 is the current release.
+
+| Figure | 900 MHz (`fv1`) | 1 GHz (`fv1g`) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, frozen 15 of 15 | SIGNOFF PASS, frozen 15 of 15 |
+| Setup, hold | +31.5 ps, +5.6 ps (as release 4.0) | +31.5 ps, +5.6 ps |
+| Power on the workload (TT) | 118.18 mW | 120.02 mW |
+| Changed masks | M1 to M5, V1 to V4 | the same layout |
+| New register's leaf | `clknet_leaf_148_core_clk`, 263.4 / 201.0 / 166.7 ps at SS / TT / FF, 1.0 ps within the leaf | |
+
 ## Releases
 
 Each release is rebuilt by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of its own commit, with an empty `build/`, on the default 4 threads. The head builds release 4.0 and no earlier release.
@@ -52,7 +64,7 @@ Each release is rebuilt by `make signoff SIGNOFF_ARGS=--release` from a clean ch
 | 2.0 | 396d81a | `rel20`, runs/013 | memories clocked only on their accesses |
 | 3.0 | 9331c4f | `rel30`, runs/016 | the 1 GHz speed grade on one layout |
 | 4.0 | 0940ec4 | `rel40`, runs/019 | spare cells and a new clock tree |
-| 4.1 | in progress | not yet signed off | a metal-only fix on 4.0's layout |
+| 4.1 | not released | `fv1`, `fv1g` (records), runs/021 | the first-view flag as a metal-only fix on 4.0's layout |
 
 ## Building, testing and sign-off
 
@@ -97,9 +109,11 @@ The tools must be installed as on the chip machine: the four tools named in `too
 
 None of these concerns sign-off. The release notes (Open items at release 4.0) explain each of them and a few older ones.
 
-- No metal-only fix has yet been made on the spares (revision 4.1 will be the first). Spare flops are on no scan chain, and only four clusters hold a flop with an asynchronous clear.
+- Revision 4.1, the first metal-only fix, is signed off in both grades but has no release run yet, and its fix changes M5 and V4 as well, because two nets that it loads had wiring there. Spare flops are on no scan chain, and only four clusters hold a flop with an asynchronous clear.
+- The project's own equivalence check gives INCONCLUSIVE on revision 4.1's fixed netlist, since it pairs no register with the spare flop that holds `first_view`; sign-off's equivalence and RTL checks pass (runs/021).
+- Register-to-register setup margin fell 41.6 ps in release 4.0 because the loop pool's adder chains stayed LVT; only a new base layout can give it back (runs/020).
 - Resets shorter than two rising edges of their clock are outside the specification and are reported apart by the resets bench.
-- The calibration path keeps release 2.0's thin margins, and partial visibility of several writes to one line is stated but not tested.
+- The calibration path keeps release 2.0's thin margins.
 - The memory lead is set on estimated wires, and 142 of the 362 hold buffers stand at memory inputs.
 - The memory clock gate unit bench has a listed miss (a `scan_en` pulse across exactly one rising edge).
 - Global routing ends with 143 tracks of overflow, which detailed routing clears.
