@@ -36,9 +36,9 @@ We rebuild a release with ``make signoff SIGNOFF_ARGS=--release`` from a clean c
      - ``rel40``, runs/019
      - 0940ec4 (both grades on one layout, with the spare cells, 1 h 13 min)
    * - 4.1
-     - in progress
-     - not yet signed off
-     - not yet rebuilt
+     - not released
+     - ``fv1``, ``fv1g`` (records), runs/021
+     - not yet rebuilt by a release run
 
 On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 4.0 and no earlier release. Its RTL is release 3.0's, but its layout has the spare cells and the new clock tree, so release 3.0 is rebuilt from its own commit.
 
@@ -670,7 +670,7 @@ Closed in revision 4.0:
 Release 4.1
 -----------
 
-Revision 4.1 is a metal-only fix on release 4.0's routed layout, made with its spare cells, and it is in progress. It is not signed off, and it has no release commit, run or figures yet. Its row in the table of Rebuilding a release and its figures against release 4.0 will be entered here once its sign-off run has passed.
+Revision 4.1 is a metal-only fix on release 4.0's routed layout, made with its spare cells: beat 0 bit 63 becomes ``first_view`` (plan, Revision 4.1). Both grades' configurations gave SIGNOFF PASS with ``--record`` in runs ``fv1`` and ``fv1g`` (runs/021), with setup +31.5 ps, hold +5.6 ps and power 118.18 and 120.02 mW, as release 4.0's, no cell added, removed, moved or resized and 14 nets rerouted. It has no release run yet, so it is not a release.
 
 RTL freeze
 ----------
