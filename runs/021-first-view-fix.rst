@@ -122,6 +122,8 @@ The LEF of ``make fix-views`` is byte-identical to release 4.0's, and the Libert
     MODEL MOVES tt: 224 ports; largest setup move +0.01 ps (m_axis_res_tdata[15]), largest hold move -0.01 ps (m_axis_res_tdata[48]); 0 moves over 1 ps
     MODEL MOVES ff: 224 ports; largest setup move +0.01 ps (m_axis_res_tdata[17]), largest hold move -0.01 ps (m_axis_res_tdata[19]); 0 moves over 1 ps
 
+The test command (``.ci/run`` with an empty home) passed on a clean clone of c24ea4d, whose code the later commits keep, in 17 min 0 s.
+
 What was not run
 ----------------
 
