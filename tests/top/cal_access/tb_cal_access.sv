@@ -4,6 +4,7 @@ module tb_cal_access;
 
   localparam int NUM_PIXELS = 512;
   localparam int NUM_PAIRS = 256;
+  localparam int VIEWS = 2;
   localparam int FRAME_WORDS = 2048;
   localparam int CAL_WORDS = 64 * NUM_PIXELS;
   localparam int PAIR_CYCLES = 384;
@@ -120,17 +121,20 @@ module tb_cal_access;
   logic [15:0] case_info [0:2];
   logic [15:0] basis_mem [0:95];
   logic [31:0] cal_mem [0:CAL_WORDS-1];
-  logic [15:0] frame_mem [0:FRAME_WORDS-1];
-  logic [127:0] expect_mem [0:NUM_PIXELS-1];
-  bit          expect_seen [0:NUM_PIXELS-1];
+  logic [15:0] frame_mem [0:VIEWS*FRAME_WORDS-1];
+  logic [127:0] expect_mem [0:VIEWS*NUM_PIXELS-1];
+  bit          expect_seen [0:VIEWS*NUM_PIXELS-1];
   logic [63:0] inflight_plan [0:2*NUM_PIXELS-1];      // {strobe, word, data} of plan q of pixel p at 2 p + q
   logic [127:0] inflight_expect [0:6*NUM_PIXELS-1];   // result with the line new from pass k at 3 (2 p + q) + k - 1
+  logic [63:0] train_plan [0:3*NUM_PIXELS-1];         // {strobe, word, data} of write i of pixel p's train at 3 p + i
+  logic [127:0] train_expect [0:64*NUM_PIXELS-1];     // result of chain c of pixel p's train at 64 p + c
 
   // REFERENCE STORE
   logic [31:0] store [0:CAL_WORDS-1];
   logic [31:0] before_write [0:CAL_WORDS-1];
   bit          written [0:CAL_WORDS-1];
   bit          pixel_changed [0:NUM_PIXELS-1];
+  bit          changed_before_view [0:NUM_PIXELS-1];   // changed before the second view started
   bit          line_listed [0:8*NUM_PIXELS-1];
   int          readback_lines [$];
   logic [31:0] last_read_data;
@@ -278,21 +282,44 @@ module tb_cal_access;
   bit     access_start_write [$];
   longint pair_end_cycle [$];
 
-  // Every line read of the view, one for each group of a ray in each pass,
-  // and the write-back of each pixel's in-flight write.
+  // Every line read of each view, one for each group of a ray in each pass,
+  // the write-back of each pixel's in-flight write in the first view and
+  // those of its train of writes in the second.
   localparam int NEVER = 4;          // outcome: the line is new from pass 1, 2 or 3, or never
   localparam int NO_MATCH = 5;
+  localparam int TRAIN_WRITES = 3;
+  localparam int CHAINS = 64;        // write i seen from pass 1 + (c >> 2 i) % 4 of chain c, 4 meaning never
 
   int     read_lead;                 // pair start to ray A's first line read
   int     select_lag;                // line read to the line's first energy select
   longint bank_read_at [4];
-  longint line_read_cycle [0:8*NUM_PIXELS-1][0:2];
-  int     line_read_count [0:8*NUM_PIXELS-1];
+  longint line_read_cycle [0:VIEWS-1][0:8*NUM_PIXELS-1][0:2];
+  int     line_read_count [0:VIEWS-1][0:8*NUM_PIXELS-1];
   int     watch_plan [0:NUM_PIXELS-1];        // the pixel's in-flight write, or -1
   int     watch_kind [0:NUM_PIXELS-1];
   int     watch_word [0:NUM_PIXELS-1];
   longint watch_writeback [0:NUM_PIXELS-1];
   int     watch_result [0:NUM_PIXELS-1];
+  int     train_kind [0:NUM_PIXELS-1];        // the pixel's train in the second view, or -1
+  longint train_writeback [0:NUM_PIXELS-1][0:TRAIN_WRITES-1];
+  int     train_from [0:NUM_PIXELS-1][0:TRAIN_WRITES-1];   // pass from which the write-back makes write i seen
+  int     train_result [0:NUM_PIXELS-1];      // chain that the ray's result matched, -1 for none, -2 before the result
+
+  function automatic int train_word(input int pixel, input int write);
+    return int'(train_plan[3 * pixel + write][39:32]);
+  endfunction
+
+  // The view of a line read: its pair is the last one started or, for a
+  // trailing read of a view's last pair, the one before.
+  function automatic int read_view(input int pair);
+    int latest;
+    int view;
+    latest = pairs_started - 1;
+    view = latest / NUM_PAIRS;
+    if (latest % NUM_PAIRS < pair)
+      view--;
+    return view;
+  endfunction
 
   function automatic longint nearest_pair_start(input longint at);
     longint best;
@@ -320,12 +347,19 @@ module tb_cal_access;
     min_writeback_gap = 1000;
     read_lead = -1;
     select_lag = -1;
-    for (int i = 0; i < 8 * NUM_PIXELS; i++)
-      line_read_count[i] = 0;
+    for (int v = 0; v < VIEWS; v++)
+      for (int i = 0; i < 8 * NUM_PIXELS; i++)
+        line_read_count[v][i] = 0;
     for (int p = 0; p < NUM_PIXELS; p++) begin
       watch_plan[p] = -1;
       watch_writeback[p] = -1;
       watch_result[p] = 0;
+      train_kind[p] = -1;
+      train_result[p] = -2;
+      for (int i = 0; i < TRAIN_WRITES; i++) begin
+        train_writeback[p][i] = -1;
+        train_from[p][i] = 0;
+      end
     end
     for (int c = 0; c < 4; c++) begin
       engine_read_cycle[c] = -1000;
@@ -412,11 +446,17 @@ module tb_cal_access;
       for (int c = 0; c < 4; c++) begin
         if (dut.u_seq.bank_read[c] === 1'b1) begin
           int line;
+          int view;
           line = 8 * (2 * int'(dut.u_seq.bank_read_word) + int'(dut.u_seq.bank_read_macro[0]))
                + 4 * int'(dut.u_seq.bank_read_macro[1]) + c;
-          if (line_read_count[line] < 3)
-            line_read_cycle[line][line_read_count[line]] = n;
-          line_read_count[line]++;
+          view = read_view(int'(dut.u_seq.bank_read_word));
+          if (view < 0 || view >= VIEWS)
+            fail($sformatf("line read: line %0d read in cycle %0d, outside the case's %0d views", line, n, VIEWS));
+          else begin
+            if (line_read_count[view][line] < 3)
+              line_read_cycle[view][line][line_read_count[view][line]] = n;
+            line_read_count[view][line]++;
+          end
           if (c == 0 && dut.u_seq.bank_read_macro === 2'b00 && last_pair_start >= 0 && n - last_pair_start < PASS_CYCLES)
             read_lead = int'(n - last_pair_start);
           bank_read_at[c] = n;
@@ -425,9 +465,17 @@ module tb_cal_access;
           select_lag = int'(n - bank_read_at[c]);
         if (dut.u_seq.bank_cal_write[c] === 1'b1) begin
           int pixel;
+          int word;
           pixel = int'(dut.u_seq.cal_addr[14:6]);
-          if (watch_plan[pixel] >= 0 && watch_writeback[pixel] < 0 && int'(dut.u_seq.cal_addr[5:0]) == watch_word[pixel])
+          word = int'(dut.u_seq.cal_addr[5:0]);
+          if (watch_plan[pixel] >= 0 && watch_writeback[pixel] < 0 && word == watch_word[pixel])
             watch_writeback[pixel] = n;
+          if (train_kind[pixel] >= 0)
+            for (int i = 0; i < TRAIN_WRITES; i++)
+              if (train_writeback[pixel][i] < 0 && word == train_word(pixel, i)) begin
+                train_writeback[pixel][i] = n;
+                train_from[pixel][i] = line_read_count[1][8 * pixel + word / 8] + 1;
+              end
         end
       end
     end
@@ -462,6 +510,7 @@ module tb_cal_access;
   logic [63:0] last_tdata;
   bit          last_tlast;
   int          results_checked;
+  int          results_skipped;
 
   initial begin
     m_axis_res_tready = 1'b0;
@@ -473,6 +522,7 @@ module tb_cal_access;
     last_tvalid = 1'b0;
     last_tready = 1'b0;
     results_checked = 0;
+    results_skipped = 0;
     forever begin
       bit ready;
       core_point();
@@ -514,22 +564,31 @@ module tb_cal_access;
     end
     if (m_axis_res_tlast !== 1'b1)
       fail($sformatf("result: pixel %0d: no tlast on beat 1", stream_pixel));
-    if (stream_pixel < NUM_PIXELS) begin
-      if (watch_plan[stream_pixel] >= 0)
-        inflight_result(stream_pixel, {m_axis_res_tdata, first_beat});
+    if (stream_pixel < VIEWS * NUM_PIXELS) begin
+      int pixel;
+      int view;
+      pixel = stream_pixel % NUM_PIXELS;
+      view = stream_pixel / NUM_PIXELS;
+      if (view == 0 && watch_plan[pixel] >= 0)
+        inflight_result(pixel, {m_axis_res_tdata, first_beat});
+      else if (view == 1 && train_kind[pixel] >= 0)
+        train_chain(pixel, {m_axis_res_tdata, first_beat});
+      else if (view == 1 && changed_before_view[pixel])
+        results_skipped++;
       else begin
         if (first_beat !== expect_mem[stream_pixel][63:0])
-          fail($sformatf("result: pixel %0d beat 0: expected %h from the model, seen %h",
-                         stream_pixel, expect_mem[stream_pixel][63:0], first_beat));
+          fail($sformatf("result: view %0d pixel %0d beat 0: expected %h from the model, seen %h",
+                         view, pixel, expect_mem[stream_pixel][63:0], first_beat));
         if (m_axis_res_tdata !== expect_mem[stream_pixel][127:64])
-          fail($sformatf("result: pixel %0d beat 1: expected %h from the model, seen %h",
-                         stream_pixel, expect_mem[stream_pixel][127:64], m_axis_res_tdata));
+          fail($sformatf("result: view %0d pixel %0d beat 1: expected %h from the model, seen %h",
+                         view, pixel, expect_mem[stream_pixel][127:64], m_axis_res_tdata));
       end
       expect_seen[stream_pixel] = 1'b1;
-      results_checked++;
+      if (!(view == 1 && changed_before_view[pixel] && train_kind[pixel] < 0))
+        results_checked++;
     end
     else
-      fail($sformatf("result: a ray after the view's last pixel (%h %h)", first_beat, m_axis_res_tdata));
+      fail($sformatf("result: a ray after the last view's last pixel (%h %h)", first_beat, m_axis_res_tdata));
     stream_pixel++;
     beat_half = 1'b0;
   endtask
@@ -555,6 +614,55 @@ module tb_cal_access;
       fail($sformatf("in-flight result: pixel %0d, word %0d written: %h is none of the model's results with the line new from pass 1 (%h), 2 (%h), 3 (%h) or never (%h)",
                      pixel, watch_word[pixel], seen, inflight_expect[3 * index], inflight_expect[3 * index + 1],
                      inflight_expect[3 * index + 2], expect_mem[pixel]));
+  endtask
+
+  // CHAINS
+  function automatic int chain_pass(input int chain, input int write);
+    return 1 + (chain >> (2 * write)) % 4;
+  endfunction
+
+  function automatic int chain_of(input int first, input int second, input int third);
+    return (first - 1) + 4 * (second - 1) + 16 * (third - 1);
+  endfunction
+
+  function automatic bit in_write_order(input int chain);
+    return chain_pass(chain, 0) <= chain_pass(chain, 1) && chain_pass(chain, 1) <= chain_pass(chain, 2);
+  endfunction
+
+  function automatic int seen_by(input int chain, input int pass);
+    int count;
+    count = 0;
+    for (int i = 0; i < TRAIN_WRITES; i++)
+      if (chain_pass(chain, i) <= pass)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string chain_name(input int chain);
+    string name;
+    if (in_write_order(chain))
+      return $sformatf("%0d, %0d and %0d writes seen in passes 1, 2 and 3", seen_by(chain, 1), seen_by(chain, 2),
+                       seen_by(chain, 3));
+    name = "";
+    for (int i = 0; i < TRAIN_WRITES; i++)
+      name = {name, i == 0 ? "" : ", ", $sformatf("write %0d ", i + 1),
+              chain_pass(chain, i) == NEVER ? "never" : $sformatf("from pass %0d", chain_pass(chain, i))};
+    return name;
+  endfunction
+
+  // A ray whose line took a train of writes gives the model's result for
+  // one chain, and every pass must have seen the writes in their order.
+  task automatic train_chain(input int pixel, input logic [127:0] seen);
+    train_result[pixel] = -1;
+    for (int c = 0; c < CHAINS; c++)
+      if (seen === train_expect[CHAINS * pixel + c])
+        train_result[pixel] = c;
+    if (train_result[pixel] < 0)
+      fail($sformatf("write order result: pixel %0d, words %0d, %0d and %0d written: %h is none of the model's results for the %0d ways in which whole lines can reach the three passes",
+                     pixel, train_word(pixel, 0), train_word(pixel, 1), train_word(pixel, 2), seen, CHAINS));
+    else if (!in_write_order(train_result[pixel]))
+      fail($sformatf("write order result: pixel %0d: the result is the model's with %s, a later write seen without an earlier one",
+                     pixel, chain_name(train_result[pixel])));
   endtask
 
   // AXI MASTER
@@ -1222,10 +1330,10 @@ module tb_cal_access;
       // before the pass-2 read; one beside the read must also have reached
       // the sequencer by the line's first energy select.
       line = 8 * pixel + word / 8;
-      landed = watch_writeback[pixel] >= 0 && line_read_count[line] == 1
-            && watch_writeback[pixel] > line_read_cycle[line][0];
+      landed = watch_writeback[pixel] >= 0 && line_read_count[0][line] == 1
+            && watch_writeback[pixel] > line_read_cycle[0][line][0];
       if (item.kind == BESIDE)
-        landed = landed && requested >= line_read_cycle[line][0] - 8 && requested <= line_read_cycle[line][0] + select_lag;
+        landed = landed && requested >= line_read_cycle[0][line][0] - 8 && requested <= line_read_cycle[0][line][0] + select_lag;
       if (!landed) begin
         watch_kind[pixel] = ANYWHERE;
         item.tries++;
@@ -1256,28 +1364,32 @@ module tb_cal_access;
         continue;
       total++;
       line = 8 * p + watch_word[p] / 8;
-      if (line_read_count[line] != 3) begin
-        fail($sformatf("in-flight pass: pixel %0d: %0d reads of the written line, not 3", p, line_read_count[line]));
+      if (line_read_count[0][line] != 3) begin
+        fail($sformatf("in-flight pass: pixel %0d: %0d reads of the written line, not 3", p, line_read_count[0][line]));
         continue;
       end
       if (watch_writeback[p] < 0) begin
         fail($sformatf("in-flight pass: pixel %0d: the write to word %0d never wrote back", p, watch_word[p]));
         continue;
       end
-      if (line_read_cycle[line][0] != watch_first_read[p])
+      if (line_read_cycle[0][line][0] != watch_first_read[p])
         fail($sformatf("in-flight plan: pixel %0d: the line's pass-1 read came in cycle %0d, planned for %0d",
-                       p, line_read_cycle[line][0], watch_first_read[p]));
+                       p, line_read_cycle[0][line][0], watch_first_read[p]));
+      if (watch_result[p] == 0) begin
+        fail($sformatf("in-flight plan: pixel %0d: the ray's result had left before its write was planned", p));
+        continue;
+      end
       outcome = 1;
       for (int j = 0; j < 3; j++)
-        if (line_read_cycle[line][j] < watch_writeback[p])
+        if (line_read_cycle[0][line][j] < watch_writeback[p])
           outcome++;
       outcomes[watch_kind[p]][outcome]++;
       if (watch_result[p] == outcome)
         agreed++;
       else if (watch_result[p] != NO_MATCH)
         fail($sformatf("in-flight pass: pixel %0d (%s): the write-back in cycle %0d against the line reads in cycles %0d, %0d and %0d makes the line %s, but the result is the model's with the line %s",
-                       p, kind_name(watch_kind[p]), watch_writeback[p], line_read_cycle[line][0], line_read_cycle[line][1],
-                       line_read_cycle[line][2], outcome_name(outcome), outcome_name(watch_result[p])));
+                       p, kind_name(watch_kind[p]), watch_writeback[p], line_read_cycle[0][line][0], line_read_cycle[0][line][1],
+                       line_read_cycle[0][line][2], outcome_name(outcome), outcome_name(watch_result[p])));
     end
     for (int kind = 0; kind < 3; kind++) begin
       string name;
@@ -1291,6 +1403,289 @@ module tb_cal_access;
     end
     $display("in-flight writes: %0d checked, %0d results as the write-back against the ray's line reads gives",
              total, agreed);
+
+    // Directed writes that landed as planned; the others were counted as written at other times.
+    for (int kind = BETWEEN; kind <= BESIDE; kind++) begin
+      int landed;
+      landed = 0;
+      for (int k = 1; k <= NEVER; k++)
+        landed += outcomes[kind][k];
+      if (landed != DIRECTED_EACH || outcomes[kind][2] != DIRECTED_EACH)
+        fail($sformatf("in-flight plan: %s: %0d of %0d landed as planned, %0d of them new from pass 2",
+                       kind_name(kind), landed, DIRECTED_EACH, outcomes[kind][2]));
+    end
+  endtask
+
+  // PHASE 4: SEVERAL WRITES TO ONE LINE OF A RAY IN FLIGHT
+  // In the second view, trains of three writes change words of one line of
+  // a ray: both words of the line's last energy, then a word of another
+  // energy. One directed train is aimed at each of the 20 orders that the
+  // rule allows, its writes placed in the gaps before the line's reads (or
+  // after the last) that they must first reach. Bursts run back to back
+  // across one read, and a train beside a read starts while the ray still
+  // selects from that line. The rest start anywhere around the ray, with
+  // gaps of up to two passes.
+  localparam int ORDER = 0;
+  localparam int BURST = 1;
+  localparam int TRAIN_BESIDE = 2;
+  localparam int SCATTER = 3;
+  localparam int ORDERS = 20;
+  localparam int BURST_EACH = 2;           // across each of the three reads
+  localparam int TRAIN_BESIDE_EACH = 2;    // beside the reads of passes 1 and 2
+  localparam int SCATTER_MAX = 120;
+
+  // A gap's first write is requested 10 to 18 cycles after the read that
+  // opens the gap, so that three writes on the channel's next windows all
+  // write back before the read that ends it.
+  localparam int GAP_LEAD = 118;
+
+  typedef struct {
+    int kind;
+    int ray;
+    int read;      // burst and beside: the line read aimed at; order: the chain aimed at
+    int delta;     // request against the read aimed at, or of a gap's first write against GAP_LEAD
+    int gap1;      // scattered: requests of writes 2 and 3 after the one before
+    int gap2;
+    int tries;
+  } train_t;
+
+  longint train_first_read [0:NUM_PIXELS-1];
+  int     train_landed [0:SCATTER];
+  int     trains_missed;
+  int     trains_dropped;
+
+  function automatic string train_name(input int kind);
+    case (kind)
+      ORDER: return "train aimed at an order";
+      BURST: return "burst";
+      TRAIN_BESIDE: return "train beside a line read";
+      default: return "scattered train";
+    endcase
+  endfunction
+
+  // Request cycles of the three writes against the line's reads, or -1
+  // where a write follows the one before at once.
+  task automatic train_aims(input train_t item, input longint first_read, output longint aim0, output longint aim1,
+                            output longint aim2);
+    longint read_at;
+    read_at = first_read + PASS_CYCLES * (item.read - 1);
+    case (item.kind)
+      ORDER: begin
+        aim0 = first_read + PASS_CYCLES * (chain_pass(item.read, 0) - 1) - GAP_LEAD + item.delta;
+        aim1 = chain_pass(item.read, 1) == chain_pass(item.read, 0) ? -1
+             : first_read + PASS_CYCLES * (chain_pass(item.read, 1) - 1) - GAP_LEAD + item.delta;
+        aim2 = chain_pass(item.read, 2) == chain_pass(item.read, 1) ? -1
+             : first_read + PASS_CYCLES * (chain_pass(item.read, 2) - 1) - GAP_LEAD + item.delta;
+      end
+      SCATTER: begin
+        aim0 = first_read + item.delta;
+        aim1 = aim0 + item.gap1;
+        aim2 = aim1 + item.gap2;
+      end
+      default: begin
+        aim0 = read_at + item.delta;
+        aim1 = -1;
+        aim2 = -1;
+      end
+    endcase
+  endtask
+
+  task automatic run_phase4();
+    train_t items [$];
+    for (int c = 0; c < CHAINS; c++)
+      if (in_write_order(c))
+        items.push_back('{ORDER, int'($urandom_range(1, 0)), c, int'($urandom_range(8, 0)), 0, 0, 0});
+    for (int i = 0; i < BURST_EACH; i++)
+      for (int read = 1; read <= 3; read++)
+        items.push_back('{BURST, int'($urandom_range(1, 0)), read, -85 + int'($urandom_range(55, 0)), 0, 0, 0});
+    for (int i = 0; i < TRAIN_BESIDE_EACH; i++)
+      for (int read = 1; read <= 2; read++)
+        items.push_back('{TRAIN_BESIDE, int'($urandom_range(1, 0)), read, int'($urandom_range(6, 0)) - 4, 0, 0, 0});
+    items.shuffle();
+    for (int i = 0; i < SCATTER_MAX; i++)
+      items.push_back('{SCATTER, int'($urandom_range(1, 0)), 1, int'($urandom_range(2 * PASS_CYCLES + 220, 0)) - 160,
+                        int'($urandom_range(2 * PASS_CYCLES, 0)), int'($urandom_range(2 * PASS_CYCLES, 0)), 0});
+    for (int kind = ORDER; kind <= SCATTER; kind++)
+      train_landed[kind] = 0;
+    trains_missed = 0;
+    trains_dropped = 0;
+
+    while (items.size() > 0) begin
+      train_t item;
+      longint start;
+      longint first_read;
+      longint aim [TRAIN_WRITES];
+      longint requested [TRAIN_WRITES];
+      longint read_at;
+      longint at;
+      int pair;
+      int pixel;
+      int line;
+      bit landed;
+      string what;
+
+      // The first pair of the second view whose pixel is free and whose first request is still ahead
+      item = items.pop_front();
+      start = last_pair_start;
+      forever begin
+        pair = pairs_started - 1 - NUM_PAIRS + int'((start - last_pair_start) / PAIR_CYCLES);
+        pixel = 2 * pair + item.ray;
+        if (pair >= NUM_PAIRS - 2)
+          break;
+        if (pair >= 0) begin
+          first_read = start + read_lead + SLOT_CYCLES * line_read_slot(item.ray, train_word(pixel, 0) / 8);
+          train_aims(item, first_read, aim[0], aim[1], aim[2]);
+          if (train_kind[pixel] < 0 && !pixel_changed[pixel] && aim[0] - k_write > cycle + 16)
+            break;
+        end
+        start += PAIR_CYCLES;
+      end
+      if (pair >= NUM_PAIRS - 2) begin
+        items.push_front(item);
+        foreach (items[i])
+          if (items[i].kind != SCATTER)
+            fail($sformatf("write order plan: the view ended before the %s of ray %0d", train_name(items[i].kind), items[i].ray));
+          else
+            trains_dropped++;
+        return;
+      end
+
+      train_kind[pixel] = item.kind;
+      train_first_read[pixel] = first_read;
+      for (int i = 0; i < TRAIN_WRITES; i++) begin
+        logic [63:0] write;
+        write = train_plan[3 * pixel + i];
+        what = $sformatf("%s to pixel %0d, write %0d to word %0d", train_name(item.kind), pixel, i + 1, int'(write[39:32]));
+        if (aim[i] >= 0) begin
+          at = aim[i] - k_write;
+          if (((at - drive_parity) % 2) != 0)
+            at++;
+          if (at > cycle + 2) begin
+            while (cycle + READ_ROOM < at)
+              filler_access(pairs_started - 1 - NUM_PAIRS, at - cycle);
+            wait_drive_cycle(at, what);
+          end
+        end
+        cal_write(pixel, int'(write[39:32]), write[31:0], write[43:40], what, 1'b1);
+        requested[i] = request_cycle;
+      end
+      if (item.kind == SCATTER) begin
+        train_landed[SCATTER]++;
+        continue;
+      end
+
+      // A train aimed at an order must give it, a burst must be seen in part
+      // by the pass aimed at, and a train beside a read must have reached the
+      // sequencer by the line's first energy select and be new from the next
+      // pass.
+      line = 8 * pixel + train_word(pixel, 0) / 8;
+      landed = train_writeback[pixel][TRAIN_WRITES - 1] >= 0;
+      case (item.kind)
+        ORDER:
+          landed = landed && chain_of(train_from[pixel][0], train_from[pixel][1], train_from[pixel][2]) == item.read;
+        BURST:
+          landed = landed && train_from[pixel][0] <= item.read && train_from[pixel][2] > item.read;
+        default: begin
+          landed = landed && line_read_count[1][line] >= item.read && train_from[pixel][0] == item.read + 1;
+          if (landed) begin
+            read_at = line_read_cycle[1][line][item.read - 1];
+            landed = requested[0] >= read_at - 8 && requested[0] <= read_at + select_lag;
+          end
+        end
+      endcase
+      if (landed)
+        train_landed[item.kind]++;
+      else begin
+        train_kind[pixel] = SCATTER;
+        trains_missed++;
+        item.tries++;
+        if (item.tries < MAX_TRIES)
+          items.push_front(item);
+        else
+          fail($sformatf("write order plan: %s of ray %0d (%s) not placed in %0d tries", train_name(item.kind), item.ray,
+                         item.kind == ORDER ? chain_name(item.read) : $sformatf("read %0d", item.read), MAX_TRIES));
+      end
+    end
+  endtask
+
+  // Every train against its ray's line reads: write i is seen from the
+  // pass after the last read before its write-back, and the result must be
+  // the model's for that chain.
+  task automatic check_trains();
+    int orders [CHAINS];
+    int total;
+    int agreed;
+    int partial;
+    int kinds_seen;
+    string line_text;
+    total = 0;
+    agreed = 0;
+    partial = 0;
+    for (int c = 0; c < CHAINS; c++)
+      orders[c] = 0;
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      int line;
+      int timed;
+      bit missing;
+      if (train_kind[p] < 0)
+        continue;
+      total++;
+      line = 8 * p + train_word(p, 0) / 8;
+      if (line_read_count[1][line] != 3) begin
+        fail($sformatf("write order pass: pixel %0d: %0d reads of the written line in the second view, not 3",
+                       p, line_read_count[1][line]));
+        continue;
+      end
+      missing = 1'b0;
+      for (int i = 0; i < TRAIN_WRITES; i++)
+        if (train_writeback[p][i] < 0) begin
+          fail($sformatf("write order pass: pixel %0d: write %0d to word %0d never wrote back", p, i + 1, train_word(p, i)));
+          missing = 1'b1;
+        end
+      if (missing)
+        continue;
+      if (line_read_cycle[1][line][0] != train_first_read[p])
+        fail($sformatf("write order plan: pixel %0d: the line's pass-1 read came in cycle %0d, planned for %0d",
+                       p, line_read_cycle[1][line][0], train_first_read[p]));
+      timed = chain_of(train_from[p][0], train_from[p][1], train_from[p][2]);
+      orders[timed]++;
+      for (int k = 1; k <= 3; k++)
+        if (seen_by(timed, k) > 0 && seen_by(timed, k) < TRAIN_WRITES) begin
+          partial++;
+          break;
+        end
+      if (train_result[p] == -2)
+        fail($sformatf("write order plan: pixel %0d: the ray's result had left before its train was planned", p));
+      else if (train_result[p] == timed)
+        agreed++;
+      else if (train_result[p] >= 0)
+        fail($sformatf("write order pass: pixel %0d (%s): the write-backs in cycles %0d, %0d and %0d against the line reads in cycles %0d, %0d and %0d give %s, but the result is the model's with %s",
+                       p, train_name(train_kind[p]), train_writeback[p][0], train_writeback[p][1], train_writeback[p][2],
+                       line_read_cycle[1][line][0], line_read_cycle[1][line][1], line_read_cycle[1][line][2],
+                       chain_name(timed), chain_name(train_result[p])));
+    end
+
+    line_text = "";
+    kinds_seen = 0;
+    for (int c = 0; c < CHAINS; c++)
+      if (orders[c] > 0) begin
+        line_text = {line_text, $sformatf(" %0d-%0d-%0d:%0d", seen_by(c, 1), seen_by(c, 2), seen_by(c, 3), orders[c])};
+        kinds_seen++;
+      end
+    $display("write order trains landed as planned: aimed at an order %0d, bursts %0d, beside a read %0d; missed and run again %0d; scattered %0d, not run (view ended) %0d",
+             train_landed[ORDER], train_landed[BURST], train_landed[TRAIN_BESIDE], trains_missed, train_landed[SCATTER],
+             trains_dropped);
+    $display("write order, writes seen in passes 1-2-3 and trains:%s (%0d of %0d orders in write order)", line_text, kinds_seen, ORDERS);
+    $display("write order: %0d trains of %0d writes checked, %0d results as the write-backs against the ray's line reads give, %0d with a pass that saw part of its train",
+             total, TRAIN_WRITES, agreed, partial);
+
+    if (train_landed[ORDER] != ORDERS)
+      fail($sformatf("write order plan: %0d trains aimed at an order landed as planned, of %0d", train_landed[ORDER], ORDERS));
+    if (train_landed[BURST] != 3 * BURST_EACH)
+      fail($sformatf("write order plan: %0d bursts landed as planned, of %0d", train_landed[BURST], 3 * BURST_EACH));
+    if (train_landed[TRAIN_BESIDE] != 2 * TRAIN_BESIDE_EACH)
+      fail($sformatf("write order plan: %0d trains beside a line read landed as planned, of %0d", train_landed[TRAIN_BESIDE],
+                     2 * TRAIN_BESIDE_EACH));
   endtask
 
   // RESULTS AND SUMMARY
@@ -1387,7 +1782,8 @@ module tb_cal_access;
     for (int i = 0; i <= 8; i++)
       line = {line, $sformatf(" %0d", writeback_gaps[i])};
     $display("write-backs 0..8 cycles from an engine line read on the same bank:%s; closest %0d", line, min_writeback_gap);
-    $display("results: %0d rays checked against the model", results_checked);
+    $display("results: %0d rays checked against the model, %0d of the second view not checked because the first view changed their calibration",
+             results_checked, results_skipped);
   endtask
 
   // SET-UP
@@ -1401,21 +1797,25 @@ module tb_cal_access;
     $readmemh({case_dir, "/cal_access.expect.hex"}, expect_mem);
     $readmemh({case_dir, "/cal_access.inflight.hex"}, inflight_plan);
     $readmemh({case_dir, "/cal_access.inflight_expect.hex"}, inflight_expect);
-    if (case_info[0] !== 16'd3 || case_info[1] !== 16'd1 || case_info[2] !== 16'(NUM_PIXELS)) begin
-      fail($sformatf("case %s: expected three bases, one view and %0d pixels, read %h %h %h",
-                     case_dir, NUM_PIXELS, case_info[0], case_info[1], case_info[2]));
+    $readmemh({case_dir, "/cal_access.train.hex"}, train_plan);
+    $readmemh({case_dir, "/cal_access.train_expect.hex"}, train_expect);
+    if (case_info[0] !== 16'd3 || case_info[1] !== 16'(VIEWS) || case_info[2] !== 16'(NUM_PIXELS)) begin
+      fail($sformatf("case %s: expected three bases, %0d views and %0d pixels, read %h %h %h",
+                     case_dir, VIEWS, NUM_PIXELS, case_info[0], case_info[1], case_info[2]));
       finish_bench();
     end
-    if ($isunknown(cal_mem[CAL_WORDS - 1]) || $isunknown(expect_mem[NUM_PIXELS - 1]) || $isunknown(frame_mem[FRAME_WORDS - 1])
-        || $isunknown(inflight_plan[2 * NUM_PIXELS - 1]) || $isunknown(inflight_expect[6 * NUM_PIXELS - 1])) begin
+    if ($isunknown(cal_mem[CAL_WORDS - 1]) || $isunknown(expect_mem[VIEWS * NUM_PIXELS - 1])
+        || $isunknown(frame_mem[VIEWS * FRAME_WORDS - 1]) || $isunknown(inflight_plan[2 * NUM_PIXELS - 1])
+        || $isunknown(inflight_expect[6 * NUM_PIXELS - 1]) || $isunknown(train_plan[3 * NUM_PIXELS - 1])
+        || $isunknown(train_expect[CHAINS * NUM_PIXELS - 1])) begin
       fail($sformatf("case %s: a table is short", case_dir));
       finish_bench();
     end
   endtask
 
-  task automatic send_frame();
+  task automatic send_frame(input int view);
     for (int i = 0; i < FRAME_WORDS; i++)
-      phy_feed_pkg::words.push_back({1'b1, i == 0, frame_mem[i]});
+      phy_feed_pkg::words.push_back({1'b1, i == 0, frame_mem[FRAME_WORDS * view + i]});
   endtask
 
   // The sequencer's view of a quiet engine: one timed write and one timed
@@ -1490,7 +1890,7 @@ module tb_cal_access;
     phy_feed_pkg::lock = 1'b1;
     wait_status(STATUS_RX_READY, 20.0, "receiver ready");
     wait_status(STATUS_LINK_LOCKED, 20.0, "link locked");
-    send_frame();
+    send_frame(0);
 
     // Tables
     for (int i = 0; i < 96; i++)
@@ -1558,9 +1958,37 @@ module tb_cal_access;
         finish_bench();
       end
     end
+
+    // The second view, sent once the first has left so that every pixel it
+    // changed is known before the second view's first result.
     for (int p = 0; p < NUM_PIXELS; p++)
-      if (!expect_seen[p])
-        fail($sformatf("result: pixel %0d was never checked", p));
+      changed_before_view[p] = pixel_changed[p];
+    send_frame(1);
+    while (pairs_started < NUM_PAIRS + 2) begin
+      core_point();
+      if ($realtime > 2.5e6) begin
+        fail("the second view did not start");
+        finish_bench();
+      end
+    end
+
+    // Trains of writes to one line of a ray in flight
+    run_phase4();
+    $display("train trials: done by pair %0d of %0d of the second view", pairs_started - NUM_PAIRS, NUM_PAIRS);
+
+    while (stream_pixel < VIEWS * NUM_PIXELS) begin
+      if (pairs_started < VIEWS * NUM_PAIRS)
+        filler_access(pairs_started - 1 - NUM_PAIRS, 1000);
+      else
+        core_point();
+      if ($realtime > 2.5e6) begin
+        fail($sformatf("the second view did not end (stream at ray %0d)", stream_pixel));
+        finish_bench();
+      end
+    end
+    for (int i = 0; i < VIEWS * NUM_PIXELS; i++)
+      if (!expect_seen[i])
+        fail($sformatf("result: view %0d pixel %0d was never checked", i / NUM_PIXELS, i % NUM_PIXELS));
     read_register(LOOP_STATUS, data, "LOOP_STATUS");
     if (data[8] !== 1'b0)
       fail($sformatf("LOOP_STATUS: late update set (%h)", data));
@@ -1577,6 +2005,7 @@ module tb_cal_access;
     $display("line readback: %0d lines", readback_lines.size());
     compare_store();
     check_inflight();
+    check_trains();
     finish_bench();
   end
 

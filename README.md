@@ -113,7 +113,7 @@ None of these concerns sign-off. The release notes (Open items at release 4.0) e
 - The project's own equivalence check gives INCONCLUSIVE on revision 4.1's fixed netlist, since it pairs no register with the spare flop that holds `first_view`; sign-off's equivalence and RTL checks pass (runs/021).
 - Register-to-register setup margin fell 41.6 ps in release 4.0 because the loop pool's adder chains stayed LVT; only a new base layout can give it back (runs/020).
 - Resets shorter than two rising edges of their clock are outside the specification and are reported apart by the resets bench.
-- The calibration path keeps release 2.0's thin margins, and partial visibility of several writes to one line is stated but not tested.
+- The calibration path keeps release 2.0's thin margins. `make cal-access` checks several writes to one line against the per-pass rule, but no RTL fault can break their order, so the order check is seen to fail only on a bench fault, and about 120 second-view rays go unchecked.
 - The memory lead is set on estimated wires, and 142 of the 362 hold buffers stand at memory inputs.
 - The memory clock gate unit bench has a listed miss (a `scan_en` pulse across exactly one rising edge).
 - Global routing ends with 143 tracks of overflow, which detailed routing clears.
