@@ -126,7 +126,7 @@ unit:
 unit-faults:
 	for bench in link_wait resets; do SIMULATOR="sh tools/sim/unit.sh" sh tests/unit/$$bench/run.sh faults || exit 1; done
 
-# The calibration access bench on the whole block at both grades, and its planted faults.
+# The calibration access bench on the whole block at both grades, and its planted faults at both grades.
 cal-access:
 	SIMULATOR="sh tools/sim/unit.sh" OUT=build/top-cal sh tests/top/cal_access/run.sh
 
