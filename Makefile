@@ -958,10 +958,11 @@ eco-except-check: eco-layout
 	python3 scripts/eco_except.py $(ECO_REPORTS)/eco_insert.txt $(ECO_CONFIG) --check
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the bench, coverage and mutants at sign-off, the
-# proof of surviving mutant 19 and the bench that kills mutant 29, the flow
-# through placement with its checks, equivalence of the placed netlist with
-# the RTL, and the early sign-off run on the placed design.
+# The README's test command: the model's numerics, the bench, coverage and
+# mutants at sign-off, the proof of surviving mutant 19 and the bench that
+# kills mutant 29, the flow through placement with its checks, equivalence of
+# the placed netlist with the RTL, and the early sign-off run on the placed
+# design.
 SIGNOFF_JOBS ?= 8
 
 # FUNCTION
@@ -977,13 +978,22 @@ function:
 function-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) --only lock,design,bench --out build/signoff-function-1g -j $(SIGNOFF_JOBS)
 
-test: function function-1g
+test: numerics function function-1g
 	$(MAKE) --no-print-directory mutant-proofs buffer-release
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails
 	$(MAKE) --no-print-directory equivalence PLACED_DEF=$(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory early EARLY_INPUT=$(FLOW_RESULTS)/3_place.def
+
+# NUMERICS
+# The model's three-basis fits against a double-precision reference: every
+# variance within its bound, no failed ray whose Fisher matrix is positive
+# definite, and the single pixels converged (tests/numerics).
+.PHONY: numerics
+
+numerics:
+	python3 tests/numerics/variance.py
 
 # MUTANT PROOFS
 # Sign-off's surviving mutant 19 proved equivalent at the block's ports, and
