@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds and runs the loop datapath bench in Verilator and in the four-state
 # simulator, whose command (taking sources, --top, --seed and plusargs) comes in
-# SIMULATOR from tools/. Both run the committed vectors and a fresh set from gen_vectors.py.
+# SIMULATOR from tools/. Both run the committed vectors, a fresh set from gen_vectors.py
+# and the three-basis passes of the numerics test's cases.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/r2/unit}
@@ -13,16 +14,17 @@ cd "$root"
 status=0
 
 python3 "$here/gen_vectors.py" --count "$count" --seed "$seed" --out "$out/fresh.hex" > "$out/fresh.tally"
+python3 "$here/gen_vectors.py" --numerics "${NUMERICS_PIXELS:-96}" --seed "$seed" --out "$out/numerics.hex" > "$out/numerics.tally"
 
 rm -rf "$out/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --x-assign unique --x-initial unique \
   --build-jobs 2 --top-module tb_loop -Mdir "$out/obj" -f "$here/files.f" > "$out/build.log" 2>&1 || true
 
-for set in committed fresh; do
+for set in committed fresh numerics; do
   if [ "$set" = committed ]; then
     vectors=$here/vectors.hex
   else
-    vectors=$out/fresh.hex
+    vectors=$out/$set.hex
   fi
 
   log=$out/$set.verilator.log
