@@ -46,13 +46,13 @@ The coefficients of a pass must be in the ray's context register when its first 
      - 13
      - 13
    * - Bin stage
-     - block shift (OR and encode, shift and normalise: 2); reciprocal seed, one bin per cycle (3); ratio products (4 issue cycles); Fisher products, summed in place in the multipliers (4 issue cycles); the gradient products overlap the solver's first cycles
+     - block shifts (OR and encode, shift and normalise: 2); ratio scale (1, beside the reciprocal seeds); reciprocal seed, one bin per cycle (3); ratio products (4 issue cycles); Fisher products, summed in place in the multipliers (4 issue cycles); the gradient products overlap the solver's first cycles
      - 17
      - 11
    * - Solver
-     - cofactor products with the difference summed in place (2); cofactor block shift (1); determinant across two merged multipliers and adjugate products (3); normalisation (1); reciprocal (2); step products (2); shift, clamp, add and saturate, variance codes (3); output register (1)
+     - Fisher scale (1); cofactor products with the difference summed in place (2); cofactor block shift (1); determinant across two merged multipliers and adjugate products (3); normalisation (1); reciprocal (2); step products (2); shift, clamp, add and saturate, variance codes (3); output register (1)
      - 21
-     - 15
+     - 16
    * - Hand-off
      - solver output register to the sequencer's register, then the ray's context register
      - 2
@@ -60,15 +60,15 @@ The coefficients of a pass must be in the ray's context register when its first 
    * - Margin
      -
      - 11
-     - 23
+     - 22
    * - Total
      -
      - 64
-     - 41
+     - 42
 
-The built column is the RTL's fixed latency: the lane raises ``pass_done`` 13 cycles after a pass's last issue, the loop datapath returns the update 26 cycles after ``pass_done``, and the sequencer writes it into the context two cycles later. The bin stage and the solver beat their budget rows because the pool's multipliers accumulate in carry-save form, so a sum of products costs no separate adder cycle, and because the reciprocal needs no Newton-Raphson step (see Reciprocal).
+The built column is the RTL's fixed latency: the lane raises ``pass_done`` 13 cycles after a pass's last issue, the loop datapath returns the update 27 cycles after ``pass_done``, and the sequencer writes it into the context two cycles later. The bin stage and the solver beat their budget rows because the pool's multipliers accumulate in carry-save form, so a sum of products costs no separate adder cycle, and because the reciprocal needs no Newton-Raphson step (see Reciprocal).
 
-The testbench reads the measured figure from ``LOOP_STATUS`` at the end of the workload. The bin stage and the solver of one ray run between cycles 13 and 39 after its last issue, and the other ray's last issue comes 62 or 66 cycles later, so the two rays never need the shared multipliers at once.
+The testbench reads the measured figure from ``LOOP_STATUS`` at the end of the workload. The bin stage and the solver of one ray run between cycles 13 and 40 after its last issue, and the other ray's last issue comes 62 or 66 cycles later, so the two rays never need the shared multipliers at once.
 
 Numerics
 --------
@@ -108,15 +108,24 @@ Values are unsigned (U) or two's complement (S) with the given number of integer
    * - Accumulators
      - U17.27 (44 bits)
      - 16 per ray: λ\ :sub:`b` and D\ :sub:`bk`/16
-   * - Block-scaled λ, n, D
+   * - Block-scaled λ, n
      - U23 with a shared shift s
      - s makes the largest of all λ\ :sub:`b` and n\ :sub:`b` fit in 23 bits
+   * - Block-scaled D
+     - U23 with a shared shift t
+     - t makes the largest D\ :sub:`bk` fit in 23 bits
+   * - Residual r\ :sub:`b`
+     - S24
+     - on the scale of λ, six bits higher (q = 6) when every residual fits in 18 bits
    * - Ratio E\ :sub:`bk`
      - U0.24
-     - D\ :sub:`bk` / (16 λ\ :sub:`b`), always below 1
-   * - Fisher F, gradient g
-     - S24 each
-     - the same block scale, so the step is scale-free
+     - D\ :sub:`bk` / (16 λ\ :sub:`b`) times 2\ :sup:`ρ`, the largest of the bins in use 23 or 24 bits long
+   * - Fisher F
+     - U24
+     - Σ D E taken at bit 25, or at bit 23 (f = 2) when every sum is below 2\ :sup:`47`
+   * - Gradient g
+     - S24
+     - Σ E r taken at bit 26
    * - Cofactors
      - S48, then S24 with a shared shift
      -
@@ -148,31 +157,38 @@ For each sample the lane forms A from the ray's coefficients (a\ :sub:`2` taken 
 Bin stage
 ~~~~~~~~~
 
-1. s = max(0, bitlength(OR of all λ\ :sub:`b` and n\ :sub:`b` · 2\ :sup:`27`) − 23). λ, n · 2\ :sup:`27` and D are shifted right by s.
-2. Residual r\ :sub:`b` = ⌊(n\ :sub:`b` − λ\ :sub:`b`) · 94,548 / 2\ :sup:`17`⌋, which carries the factor 1/(2 ln 2) of the step.
+1. s = max(0, bitlength(OR of all λ\ :sub:`b` and n\ :sub:`b` · 2\ :sup:`27`) − 23), and λ and n · 2\ :sup:`27` are shifted right by s. t = max(0, bitlength(OR of all D\ :sub:`bk`) − 23), and D is shifted right by t. The derivatives take a shift of their own because they lie 2 to 6 bits below the expected counts, which would cost them those bits.
+2. Residual r\ :sub:`b` = ⌊(n\ :sub:`b` − λ\ :sub:`b`) · 94,548 / 2\ :sup:`17`⌋, which carries the factor 1/(2 ln 2) of the step. When every r\ :sub:`b` fits in 18 signed bits, all are shifted left by q = 6, otherwise q = 0. Near the solution the residuals are small, and without q the gradient would keep only a few bits, too few to steer the fit along the weakly determined direction of a three-basis fit.
 3. A bin whose shifted λ is 0 is left out: its ratios are 0. This is the zero-divisor rule.
-4. Otherwise λ is normalised by a left shift z to [2\ :sup:`23`, 2\ :sup:`24`), y is its reciprocal, and E\ :sub:`bk` = min(2\ :sup:`24` − 1, ⌊(D\ :sub:`bk` · 2\ :sup:`z`) · y / 2\ :sup:`23`⌋).
-5. F\ :sub:`kl` = ⌊Σ\ :sub:`b` D\ :sub:`bk` E\ :sub:`bl` / 2\ :sup:`26`⌋ for k ≤ l, and g\ :sub:`k` = ⌊Σ\ :sub:`b` E\ :sub:`bk` r\ :sub:`b` / 2\ :sup:`26`⌋.
+4. For each bin in use with a non-zero derivative, the gap is the top bit index of its λ less t and less the top bit index of the OR of its three shifted derivatives. The ratio scale is ρ = (smallest gap) − 1, and 15 when no bin counts. Each bin's λ is normalised by a left shift z to [2\ :sup:`23`, 2\ :sup:`24`) and y is its reciprocal. Its derivatives are shifted right by h = (top bit index of λ) − t − ρ − 1 out of a window 22 bits up, x\ :sub:`bk` = ⌊D\ :sub:`bk` · 2\ :sup:`22 − h`⌋ < 2\ :sup:`23`, and E\ :sub:`bk` = ⌊x\ :sub:`bk` · y / 2\ :sup:`23`⌋, which is D\ :sub:`bk` / (16 λ\ :sub:`b`) · 2\ :sup:`28 + ρ` and below 2\ :sup:`24`. The scale gives the largest ratio 23 or 24 bits, where the plain quotient had 20 to 22.
+5. F\ :sub:`kl` = ⌊Σ\ :sub:`b` D\ :sub:`bk` E\ :sub:`bl` / 2\ :sup:`25 − f`⌋ for k ≤ l, and g\ :sub:`k` = ⌊Σ\ :sub:`b` E\ :sub:`bk` r\ :sub:`b` / 2\ :sup:`26`⌋.
 
 That is 12 ratio products, 24 Fisher products and 12 gradient products, with 4 residual products.
 
 Solver
 ~~~~~~
 
-1. In two-basis mode F\ :sub:`02` = F\ :sub:`12` = 0, F\ :sub:`22` = 2\ :sup:`22` and g\ :sub:`2` = 0, so the top-left block of the adjugate is the 2 by 2 inverse and the third step is 0.
+1. In two-basis mode F\ :sub:`02` = F\ :sub:`12` = 0, F\ :sub:`22` = 2\ :sup:`23` (with f = 0) and g\ :sub:`2` = 0, so the top-left block of the adjugate is the 2 by 2 inverse and the third step is 0.
 2. The six cofactors of the symmetric matrix (12 products) are shifted right by a shared amount so that the largest fits in 24 signed bits.
 3. det = Σ\ :sub:`j` F\ :sub:`0j` C\ :sub:`0j` and u\ :sub:`k` = Σ\ :sub:`j` C\ :sub:`kj` g\ :sub:`j` (12 products).
 4. If det ≤ 0 the pass fails: the coefficients are kept and the ray is marked ``failed``.
-5. det is normalised to 24 bits (length L), u to 24 signed bits by a shared shift v, and y is the reciprocal of the normalised det. The step is −⌊u\ :sub:`k` y / 2\ :sup:`13 + L − v`⌋, clamped to ±4.0 (±2\ :sup:`15`), and saturates with the sign of the product when the shift is negative.
+5. det is normalised to 24 bits (length L), u to 24 signed bits by a shared shift v, and y is the reciprocal of the normalised det. The step is −⌊u\ :sub:`k` y / 2\ :sup:`12 + L − v − s + t + q − f`⌋, clamped to ±4.0 (±2\ :sup:`15`), and saturates with the sign of the product when the shift is negative. The block shifts and scales of F and g differ, and the shift undoes the difference.
 6. a\ :sub:`k` + step saturates to the S7.13 range; in two-basis mode a\ :sub:`2` is 0.
-7. Variances: v = C\ :sub:`kk` y is normalised to 24 bits and multiplied by round(2\ :sup:`22` / ln² 2) = 8,729,894, and the 11 leading bits of that product give the mantissa. The exponent follows from the lengths of both products, the bin shift and L, as in the model. A non-positive C\ :sub:`kk` gives code 0.
+7. Variances: v = C\ :sub:`kk` y is normalised to 24 bits and multiplied by round(2\ :sup:`22` / ln² 2) = 8,729,894, and the 11 leading bits of that product give the mantissa. The exponent follows from the lengths of both products, t − ρ − f and L, as in the model. A non-positive C\ :sub:`kk` gives code 0.
+
+Accuracy of the variances
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The basis functions of a realistic three-basis table are nearly collinear over the spectrum, so F of a three-basis ray has a condition number κ (largest over smallest eigenvalue) of 10\ :sup:`3` to 1.5·10\ :sup:`5`. An error δF in F changes (F\ :sup:`−1`)\ :sub:`kk` by −(F\ :sup:`−1` δF F\ :sup:`−1`)\ :sub:`kk`, which relative to (F\ :sup:`−1`)\ :sub:`kk` is at most ‖δF‖ / λ\ :sub:`min` = κ ‖δF‖ / λ\ :sub:`max` to first order. Every element of F carries the floor of its own sum and the floors of the derivatives and ratios that it is made of, each a few units of its last place at most, and the cofactors' shared shift puts an error of the same order into the determinant. The largest element of F has 22 bits or more: D and E fill their 23 and 24 bits, and F is taken two bits lower whenever its sums allow. Since λ\ :sub:`max` is at least that element, the relative error of a variance is of the order of κ · 2\ :sup:`−22` times a small constant. The per-bin errors of the reciprocal (2\ :sup:`−16`) and of the normalised λ scale F as a whole, not its smallest eigenvalue, and the code's 10-bit mantissa truncates by less than 2\ :sup:`−10`. Together these stay below 2\ :sup:`−9`.
+
+We state the accuracy as follows: each variance of a ray whose F is positive definite lies within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 at the coefficients of its last pass, which are its final coefficients once the fit has converged. The constant is measured, not proved: over 3,072 rays of two 512-pixel views of a three-basis test basis near their solution (κ from 2.0·10\ :sup:`3` to 1.4·10\ :sup:`5`), the largest error was 1.3%, and the largest error less 2\ :sup:`−9`, times 2\ :sup:`b` / κ with b the bit length of F's largest element, was 1.9 against 2 in the bound. Two-basis fits have κ below 10\ :sup:`3` and stay within 2\ :sup:`−9` + κ · 2\ :sup:`−21` as well. ``make numerics`` holds the model to this bound on such pixels, and the loop unit bench holds the RTL to the model.
 
 Failed rays and bounds
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A pixel whose counts are all zero (beam off or fully shadowed) is pushed towards high attenuation by every step, at most 4.0 per pass. Either the transmission underflows for every energy, so that all bins are left out, F is zero and the ray is marked ``failed``, or the coefficients saturate at the top of their range. A failed ray reports its last coefficients with the ``failed`` flag and variance codes 0xFFFF, and its previous-result entry is written as zero. When counts return to a pixel whose coefficients saturated, the expected counts at the saturated start are negligible against the counts, the block shift leaves them at zero, every bin is left out and the first pass fails, so the pixel again restarts from zero. In both cases no pixel keeps a state from which no step can leave. The step clamp and the coefficient range keep A within the exponential's input range, where the attenuation clamp at 32 applies.
 
-The shared block shift follows the largest of the counts and the expected counts. When the counts far exceed the expected counts (a start far from the solution), the expected counts keep only a few bits after the shift, and the pass can fail on a determinant at or below zero. Such a ray restarts from zero in the next view, which converges.
+Apart from these, a pass fails only when F as rounded is not positive definite. With its elements at 22 bits or more (see Accuracy of the variances), that takes a condition number of the order of 10\ :sup:`6`, far beyond that of a realistic basis. Such a ray restarts from zero in the next view.
 
 Memories
 --------

@@ -14,7 +14,7 @@ COEF_MIN = -(1 << (COEF_BITS - 1))
 COEF_MAX = (1 << (COEF_BITS - 1)) - 1
 STEP_MAX = 1 << 15
 ATTEN_MAX = (1 << 21) - 1
-TWO_BASIS_F22 = 1 << 22
+TWO_BASIS_F22 = 1 << 23
 
 # CONSTANT TABLES
 
@@ -99,31 +99,83 @@ def lane_pass(coef, basis, response, two_basis):
 
 # BIN STAGE
 
-def bin_stage(acc, counts):
-    expected = [acc[b][0] for b in range(NUM_BINS)]
-    deriv = [[acc[b][k + 1] for k in range(NUM_BASIS)] for b in range(NUM_BINS)]
+RATIO_SCALE_MAX = 15
+RESID_SCALE = 6
+FISHER_SHIFTS = (23, 25)
+
+
+def top_index(value):
+    return bitlen(value) - 1
+
+
+def fisher_scale(fisher_sum):
+    """The Fisher sums taken at the lowest shift at which all fit in 24 bits."""
     span = 0
+    for value in fisher_sum.values():
+        span |= value
+    shift = min(x for x in FISHER_SHIFTS if bitlen(span) <= 24 + x)
+    return shift, {key: value >> shift for key, value in fisher_sum.items()}
+
+
+def bin_stage(acc, counts, two_basis):
+    expected = [acc[b][0] for b in range(NUM_BINS)]
+    # in two-basis mode the third derivatives are taken as zero throughout
+    deriv = [[0 if (two_basis and k == 2) else acc[b][k + 1] for k in range(NUM_BASIS)] for b in range(NUM_BINS)]
+
+    # block scales: one for the expected counts and counts, one for the derivatives
+    span = 0
+    deriv_span = 0
     for b in range(NUM_BINS):
         span |= expected[b] | (counts[b] << 27)
+        for k in range(NUM_BASIS):
+            deriv_span |= deriv[b][k]
     shift = max(0, bitlen(span) - 23)
+    deriv_shift = max(0, bitlen(deriv_span) - 23)
     exp_s = [expected[b] >> shift for b in range(NUM_BINS)]
     cnt_s = [(counts[b] << 27) >> shift for b in range(NUM_BINS)]
-    der_s = [[deriv[b][k] >> shift for k in range(NUM_BASIS)] for b in range(NUM_BINS)]
+    der_s = [[deriv[b][k] >> deriv_shift for k in range(NUM_BASIS)] for b in range(NUM_BINS)]
+
+    # residuals, six bits higher when all are small
     resid = [((cnt_s[b] - exp_s[b]) * INV_LN2) >> 17 for b in range(NUM_BINS)]
+    resid_span = 0
+    for b in range(NUM_BINS):
+        resid_span |= ones_magnitude(resid[b])
+    resid_scale = RESID_SCALE if bitlen(resid_span) <= 23 - RESID_SCALE else 0
+    resid = [value << resid_scale for value in resid]
+
+    # ratio scale: the largest D / lambda of the bins in use sets it
+    gap = RATIO_SCALE_MAX + 1
+    for b in range(NUM_BINS):
+        row = der_s[b][0] | der_s[b][1] | der_s[b][2]
+        if exp_s[b] and row:
+            gap = min(gap, top_index(expected[b]) - deriv_shift - top_index(row))
+    ratio_scale = gap - 1
+
+    # ratios E = D / lambda * 2^(24 + ratio_scale), each below 2^24
     ratio = [[0] * NUM_BASIS for _ in range(NUM_BINS)]
     for b in range(NUM_BINS):
         if exp_s[b] == 0:
             continue
         lead = 24 - bitlen(exp_s[b])
         y = recip(exp_s[b] << lead)
+        right = top_index(expected[b]) - deriv_shift - ratio_scale - 1
         for k in range(NUM_BASIS):
-            ratio[b][k] = min((1 << 24) - 1, ((der_s[b][k] << lead) * y) >> 23)
-    fisher = {}
+            # a bin left out of the scale has no derivatives, and its shift may wrap
+            operand = ((der_s[b][k] << 22) >> (right % 64)) & ((1 << 24) - 1)
+            assert operand < (1 << 23)
+            ratio[b][k] = (operand * y) >> 23
+
+    # Fisher matrix, two bits lower when its sums allow
+    fisher_sum = {}
     for k in range(NUM_BASIS):
         for l in range(k, NUM_BASIS):
-            fisher[(k, l)] = sum(der_s[b][k] * ratio[b][l] for b in range(NUM_BINS)) >> 26
+            fisher_sum[(k, l)] = sum(der_s[b][k] * ratio[b][l] for b in range(NUM_BINS))
+    if two_basis:
+        fisher_sum[(2, 2)] = TWO_BASIS_F22 << 25
+    fisher_shift, fisher = fisher_scale(fisher_sum)
     grad = [sum(ratio[b][k] * resid[b] for b in range(NUM_BINS)) >> 26 for k in range(NUM_BASIS)]
-    return {"shift": shift, "fisher": fisher, "grad": grad,
+    return {"shift": shift, "deriv_shift": deriv_shift, "resid_scale": resid_scale,
+            "ratio_scale": ratio_scale, "fisher_shift": fisher_shift, "fisher": fisher, "grad": grad,
             "expected": exp_s, "counts": cnt_s, "ratio": ratio, "resid": resid}
 
 
@@ -152,7 +204,7 @@ def normalise24(value):
     return ((value << (48 - length)) >> 24), length
 
 
-def variance_code(cof_kk, y, bin_shift, det_len):
+def variance_code(cof_kk, y, var_shift, det_len):
     if cof_kk <= 0:
         return 0
     v = cof_kk * y
@@ -160,7 +212,7 @@ def variance_code(cof_kk, y, bin_shift, det_len):
     w = v24 * INV_LN2_SQ
     w_len = bitlen(w)
     mant = w >> (w_len - 11)
-    expo = w_len + v_len - bin_shift - det_len - 15
+    expo = w_len + v_len - var_shift - det_len - 14
     if expo < 1:
         return 0
     if expo > 63:
@@ -193,7 +245,9 @@ def solver(bins, coef, two_basis):
         span |= ones_magnitude(value)
     u_shift = max(0, bitlen(span) - 23)
     uh = [value >> u_shift for value in u]
-    step_shift = 13 + det_len - u_shift
+    # the Fisher matrix and the gradient carry different scales
+    step_shift = (12 + det_len - u_shift - bins["shift"] + bins["deriv_shift"] + bins["resid_scale"]
+                  - 25 + bins["fisher_shift"])
     new = []
     for k in range(NUM_BASIS):
         product = uh[k] * y
@@ -206,7 +260,8 @@ def solver(bins, coef, two_basis):
         if two_basis and k == 2:
             value = 0
         new.append(value)
-    var = [variance_code(ch[(k, k)], y, bins["shift"], det_len) for k in range(NUM_BASIS)]
+    var_shift = bins["deriv_shift"] - bins["ratio_scale"] - 25 + bins["fisher_shift"]
+    var = [variance_code(ch[(k, k)], y, var_shift, det_len) for k in range(NUM_BASIS)]
     if two_basis:
         var[2] = 0
     return {"coef": new, "failed": False, "var": var, "det": det}
@@ -220,7 +275,7 @@ def fit_ray(start, basis, response, counts, two_basis):
     var = [0, 0, 0]
     for _ in range(NUM_PASSES):
         acc = lane_pass(coef, basis, response, two_basis)
-        bins = bin_stage(acc, counts)
+        bins = bin_stage(acc, counts, two_basis)
         result = solver(bins, coef, two_basis)
         coef = result["coef"]
         failed = failed or result["failed"]

@@ -25,7 +25,7 @@ def fit_passes(start, basis, responses, counts, two_basis):
     var = [0, 0, 0]
     for response in responses:
         acc = bde.lane_pass(coef, basis, response, two_basis)
-        bins = bde.bin_stage(acc, counts)
+        bins = bde.bin_stage(acc, counts, two_basis)
         result = bde.solver(bins, coef, two_basis)
         coef = result["coef"]
         failed = failed or result["failed"]
@@ -124,7 +124,7 @@ def train_results(case, pixel, writes):
         if masks not in steps:
             coef, failed, var = after(masks[:-1])
             acc = bde.lane_pass(coef, case.basis, lines[masks[-1]], case.two_basis)
-            result = bde.solver(bde.bin_stage(acc, counts), coef, case.two_basis)
+            result = bde.solver(bde.bin_stage(acc, counts, case.two_basis), coef, case.two_basis)
             steps[masks] = (result["coef"], failed or result["failed"], result["var"])
         return steps[masks]
 

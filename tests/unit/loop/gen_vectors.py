@@ -2,7 +2,8 @@
 
 Each line of the output is one vector of VECTOR_BITS bits in hex:
 
-  [703:0]     accumulators, or in solver mode F (6 x 23 bits from 0), g (3 x 24 from 138), bin shift (5 from 210)
+  [703:0]     accumulators, or in solver mode F (6 x 24 bits from 0), g (3 x 24 from 144), block shift (5 from 216),
+              derivative shift (5 from 221), ratio gap (5 from 226), residual scaled (1 at 231)
   [831:704]   ray_counts of both rays
   [951:832]   ray_coef of both rays
   [952]       pass_ray
@@ -28,7 +29,8 @@ FISHER_KEYS = [(0, 0), (0, 1), (0, 2), (1, 1), (1, 2), (2, 2)]
 RARE = ["step_shift_negative", "step_shift_beyond_product", "step_clamped_low", "step_clamped_high",
         "coef_saturated_high", "coef_saturated_low", "variance_exponent_high",
         "variance_cofactor_not_positive", "failed_det_negative", "failed_det_zero", "block_shift_max",
-        "ratio_clamped", "all_bins_empty", "some_bins_empty", "counts_zero"]
+        "all_bins_empty", "some_bins_empty", "counts_zero", "residual_scaled", "ratio_gap_wide",
+        "fisher_raised"]
 
 
 def pack(case, other_counts, other_coef, ray, result):
@@ -40,10 +42,13 @@ def pack(case, other_counts, other_coef, ray, result):
         counts = case["counts"]
     else:
         for i, key in enumerate(FISHER_KEYS):
-            word |= case["fisher"][key] << (i * 23)
+            word |= case["fisher"][key] << (i * 24)
         for k in range(3):
-            word |= (case["grad"][k] & ((1 << 24) - 1)) << (138 + k * 24)
-        word |= case["shift"] << 210
+            word |= (case["grad"][k] & ((1 << 24) - 1)) << (144 + k * 24)
+        word |= case["shift"] << 216
+        word |= case["deriv_shift"] << 221
+        word |= (case["ratio_scale"] + 1) << 226
+        word |= int(case["resid_scale"] != 0) << 231
         word |= 1 << 1063
         counts = other_counts
     ray_counts = [counts, other_counts] if ray == 0 else [other_counts, counts]
@@ -66,8 +71,17 @@ def pack(case, other_counts, other_coef, ray, result):
 
 def bins_of(case):
     if case["mode"] == "bins":
-        return m.bin_stage(case["acc"], case["counts"])
-    return {"fisher": dict(case["fisher"]), "grad": list(case["grad"]), "shift": case["shift"]}
+        return m.bin_stage(case["acc"], case["counts"], case["two_basis"])
+    # the bench puts each element into its multiplier as F * 2^25
+    fisher_sum = {key: value << 25 for key, value in case["fisher"].items()}
+    if case["two_basis"]:
+        fisher_sum[(0, 2)] = 0
+        fisher_sum[(1, 2)] = 0
+        fisher_sum[(2, 2)] = m.TWO_BASIS_F22 << 25
+    fisher_shift, fisher = m.fisher_scale(fisher_sum)
+    return {"fisher": fisher, "grad": list(case["grad"]), "shift": case["shift"],
+            "deriv_shift": case["deriv_shift"], "ratio_scale": case["ratio_scale"],
+            "resid_scale": case["resid_scale"], "fisher_shift": fisher_shift}
 
 
 def features(case):
@@ -86,8 +100,12 @@ def features(case):
             found.add("all_bins_empty")
         elif empties:
             found.add("some_bins_empty")
-        if any(r == (1 << 24) - 1 for row in bins["ratio"] for r in row):
-            found.add("ratio_clamped")
+        if bins["fisher_shift"] != 25:
+            found.add("fisher_raised")
+        if bins["resid_scale"]:
+            found.add("residual_scaled")
+        if bins["ratio_scale"] >= 6:
+            found.add("ratio_gap_wide")
         if all(c == 0 for c in case["counts"]):
             found.add("counts_zero")
         if any(c == 0xFFFF for c in case["counts"]):
@@ -115,7 +133,8 @@ def features(case):
     for value in u:
         span |= m.ones_magnitude(value)
     u_shift = max(0, m.bitlen(span) - 23)
-    step_shift = 13 + det_len - u_shift
+    step_shift = (12 + det_len - u_shift - bins["shift"] + bins["deriv_shift"] + bins["resid_scale"]
+                  - 25 + bins["fisher_shift"])
     if step_shift < 0:
         found.add("step_shift_negative")
     elif step_shift >= 48:
@@ -188,7 +207,7 @@ def lane_cases(rng, extreme):
     for _ in range(rng.choice([1, 3])):
         acc = m.lane_pass(coef, basis, response, two_basis)
         cases.append({"mode": "bins", "acc": acc, "counts": counts, "coef": list(coef), "two_basis": two_basis})
-        coef = m.solver(m.bin_stage(acc, counts), coef, two_basis)["coef"]
+        coef = m.solver(m.bin_stage(acc, counts, two_basis), coef, two_basis)["coef"]
     return cases
 
 
@@ -239,14 +258,14 @@ def solver_case(rng):
     """A Fisher matrix and gradient given to the solver directly."""
     two_basis = rng.random() < 0.3
     kind = rng.randrange(5)
-    scale = rng.randrange(1, 24)
+    scale = rng.randrange(1, 25)
     fisher = {key: rng.randrange(1 << scale) for key in FISHER_KEYS}
     if kind == 0:
         rows = [[rng.randrange(1 << (scale // 2 + 1)) for _ in range(3)] for _ in range(4)]
         for key in FISHER_KEYS:
-            fisher[key] = min((1 << 23) - 1, sum(row[key[0]] * row[key[1]] for row in rows))
+            fisher[key] = min((1 << 24) - 1, sum(row[key[0]] * row[key[1]] for row in rows))
     elif kind == 1:
-        numbers = fibonacci_pair(1 << rng.randrange(8, 24))
+        numbers = fibonacci_pair(1 << rng.randrange(8, 25))
         n = len(numbers) - 2
         if n % 2 == 0:
             n -= 1
@@ -258,25 +277,28 @@ def solver_case(rng):
         fisher[(j, j)] = small
         fisher[(min(i, other), max(i, other))] = 0
         fisher[(min(j, other), max(j, other))] = 0
-        fisher[(other, other)] = rng.randrange(1, 1 << rng.randrange(1, 24))
+        fisher[(other, other)] = rng.randrange(1, 1 << rng.randrange(1, 25))
     elif kind == 2:
         a = fisher[(0, 0)] * fisher[(1, 1)] - fisher[(0, 1)] ** 2
         if a > 0:
             rest = (2 * fisher[(0, 1)] * fisher[(1, 2)] * fisher[(0, 2)] - fisher[(1, 1)] * fisher[(0, 2)] ** 2
                     - fisher[(0, 0)] * fisher[(1, 2)] ** 2)
             f22 = (-rest + a - 1) // a + rng.randrange(3)
-            if 0 <= f22 < (1 << 23):
+            if 0 <= f22 < (1 << 24):
                 fisher[(2, 2)] = f22
     elif kind == 3:
-        fisher = {key: rng.randrange(1 << 22, 1 << 23) for key in FISHER_KEYS}
-        a = rng.randrange(1 << 10, 1 << 11)
-        b = rng.randrange(1 << 10, 1 << 11)
+        fisher = {key: rng.randrange(1 << 23, 1 << 24) for key in FISHER_KEYS}
+        a = rng.randrange(1 << 11, 1 << 12)
+        b = rng.randrange(1 << 11, 1 << 12)
         i, j = rng.choice([(0, 1), (0, 2), (1, 2)]) if not two_basis else (0, 1)
         fisher[(i, i)] = a * a
         fisher[(i, j)] = a * b - rng.randrange(1, 8)
         fisher[(j, j)] = b * b
     grad = [rng.randrange(-(1 << 23), 1 << 23) >> rng.randrange(0, 24) for _ in range(3)]
-    return {"mode": "solver", "fisher": fisher, "grad": grad, "shift": rng.randrange(22),
+    shift = rng.randrange(22)
+    return {"mode": "solver", "fisher": fisher, "grad": grad, "shift": shift,
+            "deriv_shift": rng.randrange(shift + 1), "ratio_scale": rng.randrange(-1, 16),
+            "resid_scale": rng.choice([0, m.RESID_SCALE]),
             "coef": random_coef(rng, two_basis, rng.random() < 0.2), "two_basis": two_basis}
 
 

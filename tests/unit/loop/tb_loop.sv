@@ -4,7 +4,7 @@
 module tb_loop;
 
   localparam int MAX_VECTORS = 32768;
-  localparam int LATENCY = 26;
+  localparam int LATENCY = 27;
   localparam int ACC_HOLD = 50;
   localparam int PASS_SPACING = 62;
 
@@ -37,6 +37,9 @@ module tb_loop;
   logic         bin_recip_load;
   logic [23:0]  bin_recip_value;
   logic [4:0]   bin_shift;
+  logic [4:0]   bin_deriv_shift;
+  logic [4:0]   bin_ratio_gap;
+  logic         bin_resid_scaled;
   logic [7:0]   solver_issue;
   logic [7:0]   solver_accumulate;
   logic [7:0]   solver_negate;
@@ -57,11 +60,17 @@ module tb_loop;
   logic         unit_recip_load;
   logic [23:0]  unit_recip_value;
   logic [4:0]   unit_shift;
+  logic [4:0]   unit_deriv_shift;
+  logic [4:0]   unit_ratio_gap;
+  logic         unit_resid_scaled;
   logic [7:0]   direct_issue;
   logic [7:0]   direct_accumulate;
   logic [199:0] direct_operand_a;
   logic [199:0] direct_operand_b;
   logic [4:0]   direct_shift = '0;
+  logic [4:0]   direct_deriv_shift = '0;
+  logic [4:0]   direct_ratio_gap = '0;
+  logic         direct_resid_scaled = 1'b0;
 
   bde_bin u_bin (
     .clk(clk),
@@ -81,7 +90,10 @@ module tb_loop;
     .bin_operand_b(bin_operand_b),
     .bin_recip_load(bin_recip_load),
     .bin_recip_value(bin_recip_value),
-    .bin_shift(bin_shift)
+    .bin_shift(bin_shift),
+    .bin_deriv_shift(bin_deriv_shift),
+    .bin_ratio_gap(bin_ratio_gap),
+    .bin_resid_scaled(bin_resid_scaled)
   );
 
   bde_solver u_solver (
@@ -92,6 +104,9 @@ module tb_loop;
     .two_basis(two_basis),
     .ray_coef(ray_coef),
     .bin_shift(unit_shift),
+    .bin_deriv_shift(unit_deriv_shift),
+    .bin_ratio_gap(unit_ratio_gap),
+    .bin_resid_scaled(unit_resid_scaled),
     .product(product),
     .reciprocal(reciprocal),
     .solver_issue(solver_issue),
@@ -141,14 +156,17 @@ module tb_loop;
   assign unit_recip_load = solver_mode ? 1'b0 : bin_recip_load;
   assign unit_recip_value = solver_mode ? 24'd0 : bin_recip_value;
   assign unit_shift = solver_mode ? direct_shift : bin_shift;
+  assign unit_deriv_shift = solver_mode ? direct_deriv_shift : bin_deriv_shift;
+  assign unit_ratio_gap = solver_mode ? direct_ratio_gap : bin_ratio_gap;
+  assign unit_resid_scaled = solver_mode ? direct_resid_scaled : bin_resid_scaled;
 
   // DIRECT FISHER MATRIX AND GRADIENT
   // Each element is multiplied by 2^24 four times into its multiplier, where
   // the solver reads it: F00, F01, F02, F11, F12 in 0 to 4 and F22 in 6 over
   // steps 6 to 9, g0 in 5 over 8 to 11, g1 in 7 over 10 to 13, g2 in 5 over 12 to 15.
-  // As the bin stage does, two-basis mode gives F02 = F12 = g2 = 0 and F22 = 2^22.
+  // As the bin stage does, two-basis mode gives F02 = F12 = g2 = 0 and F22 = 2^23.
   logic [15:1]  direct_timeline = '0;
-  logic [22:0]  direct_fisher [6];
+  logic [23:0]  direct_fisher [6];
   logic [23:0]  direct_gradient [3];
 
   always_ff @(posedge clk) begin
@@ -168,7 +186,7 @@ module tb_loop;
       if (m != 5 && fisher_window) begin
         direct_issue[m] = 1'b1;
         direct_accumulate[m] = ~direct_timeline[6];
-        direct_operand_a[m*25 +: 25] = {1'b0, direct_fisher[m == 6 ? 5 : m], 1'b0};
+        direct_operand_a[m*25 +: 25] = {1'b0, direct_fisher[m == 6 ? 5 : m]};
         direct_operand_b[m*25 +: 25] = 25'h80_0000;
       end
     end
@@ -296,18 +314,21 @@ module tb_loop;
       next_loaded = 1'b0;
       acc = solver_mode ? '0 : current[703:0];
       for (int e = 0; e < 6; e++) begin
-        direct_fisher[e] = current[e*23 +: 23];
+        direct_fisher[e] = current[e*24 +: 24];
       end
       for (int k = 0; k < 3; k++) begin
-        direct_gradient[k] = current[138 + k*24 +: 24];
+        direct_gradient[k] = current[144 + k*24 +: 24];
       end
       if (current[953]) begin
         direct_fisher[2] = '0;
         direct_fisher[4] = '0;
-        direct_fisher[5] = 23'h40_0000;
+        direct_fisher[5] = 24'h80_0000;
         direct_gradient[2] = '0;
       end
-      direct_shift = current[214:210];
+      direct_shift = current[220:216];
+      direct_deriv_shift = current[225:221];
+      direct_ratio_gap = current[230:226];
+      direct_resid_scaled = current[231];
       pass_done = 1'b1;
       started = cycle;
       pending = 1'b1;
