@@ -363,7 +363,7 @@ def replay(start, basis, response, counts):
     for _ in range(m.NUM_PASSES):
         acc = m.lane_pass(coef, basis, response, False)
         passes.append({"mode": "bins", "acc": acc, "counts": list(counts), "coef": list(coef), "two_basis": False})
-        coef = m.solver(m.bin_stage(acc, counts), coef, False)["coef"]
+        coef = m.solver(m.bin_stage(acc, counts, False), coef, False)["coef"]
     assert coef == m.fit_ray(start, basis, response, counts, False)["coef"]
     return passes
 
