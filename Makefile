@@ -958,11 +958,11 @@ eco-except-check: eco-layout
 	python3 scripts/eco_except.py $(ECO_REPORTS)/eco_insert.txt $(ECO_CONFIG) --check
 
 # CONTINUOUS INTEGRATION
-# The README's test command: the model's numerics, the bench, coverage and
-# mutants at sign-off, the proof of surviving mutant 19 and the bench that
-# kills mutant 29, the flow through placement with its checks, equivalence of
-# the placed netlist with the RTL, and the early sign-off run on the placed
-# design.
+# The README's test command: the model's numerics with their planted faults,
+# the bench, coverage and mutants at sign-off, the proof of surviving mutant
+# 19 and the bench that kills mutant 29, the flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, and the early
+# sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
 
 # FUNCTION
@@ -978,7 +978,7 @@ function:
 function-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) --only lock,design,bench --out build/signoff-function-1g -j $(SIGNOFF_JOBS)
 
-test: numerics function function-1g
+test: numerics numerics-fails function function-1g
 	$(MAKE) --no-print-directory mutant-proofs buffer-release
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
@@ -990,10 +990,27 @@ test: numerics function function-1g
 # The model's three-basis fits against a double-precision reference: every
 # variance within its bound, no failed ray whose Fisher matrix is positive
 # definite, and the single pixels converged (tests/numerics).
-.PHONY: numerics
+.PHONY: numerics numerics-fails
 
 numerics:
 	python3 tests/numerics/variance.py
+
+# Each planted fault patches a copy of the model (tests/numerics/fault_*.patch),
+# and the test must fail on it.
+NUMERICS_FAULTS = release_4_0 residual_scale variance_constant half_step
+NUMERICS_FAULT_DIR ?= build/numerics-fails
+
+numerics-fails:
+	for fault in $(NUMERICS_FAULTS); do \
+		copy=$(NUMERICS_FAULT_DIR)/$$fault; rm -rf $$copy; mkdir -p $$copy/model; cp model/bde_model.py $$copy/model/; \
+		patch -s -p1 -d $$copy < tests/numerics/fault_$$fault.patch || { echo "FAIL numerics-fails: $$fault does not apply"; exit 1; }; \
+		status=0; NUMERICS_MODEL=$$copy/model python3 tests/numerics/variance.py > $$copy.log 2>&1 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -q '^NUMERICS FAIL: ' $$copy.log; then \
+			echo "PASS numerics-fails: $$fault caught ($$(tail -n 1 $$copy.log))"; \
+		else \
+			echo "FAIL numerics-fails: $$fault not caught (see $$copy.log)"; exit 1; \
+		fi; \
+	done
 
 # MUTANT PROOFS
 # Sign-off's surviving mutant 19 proved equivalent at the block's ports, and

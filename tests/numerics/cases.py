@@ -1,9 +1,11 @@
 import math
+import os
 import pathlib
 import random
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+# NUMERICS_MODEL names another copy of the model, for the planted faults.
+sys.path.insert(0, os.environ.get("NUMERICS_MODEL", str(pathlib.Path(__file__).resolve().parents[2] / "model")))
 import bde_model as model  # noqa: E402
 
 VIEWS = 6

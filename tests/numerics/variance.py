@@ -62,9 +62,15 @@ def describe(verdict):
 
 
 def summary(verdicts):
-    """The variance worst against its bound, and the rays without variances."""
+    """The variance worst against its bound, the largest error, and the rays without variances."""
     judged = [v for v in verdicts if v["ratios"]]
-    text = "no variances" if not judged else describe(max(judged, key=lambda v: v["error"] / v["bound"]))
+    text = "no variances"
+    if judged:
+        worst = max(judged, key=lambda v: v["error"] / v["bound"])
+        largest = max(judged, key=lambda v: v["error"])
+        text = describe(worst)
+        if largest is not worst:
+            text += f"; largest error {100 * largest['error']:.3f}% (bound {100 * largest['bound']:.3f}%)"
     missing = len(verdicts) - len(judged)
     if missing:
         text += f", {missing} of {len(verdicts)} rays failed or without variances"
