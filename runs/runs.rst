@@ -249,3 +249,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - none (14 nets routed alone)
      - 0 router, sign-off DRC and LVS passed
      - 12,654
+   * - `022 <022-variance-accuracy.rst>`_
+     - 8462ac5 and e8bdbe0 (model of 4d62868, then of 380e57b)
+     - ``make numerics`` on the model before and after the loop numerics change (FAIL, then PASS), the loop unit bench on the cases' 342 passes
+     -
+     -
+     -
+     -
+     -
+     -
