@@ -44,7 +44,6 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PDN_M7_PITCH = 20
 export PDN_M8_PITCH = 6
 export PDN_M9_PITCH = 20
-export PDN_M9_OFFSET = 44
 export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 
 # SCAN

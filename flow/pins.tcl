@@ -191,6 +191,63 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_port "scan_out\[$chain\]" M5 south [nearest_free [expr {$middle + 1}]]
 }
 
+# PHY KEEP-OUT
+# The M8 straps that cross the PHY's own M7 supply pins, with their vias onto
+# those pins, are the one part of the core grid in the PHY and its keep-out.
+# Every other M8 strap there is cut back to the keep-out's east edge, and the
+# vias to M8 on the part cut away go with it.
+proc overlaps {shape box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0}]
+}
+
+proc via_layers {shape} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getBlockVia] }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+set keepout [ord::microns_to_dbu $::env(FP_KEEPOUT)]
+set phy_box [$phy getBBox]
+set keepout_east [expr {[$phy_box xMax] + $keepout}]
+set keepout_box [list [$phy_box xMin] [$phy_box yMin] $keepout_east [expr {[$phy_box yMax] + $keepout}]]
+lassign [$phy getLocation] phy_x phy_y
+foreach name {VDD VSS} {
+    set pins {}
+    foreach mpin [[[$phy findITerm $name] getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            lappend pins [list [expr {$phy_x + [$shape xMin]}] [expr {$phy_y + [$shape yMin]}] \
+                              [expr {$phy_x + [$shape xMax]}] [expr {$phy_y + [$shape yMax]}]]
+        }
+    }
+    set cut {}
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || ![overlaps $shape $keepout_box]} { continue }
+            set feeds 0
+            foreach pin $pins { if {[overlaps $shape $pin]} { set feeds 1 } }
+            if {$feeds} { continue }
+            lappend cut [list [$shape xMin] [$shape yMin] $keepout_east [$shape yMax]]
+            if {[$shape xMax] > $keepout_east} {
+                odb::dbSBox_create $wire [$shape getTechLayer] $keepout_east [$shape yMin] [$shape xMax] [$shape yMax] [$shape getWireShapeType]
+            }
+            odb::dbSBox_destroy $shape
+        }
+    }
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia] || "M8" ni [via_layers $shape]} { continue }
+            foreach box $cut {
+                if {[overlaps $shape $box]} {
+                    odb::dbSBox_destroy $shape
+                    break
+                }
+            }
+        }
+    }
+    utl::info FLW 922 "$name M8 straps cut back to x = [ord::dbu_to_microns $keepout_east] um, clear of the PHY's keep-out: [llength $cut]."
+}
+
 # BUMP SITES
 # VDD and VSS are fed on every other M9 strap of their own, so the sites are
 # 40 um apart on each rail, in rows every 40 um from 20 um up. The list is in
@@ -219,7 +276,6 @@ close $sites
 # VDDA and VSSA are block pins drawn on the PHY's own M9 pins and joined to
 # nothing else. The PHY stands at the origin in R0, so its pin shapes need
 # only its location added.
-lassign [$phy getLocation] phy_x phy_y
 foreach name {VDDA VSSA} {
     set net [$block findNet $name]
     $net setSpecial
