@@ -353,16 +353,18 @@ check-layout: place
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
 
 # The planted faults, one a judge: a field macro turned, the RVT cells made
-# SLVT, a cell moved into the PHY keep-out, an M2 supply shape drawn there, a
-# result port moved off the east edge, phy_rxp moved from below its PHY pin,
-# one scan input cut from its chain, the PHY's digital supply pin put on VDDA,
-# on a routed design one signal wire moved to M9 and the phy_rxn wire moved
-# out of its column, and settings with M8 for signals, a utilization
-# target of 45% and a spare reach of 10 um.
+# SLVT, a cell moved into the PHY keep-out, supply shapes drawn there on M2
+# and M9 and on M8 clear of the PHY's pins, a result port moved off the east
+# edge, phy_rxp moved from below its PHY pin, one scan input cut from its
+# chain, the PHY's digital supply pin put on VDDA, on a routed design one
+# signal wire moved to M9 and the phy_rxn wire moved out of its column,
+# and settings with M8 for signals, a utilization target of 45% and a spare
+# reach of 10 um.
 PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' \
 	-e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
 	-e '0,/_ASAP7_75t_[A-Z]+ \+ PLACED/s/_ASAP7_75t_([A-Z]+) \+ PLACED \( -?[0-9]+ -?[0-9]+ \)/_ASAP7_75t_\1 + PLACED ( 44000 2000 )/' \
-	-e '/- VDD \( PIN VDD \) \( \* VDD \)/{n;s/\+ ROUTED /+ ROUTED M2 18 + SHAPE STRIPE ( 44000 3000 ) ( 46000 3000 )\n      NEW /}' \
+	-e '/- VDD \( PIN VDD \) \( \* VDD \)/{n;s/\+ ROUTED /+ ROUTED M2 18 + SHAPE STRIPE ( 44000 3000 ) ( 46000 3000 )\n      NEW M9 1800 + SHAPE STRIPE ( 44000 20000 ) ( 44000 40000 )\n      NEW /}' \
+	-e '/- VSS \( PIN VSS \) \( \* VSS \)/{n;s/\+ ROUTED /+ ROUTED M8 1800 + SHAPE STRIPE ( 0 64000 ) ( 46000 64000 )\n      NEW /}' \
 	-e '/- m_axis_res_tvalid \+ NET/,/PLACED/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 150000 4044 )/' \
 	-e '/- phy_rxp \+ NET/,/PLACED/s/PLACED \( [0-9]+ /PLACED ( 21000 /' \
 	-e '0,/\( [^ ]+ SI \)/s/ \( [^ ]+ SI \)//' \
@@ -370,8 +372,8 @@ PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +
 	-e '0,/^ +NEW M7 \( /s/^( +)NEW M7 \( /\1NEW M9 ( /' \
 	-e '/- phy_rxn \( PIN phy_rxn \)/{n;s/ROUTED M5 \( [0-9]+ /ROUTED M5 ( 28000 /}'
 PLANTED_FAILS = 'macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' 'SLVT share' 'keep-out cells' \
-	'keep-out grid' 'pin sides .*m_axis_res_tvalid' 'pin sides .*phy_rxp' 'scan chains' 'PHY isolation .*VDDA joins' \
-	'routing layers .*MAX_ROUTING_LAYER M8' 'utilization ' 'utilization margin' 'spare reach'
+	'keep-out grid .*VDD M2 1[,;]' 'keep-out grid .*VDD M9 1[,;]' 'keep-out grid .*VSS M8 1[,;]' 'pin sides .*m_axis_res_tvalid' 'pin sides .*phy_rxp' \
+	'scan chains' 'PHY isolation .*VDDA joins' 'routing layers .*MAX_ROUTING_LAYER M8' 'utilization ' 'utilization margin' 'spare reach'
 
 # The spare faults go into a second copy, which is judged against the placed
 # design: one spare removed, and one spare flop's data input taken from its

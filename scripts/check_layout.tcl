@@ -26,6 +26,11 @@ proc inside {box region} {
     return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+proc within {box region} {
+    lassign $region x1 y1 x2 y2
+    return [expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2}]
+}
+
 # Buffers and inverters that repair puts on scan nets are passed through.
 proc repeater {inst} {
     set inputs 0
@@ -294,10 +299,32 @@ if {[catch {
     }
     judge "keep-out cells" [expr {![llength $intruders]}] \
         "[llength $intruders] cells within [format %g $keepout] um of the PHY's inner sides [lrange $intruders 0 2]"
-    set grid_shapes 0
-    set lower_layers {M1 M2 M3 M4 M5 M6 M7}
+    # Every supply shape in the PHY and its keep-out counts, on every layer,
+    # but an M8 strap that carries a via onto one of the PHY's own M7 supply
+    # pins of its net, and those vias. They join the PHY to VDD and VSS.
+    lassign [$phy getLocation] phy_x phy_y
+    set phy_pins [dict create]
+    foreach iterm [$phy getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M7"} { continue }
+                dict lappend phy_pins [[$iterm getNet] getName] [list [expr {$phy_x + [$box xMin]}] [expr {$phy_y + [$box yMin]}] \
+                                                                     [expr {$phy_x + [$box xMax]}] [expr {$phy_y + [$box yMax]}]]
+            }
+        }
+    }
+    set grid_layers [dict create]
+    set grid_examples {}
+    set feeding [dict create]
+    set feeding_vias 0
     foreach net [$block getNets] {
         if {![$net isSpecial]} { continue }
+        set name [$net getName]
+        set pins [expr {[dict exists $phy_pins $name] ? [dict get $phy_pins $name] : {}}]
+        set straps {}
+        set vias {}
+        set others {}
         foreach wire [$net getSWires] {
             foreach shape [$wire getWires] {
                 if {![inside $shape $keepout_region]} { continue }
@@ -305,16 +332,65 @@ if {[catch {
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} { set via [$shape getBlockVia] }
                     set bottom [[$via getBottomLayer] getName]
-                    # Only the M8 straps' vias onto the PHY's own M7 pins may stand here.
-                    if {$bottom ne "M7" && $bottom in $lower_layers} { incr grid_shapes }
-                    if {$bottom eq "M7" && ![inside $shape [list [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]]]} { incr grid_shapes }
-                } elseif {[[$shape getTechLayer] getName] in $lower_layers} {
-                    incr grid_shapes
+                    if {$bottom eq "M7" && [[$via getTopLayer] getName] eq "M8"} {
+                        lappend vias $shape
+                    } else {
+                        lappend others [list [regsub {^M} $bottom V] $shape]
+                    }
+                } elseif {[[$shape getTechLayer] getName] eq "M8"} {
+                    lappend straps $shape
+                } else {
+                    lappend others [list [[$shape getTechLayer] getName] $shape]
                 }
             }
         }
+        set fed {}
+        foreach via $vias {
+            set strap ""
+            foreach pin $pins {
+                if {![within $via $pin]} { continue }
+                foreach candidate $straps {
+                    if {[within $via [list [$candidate xMin] [$candidate yMin] [$candidate xMax] [$candidate yMax]]]} { set strap $candidate }
+                }
+            }
+            if {$strap eq ""} {
+                lappend others [list V7 $via]
+            } else {
+                incr feeding_vias
+                if {$strap ni $fed} { lappend fed $strap }
+            }
+        }
+        foreach strap $straps {
+            if {$strap in $fed} {
+                dict incr feeding $name
+            } else {
+                lappend others [list M8 $strap]
+            }
+        }
+        foreach other $others {
+            lassign $other layer shape
+            dict incr grid_layers "$name $layer"
+            lappend grid_examples [format "%s %s at %.3f %.3f to %.3f %.3f" $name $layer \
+                [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
     }
-    judge "keep-out grid" [expr {$grid_shapes == 0}] "$grid_shapes supply shapes on M1 to M7 in the PHY and its keep-out"
+    set unfed {}
+    foreach name {VDD VSS} {
+        if {![dict exists $feeding $name]} { lappend unfed $name }
+    }
+    set grid_shapes [llength $grid_examples]
+    set strap_count [tcl::mathop::+ 0 {*}[dict values $feeding]]
+    set by_net [join [lmap {name count} $feeding {string cat "$name $count"}] {, }]
+    if {$grid_shapes} {
+        set layer_counts [join [lmap key [lsort -dictionary [dict keys $grid_layers]] {string cat "$key [dict get $grid_layers $key]"}] {, }]
+        set grid_text "$grid_shapes supply shapes in the PHY and its keep-out besides the M8 straps that feed its own pins: $layer_counts; such as [join [lrange $grid_examples 0 2] {; }]"
+    } elseif {[llength $unfed]} {
+        set grid_text "no M8 strap feeds the PHY's own [join $unfed { and }] pins"
+    } else {
+        set grid_text "no supply shape in the PHY and its keep-out on M1 to M9 but the $strap_count M8 straps that feed the PHY's own M7 pins ($by_net) and their $feeding_vias vias onto them"
+    }
+    judge "keep-out grid" [expr {!$grid_shapes && ![llength $unfed]}] $grid_text
+
 
     # ROUTED WIRES
     # Signal wires as the DEF's NETS section gives them, layer by layer, and
