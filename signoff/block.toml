@@ -12,10 +12,11 @@ reason = "the PHY's reference clock and serial pair reach its own pins unbuffere
 
 # POWER
 # The M9 bump sites, 40 um apart on each rail (on every other strap), as the
-# pin stage of the flow lists them in its bump_sites.toml report.
+# pin stage of the flow lists them in its bump_sites.toml report; the layout
+# check fails where the two differ.
 [power]
-sources.VDD = [["M9", 54.000, 20.0], ["M9", 54.000, 60.0], ["M9", 54.000, 100.0], ["M9", 54.000, 140.0], ["M9", 54.000, 180.0], ["M9", 54.000, 220.0], ["M9", 94.000, 20.0], ["M9", 94.000, 60.0], ["M9", 94.000, 100.0], ["M9", 94.000, 140.0], ["M9", 94.000, 180.0], ["M9", 94.000, 220.0], ["M9", 134.000, 20.0], ["M9", 134.000, 60.0], ["M9", 134.000, 100.0], ["M9", 134.000, 140.0], ["M9", 134.000, 180.0], ["M9", 134.000, 220.0], ["M9", 174.000, 20.0], ["M9", 174.000, 60.0], ["M9", 174.000, 100.0], ["M9", 174.000, 140.0], ["M9", 174.000, 180.0], ["M9", 174.000, 220.0], ["M9", 214.000, 20.0], ["M9", 214.000, 60.0], ["M9", 214.000, 100.0], ["M9", 214.000, 140.0], ["M9", 214.000, 180.0], ["M9", 214.000, 220.0], ["M9", 254.000, 20.0], ["M9", 254.000, 60.0], ["M9", 254.000, 100.0], ["M9", 254.000, 140.0], ["M9", 254.000, 180.0], ["M9", 254.000, 220.0], ["M9", 294.000, 20.0], ["M9", 294.000, 60.0], ["M9", 294.000, 100.0], ["M9", 294.000, 140.0], ["M9", 294.000, 180.0], ["M9", 294.000, 220.0]]
-sources.VSS = [["M9", 44.000, 20.0], ["M9", 44.000, 60.0], ["M9", 44.000, 100.0], ["M9", 44.000, 140.0], ["M9", 44.000, 180.0], ["M9", 44.000, 220.0], ["M9", 84.000, 20.0], ["M9", 84.000, 60.0], ["M9", 84.000, 100.0], ["M9", 84.000, 140.0], ["M9", 84.000, 180.0], ["M9", 84.000, 220.0], ["M9", 124.000, 20.0], ["M9", 124.000, 60.0], ["M9", 124.000, 100.0], ["M9", 124.000, 140.0], ["M9", 124.000, 180.0], ["M9", 124.000, 220.0], ["M9", 164.000, 20.0], ["M9", 164.000, 60.0], ["M9", 164.000, 100.0], ["M9", 164.000, 140.0], ["M9", 164.000, 180.0], ["M9", 164.000, 220.0], ["M9", 204.000, 20.0], ["M9", 204.000, 60.0], ["M9", 204.000, 100.0], ["M9", 204.000, 140.0], ["M9", 204.000, 180.0], ["M9", 204.000, 220.0], ["M9", 244.000, 20.0], ["M9", 244.000, 60.0], ["M9", 244.000, 100.0], ["M9", 244.000, 140.0], ["M9", 244.000, 180.0], ["M9", 244.000, 220.0], ["M9", 284.000, 20.0], ["M9", 284.000, 60.0], ["M9", 284.000, 100.0], ["M9", 284.000, 140.0], ["M9", 284.000, 180.0], ["M9", 284.000, 220.0]]
+sources.VDD = [["M9", 59.000, 20.0], ["M9", 59.000, 60.0], ["M9", 59.000, 100.0], ["M9", 59.000, 140.0], ["M9", 59.000, 180.0], ["M9", 59.000, 220.0], ["M9", 99.000, 20.0], ["M9", 99.000, 60.0], ["M9", 99.000, 100.0], ["M9", 99.000, 140.0], ["M9", 99.000, 180.0], ["M9", 99.000, 220.0], ["M9", 139.000, 20.0], ["M9", 139.000, 60.0], ["M9", 139.000, 100.0], ["M9", 139.000, 140.0], ["M9", 139.000, 180.0], ["M9", 139.000, 220.0], ["M9", 179.000, 20.0], ["M9", 179.000, 60.0], ["M9", 179.000, 100.0], ["M9", 179.000, 140.0], ["M9", 179.000, 180.0], ["M9", 179.000, 220.0], ["M9", 219.000, 20.0], ["M9", 219.000, 60.0], ["M9", 219.000, 100.0], ["M9", 219.000, 140.0], ["M9", 219.000, 180.0], ["M9", 219.000, 220.0], ["M9", 259.000, 20.0], ["M9", 259.000, 60.0], ["M9", 259.000, 100.0], ["M9", 259.000, 140.0], ["M9", 259.000, 180.0], ["M9", 259.000, 220.0], ["M9", 299.000, 20.0], ["M9", 299.000, 60.0], ["M9", 299.000, 100.0], ["M9", 299.000, 140.0], ["M9", 299.000, 180.0], ["M9", 299.000, 220.0]]
+sources.VSS = [["M9", 49.000, 20.0], ["M9", 49.000, 60.0], ["M9", 49.000, 100.0], ["M9", 49.000, 140.0], ["M9", 49.000, 180.0], ["M9", 49.000, 220.0], ["M9", 89.000, 20.0], ["M9", 89.000, 60.0], ["M9", 89.000, 100.0], ["M9", 89.000, 140.0], ["M9", 89.000, 180.0], ["M9", 89.000, 220.0], ["M9", 129.000, 20.0], ["M9", 129.000, 60.0], ["M9", 129.000, 100.0], ["M9", 129.000, 140.0], ["M9", 129.000, 180.0], ["M9", 129.000, 220.0], ["M9", 169.000, 20.0], ["M9", 169.000, 60.0], ["M9", 169.000, 100.0], ["M9", 169.000, 140.0], ["M9", 169.000, 180.0], ["M9", 169.000, 220.0], ["M9", 209.000, 20.0], ["M9", 209.000, 60.0], ["M9", 209.000, 100.0], ["M9", 209.000, 140.0], ["M9", 209.000, 180.0], ["M9", 209.000, 220.0], ["M9", 249.000, 20.0], ["M9", 249.000, 60.0], ["M9", 249.000, 100.0], ["M9", 249.000, 140.0], ["M9", 249.000, 180.0], ["M9", 249.000, 220.0], ["M9", 289.000, 20.0], ["M9", 289.000, 60.0], ["M9", 289.000, 100.0], ["M9", 289.000, 140.0], ["M9", 289.000, 180.0], ["M9", 289.000, 220.0]]
 
 # STRUCTURE
 [[allow]]
