@@ -346,8 +346,9 @@ LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
 CHECK_START_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
 CHECK_SPARES_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECK_SOURCES ?= signoff/block.toml
 CHECK_RUN = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) CHECK_CONFIG=flow/config.mk \
-	openroad -no_splash -exit scripts/check_layout.tcl
+	CHECK_SOURCES=$(CHECK_SOURCES) CHECK_BUMP_SITES=$(FLOW_REPORTS)/bump_sites.toml openroad -no_splash -exit scripts/check_layout.tcl
 
 check-layout: place
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN)
@@ -358,8 +359,9 @@ check-layout: place
 # edge, phy_rxp moved from below its PHY pin, one scan input cut from its
 # chain, the PHY's digital supply pin put on VDDA, on a routed design one
 # signal wire moved to M9 and the phy_rxn wire moved out of its column,
-# and settings with M8 for signals, a utilization target of 45% and a spare
-# reach of 10 um.
+# settings with M8 for signals, a utilization target of 45% and a spare reach
+# of 10 um, and a VSS feed point of the sign-off configuration moved into the
+# keep-out.
 PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +/' \
 	-e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
 	-e '0,/_ASAP7_75t_[A-Z]+ \+ PLACED/s/_ASAP7_75t_([A-Z]+) \+ PLACED \( -?[0-9]+ -?[0-9]+ \)/_ASAP7_75t_\1 + PLACED ( 44000 2000 )/' \
@@ -373,7 +375,9 @@ PLANTS = -e '/u_cal_bank2.u_sram_hi_h1.u_macro fakeram7_256x256/s/\) FS \+/) N +
 	-e '/- phy_rxn \( PIN phy_rxn \)/{n;s/ROUTED M5 \( [0-9]+ /ROUTED M5 ( 28000 /}'
 PLANTED_FAILS = 'macro orientation .*u_cal_bank2.u_sram_hi_h1.u_macro R0 for MX' 'SLVT share' 'keep-out cells' \
 	'keep-out grid .*VDD M2 1[,;]' 'keep-out grid .*VDD M9 1[,;]' 'keep-out grid .*VSS M8 1[,;]' 'pin sides .*m_axis_res_tvalid' 'pin sides .*phy_rxp' \
-	'scan chains' 'PHY isolation .*VDDA joins' 'routing layers .*MAX_ROUTING_LAYER M8' 'utilization ' 'utilization margin' 'spare reach'
+	'scan chains' 'PHY isolation .*VDDA joins' 'routing layers .*MAX_ROUTING_LAYER M8' 'utilization ' 'utilization margin' 'spare reach' \
+	'bump sites .*VSS M9 44.000 20.000 not in the pin stage.s list' 'bump sites .*VSS M9 44.000 20.000 on no M9 strap of VSS' \
+	'bump sites .*VSS M9 44.000 20.000 in the PHY or its keep-out'
 
 # The spare faults go into a second copy, which is judged against the placed
 # design: one spare removed, and one spare flop's data input taken from its
@@ -391,8 +395,11 @@ check-layout-fails: place
 	sed -E -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' \
 		-e 's/^export FP_UTILIZATION = .*/export FP_UTILIZATION = 0.45/' -e 's/^export SPARE_REACH = .*/export SPARE_REACH = 10/' \
 		flow/config.mk > $(FLOW_WORK)/check/planted.mk
+	sed -E '/^sources\.VSS = /s/\["M9", [0-9.]+, 20\.0\]/["M9", 44.000, 20.0]/' $(CHECK_SOURCES) > $(FLOW_WORK)/check/planted_sources.toml
 	! cmp -s $(CHECK_DEF) $(FLOW_WORK)/check/planted.def
-	status=0; CHECK_DEF=$(FLOW_WORK)/check/planted.def $(subst CHECK_CONFIG=flow/config.mk,CHECK_CONFIG=$(FLOW_WORK)/check/planted.mk,$(CHECK_RUN)) \
+	! cmp -s $(CHECK_SOURCES) $(FLOW_WORK)/check/planted_sources.toml
+	status=0; CHECK_DEF=$(FLOW_WORK)/check/planted.def \
+		$(subst CHECK_SOURCES=$(CHECK_SOURCES),CHECK_SOURCES=$(FLOW_WORK)/check/planted_sources.toml,$(subst CHECK_CONFIG=flow/config.mk,CHECK_CONFIG=$(FLOW_WORK)/check/planted.mk,$(CHECK_RUN))) \
 		> $(FLOW_WORK)/check/planted.log || status=$$?; \
 		grep -E '^(PASS|FAIL|LAYOUT)' $(FLOW_WORK)/check/planted.log; test $$status -eq 1
 	for judge in $(PLANTED_FAILS); do grep -Eq "^FAIL $$judge" $(FLOW_WORK)/check/planted.log || { echo "planted fault not seen: $$judge"; exit 1; }; done
@@ -890,7 +897,8 @@ fix-gds: fix-layout
 FIX_REPORT = $(ECO_REPORTS)/fix_spares.txt
 FIX_CHECK_WORK = $(ECO_DIR)/check
 FIX_CHECK_RUN = CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_START_DEF=$(FLOW_RESULTS)/2_floorplan.def \
-	CHECK_SPARES_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/config.mk
+	CHECK_SPARES_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/config.mk \
+	CHECK_SOURCES=signoff/first_view.toml CHECK_BUMP_SITES=$(FLOW_REPORTS)/bump_sites.toml
 FIX_CLOCK_RUN = CLOCK_REPORT_DEF=$(ECO_RESULTS)/6_final.def CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(CLOCK_RUN)
 
 .PHONY: fix-check-layout fix-check-layout-fails fix-clock-report fix-clock-report-fails

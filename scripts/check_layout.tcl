@@ -1,7 +1,8 @@
 # openroad -exit scripts/check_layout.tcl, with CHECK_LEFS, CHECK_START_DEF (the
 # floorplan), CHECK_DEF (the placed or routed design), CHECK_SPARES_DEF (the
-# placed design, whose spares CHECK_DEF must hold) and CHECK_CONFIG
-# (flow/config.mk).
+# placed design, whose spares CHECK_DEF must hold), CHECK_CONFIG
+# (flow/config.mk), CHECK_SOURCES (the sign-off configuration that holds the
+# feed points) and CHECK_BUMP_SITES (the pin stage's bump_sites.toml).
 
 set failures 0
 set results {}
@@ -146,6 +147,23 @@ proc farthest {registers points} {
     return $worst
 }
 
+# Feed points by net, each as layer, x and y in um, from the lines
+# sources.NET = [[LAYER, X, Y], ...] of a sign-off configuration or of the pin
+# stage's list.
+proc read_sites {path} {
+    set sites [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^sources\.(\w+)\s*=\s*\[(.*)\]\s*$} $line -> name points]} { continue }
+        foreach {- layer x y} [regexp -all -inline {\["(\w+)",\s*(-?[0-9.]+),\s*(-?[0-9.]+)\]} $points] {
+            dict lappend sites $name [list $layer [format %.3f $x] [format %.3f $y]]
+        }
+    }
+    close $channel
+    if {![dict size $sites]} { error "no feed points in $path" }
+    return $sites
+}
+
 # The layer and box of a PHY pin.
 proc phy_pin {phy pin} {
     set iterm [$phy findITerm $pin]
@@ -171,7 +189,7 @@ proc route_points {body} {
 }
 
 if {[catch {
-    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_SPARES_DEF CHECK_CONFIG} {
+    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_SPARES_DEF CHECK_CONFIG CHECK_SOURCES CHECK_BUMP_SITES} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
     }
     source [file join [file dirname [file normalize [info script]]] .. flow area.tcl]
@@ -236,6 +254,8 @@ if {[catch {
     }
     set checked_spares [def_spares $::env(CHECK_DEF)]
     set placed_spares [def_spares $::env(CHECK_SPARES_DEF)]
+    set configured_sites [read_sites $::env(CHECK_SOURCES)]
+    set listed_sites [read_sites $::env(CHECK_BUMP_SITES)]
 } message]} {
     puts "FAIL cannot read the inputs: $message"
     exit 2
@@ -391,6 +411,49 @@ if {[catch {
     }
     judge "keep-out grid" [expr {!$grid_shapes && ![llength $unfed]}] $grid_text
 
+    # BUMP SITES
+    # The sign-off configuration feeds VDD and VSS where the pin stage lists
+    # its bump sites, each on an M9 strap of its own rail and clear of the PHY
+    # and its keep-out.
+    set sources_name [file tail $::env(CHECK_SOURCES)]
+    set site_faults {}
+    set site_counts {}
+    foreach name [lsort -unique [concat [dict keys $configured_sites] [dict keys $listed_sites]]] {
+        set configured [expr {[dict exists $configured_sites $name] ? [dict get $configured_sites $name] : {}}]
+        set listed [expr {[dict exists $listed_sites $name] ? [dict get $listed_sites $name] : {}}]
+        foreach site $configured {
+            if {$site ni $listed} { lappend site_faults "$name [join $site] not in the pin stage's list" }
+        }
+        foreach site $listed {
+            if {$site ni $configured} { lappend site_faults "$name [join $site] missing from $sources_name" }
+        }
+        set net [$block findNet $name]
+        set columns {}
+        foreach site $configured {
+            lassign $site layer x y
+            set x [ord::microns_to_dbu $x]
+            set y [ord::microns_to_dbu $y]
+            set on_strap 0
+            if {$net ne "NULL"} {
+                foreach wire [$net getSWires] {
+                    foreach shape [$wire getWires] {
+                        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} { continue }
+                        if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} { set on_strap 1 }
+                    }
+                }
+            }
+            if {!$on_strap} { lappend site_faults "$name [join $site] on no $layer strap of $name" }
+            lassign $keepout_region x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend site_faults "$name [join $site] in the PHY or its keep-out" }
+            lappend columns [lindex $site 1]
+        }
+        if {[llength $columns]} {
+            lappend site_counts [format "%s %d at x = %g to %g um" $name [llength $configured] \
+                [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns]]
+        }
+    }
+    judge "bump sites" [expr {![llength $site_faults]}] [expr {[llength $site_faults] ? [join [lrange $site_faults 0 3] {; }] :
+        "[join $site_counts {, }], in $sources_name as the pin stage lists them, each on an M9 strap of its own rail outside the PHY and its keep-out"}]
 
     # ROUTED WIRES
     # Signal wires as the DEF's NETS section gives them, layer by layer, and
