@@ -249,3 +249,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - none (14 nets routed alone)
      - 0 router, sign-off DRC and LVS passed
      - 12,654
+   * - `022 <022-keep-out-grid.rst>`_ ko1
+     - 9fb9f77 (release 4.0's RTL)
+     - M9 straps and bump sites east of the PHY's keep-out, static drop (``--only ir``): VDD 2.22%, VSS 1.56%
+     - +30.2 (the flow's own report, 1 GHz)
+     -
+     -
+     -
+     - 0 router
+     -
