@@ -252,7 +252,7 @@ The outline follows from the synthesized cell area: free area = cell area / 0.52
 
 Over the memories M1 to M4 are obstructed and M5 and M7 run north to south, so a wire between channels has only M6 and crosses every channel on its way. During global placement each channel is therefore an exclusive region for its own calibration bank: the bank's registers and every gate whose loads, up to the next register, memory or port, lie in that bank alone (1,715 or 1,716 cells a bank, found from the netlist in ``flow/field.tcl``). Everything else is placed in the band, at a placement density of 0.68. The regions are removed before repair, so that repair, the clock tree and the ECO rounds can put buffers wherever their nets run. This took global route overflow from 381 to 99 tracks (runs/006).
 
-The power grid is M1 and M2 rails, M5 and M6 straps every 5.4 µm, M7 straps every 20 µm, M8 straps 1.8 µm wide every 6 µm and M9 straps 1.8 µm wide every 20 µm from x = 44 µm, east of the PHY's columns. VDD and VSS are fed at M9 bump sites on every other strap of each rail, 40 µm apart, in rows every 40 µm from y = 20 µm; the pin stage lists them for sign-off.
+The power grid is M1 and M2 rails, M5 and M6 straps every 5.4 µm, M7 straps every 20 µm, M8 straps 1.8 µm wide every 6 µm and M9 straps 1.8 µm wide every 20 µm from x = 49 µm. The first M9 strap is centred on the first whole micrometre that keeps its west edge out of the PHY's keep-out, which ends at x = 48 µm. The M1 to M7 grid stops at the keep-out's edge, since the PHY's halo covers it. Of the M8 straps, only those that cross the PHY's own M7 supply pins enter the keep-out, because they are the PHY's one connection to VDD and VSS. The pin stage cuts the others back to x = 48 µm. VDD and VSS are fed at M9 bump sites on every other strap of each rail, 40 µm apart, in rows every 40 µm from y = 20 µm. The pin stage lists them for sign-off, and the layout check compares that list with the sign-off configuration.
 
 Clock tree
 ----------
@@ -482,9 +482,9 @@ The sign-off hold margin is thin. The ECO rounds repair up to 3 ps on their own 
 Static drop
 ~~~~~~~~~~~
 
-The specification allows 3% of static drop on each rail, 21.0 mV of the 0.70 V supply. VDD and VSS are fed at M9 bump sites on every other M9 strap of their rail, 40 µm apart, in six rows 40 µm apart from y = 20 µm. The VDD sites stand at x = 54 to 294 µm and the VSS sites at x = 44 to 284 µm, 42 sites on each rail. The M9 straps start at x = 44 µm, out of the PHY's columns, so the field's west column, the PHY and the west end of the band draw through M8 alone. That region set the grid: at 1.6 µm every 10 µm M8 left 5.5% of drop at the PHY (runs/004), and at 1.8 µm every 6 µm it holds the worst drop inside the budget.
+The specification allows 3% of static drop on each rail, 21.0 mV of the 0.70 V supply. VDD and VSS are fed at M9 bump sites on every other M9 strap of their rail, 40 µm apart, in six rows 40 µm apart from y = 20 µm. The VDD sites stand at x = 59 to 299 µm and the VSS sites at x = 49 to 289 µm, 42 sites on each rail. The M9 straps start at x = 49 µm, east of the PHY's keep-out, so the field's west column, the PHY and the west end of the band draw through M8 alone. That region set the grid: at 1.6 µm every 10 µm M8 left 5.5% of drop at the PHY (runs/004), and at 1.8 µm every 6 µm it holds the worst drop inside the budget.
 
-The drop analysis takes the workload's power at TT, 171.0 mW, in which the memories and the PHY count twice, with their Liberty power and their stated power (see Power). That is 244 mA at 0.70 V, about 5.8 mA a site. Sign-off ``ir`` on runs/008 found:
+The drop analysis takes the workload's power at TT, 118.2 mW in run ``ko1`` (runs/022), in which the memories and the PHY count with both their Liberty power and their stated power (see Power). That is 169 mA at 0.70 V, about 4.0 mA a site. Sign-off ``ir`` on the layout of run ``ko1`` found:
 
 .. list-table::
    :header-rows: 1
@@ -494,13 +494,13 @@ The drop analysis takes the workload's power at TT, 171.0 mW, in which the memor
      - Where
      - Left of the 3%
    * - VDD
-     - 2.20% (15.4 mV)
+     - 2.22% (15.5 mV)
      - at the PHY, (17.5, 30) µm
-     - 0.80% (5.6 mV)
+     - 0.78% (5.5 mV)
    * - VSS
-     - 1.61% (11.3 mV)
-     - in channel 0's strip, (35.0, 162.8) µm
-     - 1.39% (9.7 mV)
+     - 1.56% (10.9 mV)
+     - at the PHY, (22.5, 30) µm
+     - 1.44% (10.1 mV)
 
 What is left of each rail's 3% is the share for the levels above the block. Both figures rest on the memories' and the PHY's stated power and are estimates, and because those instances count twice they are upper bounds.
 
