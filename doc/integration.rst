@@ -11,10 +11,10 @@ Outline
 The block is a rectangle of 309.474 x 247.590 µm (76,622.7 µm²), fixed at RTL freeze in ``flow/outline.mk``. Coordinates here are in µm from its south-west corner. The standard-cell rows stop one row (0.27 µm) inside the south and north edges.
 
 - The PHY, 40 x 60 µm, stands at the origin in R0 and abuts the block's west and south edges, so it fills the south-west corner. Its reference clock and serial pair enter through the south edge under it, on short straight M5 wires to pins that stand back 3 µm inside the PHY.
-- Inside the block, no standard cell and no M1 to M7 supply shape lies in the PHY or within 8 µm of its north and east sides, a keep-out to x = 48 µm and y = 68 µm.
+- Inside the block, no standard cell and no part of the core grid lies in the PHY or within 8 µm of its north and east sides, a keep-out to x = 48 µm and y = 68 µm, except the M8 straps that feed the PHY's own supply pins (see Keep-out under Power).
 - The calibration field, two rows of eight memories, lies flush with the west, north and east edges above y = 79.3 µm. The logic band with the six other memories lies below it.
 
-The block's signals use M2 to M7 (M1 inside the cells) and nothing above M7. M8 and M9 carry its VDD and VSS grid: M8 straps 1.8 µm wide every 6 µm on each rail across the whole block, and M9 straps 1.8 µm wide every 20 µm on each rail from x = 44 µm east. The PHY has obstructions on M1 to M7 over its outline and its analog supply pins on M9.
+The block's signals use M2 to M7 (M1 inside the cells) and nothing above M7. M8 and M9 carry its VDD and VSS grid: M8 straps 1.8 µm wide every 6 µm on each rail across the block, of which only those that feed the PHY enter its keep-out, and M9 straps 1.8 µm wide every 20 µm on each rail from x = 49 µm east. The PHY has obstructions on M1 to M7 over its outline and its analog supply pins on M9.
 
 - The top routes no signal over the block, on any layer.
 - The top brings VDD and VSS to the bump sites on the block's M9 straps, and VDDA and VSSA to the PHY's M9 pins (see Power).
@@ -213,9 +213,9 @@ In shift mode the tester clocks every chain through the ``core_clk`` port at 100
 Power
 -----
 
-VDD and VSS are the block's M9 straps, and the top feeds them at bump sites on every other strap of each rail: 40 µm apart in x, in six rows 40 µm apart at y = 20 to 220 µm. The VDD sites are at x = 54 to 294 µm and the VSS sites at x = 44 to 284 µm, 42 sites on each rail, each a 1.8 x 1.8 µm square on its strap. The same list stands in the sign-off configuration (``signoff/harissa_bde.toml``, ``[power]``), written from the flow's pin stage.
+VDD and VSS are the block's M9 straps, and the top feeds them at bump sites on every other strap of each rail: 40 µm apart in x, in six rows 40 µm apart at y = 20 to 220 µm. The VDD sites are at x = 59 to 299 µm and the VSS sites at x = 49 to 289 µm, 42 sites on each rail, each a 1.8 x 1.8 µm square on its strap, all east of the PHY's keep-out. The same list stands in the sign-off configuration (``signoff/block.toml``, ``[power]``), copied from the flow's pin stage, and the layout check fails where the two lists differ or a site leaves its rail's strap.
 
-Fed at those sites, the block's static drop at 0.70 V is:
+Fed at those sites, the block's static drop at 0.70 V in run ``ko1`` (runs/022) is:
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +224,35 @@ Fed at those sites, the block's static drop at 0.70 V is:
      - Worst drop in the block
      - Left of the specification's 3% for the levels above
    * - VDD
-     - 2.20% (15.4 mV), at the PHY
-     - 0.80% (5.6 mV)
+     - 2.22% (15.5 mV), at the PHY
+     - 0.78% (5.5 mV)
    * - VSS
-     - 1.61% (11.3 mV)
-     - 1.39% (9.7 mV)
+     - 1.56% (10.9 mV), at the PHY
+     - 1.44% (10.1 mV)
 
-The drop was analysed with the workload's power at TT, 171.0 mW (sign-off ``power`` and ``ir``), about 244 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (59.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 111.9 mW, about 160 mA (plan, Power).
+The drop was analysed with the workload's power at TT, 118.2 mW (sign-off ``power`` and ``ir``), about 169 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (6.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 112.1 mW, about 160 mA (plan, Power).
 
-The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 44 µm, out of the PHY's columns. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include twice (6.0 mW, see above), and 8 mW from its own pair, which they do not.
+The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 48.1 µm, east of the PHY's keep-out. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include twice (6.0 mW, see above), and 8 mW from its own pair, which they do not.
+
+Keep-out
+~~~~~~~~
+
+No standard cell and no part of the core grid lies in the PHY or within 8 µm of its north and east sides (to x = 48 µm and y = 68 µm), with one deviation. The PHY's own VDD and VSS pins are M7 straps inside its outline, under its M1 to M7 obstructions, so the grid can reach them only from M8, and the M8 straps that do so cross the keep-out's east strip (x = 40 to 48 µm) to join the rest of the grid. They are the straps below, each 1.8 µm wide and running from x = 0 to the block's east edge, with their vias onto the PHY's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M8 straps that cross the PHY and its keep-out
+     - Vias onto the PHY's M7 pins
+   * - VDD
+     - 10, centred at y = 5.27 to 59.27 µm, 6 µm apart
+     - 40, on the pins at x = 2.24, 12.22, 22.21 and 32.26 µm (each 0.544 µm wide)
+   * - VSS
+     - 10, centred at y = 2.27 to 56.27 µm, 6 µm apart
+     - 40, on the pins at x = 7.23, 17.22, 27.20 and 37.25 µm
+
+No other supply shape, on any layer from M1 to M9, lies in the PHY or its keep-out. The M1 to M7 grid stops at the keep-out's edge, the three M8 straps above the PHY (centred at y = 62.27 to 68.27 µm) start at x = 48 µm, and the first M9 strap starts at x = 48.1 µm. The layout check's ``keep-out grid`` judge allows exactly the straps and vias in the table and fails on any other shape in the PHY or its keep-out, on M8 and M9 too.
 
 Resets and modes
 ----------------
