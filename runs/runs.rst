@@ -249,7 +249,16 @@ One row per run that decided something. Through run 003 the slack figures are th
      - none (14 nets routed alone)
      - 0 router, sign-off DRC and LVS passed
      - 12,654
-   * - `022 <022-variance-accuracy.rst>`_
+   * - `022 <022-keep-out-grid.rst>`_ ko1
+     - 9fb9f77 (release 4.0's RTL)
+     - M9 straps and bump sites east of the PHY's keep-out, static drop (``--only ir``): VDD 2.22%, VSS 1.56%
+     - +30.2 (the flow's own report, 1 GHz)
+     -
+     -
+     -
+     - 0 router
+     -
+   * - `023 <023-variance-accuracy.rst>`_
      - 8462ac5 and e8bdbe0 (model of 4d62868, then of 380e57b)
      - ``make numerics`` on the model before and after the loop numerics change (FAIL, then PASS), the loop unit bench on the cases' 342 passes
      -

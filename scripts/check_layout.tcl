@@ -1,7 +1,8 @@
 # openroad -exit scripts/check_layout.tcl, with CHECK_LEFS, CHECK_START_DEF (the
 # floorplan), CHECK_DEF (the placed or routed design), CHECK_SPARES_DEF (the
-# placed design, whose spares CHECK_DEF must hold) and CHECK_CONFIG
-# (flow/config.mk).
+# placed design, whose spares CHECK_DEF must hold), CHECK_CONFIG
+# (flow/config.mk), CHECK_SOURCES (the sign-off configuration that holds the
+# feed points) and CHECK_BUMP_SITES (the pin stage's bump_sites.toml).
 
 set failures 0
 set results {}
@@ -24,6 +25,11 @@ proc note {text} {
 proc inside {box region} {
     lassign $region x1 y1 x2 y2
     return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc within {box region} {
+    lassign $region x1 y1 x2 y2
+    return [expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2}]
 }
 
 # Buffers and inverters that repair puts on scan nets are passed through.
@@ -141,6 +147,23 @@ proc farthest {registers points} {
     return $worst
 }
 
+# Feed points by net, each as layer, x and y in um, from the lines
+# sources.NET = [[LAYER, X, Y], ...] of a sign-off configuration or of the pin
+# stage's list.
+proc read_sites {path} {
+    set sites [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^sources\.(\w+)\s*=\s*\[(.*)\]\s*$} $line -> name points]} { continue }
+        foreach {- layer x y} [regexp -all -inline {\["(\w+)",\s*(-?[0-9.]+),\s*(-?[0-9.]+)\]} $points] {
+            dict lappend sites $name [list $layer [format %.3f $x] [format %.3f $y]]
+        }
+    }
+    close $channel
+    if {![dict size $sites]} { error "no feed points in $path" }
+    return $sites
+}
+
 # The layer and box of a PHY pin.
 proc phy_pin {phy pin} {
     set iterm [$phy findITerm $pin]
@@ -166,7 +189,7 @@ proc route_points {body} {
 }
 
 if {[catch {
-    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_SPARES_DEF CHECK_CONFIG} {
+    foreach name {CHECK_LEFS CHECK_START_DEF CHECK_DEF CHECK_SPARES_DEF CHECK_CONFIG CHECK_SOURCES CHECK_BUMP_SITES} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
     }
     source [file join [file dirname [file normalize [info script]]] .. flow area.tcl]
@@ -231,6 +254,8 @@ if {[catch {
     }
     set checked_spares [def_spares $::env(CHECK_DEF)]
     set placed_spares [def_spares $::env(CHECK_SPARES_DEF)]
+    set configured_sites [read_sites $::env(CHECK_SOURCES)]
+    set listed_sites [read_sites $::env(CHECK_BUMP_SITES)]
 } message]} {
     puts "FAIL cannot read the inputs: $message"
     exit 2
@@ -294,10 +319,32 @@ if {[catch {
     }
     judge "keep-out cells" [expr {![llength $intruders]}] \
         "[llength $intruders] cells within [format %g $keepout] um of the PHY's inner sides [lrange $intruders 0 2]"
-    set grid_shapes 0
-    set lower_layers {M1 M2 M3 M4 M5 M6 M7}
+    # Every supply shape in the PHY and its keep-out counts, on every layer,
+    # but an M8 strap that carries a via onto one of the PHY's own M7 supply
+    # pins of its net, and those vias. They join the PHY to VDD and VSS.
+    lassign [$phy getLocation] phy_x phy_y
+    set phy_pins [dict create]
+    foreach iterm [$phy getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M7"} { continue }
+                dict lappend phy_pins [[$iterm getNet] getName] [list [expr {$phy_x + [$box xMin]}] [expr {$phy_y + [$box yMin]}] \
+                                                                     [expr {$phy_x + [$box xMax]}] [expr {$phy_y + [$box yMax]}]]
+            }
+        }
+    }
+    set grid_layers [dict create]
+    set grid_examples {}
+    set feeding [dict create]
+    set feeding_vias 0
     foreach net [$block getNets] {
         if {![$net isSpecial]} { continue }
+        set name [$net getName]
+        set pins [expr {[dict exists $phy_pins $name] ? [dict get $phy_pins $name] : {}}]
+        set straps {}
+        set vias {}
+        set others {}
         foreach wire [$net getSWires] {
             foreach shape [$wire getWires] {
                 if {![inside $shape $keepout_region]} { continue }
@@ -305,16 +352,108 @@ if {[catch {
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} { set via [$shape getBlockVia] }
                     set bottom [[$via getBottomLayer] getName]
-                    # Only the M8 straps' vias onto the PHY's own M7 pins may stand here.
-                    if {$bottom ne "M7" && $bottom in $lower_layers} { incr grid_shapes }
-                    if {$bottom eq "M7" && ![inside $shape [list [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]]]} { incr grid_shapes }
-                } elseif {[[$shape getTechLayer] getName] in $lower_layers} {
-                    incr grid_shapes
+                    if {$bottom eq "M7" && [[$via getTopLayer] getName] eq "M8"} {
+                        lappend vias $shape
+                    } else {
+                        lappend others [list [regsub {^M} $bottom V] $shape]
+                    }
+                } elseif {[[$shape getTechLayer] getName] eq "M8"} {
+                    lappend straps $shape
+                } else {
+                    lappend others [list [[$shape getTechLayer] getName] $shape]
                 }
             }
         }
+        set fed {}
+        foreach via $vias {
+            set strap ""
+            foreach pin $pins {
+                if {![within $via $pin]} { continue }
+                foreach candidate $straps {
+                    if {[within $via [list [$candidate xMin] [$candidate yMin] [$candidate xMax] [$candidate yMax]]]} { set strap $candidate }
+                }
+            }
+            if {$strap eq ""} {
+                lappend others [list V7 $via]
+            } else {
+                incr feeding_vias
+                if {$strap ni $fed} { lappend fed $strap }
+            }
+        }
+        foreach strap $straps {
+            if {$strap in $fed} {
+                dict incr feeding $name
+            } else {
+                lappend others [list M8 $strap]
+            }
+        }
+        foreach other $others {
+            lassign $other layer shape
+            dict incr grid_layers "$name $layer"
+            lappend grid_examples [format "%s %s at %.3f %.3f to %.3f %.3f" $name $layer \
+                [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
     }
-    judge "keep-out grid" [expr {$grid_shapes == 0}] "$grid_shapes supply shapes on M1 to M7 in the PHY and its keep-out"
+    set unfed {}
+    foreach name {VDD VSS} {
+        if {![dict exists $feeding $name]} { lappend unfed $name }
+    }
+    set grid_shapes [llength $grid_examples]
+    set strap_count [tcl::mathop::+ 0 {*}[dict values $feeding]]
+    set by_net [join [lmap {name count} $feeding {string cat "$name $count"}] {, }]
+    if {$grid_shapes} {
+        set layer_counts [join [lmap key [lsort -dictionary [dict keys $grid_layers]] {string cat "$key [dict get $grid_layers $key]"}] {, }]
+        set grid_text "$grid_shapes supply shapes in the PHY and its keep-out besides the M8 straps that feed its own pins: $layer_counts; such as [join [lrange $grid_examples 0 2] {; }]"
+    } elseif {[llength $unfed]} {
+        set grid_text "no M8 strap feeds the PHY's own [join $unfed { and }] pins"
+    } else {
+        set grid_text "no supply shape in the PHY and its keep-out on M1 to M9 but the $strap_count M8 straps that feed the PHY's own M7 pins ($by_net) and their $feeding_vias vias onto them"
+    }
+    judge "keep-out grid" [expr {!$grid_shapes && ![llength $unfed]}] $grid_text
+
+    # BUMP SITES
+    # The sign-off configuration feeds VDD and VSS where the pin stage lists
+    # its bump sites, each on an M9 strap of its own rail and clear of the PHY
+    # and its keep-out.
+    set sources_name [file tail $::env(CHECK_SOURCES)]
+    set site_faults {}
+    set site_counts {}
+    foreach name [lsort -unique [concat [dict keys $configured_sites] [dict keys $listed_sites]]] {
+        set configured [expr {[dict exists $configured_sites $name] ? [dict get $configured_sites $name] : {}}]
+        set listed [expr {[dict exists $listed_sites $name] ? [dict get $listed_sites $name] : {}}]
+        foreach site $configured {
+            if {$site ni $listed} { lappend site_faults "$name [join $site] not in the pin stage's list" }
+        }
+        foreach site $listed {
+            if {$site ni $configured} { lappend site_faults "$name [join $site] missing from $sources_name" }
+        }
+        set net [$block findNet $name]
+        set columns {}
+        foreach site $configured {
+            lassign $site layer x y
+            set x [ord::microns_to_dbu $x]
+            set y [ord::microns_to_dbu $y]
+            set on_strap 0
+            if {$net ne "NULL"} {
+                foreach wire [$net getSWires] {
+                    foreach shape [$wire getWires] {
+                        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} { continue }
+                        if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} { set on_strap 1 }
+                    }
+                }
+            }
+            if {!$on_strap} { lappend site_faults "$name [join $site] on no $layer strap of $name" }
+            lassign $keepout_region x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { lappend site_faults "$name [join $site] in the PHY or its keep-out" }
+            lappend columns [lindex $site 1]
+        }
+        if {[llength $columns]} {
+            lappend site_counts [format "%s %d at x = %g to %g um" $name [llength $configured] \
+                [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns]]
+        }
+    }
+    judge "bump sites" [expr {![llength $site_faults]}] [expr {[llength $site_faults] ? [join [lrange $site_faults 0 3] {; }] :
+        "[join $site_counts {, }], in $sources_name as the pin stage lists them, each on an M9 strap of its own rail outside the PHY and its keep-out"}]
 
     # ROUTED WIRES
     # Signal wires as the DEF's NETS section gives them, layer by layer, and

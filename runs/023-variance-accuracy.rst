@@ -1,4 +1,4 @@
-022 Variances of three-basis fits against a double-precision reference
+023 Variances of three-basis fits against a double-precision reference
 ======================================================================
 
 ``make numerics`` (``tests/numerics``) fits three-basis rays with the model's ``fit_ray`` over six views, each view starting from the previous view's ``next_start``, and compares every variance with (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 computed in double precision from the plan's Function formulas at the coefficients that leave with the ray. A variance passes when its relative error is at most 2\ :sup:`−9` + κ · 2\ :sup:`−21`, with κ the condition number of that F (plan, Accuracy of the variances). The test also requires variance codes other than 0 and 0xFFFF, no failed ray whose F is positive definite, and, for the two single pixels, a Newton decrement below 0.1 at the final coefficients. The basis is a water, bone and iodine-like table with an edge at 33 keV, at 32 energies from 20 to 113 keV, and every count is the rounded noise-free expected count.
