@@ -721,7 +721,7 @@ numerics:
 
 # Each planted fault patches a copy of the model (tests/numerics/fault_*.patch),
 # and the test must fail on it.
-NUMERICS_FAULTS = release_4_0 residual_scale variance_constant half_step
+NUMERICS_FAULTS = release_4_0 residual_scale variance_constant half_step fisher_raise
 NUMERICS_FAULT_DIR ?= build/numerics-fails
 
 numerics-fails:

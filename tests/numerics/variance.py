@@ -11,8 +11,11 @@ from cases import (FIRST_CHECKED_VIEW, PIXELS, SEED, SINGLE_PIXELS, VIEWS, basis
 # reference, with kappa the condition number of the reference's Fisher matrix.
 # A fit counts as converged when the Newton decrement at its coefficients, its
 # distance from the likelihood's maximum in standard deviations, is below 0.1.
+# The largest element of the Fisher matrix of a ray's last pass has 22 bits or
+# more.
 BOUND_TEXT = "2^-9 + kappa * 2^-21"
 CONVERGED_DECREMENT = 0.1
+FISHER_BITS = 22
 
 
 def variance_bound(kappa):
@@ -28,6 +31,33 @@ def decode(code):
 
 # ONE RAY
 # The reference is taken at the coefficients that leave with the ray.
+
+
+def fisher_bits(start, basis, response, counts, ray):
+    """Bit length of the largest element of F in the ray's last pass, or None
+    when the recomputed passes do not end where fit_ray ended."""
+    coef = list(start)
+    failed = False
+    for _ in range(model.NUM_PASSES):
+        acc = model.lane_pass(coef, basis, response, False)
+        bins = model.bin_stage(acc, counts, False)
+        result = model.solver(bins, coef, False)
+        coef = result["coef"]
+        failed = failed or result["failed"]
+    if coef != ray["coef"] or failed != ray["failed"]:
+        return None
+    return max(abs(value) for value in bins["fisher"].values()).bit_length()
+
+
+def fisher_text(verdicts):
+    bits = [v["fisher_bits"] for v in verdicts]
+    if None in bits:
+        return f"{bits.count(None)} rays whose recomputed passes differ from fit_ray"
+    return f"largest F element {min(bits)} bits or more (limit {FISHER_BITS})"
+
+
+def fisher_short(verdict):
+    return verdict["fisher_bits"] is not None and verdict["fisher_bits"] < FISHER_BITS
 
 
 def judge(ray, basis, response, counts):
@@ -88,6 +118,7 @@ def single_pixel(name, peak, start, counts, basis):
     for view in range(VIEWS):
         ray = model.fit_ray(coef, basis, response, counts, False)
         verdict = judge(ray, basis, response, counts)
+        verdict["fisher_bits"] = fisher_bits(coef, basis, response, counts, ray)
         verdicts.append(verdict)
         if ray["failed"]:
             misses.append(f"view {view} failed")
@@ -97,10 +128,14 @@ def single_pixel(name, peak, start, counts, basis):
             misses.append(f"view {view} {describe(verdict)}")
         if verdict["decrement"] > CONVERGED_DECREMENT:
             misses.append(f"view {view} not converged (decrement {verdict['decrement']:.3g})")
+        if verdict["fisher_bits"] is None:
+            misses.append(f"view {view} recomputed passes differ from fit_ray")
+        elif fisher_short(verdict):
+            misses.append(f"view {view} largest F element {verdict['fisher_bits']} bits")
         coef = ray["next_start"]
     decrement = max(v["decrement"] for v in verdicts)
     print(f"{name}: {VIEWS} views, {summary(verdicts)}, largest decrement {decrement:.3g} "
-          f"(limit {CONVERGED_DECREMENT})")
+          f"(limit {CONVERGED_DECREMENT}), {fisher_text(verdicts)}")
     for miss in misses:
         print(f"  {miss}")
     return not misses
@@ -120,7 +155,11 @@ def view_of_pixels(basis):
         verdicts = []
         for pixel in pixels:
             ray = model.fit_ray(pixel["start"], basis, pixel["response"], pixel["counts"], False)
-            verdicts.append(judge(ray, basis, pixel["response"], pixel["counts"]))
+            verdict = judge(ray, basis, pixel["response"], pixel["counts"])
+            # the unchecked views are not recomputed, to save run time
+            if view >= FIRST_CHECKED_VIEW:
+                verdict["fisher_bits"] = fisher_bits(pixel["start"], basis, pixel["response"], pixel["counts"], ray)
+            verdicts.append(verdict)
             pixel["start"] = ray["next_start"]
         failed = sum(v["failed"] for v in verdicts)
         failed_definite = sum(v["failed"] and v["positive"] for v in verdicts)
@@ -133,13 +172,19 @@ def view_of_pixels(basis):
                 f"decrement above {CONVERGED_DECREMENT} {unconverged}")
         if view >= FIRST_CHECKED_VIEW:
             checked.extend(verdicts)
-            if failed_definite or bad_codes or outside:
+            short = sum(fisher_short(v) for v in verdicts)
+            unmatched = sum(v["fisher_bits"] is None for v in verdicts)
+            line += f", largest F element under {FISHER_BITS} bits {short}"
+            if unmatched:
+                line += f", recomputed passes differing from fit_ray {unmatched}"
+            if failed_definite or bad_codes or outside or short or unmatched:
                 passed = False
                 line += "  FAIL"
         else:
             line += "  (not checked)"
         print(line)
-    print(f"case 3 view of {PIXELS} pixels, views {FIRST_CHECKED_VIEW} to {VIEWS - 1}: {summary(checked)}")
+    print(f"case 3 view of {PIXELS} pixels, views {FIRST_CHECKED_VIEW} to {VIEWS - 1}: {summary(checked)}, "
+          f"{fisher_text(checked)}")
     return passed
 
 
