@@ -82,7 +82,26 @@ Planted faults
 - the variance constant 0.3% high: case 3 only, by its rays of small κ
 - every step halved: case 3 only, whose rays from zero have not converged by view 3
 
-The model with the Fisher matrix never taken two bits lower (``FISHER_SHIFTS = (25, 25)``) passes: its largest errors were 3.1% in case 1 (bound 7.8%) and 1.8% in case 3 (bound 2.8%). That part of the change is therefore not held by this test.
+The variance bound alone does not catch the Fisher matrix never taken two bits lower (``FISHER_SHIFTS = (25, 25)``), whose largest errors are 3.1% in case 1 (bound 7.8%) and 1.8% in case 3 (bound 2.8%). The check of F's largest element below catches it.
+
+Largest element of F
+--------------------
+
+The bound rests on the largest element of F having 22 bits or more (plan, Accuracy of the variances), and since commit 3836dee the test checks that directly. For every checked ray it recomputes the three passes with the model's lane pass, bin stage and solver, requires them to end at ``fit_ray``'s coefficients and failed flag, and requires the largest element of the last pass's F to be at least 2\ :sup:`21`. Each case's summary line gives the smallest bit length seen. The mended model passes at exactly the limit in case 3, where 27 of the 1,536 checked rays have 22 bits (counted by a script outside the test), in 3.2 to 4.7 s::
+
+    case 1 thick pixel, P = 300: 6 views, worst ratio 1.00891 (error 0.891%), kappa 1.599e+05, bound 7.819%, largest decrement 0.00678 (limit 0.1), largest F element 24 bits or more (limit 22)
+    case 2a well-exposed pixel, P = 4000: 6 views, worst ratio 1.00087 (error 0.087%), kappa 1.117e+04, bound 0.728%, largest decrement 0.0291 (limit 0.1), largest F element 24 bits or more (limit 22)
+    case 2b well-exposed pixel, P = 4000: 6 views, worst ratio 1.00058 (error 0.058%), kappa 1.12e+04, bound 0.729%, largest decrement 0.0182 (limit 0.1), largest F element 24 bits or more (limit 22)
+    case 3 view of 512 pixels, views 3 to 5: worst ratio 1.00504 (error 0.504%), kappa 3.141e+04, bound 1.693%; largest error 2.354% (bound 9.642%), largest F element 22 bits or more (limit 22)
+    NUMERICS PASS: case 1, 2a, 2b, 3
+
+The new planted fault ``fault_fisher_raise.patch`` sets ``FISHER_SHIFTS = (25, 25)``. The single pixels keep 22 bits under it, so only case 3 fails, with 201 rays at 20 or 21 bits in each of views 3 to 5 (view 3 shown)::
+
+      view 3: failed 0 (0 with F positive definite), codes 0 or 0xFFFF 0, outside the bound 0, off by more than 20% 0, decrement above 0.1 0, largest F element under 22 bits 201  FAIL
+    case 3 view of 512 pixels, views 3 to 5: worst ratio 0.98203 (error 1.797%), kappa 5.394e+04, bound 2.767%; largest error 4.311% (bound 9.641%), largest F element 20 bits or more (limit 22)
+    NUMERICS FAIL: case 3
+
+Release 4.0's fault now also fails this check in every case (13 to 15 bits), and its patch keeps the bin stage's present arguments so that the recompute can call it. ``make numerics-fails`` catches all five faults in 20.8 s.
 
 What the test does not cover
 ----------------------------

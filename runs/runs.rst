@@ -259,8 +259,8 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 0 router
      -
    * - `023 <023-variance-accuracy.rst>`_
-     - 8462ac5 and e8bdbe0 (model of 4d62868, then of 380e57b)
-     - ``make numerics`` on the model before and after the loop numerics change (FAIL, then PASS), the loop unit bench on the cases' 342 passes
+     - 8462ac5, e8bdbe0 and 3836dee (model of 4d62868, then of 380e57b)
+     - ``make numerics`` on the model before and after the loop numerics change (FAIL, then PASS), the loop unit bench on the cases' 342 passes, then the check of F's largest element (PASS, its planted fault FAIL)
      -
      -
      -
