@@ -13,9 +13,11 @@ status=0
 # With the argument "faults", each fault is planted in a copy of bde_axil and
 # the bench must meet each expectation of the fault in both simulators.
 # RULE@GRADE asks that the grade's run fails with at least one failure of the
-# rule, and !RULE@GRADE that it has none. The rules are wait (below 32 ns at
-# the PHY's pins) and cycles (PHY_CTRL answered less than 36 core cycles after
-# PHY_CFG). Each plant must change the copy.
+# rule, and !RULE@GRADE that it has none. The rules are wait (cfg settled
+# below 32 ns at the PHY's pins), low (link_rst_n low below 32 ns), cycles
+# (PHY_CTRL answered less than 36 core cycles after PHY_CFG or a stop) and rx
+# (rx_ready outside its bounds or misread in STATUS). Each plant must change
+# the copy.
 if [ "$1" = faults ]; then
   while read -r name expectations edit; do
     dir=$out/faults/$name
@@ -43,10 +45,14 @@ if [ "$1" = faults ]; then
       done
     done
   done <<'EOF'
-settle_30 wait@1g,!wait@900m,cycles@1g,cycles@900m s/CFG_SETTLE = 6'd36;/CFG_SETTLE = 6'd30;/
+settle_30 wait@1g,!wait@900m,low@1g,!low@900m,cycles@1g,cycles@900m s/CFG_SETTLE = 6'd36;/CFG_SETTLE = 6'd30;/
 settle_31 cycles@1g,cycles@900m s/CFG_SETTLE = 6'd36;/CFG_SETTLE = 6'd31;/
-not_restarted wait@1g,wait@900m s/if (!rst_n || (write_ok \&\& reg_phy_cfg)) begin/if (!rst_n) begin/
-not_held wait@1g,wait@900m s/\& (cfg_age != CFG_SETTLE);/\& 1'b0;/
+not_restarted wait@1g,wait@900m,low@1g,low@900m s/if (!rst_n || (write_ok \&\& (reg_phy_cfg || (reg_phy_ctrl \&\& !op_wdata\[0\])))) begin/if (!rst_n) begin/
+stop_not_restarted low@1g,low@900m,cycles@1g,cycles@900m,!wait@1g,!wait@900m s/(reg_phy_cfg || (reg_phy_ctrl \&\& !op_wdata\[0\]))/reg_phy_cfg/
+not_held wait@1g,wait@900m,low@1g,low@900m s/\& (settle_age != CFG_SETTLE);/\& 1'b0;/
+answered_unstarted rx@1g,rx@900m s/end else if ((execute \&\& !link_start_held) || (cal_req \&\& cal_done)) begin/end else if (execute || (cal_req \&\& cal_done)) begin/
+stop_ignored rx@1g,rx@900m s/if (reg_phy_ctrl \&\& !link_start_held) begin/if (reg_phy_ctrl \&\& op_wdata[0] \&\& !link_start_held) begin/
+status_rx_ready_swapped rx@1g,rx@900m s/phy_status_sync\[4\], rx_ready,/rx_ready, phy_status_sync[4],/
 EOF
   exit $status
 fi

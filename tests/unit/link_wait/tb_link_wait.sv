@@ -1,10 +1,11 @@
 `timescale 1ns/1ps
-// Unit bench of the link start: the time from the last change of the PHY's cfg pins to the release of its link reset.
+// Unit bench of the link start and stop at the PHY's pins and in STATUS.rx_ready.
 package link_pins;
   bit      checks_on = 1'b0;
   realtime cfg_changed_at = 0.0;
   realtime released_at = 0.0;
   realtime wait_ns = -1.0;
+  realtime low_ns = -1.0;                     // link_rst_n low before the last release
   int      releases = 0;
   int      cfg_changes_while_running = 0;
   realtime stopped_at = 0.0;
@@ -47,6 +48,7 @@ module link_pin_monitor (
     link_pins::released_at = $realtime;
     #0.001;
     link_pins::wait_ns = link_pins::released_at - link_pins::cfg_changed_at;
+    link_pins::low_ns = link_pins::released_at - link_pins::stopped_at;
     if (link_pins::checks_on)
       link_pins::releases++;
   end
@@ -56,7 +58,8 @@ endmodule
 module tb_link_wait;
 
   localparam real SETTLE_NS = 32.0;            // two rx_clk periods
-  localparam int SETTLE_CYCLES = 36;           // PHY_CTRL completes this many core cycles after PHY_CFG
+  localparam int SETTLE_CYCLES = 36;           // PHY_CTRL completes this many core cycles after PHY_CFG or a stop
+  localparam real RX_PERIOD_NS = 16.0;
   localparam int AXI_TIMEOUT_CYCLES = 400;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -203,6 +206,33 @@ module tb_link_wait;
   wire [15:0] cfg_pins = dut.u_phy.cfg;
   wire        link_rst_n_pin = dut.u_phy.link_rst_n;
 
+  // RECEIVER READY
+  wire     rx_ready_signal = dut.rx_ready;
+  realtime rx_rose_at = 0.0;
+  realtime rx_fell_at = 0.0;
+
+  initial forever begin
+    @(posedge rx_ready_signal);
+    rx_rose_at = $realtime;
+  end
+
+  initial forever begin
+    @(negedge rx_ready_signal);
+    rx_fell_at = $realtime;
+  end
+
+  // Bounds from the response of the PHY_CTRL write. Behind link_rst_n the
+  // receiver's reset synchronizer, its tree register and its ready flag take
+  // four rx_clk edges to rise and two to fall, and the flag's synchronizer in
+  // the core takes at most three core edges.
+  function automatic real rise_bound_ns();
+    return 4.0 * RX_PERIOD_NS + 3.0 * core_period_ns;
+  endfunction
+
+  function automatic real fall_bound_ns();
+    return 2.0 * RX_PERIOD_NS + 3.0 * core_period_ns;
+  endfunction
+
   // TIMING POINTS
   // Inputs change in the middle of the low phase of axi_clk, which is a
   // falling edge of core_clk, and outputs are sampled a little later.
@@ -336,10 +366,20 @@ module tb_link_wait;
   realtime shortest_ns = 1.0e9;
   string   shortest_case = "none";
   int      shortest_response_cycles = 1 << 30;
+  realtime shortest_low_ns = 1.0e9;
+  string   shortest_low_case = "none";
+  realtime longest_rise_ns = 0.0;
+  realtime longest_fall_ns = 0.0;
+  int      stops = 0;
 
   function automatic string summary();
-    return $sformatf("core %0.3f ns axi %0.3f ns: %0d link starts, shortest wait %0.3f ns (%s), shortest response gap %0d core cycles",
-                     core_period_seen, axi_period_seen, starts, shortest_ns, shortest_case, shortest_response_cycles);
+    string link_part;
+    string ready_part;
+    link_part = $sformatf("core %0.3f ns axi %0.3f ns: %0d link starts, shortest wait %0.3f ns (%s), shortest response gap %0d core cycles",
+                          core_period_seen, axi_period_seen, starts, shortest_ns, shortest_case, shortest_response_cycles);
+    ready_part = $sformatf("shortest link_rst_n low %0.3f ns (%s), rx_ready rose at most %0.3f ns after %0d starts and fell at most %0.3f ns after %0d stops",
+                           shortest_low_ns, shortest_low_case, longest_rise_ns, starts, longest_fall_ns, stops);
+    return {link_part, ", ", ready_part};
   endfunction
 
   // Not held to a rule: the documents give no time from the link stop to a
@@ -349,45 +389,111 @@ module tb_link_wait;
                      link_pins::shortest_stop_ns, link_pins::shortest_stop_ns / core_period_ns, link_pins::cfg_changes_with_stop);
   endfunction
 
+  // A stop of a link whose receiver was ready must drop rx_ready within the
+  // bound. The issue time tells a fall after this stop from an earlier one.
+  task automatic check_stop(input string what, input bit was_ready, input realtime issued_at, input realtime stop_done_at,
+                            input bit read_status);
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime fall_ns;
+    if (!was_ready)
+      return;
+    while (!(rx_ready_signal === 1'b0 && rx_fell_at > issued_at) && $realtime <= stop_done_at + fall_bound_ns())
+      #1.0;
+    if (rx_fell_at <= issued_at) begin
+      fail($sformatf("rx %s: rx_ready still high %0.3f ns after PHY_CTRL.link_run = 0 was answered, bound %0.3f ns",
+                     what, $realtime - stop_done_at, fall_bound_ns()));
+      return;
+    end
+    stops++;
+    fall_ns = rx_fell_at - stop_done_at;
+    if (fall_ns > longest_fall_ns)
+      longest_fall_ns = fall_ns;
+    if (fall_ns > fall_bound_ns())
+      fail($sformatf("rx %s: rx_ready fell %0.3f ns after PHY_CTRL.link_run = 0 was answered, bound %0.3f ns",
+                     what, fall_ns, fall_bound_ns()));
+    if (read_status) begin
+      axi_read(STATUS, data, response);
+      if (response !== OKAY || data[3] !== 1'b0)
+        fail($sformatf("rx %s: STATUS reads %h (%b) with the link stopped", what, data, response));
+    end
+  endtask
+
   // The link is stopped before each case, so that a PHY_CFG write is taken.
   task automatic stop_link(input string what);
     realtime done_at;
+    realtime issued_at;
+    bit was_ready;
+    was_ready = rx_ready_signal === 1'b1;
+    issued_at = $realtime;
     write_ok(PHY_CTRL, 32'd0, done_at, {what, ": PHY_CTRL.link_run cleared"});
+    check_stop(what, was_ready, issued_at, done_at, 1'b1);
     wait_axi_cycles(4);
     if (link_rst_n_pin !== 1'b0)
       fail($sformatf("%s: link_rst_n is %b after link_run was cleared", what, link_rst_n_pin));
   endtask
 
-  // The wait is measured at the PHY's pins. The response gap, between the
-  // responses of the last PHY_CFG write and of the PHY_CTRL write, is held to
-  // the register's own rule when a PHY_CFG write came before it.
-  task automatic check_start(input string what, input int releases_before, input realtime cfg_done_at,
+  // The wait and the low time before the release are measured at the PHY's
+  // pins. The response gap, between the responses of the last PHY_CFG or
+  // stopping write and of the PHY_CTRL write, is held to the register's own
+  // rule when such a write came before it.
+  task automatic check_start(input string what, input int releases_before, input realtime settle_done_at,
                              input realtime link_done_at);
     int response_cycles;
     for (int cycle = 0; link_pins::releases == releases_before && cycle < 20; cycle++)
       drive_point();
     if (link_pins::releases != releases_before + 1) begin
       fail($sformatf("%s: link_rst_n rose %0d times, expected once", what, link_pins::releases - releases_before));
+    end else begin
+      starts++;
+      response_cycles = settle_done_at > 0.0 ? $rtoi((link_done_at - settle_done_at) / core_period_ns + 0.5) : -1;
+      $display("WAIT %s, core %0.3f ns: cfg to link_rst_n %0.3f ns (%0.1f core cycles), link_rst_n low %0.3f ns (%0.1f core cycles), %s",
+               what, core_period_ns, link_pins::wait_ns, link_pins::wait_ns / core_period_ns,
+               link_pins::low_ns, link_pins::low_ns / core_period_ns,
+               response_cycles >= 0 ? $sformatf("response gap %0d core cycles", response_cycles) : "no PHY_CFG or stopping write since the reset");
+      if (link_pins::wait_ns < shortest_ns) begin
+        shortest_ns = link_pins::wait_ns;
+        shortest_case = what;
+      end
+      if (link_pins::wait_ns < SETTLE_NS)
+        fail($sformatf("wait %s: link_rst_n rose %0.3f ns after cfg changed, below %0.1f ns", what, link_pins::wait_ns, SETTLE_NS));
+      if (link_pins::low_ns < shortest_low_ns) begin
+        shortest_low_ns = link_pins::low_ns;
+        shortest_low_case = what;
+      end
+      if (link_pins::low_ns < SETTLE_NS)
+        fail($sformatf("low %s: link_rst_n was low for %0.3f ns before it rose, below %0.1f ns", what, link_pins::low_ns, SETTLE_NS));
+      if (response_cycles >= 0) begin
+        if (response_cycles < shortest_response_cycles)
+          shortest_response_cycles = response_cycles;
+        if (response_cycles < SETTLE_CYCLES)
+          fail($sformatf("cycles %s: PHY_CTRL completed %0d core cycles after the last PHY_CFG or stopping write, below %0d", what,
+                         response_cycles, SETTLE_CYCLES));
+      end
+    end
+    check_ready_rise(what, link_done_at);
+  endtask
+
+  task automatic check_ready_rise(input string what, input realtime link_done_at);
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime rise_ns;
+    while (rx_ready_signal !== 1'b1 && $realtime <= link_done_at + rise_bound_ns())
+      #1.0;
+    if (rx_ready_signal !== 1'b1) begin
+      fail($sformatf("rx %s: rx_ready still low %0.3f ns after PHY_CTRL.link_run = 1 was answered, bound %0.3f ns",
+                     what, $realtime - link_done_at, rise_bound_ns()));
       return;
     end
-    starts++;
-    response_cycles = cfg_done_at > 0.0 ? $rtoi((link_done_at - cfg_done_at) / core_period_ns + 0.5) : -1;
-    $display("WAIT %s, core %0.3f ns: cfg to link_rst_n %0.3f ns (%0.1f core cycles), %s",
-             what, core_period_ns, link_pins::wait_ns, link_pins::wait_ns / core_period_ns,
-             response_cycles >= 0 ? $sformatf("response gap %0d core cycles", response_cycles) : "no PHY_CFG write since the reset");
-    if (link_pins::wait_ns < shortest_ns) begin
-      shortest_ns = link_pins::wait_ns;
-      shortest_case = what;
-    end
-    if (link_pins::wait_ns < SETTLE_NS)
-      fail($sformatf("wait %s: link_rst_n rose %0.3f ns after cfg changed, below %0.1f ns", what, link_pins::wait_ns, SETTLE_NS));
-    if (response_cycles >= 0) begin
-      if (response_cycles < shortest_response_cycles)
-        shortest_response_cycles = response_cycles;
-      if (response_cycles < SETTLE_CYCLES)
-        fail($sformatf("cycles %s: PHY_CTRL completed %0d core cycles after PHY_CFG, below %0d", what,
-                       response_cycles, SETTLE_CYCLES));
-    end
+    rise_ns = rx_rose_at - link_done_at;
+    if (rise_ns > longest_rise_ns)
+      longest_rise_ns = rise_ns;
+    if (rise_ns > rise_bound_ns())
+      fail($sformatf("rx %s: rx_ready rose %0.3f ns after PHY_CTRL.link_run = 1 was answered, bound %0.3f ns",
+                     what, rise_ns, rise_bound_ns()));
+    axi_read(STATUS, data, response);
+    if (response !== OKAY || data[3] !== 1'b1)
+      fail($sformatf("rx %s: STATUS reads %h (%b) after rx_ready rose", what, data, response));
   endtask
 
   // CASES
@@ -484,8 +590,43 @@ module tb_link_wait;
     check_start(what, releases_before, 0.0, link_done_at);
   endtask
 
+  // A running link is stopped and started again long after the last
+  // PHY_CFG write. A negative gap offers the second write as soon as the
+  // first is taken, so the two execute about ten core cycles apart unless the
+  // start is held.
+  task automatic restart(input string what, input int gap);
+    logic [17:0] address [2];
+    logic [31:0] data [2];
+    logic [1:0] response [2];
+    realtime done_at [2];
+    realtime issued_at;
+    int releases_before;
+    bit was_ready;
+    start_after({what, ": first start"}, 16'h0909, 0);
+    wait_axi_cycles(40);
+    releases_before = link_pins::releases;
+    was_ready = rx_ready_signal === 1'b1;
+    issued_at = $realtime;
+    if (gap < 0) begin
+      address = '{PHY_CTRL, PHY_CTRL};
+      data = '{32'd0, 32'd1};
+      axi_write_pair(address, data, response, done_at);
+      if (response[0] !== OKAY || response[1] !== OKAY)
+        fail($sformatf("%s: responses %b and %b", what, response[0], response[1]));
+    end else begin
+      write_ok(PHY_CTRL, 32'd0, done_at[0], {what, ": PHY_CTRL.link_run cleared"});
+      wait_axi_cycles(gap);
+      write_ok(PHY_CTRL, 32'd1, done_at[1], {what, ": PHY_CTRL.link_run set again"});
+    end
+    if (!was_ready)
+      fail($sformatf("rx %s: rx_ready low before the stop", what));
+    check_stop(what, was_ready, issued_at, done_at[0], 1'b0);
+    check_start(what, releases_before, done_at[0], done_at[1]);
+  endtask
+
   initial begin
     static int gaps [] = '{0, 1, 2, 3, 4, 6, 8, 10, 12, 13, 14, 15, 16, 17, 18, 19, 20, 24, 30};
+    static int restart_gaps [] = '{-1, 0, 1, 2, 4, 8, 12, 16, 20};
     logic [31:0] data;
     logic [1:0] response;
     realtime done_at;
@@ -538,6 +679,10 @@ module tb_link_wait;
       write_ok(PHY_CTRL, 32'd1, link_done_at, "a STATUS read between: PHY_CTRL.link_run");
       check_start("a STATUS read between", releases_before, cfg_done_at, link_done_at);
     end
+
+    foreach (restart_gaps[i])
+      restart(restart_gaps[i] < 0 ? "restart with both writes offered at once" : $sformatf("restart after a gap of %0d axi cycles", restart_gaps[i]),
+              restart_gaps[i]);
 
     start_after_core_reset("first access after a core reset of 4", 4);
     start_after_core_reset("first access after a core reset of 40", 40);
