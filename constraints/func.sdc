@@ -81,7 +81,10 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from [get_pins {u_phy/rx_lock u_phy/status[*]}]
 set_false_path -hold -from [get_pins {u_phy/rx_lock u_phy/status[*]}]
 
-# Configuration and the link reset change only while the link is held in reset, so the PHY never samples them moving.
+# The PHY takes configuration and the link reset on its own clock, with no check against core_clk, so they are only
+# bounded to one core period. cfg changes only while link_rst_n is low, or at a core reset in the edge where link_rst_n
+# falls, when the receiver is already held in reset. link_rst_n rises at least 37 core cycles after the last change of
+# cfg and after its own last fall, so the PHY sees cfg settled and link_rst_n low at two or more of its clock edges.
 set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_phy/link_rst_n u_phy/cfg[*]}]
 set_false_path -hold -to [get_pins {u_phy/link_rst_n u_phy/cfg[*]}]
 
