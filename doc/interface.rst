@@ -162,7 +162,7 @@ Address map
      - ``PHY_CTRL``
      - RW
      - 0
-     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write that sets it completes no earlier than 36 core cycles after the last ``PHY_CFG`` write (36 ns at 1 GHz and 40 ns at 900 MHz, against two receiver clock periods of 32 ns), so the configuration is settled before the link leaves reset.
+     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write of 1 is held until 36 core cycles have passed since the last accepted ``PHY_CFG`` write, the last write of 0 and the end of the last core reset, and its response comes at least 36 core cycles after the response of such a write. ``link_rst_n`` therefore rises at least 37 core cycles after ``cfg`` last changed and after ``link_rst_n`` last fell (37 ns at 1 GHz, 41.1 ns at 900 MHz). The PHY takes both on its own clock, so it sees the configuration settled and the link held in reset for more than two receiver clock periods (32 ns).
    * - 0x00044
      - ``PHY_CFG``
      - RW
@@ -184,7 +184,7 @@ Address map
      - unknown
      - Calibration store: see below
 
-Writes to the read-only registers (``ID``, ``STATUS``, ``PHY_STATUS``) complete with OKAY and have no effect. ``STATUS.rx_ready`` is 1 while the core's side of the receiver FIFO is open, and ``STATUS.link_locked`` reads the same synchronized lock as ``PHY_STATUS[4]``.
+Writes to the read-only registers (``ID``, ``STATUS``, ``PHY_STATUS``) complete with OKAY and have no effect. ``STATUS.rx_ready`` is 1 while the core's side of the receiver FIFO is open. It rises at most four receiver clock periods and three core cycles after the write that sets ``link_run`` completes, and falls at most two receiver clock periods and three core cycles after the write that clears it completes. ``STATUS.link_locked`` reads the same synchronized lock as ``PHY_STATUS[4]``.
 
 The engine is idle when ``run`` is 0 and no view is in progress. Clearing ``run`` lets the view in progress finish, and ``idle`` rises after its last ray has left the loop datapath.
 
