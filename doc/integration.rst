@@ -239,7 +239,7 @@ Resets and modes
 
 ``core_rst_n`` and ``axi_rst_n`` are active low. Each may be asserted asynchronously and alone, and is released through a two-stage synchronizer and a registered tree in its own domain, so the top needs no synchronizer of its own. A reset of one domain alone never makes the hand-over between the domains issue an access. In short (``doc/interface.rst``, Resets, has the full table):
 
-- ``core_rst_n`` alone clears every core register, the engine, the result stream and the count buffers' state, and resets the link through ``link_run``. The calibration store and the AXI slave keep their state. An AXI access that waits for the core, and every access during the reset, completes with SLVERR. After the release the previous-result store is cleared by a sweep of 256 core cycles, and no view starts before it ends.
+- ``core_rst_n`` alone clears every core register, the engine, the result stream and the count buffers' state, and resets the link through ``link_run``. The calibration store and the AXI slave keep their state. Which AXI accesses complete with SLVERR around the reset is given in the interface description (Resets). After the release the previous-result store is cleared by a sweep of 256 core cycles, and no view starts before it ends.
 - ``axi_rst_n`` alone clears the AXI slave. The core registers, the engine and the link keep running.
 - The link reset (``PHY_CTRL.link_run`` at 0) holds the PHY's ``link_rst_n`` low and resets the receiver. Full count buffers are still processed. ``PHY_CFG`` can be written only while the link is held in reset. The receiver's reset acts on the PHY's ``rx_clk``, which runs from ``phy_refclk``, so the reference clock must run for it to take effect.
 

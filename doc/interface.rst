@@ -300,7 +300,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - What it clears
      - What it leaves
    * - ``core_rst_n`` alone
-     - All core registers (``CTRL``, ``BASIS_COUNT``, ``PHY_CTRL`` and ``PHY_CFG`` included), the basis table, the engine and result stream, the count buffers' state (both become free), the previous-result store (by the sweep). The link is held in reset through ``link_run``, so the receiver domain is reset too. An AXI access that is waiting for the core, and every access during the reset, completes with SLVERR; a calibration write that was in progress may or may not have been written.
+     - All core registers (``CTRL``, ``BASIS_COUNT``, ``PHY_CTRL`` and ``PHY_CFG`` included), the basis table, the engine and result stream, the count buffers' state (both become free), the previous-result store (by the sweep). The link is held in reset through ``link_run``, so the receiver domain is reset too. An access that the slave has passed to the core and not yet answered when the reset comes completes with SLVERR, and so does every access passed to the core while it is in reset, up to and including the third core edge after the release. The slave passes an access on at the ``axi_clk`` edge after it is taken, or, while another access is open, at the edge after that access's response handshake. One passed on later is executed. A calibration write that was in progress may or may not have been written.
      - The calibration store and the AXI slave's state
    * - ``axi_rst_n`` alone
      - The AXI slave. An access that the core has already taken completes inside the core (a write takes effect) and its response is dropped; an access that the core has not taken is withdrawn.
