@@ -95,6 +95,8 @@ The slave handles one access at a time. A write is taken when both its address a
 Address map
 ~~~~~~~~~~~
 
+Bits outside the fields read 0 and are ignored on writes, except that a ``BASIS_COUNT`` write is checked as a whole word.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,8 +118,8 @@ Address map
    * - 0x00008
      - ``STATUS``
      - RO
-     - 0
-     - [0] ``busy`` (a view is in progress), [1] ``idle`` (``run`` is 0 and no view is in progress), [2] ``sweep_done``, [3] ``rx_ready``, [4] ``link_locked``, [5] ``late_update`` (copy of the sticky bit), [7:6] number of full count buffers waiting
+     - 0x2
+     - [0] ``busy`` (a view is in progress), [1] ``idle`` (``run`` is 0 and no view is in progress), [2] ``sweep_done``, [3] ``rx_ready``, [4] ``link_locked``, [5] ``late_update`` (copy of the sticky bit), [7:6] number of full count buffers waiting, not counting the one the engine is reading
    * - 0x0000C
      - ``BASIS_COUNT``
      - RW
@@ -127,7 +129,7 @@ Address map
      - ``LOOP_STATUS``
      - RW
      - 0
-     - [7:0] ``loop_max``: largest Newton loop time since cleared, in core cycles; [8] ``late_update``: sticky, set when a pass would have issued before its update landed. A write of any value clears both.
+     - [7:0] ``loop_max``: largest number of core cycles, since cleared, from the last sample issue of a ray's first or second pass to its update landing in the ray's context; [8] ``late_update``: sticky, set when a pass would have issued before its update landed. A write of any value clears both.
    * - 0x00014
      - ``VIEW_COUNT``
      - RW
@@ -231,7 +233,7 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - Pixel index
    * - 1
      - 63:57
-     - View index: the number of views started since the core reset, modulo 128
+     - View index: the number of views started since the core reset before this one, modulo 128 (0 for the first view)
 
 From release 1.1, ``RAY_FLAGS`` counts the rays whose beat 0 carries ``failed`` or ``saturated``. A ray is counted when its beat 0 is transferred at the port, not when it enters the eight-beat buffer, so a ray that waits behind a low ``tready`` is not counted yet. The count reaches the register one core cycle after the transfer. A read returns the count as it stands when the core executes the access. ``RAY_FLAGS`` is a core register like the frame counters: ``core_rst_n`` alone clears it, and ``axi_rst_n`` alone leaves it as it is.
 
