@@ -494,8 +494,6 @@ A metal-only fix uses them as follows:
 - Only the nets whose pins change are routed, in a scratch session read from the routed DEF in which every other net is made special and its wiring held as special wiring, since the router otherwise moves neighbouring nets and clock trunks. Their wiring is spliced into the fix's DEF (``make fix-gds ECO=NAME``, flow/fix_spares.tcl, flow/fix_route.tcl, scripts/fix_splice.py). An existing net that gains a load is routed again whole, so its old wiring's layers change too: choose such nets among those with no wiring above the fix's layers where one exists.
 - The layout check and the clock report take the used spares and the new sinks from the fix's report (``make fix-check-layout``, ``make fix-clock-report``), and fail on a used spare or a clocked spare flop that the fix does not name.
 
-Release 4.1 made the first such fix (below).
-
 What a metal-only fix cannot do: change a cell's Vt or size, which needs another cell; use a type that no cluster holds, such as a multiplexer, a three-input gate other than through an AOI or OAI, a scan flop or a clock gate; use more cells of a type than the clusters within reach hold; add a flop with an asynchronous clear away from the four clusters beside the ports and synchronizers; put a spare flop on a scan chain, since ``DFFHQNx1`` has no scan input; or add more buffers for timing or hold than the clusters hold.
 
 - Pins. Nothing changed at the pins. The abstract is byte-identical to releases 1.0, 2.0 and 3.0, and one LEF serves both grades.
@@ -504,19 +502,6 @@ What a metal-only fix cannot do: change a cell's Vt or size, which needs another
 - Clocks. Over every core-clock sink, insertion and skew are 290.1 and 40.2 ps at SS, 220.4 and 34.7 ps at TT and 182.5 and 32.2 ps at FF, the registers alone spanning 33.7, 24.8 and 23.0 ps (``make clock-report``, run ``rec4``; release 3.0: 291.9 and 68.9 ps at SS). Every pin of the clock network is within 60 ps of slew at TT: 41.6 ps on the tree's nets, 37.9 ps at the memory branches, 39.5 ps at register clock pins. Every memory clock pin arrives 6.0 to 20.3 ps ahead of the registers that drive its inputs at FF. The mean register arrivals, and with them the hand-off SDCs' port delays, are those of sign-off's ``clocks`` check: ``core_clk`` 251.9, 194.5 and 164.3 ps and ``axi_clk`` 278.2, 207.3 and 167.8 ps at SS, TT and FF.
 - Power. Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 1 GHz (release 3.0: 118.09 and 119.91 mW), counted as before; the spares' leakage is under 0.005 mW. The static drop at the same bump sites is 2.01% on VDD and 1.35% on VSS at 900 MHz, and 2.01% and 1.35% at 1 GHz.
 - Scan. The chains keep their ports and 764 to 765 flip-flops each, and no spare is on them. The chain order must be read from release 4.0's routed netlist.
-
-Revision 4.1 (not yet released)
---------------------------------
-
-Revision 4.1 is release 4.0's layout with the first-view flag made in the metal layers (plan, Revision 4.1; runs/021). It is signed off in both grades (``signoff/harissa_bde_first_view.toml`` and ``signoff/harissa_bde_first_view_1g.toml``), but has no release run yet, so release 4.0 remains the release that a top should take.
-
-- The flag. Beat 0 bit 63 of the result stream is ``first_view``: 1 on each ray of the first view after ``core_rst_n`` is released, 0 on every later ray (interface description, Result stream). A readout that took bit 63 as 0 is unaffected on every view but the first after a core reset. ``axi_rst_n`` alone leaves the flag as it is.
-- Masks. M1 to M5 and V1 to V4 change, M6 to M9 and V5 to V8 and every base layer stay as in release 4.0. No cell is added, removed, moved or resized, and the fill is as it was.
-- Spares. The fix uses seven cells of cluster ``spare_g06`` (a ``DFFHQNx1``, two ``NOR2xp33``, an ``OAI22xp5``, an ``OR2x2``, an ``INVx1`` and an ``INVx2``). That cluster keeps a ``DFFHQNx1``, two ``NAND2xp5``, an ``AND2x2``, an ``AOI22xp5``, an ``XOR2xp5``, a ``BUFx2`` and a ``BUFx4f``; the other 34 clusters are untouched.
-- Scan. The new register is a ``DFFHQNx1`` on no chain, so its logic is not covered by scan. The chains keep their ports, order and members, and the chain order of release 4.0 stands.
-- Clocks. The register is a sink of ``clknet_leaf_148_core_clk``, an ungated leaf of ``core_clk``. Its leaf spans 1.0 ps at each corner, and insertion and skew over the block stay as in release 4.0.
-- Pins and views. The abstract is byte-identical to release 4.0's. The Liberty files are rebuilt from the fixed layout (``views/first_view``), and the hand-off SDCs are written by ``make fix-views ECO=first_view``.
-- What the next fix has left. Every cluster but ``spare_g06`` holds its full mix, and ``spare_g06`` holds what is listed above. A fix that loads an existing net reroutes that net whole, so its masks change with the net's old layers.
 
 Estimates
 ---------

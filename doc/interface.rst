@@ -224,7 +224,7 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - ``saturated``: some count of the ray was 65,535
    * - 0
      - 63
-     - ``first_view``: the ray belongs to the first view after the core reset (release 4.1 and later; 0 in earlier releases)
+     - Reserved, 0
    * - 1
      - 15:0, 31:16, 47:32
      - Variances of a0, a1, a2 as 16-bit codes (plan, Numerics)
@@ -236,10 +236,6 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - View index: the number of views started since the core reset before this one, modulo 128 (0 for the first view)
 
 From release 1.1, ``RAY_FLAGS`` counts the rays whose beat 0 carries ``failed`` or ``saturated``. A ray is counted when its beat 0 is transferred at the port, not when it enters the eight-beat buffer, so a ray that waits behind a low ``tready`` is not counted yet. The count reaches the register one core cycle after the transfer. A read returns the count as it stands when the core executes the access. ``RAY_FLAGS`` is a core register like the frame counters: ``core_rst_n`` alone clears it, and ``axi_rst_n`` alone leaves it as it is.
-
-From release 4.1, beat 0 bit 63 is ``first_view``. It is 1 on every ray of the first view that completes after ``core_rst_n`` is released, and 0 on every ray after it. In that view every pixel's fit starts from the cleared previous-result store rather than from the pixel's last result, so the readout can treat its rays apart, for example by leaving them out of a frame-to-frame comparison. The view index cannot tell this, since it comes round to 0 again after 128 views. A pixel whose previous ray failed also starts from zero, and that ray's ``failed`` bit already shows it.
-
-The flag is held in one register of the core domain. ``core_rst_n`` sets it, and it clears when the last ray of a view, pixel 511, has left the sequencer as beat 1, a few cycles after that beat and tens of cycles before the next view's first beat 0 is formed. A core reset in the middle of a view ends that view's rays as every core reset does, and the next view after the release is flagged again. ``axi_rst_n`` alone leaves the flag as it is.
 
 Count frames
 ------------
