@@ -512,4 +512,4 @@ The memories have typical-only views, timed at every corner with a 10% derate on
 - the memories' clock pin arrivals within the clock figures;
 - the power (154.1 mW of the 171.0 mW is the memories' and the PHY's, their Liberty power and their stated power together) and with it the static drop.
 
-The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power.
+The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power. How the simulation model is fed is given in the interface description (Count frames).

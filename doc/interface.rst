@@ -242,6 +242,8 @@ Count frames
 
 The PHY delivers 16-bit words on its recovered clock, with ``rx_valid`` marking each word and ``rx_sof`` marking the first word of a frame. A frame holds 2,048 words in pixel order: word 4 p + b is the count of bin b of pixel p. Frames are stored in one of two count buffers.
 
+In simulation the PHY model does not decode the serial pair. A testbench gives it words through ``phy_feed_pkg``, each ``{valid, sof, data}`` for one ``rx_clk`` period, and the model drops every word still queued at a rising edge of ``rx_clk`` at which ``link_rst_n`` is low. The package also gives the lock, which ``rx_lock`` follows once ``link_rst_n`` has been high at eight rising edges of ``rx_clk`` in a row, and ``status``, which the model passes on unchanged. The line protocol is the PHY's own and is not modelled.
+
 - At SOF the frame claims a free buffer. If neither buffer is free, the frame is discarded up to the next SOF and ``FRAMES_DROPPED`` counts it.
 - The buffer becomes full at the 2,048th word and is queued for the engine. Any further words before the next SOF are discarded and ``FRAMES_LONG`` counts the frame once. A full buffer is never released before the engine's last read of it.
 - A SOF before the 2,048th word ends the open frame as short: ``FRAMES_SHORT`` counts it, its buffer is released, and the new SOF claims a buffer as usual.
