@@ -95,6 +95,8 @@ The slave handles one access at a time. A write is taken when both its address a
 Address map
 ~~~~~~~~~~~
 
+Bits outside the fields read 0 and are ignored on writes, except that a ``BASIS_COUNT`` write is checked as a whole word.
+
 .. list-table::
    :header-rows: 1
 
@@ -116,8 +118,8 @@ Address map
    * - 0x00008
      - ``STATUS``
      - RO
-     - 0
-     - [0] ``busy`` (a view is in progress), [1] ``idle`` (``run`` is 0 and no view is in progress), [2] ``sweep_done``, [3] ``rx_ready``, [4] ``link_locked``, [5] ``late_update`` (copy of the sticky bit), [7:6] number of full count buffers waiting
+     - 0x2
+     - [0] ``busy`` (a view is in progress), [1] ``idle`` (``run`` is 0 and no view is in progress), [2] ``sweep_done``, [3] ``rx_ready``, [4] ``link_locked``, [5] ``late_update`` (copy of the sticky bit), [7:6] number of full count buffers waiting, not counting the one the engine is reading
    * - 0x0000C
      - ``BASIS_COUNT``
      - RW
@@ -127,7 +129,7 @@ Address map
      - ``LOOP_STATUS``
      - RW
      - 0
-     - [7:0] ``loop_max``: largest Newton loop time since cleared, in core cycles; [8] ``late_update``: sticky, set when a pass would have issued before its update landed. A write of any value clears both.
+     - [7:0] ``loop_max``: largest number of core cycles, since cleared, from the last sample issue of a ray's first or second pass to its update landing in the ray's context; [8] ``late_update``: sticky, set when a pass would have issued before its update landed. A write of any value clears both.
    * - 0x00014
      - ``VIEW_COUNT``
      - RW
@@ -162,7 +164,7 @@ Address map
      - ``PHY_CTRL``
      - RW
      - 0
-     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write that sets it completes no earlier than 36 core cycles after the last ``PHY_CFG`` write (36 ns at 1 GHz and 40 ns at 900 MHz, against two receiver clock periods of 32 ns), so the configuration is settled before the link leaves reset.
+     - [0] ``link_run``: drives the PHY's ``link_rst_n``; 0 holds the link and the receiver in reset. A write of 1 is held until 36 core cycles have passed since the last accepted ``PHY_CFG`` write, the last write of 0 and the end of the last core reset, and its response comes at least 36 core cycles after the response of such a write. ``link_rst_n`` therefore rises at least 37 core cycles after ``cfg`` last changed and after ``link_rst_n`` last fell (37 ns at 1 GHz, 41.1 ns at 900 MHz). The PHY takes both on its own clock, so it sees the configuration settled and the link held in reset for more than two receiver clock periods (32 ns).
    * - 0x00044
      - ``PHY_CFG``
      - RW
@@ -184,7 +186,7 @@ Address map
      - unknown
      - Calibration store: see below
 
-Writes to the read-only registers (``ID``, ``STATUS``, ``PHY_STATUS``) complete with OKAY and have no effect. ``STATUS.rx_ready`` is 1 while the core's side of the receiver FIFO is open, and ``STATUS.link_locked`` reads the same synchronized lock as ``PHY_STATUS[4]``.
+Writes to the read-only registers (``ID``, ``STATUS``, ``PHY_STATUS``) complete with OKAY and have no effect. ``STATUS.rx_ready`` is 1 while the core's side of the receiver FIFO is open. It rises at most four receiver clock periods and three core cycles after the write that sets ``link_run`` completes, and falls at most two receiver clock periods and three core cycles after the write that clears it completes. ``STATUS.link_locked`` reads the same synchronized lock as ``PHY_STATUS[4]``.
 
 The engine is idle when ``run`` is 0 and no view is in progress. Clearing ``run`` lets the view in progress finish, and ``idle`` rises after its last ray has left the loop datapath.
 
@@ -222,7 +224,7 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - ``saturated``: some count of the ray was 65,535
    * - 0
      - 63
-     - ``first_view``: the ray belongs to the first view after the core reset (release 4.1 and later; 0 in earlier releases)
+     - Reserved, 0
    * - 1
      - 15:0, 31:16, 47:32
      - Variances of a0, a1, a2 as 16-bit codes (plan, Numerics)
@@ -231,18 +233,16 @@ Each ray leaves as two 64-bit beats, in pixel order, with ``tlast`` on the secon
      - Pixel index
    * - 1
      - 63:57
-     - View index: the number of views started since the core reset, modulo 128
+     - View index: the number of views started since the core reset before this one, modulo 128 (0 for the first view)
 
 From release 1.1, ``RAY_FLAGS`` counts the rays whose beat 0 carries ``failed`` or ``saturated``. A ray is counted when its beat 0 is transferred at the port, not when it enters the eight-beat buffer, so a ray that waits behind a low ``tready`` is not counted yet. The count reaches the register one core cycle after the transfer. A read returns the count as it stands when the core executes the access. ``RAY_FLAGS`` is a core register like the frame counters: ``core_rst_n`` alone clears it, and ``axi_rst_n`` alone leaves it as it is.
-
-From release 4.1, beat 0 bit 63 is ``first_view``. It is 1 on every ray of the first view that completes after ``core_rst_n`` is released, and 0 on every ray after it. In that view every pixel's fit starts from the cleared previous-result store rather than from the pixel's last result, so the readout can treat its rays apart, for example by leaving them out of a frame-to-frame comparison. The view index cannot tell this, since it comes round to 0 again after 128 views. A pixel whose previous ray failed also starts from zero, and that ray's ``failed`` bit already shows it.
-
-The flag is held in one register of the core domain. ``core_rst_n`` sets it, and it clears when the last ray of a view, pixel 511, has left the sequencer as beat 1, a few cycles after that beat and tens of cycles before the next view's first beat 0 is formed. A core reset in the middle of a view ends that view's rays as every core reset does, and the next view after the release is flagged again. ``axi_rst_n`` alone leaves the flag as it is.
 
 Count frames
 ------------
 
 The PHY delivers 16-bit words on its recovered clock, with ``rx_valid`` marking each word and ``rx_sof`` marking the first word of a frame. A frame holds 2,048 words in pixel order: word 4 p + b is the count of bin b of pixel p. Frames are stored in one of two count buffers.
+
+In simulation the PHY model does not decode the serial pair. A testbench gives it words through ``phy_feed_pkg``, each ``{valid, sof, data}`` for one ``rx_clk`` period, and the model drops every word still queued at a rising edge of ``rx_clk`` at which ``link_rst_n`` is low. The package also gives the lock, which ``rx_lock`` follows once ``link_rst_n`` has been high at eight rising edges of ``rx_clk`` in a row, and ``status``, which the model passes on unchanged. The line protocol is the PHY's own and is not modelled.
 
 - At SOF the frame claims a free buffer. If neither buffer is free, the frame is discarded up to the next SOF and ``FRAMES_DROPPED`` counts it.
 - The buffer becomes full at the 2,048th word and is queued for the engine. Any further words before the next SOF are discarded and ``FRAMES_LONG`` counts the frame once. A full buffer is never released before the engine's last read of it.
@@ -300,7 +300,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - What it clears
      - What it leaves
    * - ``core_rst_n`` alone
-     - All core registers (``CTRL``, ``BASIS_COUNT``, ``PHY_CTRL`` and ``PHY_CFG`` included), the basis table, the engine and result stream, the count buffers' state (both become free), the previous-result store (by the sweep). The link is held in reset through ``link_run``, so the receiver domain is reset too. An AXI access that is waiting for the core, and every access during the reset, completes with SLVERR; a calibration write that was in progress may or may not have been written.
+     - All core registers (``CTRL``, ``BASIS_COUNT``, ``PHY_CTRL`` and ``PHY_CFG`` included), the basis table, the engine and result stream, the count buffers' state (both become free), the previous-result store (by the sweep). The link is held in reset through ``link_run``, so the receiver domain is reset too. An access that the slave has passed to the core and not yet answered when the reset comes completes with SLVERR, and so does every access passed to the core while it is in reset, up to and including the third core edge after the release. The slave passes an access on at the ``axi_clk`` edge after it is taken, or, while another access is open, at the edge after that access's response handshake. One passed on later is executed. A calibration write that was in progress may or may not have been written.
      - The calibration store and the AXI slave's state
    * - ``axi_rst_n`` alone
      - The AXI slave. An access that the core has already taken completes inside the core (a write takes effect) and its response is dropped; an access that the core has not taken is withdrawn.
