@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 proc is_scan_repeater {inst} {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master] || [string match clkbuf_* [$inst getName]]} { return 0 }
+    if {![regexp {^(BUF|HB|INV|CKBUF|CKINV)} $master] || [string match clkbuf_* [$inst getName]]} { return 0 }
     set inputs 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { incr inputs }
