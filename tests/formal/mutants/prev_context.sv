@@ -114,9 +114,9 @@ module prev_context (
 
   assign waits = unstarted && started == word;
   assign runs = dut.u_seq.pair_running && stepped && dut.u_seq.pair[0] == word && started == word + 8'd1
-                && cycle >= 9'd2 && cycle <= 9'd361;
+                && cycle >= 9'd2 && cycle <= 9'd362;
   assign writes = dut.u_seq.pair_running && stepped && dut.u_seq.pair[0] == word && started == word + 8'd1
-                  && cycle >= 9'd362 && cycle <= 9'd363
+                  && cycle >= 9'd363 && cycle <= 9'd364
                   && dut.u_seq.prev_pending && !dut.u_seq.prev_wr_half && dut.u_seq.prev_wr_word == word;
 
   assign lemma_broken =
