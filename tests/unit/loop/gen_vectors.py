@@ -33,7 +33,7 @@ RARE = ["step_shift_negative", "step_shift_beyond_product", "step_clamped_low", 
         "coef_saturated_high", "coef_saturated_low", "variance_exponent_high",
         "variance_cofactor_not_positive", "failed_det_negative", "failed_det_zero", "block_shift_max",
         "all_bins_empty", "some_bins_empty", "counts_zero", "residual_scaled", "ratio_gap_wide",
-        "fisher_raised"]
+        "fisher_raised", "step_shift_over_63"]
 
 
 def pack(case, other_counts, other_coef, ray, result):
@@ -142,6 +142,8 @@ def features(case):
         found.add("step_shift_negative")
     elif step_shift >= 48:
         found.add("step_shift_beyond_product")
+        if step_shift >= 64:
+            found.add("step_shift_over_63")
     for k in range(3):
         if two_basis and k == 2:
             continue
@@ -260,7 +262,7 @@ def fibonacci_pair(limit):
 def solver_case(rng):
     """A Fisher matrix and gradient given to the solver directly."""
     two_basis = rng.random() < 0.3
-    kind = rng.randrange(5)
+    kind = rng.randrange(6)
     scale = rng.randrange(1, 25)
     fisher = {key: rng.randrange(1 << scale) for key in FISHER_KEYS}
     if kind == 0:
@@ -299,9 +301,20 @@ def solver_case(rng):
         fisher[(j, j)] = b * b
     grad = [rng.randrange(-(1 << 23), 1 << 23) >> rng.randrange(0, 24) for _ in range(3)]
     shift = rng.randrange(22)
+    deriv_shift = rng.randrange(shift + 1)
+    resid_scale = rng.choice([0, m.RESID_SCALE])
+    if kind == 5:
+        # a well-conditioned large matrix with a tiny gradient, whose step
+        # shift runs past 63
+        fisher = {key: rng.randrange(1 << 16) for key in FISHER_KEYS}
+        for k in range(3):
+            fisher[(k, k)] = rng.randrange(1 << 23, 1 << 24)
+        grad = [rng.randrange(-4, 5) for _ in range(3)]
+        deriv_shift = shift
+        resid_scale = m.RESID_SCALE
     return {"mode": "solver", "fisher": fisher, "grad": grad, "shift": shift,
-            "deriv_shift": rng.randrange(shift + 1), "ratio_scale": rng.randrange(-1, 16),
-            "resid_scale": rng.choice([0, m.RESID_SCALE]),
+            "deriv_shift": deriv_shift, "ratio_scale": rng.randrange(-1, 16),
+            "resid_scale": resid_scale,
             "coef": random_coef(rng, two_basis, rng.random() < 0.2), "two_basis": two_basis}
 
 
