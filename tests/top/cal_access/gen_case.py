@@ -11,7 +11,7 @@ import bde_model as bde
 import gen_cases
 
 PLANS = 2                    # per pixel: any word, a word of the last energy of a group
-ATTEMPTS = 50
+ATTEMPTS = 400
 VIEWS = 2
 TRAIN_WRITES = 3
 CHAINS = 4 ** TRAIN_WRITES
