@@ -1,34 +1,34 @@
 name,figure,value
-harissa_bde,bench_newton_loop_cycles,41
+harissa_bde,bench_newton_loop_cycles,42
 harissa_bde,bench_ray_interval_cycles,192
-harissa_bde,cell_area_um2,12653.9
+harissa_bde,cell_area_um2,12669.6
 harissa_bde,core_area_um2,76455.6
 harissa_bde,die_area_um2,76622.7
-harissa_bde,excepted_endpoints,134
+harissa_bde,excepted_endpoints,140
 harissa_bde,exceptions,18
-harissa_bde,hold_slack_ns,0.005602
+harissa_bde,hold_slack_ns,0.005598
 harissa_bde,max_delays_ns,1.111
 harissa_bde,period_ns,1.111
-harissa_bde,power_mw,118.176
-harissa_bde,setup_slack_ns,0.031497
-harissa_bde,synth_cells,74284
-harissa_bde,timed_endpoints,58672
-harissa_bde,wire_length_um,1.05495e+06
-harissa_bde-1g,bench_newton_loop_cycles,41
+harissa_bde,power_mw,117.947
+harissa_bde,setup_slack_ns,0.037665
+harissa_bde,synth_cells,74619
+harissa_bde,timed_endpoints,57196
+harissa_bde,wire_length_um,1.08135e+06
+harissa_bde-1g,bench_newton_loop_cycles,42
 harissa_bde-1g,bench_ray_interval_cycles,192
-harissa_bde-1g,cell_area_um2,12653.9
+harissa_bde-1g,cell_area_um2,12669.6
 harissa_bde-1g,core_area_um2,76455.6
 harissa_bde-1g,die_area_um2,76622.7
-harissa_bde-1g,excepted_endpoints,134
+harissa_bde-1g,excepted_endpoints,140
 harissa_bde-1g,exceptions,18
-harissa_bde-1g,hold_slack_ns,0.005602
+harissa_bde-1g,hold_slack_ns,0.005598
 harissa_bde-1g,max_delays_ns,2.111
 harissa_bde-1g,period_ns,1
-harissa_bde-1g,power_mw,120.018
-harissa_bde-1g,setup_slack_ns,0.031497
-harissa_bde-1g,synth_cells,74284
-harissa_bde-1g,timed_endpoints,58672
-harissa_bde-1g,wire_length_um,1.05495e+06
+harissa_bde-1g,power_mw,119.749
+harissa_bde-1g,setup_slack_ns,0.025624
+harissa_bde-1g,synth_cells,74619
+harissa_bde-1g,timed_endpoints,57196
+harissa_bde-1g,wire_length_um,1.08135e+06
 harissa_bde-1g-first_view,bench_newton_loop_cycles,41
 harissa_bde-1g-first_view,bench_ray_interval_cycles,192
 harissa_bde-1g-first_view,cell_area_um2,12653.9
