@@ -1,7 +1,7 @@
 Harissa-BDE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade, SP-1 to SP-5 from the review of its Revision 4.0, the spare cells, and MF-1 to MF-4 from the review of its Revision 4.1, the first-view flag made in the metal layers. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has its failing case, its severity, the fix now in the plan and the test or run that covers it. DR-15 to DR-19 come from a second reading of the plan, RV-1 to RV-6 from the review of the plan's Revision 2.0, SG-1 to SG-4 from the review of its Revision 3.0, the 1 GHz speed grade, SP-1 to SP-5 from the review of its Revision 4.0, the spare cells, and MF-1 to MF-4 from the review of its Revision 4.1, the first-view flag made in the metal layers, which was never released and whose patches run only at its own commit. NB-1 to NB-5 are faults found in release 4.0 and mended in release 5.0. A covering test is named by its bench run (``test=NAME`` in design.json) or its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-5
      - Zeroing the third row and column in two-basis mode gives a zero determinant.
      - moderate
-     - The solver forces F22 to 2\ :sup:`22` and g2 to 0; the third step and variance are 0.
+     - The solver forces F22 to 2\ :sup:`23` and g2 to 0; the third step and variance are 0.
      - ``test=two_basis``
    * - DR-6
      - A one-cycle pulse between the AXI and core domains can be missed or taken twice.
@@ -65,7 +65,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-11
      - An AXI reset alone clears the live configuration.
      - moderate
-     - Live registers are in the core domain; basis writes only while idle, PHY configuration only while the link is in reset.
+     - Live registers are in the core domain; basis writes only while idle, PHY configuration writes only while ``link_run`` is 0.
      - ``test=resets``, ``test=axi``
    * - DR-12
      - The plan's outline counted full halo rings and started at 44% utilization.
@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The link start is held 31 core cycles after the last configuration write. At 1 GHz the PHY sees the configuration settled for 32.0 ns, exactly the two receiver clock periods that the wait stands for, and nothing ran the bench at 1 GHz.
      - serious
      - The wait is 36 cycles (``CFG_SETTLE``), 37.0 ns at the PHY's pins at 1 GHz and 41.1 ns at 900 MHz. It is the only count in the RTL that stands for a time (plan, Revision 3.0). The 1 GHz configuration has its own design file at 1.000 and 2.000 ns, so its bench, gate simulation and power activity run at 1 GHz.
-     - ``tests/unit/link_wait`` at both periods, failing below 32 ns (faults: a settle count of 30, a count not restarted, a start not held); sign-off ``bench`` of ``harissa_bde-1g``
+     - ``tests/unit/link_wait`` at both periods, failing below 32 ns (faults: a settle count of 30, a count not restarted, a start not held); sign-off ``bench`` of ``harissa_bde-1g``; NB-2 for a stop and a start written back to back
    * - SG-4
      - The frozen outline leaves about 127 µm² of start cells within the layout check's bound, and a synthesis at 1.000 ns moves the start area before any stage is added.
      - serious
@@ -202,3 +202,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - With the register of MF-2 there is no wrap. The first view, the second view and a core reset in the middle of a view fit in the bench's four views.
      - the patched bench in both grades and both simulators within sign-off's bench time, and its planted faults (flag on the second view, flag not set again by a core reset, flag on beat 1)
+   * - NB-1
+     - Three-basis fits lose the Fisher matrix. The derivatives shared the expected counts' block shift and the ratios kept 20 to 22 bits, so F had about 12 bits against a condition number of 10\ :sup:`4` to 10\ :sup:`5`. Rays near their solution failed on a determinant at or below zero, or reported variances 0.16 to 2.2 times (F\ :sup:`−1`)\ :sub:`kk` / ln² 2, and a fit wandered along the weakly determined direction because the gradient kept a few bits.
+     - serious
+     - The derivatives take their own block shift, the ratios a common scale that gives the largest 23 or 24 bits, the residuals six bits more when all are small, and F two bits more when its sums allow (plan, Numerics). The variances are within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of the inverse Fisher diagonal (plan, Accuracy of the variances). The solver takes one cycle more, 42 cycles of the 64.
+     - ``make numerics`` (both single pixels and a 512-pixel view over six views, against the floating-point Fisher matrix, with five planted model faults in ``make numerics-fails``, runs/023); the loop unit bench's three sets, among them the passes of those pixels, RTL against the model
+   * - NB-2
+     - A write of 0 and a write of 1 to ``PHY_CTRL`` back to back, more than 36 core cycles after the last ``PHY_CFG`` write, held ``link_rst_n`` low for 10 core cycles, less than one period of the PHY's 16 ns receiver clock, so the PHY could miss the restart while the block's own receiver was reset.
+     - low
+     - A write of 0 to ``PHY_CTRL`` restarts the link start's wait as a ``PHY_CFG`` write does, so ``link_rst_n`` stays low for at least 37 core cycles (interface description, ``PHY_CTRL``).
+     - ``tests/unit/link_wait``: restarts at nine spacings at both periods, failing below 32 ns, with planted faults (a stop that does not restart the wait, among others)
+   * - NB-3
+     - The first M9 strap (x = 43.1 to 44.9 µm) and the VSS bump sites at (44, 20) and (44, 60) stood in the PHY's keep-out, which reaches x = 48 µm.
+     - moderate
+     - The M9 straps start at x = 49 µm, and the bump sites moved with them to x = 49 to 289 µm (VSS) and 59 to 299 µm (VDD). The M8 straps that cross the keep-out without feeding the PHY end at x = 48 µm.
+     - ``make check-layout`` (``keep-out grid`` and ``bump sites``, each with a planted fault in ``check-layout-fails``); sign-off ``ir`` (runs/022)
+   * - NB-4
+     - The layout check's keep-out judge counted supply shapes on M1 to M7 only, so NB-3 passed every run.
+     - moderate
+     - The judge counts every layer and allows only the 20 M8 straps that feed the PHY's own M7 supply pins and their vias, the one deviation from the keep-out (integration notes, Keep-out).
+     - ``make check-layout-fails`` (a VDD shape on M9 and a VSS strap on M8 in the keep-out)
+   * - NB-5
+     - The reason of the PHY configuration and link reset exception said that both change only while the link is held in reset, but at a core reset ``cfg`` clears at the edge at which ``link_rst_n`` falls.
+     - low
+     - The reason now says when each changes (``constraints/func.sdc``, ``func_1g.sdc``). The PHY's views have no timing checks on these pins, and the receiver is already held in reset when both change at a core reset.
+     - ``make check-flow`` (every exception has a reason); ``tests/unit/link_wait``

@@ -182,29 +182,29 @@ The block's port budgets count from the mean clock arrival at its registers, not
      - TT
      - FF
    * - ``core_clk``, mean arrival at the registers (sign-off ``clocks``)
-     - 231.4
-     - 179.9
-     - 153.0
+     - 239.2
+     - 183.8
+     - 154.8
    * - ``axi_clk``, mean arrival at the registers (sign-off ``clocks``)
-     - 258.4
-     - 192.5
-     - 155.7
+     - 251.8
+     - 187.5
+     - 151.7
    * - ``core_clk``, latest sink (``make clock-report``)
-     - 268.6
-     - 206.0
-     - 174.6
+     - 285.4
+     - 218.8
+     - 183.4
    * - ``core_clk``, skew over all sinks (``make clock-report``)
-     - 36.9
-     - 29.7
-     - 28.5
+     - 60.2
+     - 50.3
+     - 45.3
 
-The mean arrivals are taken midway between the early and the late arrival of each register, over the registers alone. The latest sink and the skew are late arrivals with derates included, over every core-clock sink and the memories' clock pins.
+The figures are those of release 5.0 (run ``rec6``, runs/024). The skew over all sinks includes the memories, which are clocked 13.5 to 34.5 ps ahead of their registers; among the registers alone it is 37.3, 34.0 and 33.3 ps. The mean arrivals are taken midway between the early and the late arrival of each register, over the registers alone. The latest sink and the skew are late arrivals with derates included, over every core-clock sink and the memories' clock pins.
 
-``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the fast corner, where hold is timed, so the AXI registers are clocked 27.0 ps after the core's at SS and 2.7 ps after at FF (plan, Clock tree).
+``axi_clk`` runs at 450 MHz and is divided from ``core_clk`` outside the block, with its rising edges on every second core edge. It enters on the west edge at y = 68.1 µm. The core and AXI domains exchange every access through timed paths without synchronizers. The block was signed off with up to 30 ps of skew between the two clock ports, in either direction, added as uncertainty to every path between the domains (65 ps for setup, 40 ps for hold, in ``constraints/func.sdc``). The top must hold the two ports within 30 ps of each other at every corner. Inside the block a delay chain matches the AXI tree to the core tree at the fast corner, where hold is timed, so the AXI registers are clocked 12.6 ps after the core's at SS and 3.1 ps before them at FF (run ``rec6``, plan, Clock tree).
 
-The block's hold margin at the fast corner is +2.3 ps, the worst hold slack at the sign-off of release 1.0 (run ``rel2``), in both modes, from ``u_cal_bank3.line[237]`` to ``wd_in[237]`` of its memory ``u_cal_bank3.u_sram_hi_h0``. Sign-off drove ``core_clk`` with a ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`` in the constraints, with no transition at the driver's own input), which puts a rising transition of 9.5 ps on the port at FF (10.2 ps on the late side) into the port's wire and the first tree buffer. The margin holds for that transition. It does not depend on a slower one: in a separate OpenROAD session at FF on the same layout, parasitics and constraints, which gives the same +2.3 ps, the worst hold stayed at +2.28 ps with the port's transition set to 20, 40, 60 and 80 ps in place of the driver, because launch and capture share the clock path down to ``clkbuf_4_1_0_core_clk`` and the common path pessimism removal gives its delay back. The paths between the core and AXI domains only gained (+5.1 to +9.9 ps at their worst), with ``axi_clk`` left on its ``BUFx4_ASAP7_75t_R``.
+The block's hold margin at the fast corner is +5.6 ps, the worst hold slack at the sign-off of release 5.0 (run ``rec6``), in both modes, from ``u_count.macro_we[1]`` to ``we_in`` of its memory ``u_count.u_sram_b0h1``. Sign-off drove ``core_clk`` with a ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`` in the constraints, with no transition at the driver's own input), which puts a rising transition of 9.5 ps on the port at FF (10.2 ps on the late side) into the port's wire and the first tree buffer. The margin holds for that transition. On release 1.0's layout it did not depend on a slower one: in a separate OpenROAD session at FF on that layout, parasitics and constraints, which gives the same +2.3 ps, the worst hold stayed at +2.28 ps with the port's transition set to 20, 40, 60 and 80 ps in place of the driver, because launch and capture share the clock path down to ``clkbuf_4_1_0_core_clk`` and the common path pessimism removal gives its delay back. The paths between the core and AXI domains only gained (+5.1 to +9.9 ps at their worst), with ``axi_clk`` left on its ``BUFx4_ASAP7_75t_R``.
 
-A flat top can read the block's internal hold a few ps worse than the block alone, since its own clock edge, extraction and derates act on the block's clock tree and paths. Differences of 4 to 6 ps have been seen in flat timing of similar designs, which is more than this block's +2.3 ps. The top must therefore time the block flat at FF, with the routed netlist and the SPEF of the hand-off views, and repair any hold miss it finds there. The timing models cannot show such a miss, because the paths inside the block are not in them.
+A flat top can read the block's internal hold a few ps worse than the block alone, since its own clock edge, extraction and derates act on the block's clock tree and paths. Differences of 4 to 6 ps have been seen in flat timing of similar designs, which is about this block's +5.6 ps. The top must therefore time the block flat at FF, with the routed netlist and the SPEF of the hand-off views, and repair any hold miss it finds there. The timing models cannot show such a miss, because the paths inside the block are not in them.
 
 The PHY recovers ``phy_rx_clk`` (62.5 MHz) from its 125 MHz reference clock inside the block. It is asynchronous to both other clocks, and every crossing is synchronized inside, so it asks nothing of the top beyond a running ``phy_refclk``.
 
@@ -230,7 +230,7 @@ Fed at those sites, the block's static drop at 0.70 V in run ``ko1`` (runs/022) 
      - 1.56% (10.9 mV), at the PHY
      - 1.44% (10.1 mV)
 
-The drop was analysed with the workload's power at TT, 118.2 mW (sign-off ``power`` and ``ir``), about 169 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (6.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 112.1 mW, about 160 mA (plan, Power).
+The drop was analysed with the workload's power at TT, 117.9 mW (sign-off ``power`` and ``ir`` of run ``rec6``), about 168 mA on each rail. That figure counts the memories and the PHY twice, with their Liberty power (6.1 mW) and again with their stated power (95.0 mW), so the drops above are upper bounds. With the stated power alone the block draws 111.8 mW, about 160 mA (plan, Power).
 
 The PHY's analog pair, ``VDDA`` and ``VSSA``, are block pins drawn on the PHY's own M9 pins over its outline (positions in the port table). They join nothing else in the block, and the block's M9 straps start at x = 48.1 µm, east of the PHY's keep-out. The top feeds them from their own M9 feeds, isolated from VDD and VSS. The PHY draws 3 mW from VDD, which the figures above include twice (6.0 mW, see above), and 8 mW from its own pair, which they do not.
 
@@ -523,6 +523,17 @@ What a metal-only fix cannot do: change a cell's Vt or size, which needs another
 - Power. Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 1 GHz (release 3.0: 118.09 and 119.91 mW), counted as before; the spares' leakage is under 0.005 mW. The static drop at the same bump sites is 2.01% on VDD and 1.35% on VSS at 900 MHz, and 2.01% and 1.35% at 1 GHz.
 - Scan. The chains keep their ports and 764 to 765 flip-flops each, and no spare is on them. The chain order must be read from release 4.0's routed netlist.
 
+Release 5.0
+-----------
+
+Release 5.0 is a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0). For the top:
+
+- The outline, the pins and their order, the layers, the obstructions and both grades' constraints are those of release 4.0. The abstract changes only in the VDD and VSS straps and bump sites: the M9 straps start at x = 49 µm, and the bump sites stand at x = 49 to 289 µm (VSS) and 59 to 299 µm (VDD), 5 µm east of release 4.0's (Power). The top's feeds must move with them.
+- A write of 0 to ``PHY_CTRL`` now restarts the link start's wait, so ``link_rst_n`` stays low for at least 37 core cycles at every restart (interface description, ``PHY_CTRL``).
+- Every result beat's coefficients and variances are those of the mended loop numerics, so they differ from release 4.0's, most of all on three-basis rays (plan, Accuracy of the variances). Beat 0 bit 63 stays 0.
+- The spare cells are those of release 4.0, in the same clusters and places (Spare cells).
+- The timing models are new (``views/harissa_bde_*.lib``) and were checked against the flat routed block (``make check-views``). They were not compared port by port with release 4.0's models.
+
 Estimates
 ---------
 
@@ -530,6 +541,6 @@ The memories have typical-only views, timed at every corner with a 10% derate on
 
 - every timing path that starts or ends at a memory, and the memory arcs in the block's Liberty views;
 - the memories' clock pin arrivals within the clock figures;
-- the power (154.1 mW of the 171.0 mW is the memories' and the PHY's, their Liberty power and their stated power together) and with it the static drop.
+- the power (101.1 mW of the 117.9 mW of run ``rec6`` is the memories' and the PHY's, their Liberty power and their stated power together) and with it the static drop.
 
 The PHY's figures rest on the project's own views of it (LEF, Liberty at SS, TT and FF, and a simulation model), made from the PHY's stated pins, timing and power. How the simulation model is fed is given in the interface description (Count frames).

@@ -181,7 +181,7 @@ Accuracy of the variances
 
 The basis functions of a realistic three-basis table are nearly collinear over the spectrum, so F of a three-basis ray has a condition number κ (largest over smallest eigenvalue) of 10\ :sup:`3` to 1.5·10\ :sup:`5`. An error δF in F changes (F\ :sup:`−1`)\ :sub:`kk` by −(F\ :sup:`−1` δF F\ :sup:`−1`)\ :sub:`kk`, which relative to (F\ :sup:`−1`)\ :sub:`kk` is at most ‖δF‖ / λ\ :sub:`min` = κ ‖δF‖ / λ\ :sub:`max` to first order. Every element of F carries the floor of its own sum and the floors of the derivatives and ratios that it is made of, each a few units of its last place at most, and the cofactors' shared shift puts an error of the same order into the determinant. The largest element of F has 22 bits or more: D and E fill their 23 and 24 bits, and F is taken two bits lower whenever its sums allow. Since λ\ :sub:`max` is at least that element, the relative error of a variance is of the order of κ · 2\ :sup:`−22` times a small constant. The per-bin errors of the reciprocal (2\ :sup:`−16`) and of the normalised λ scale F as a whole, not its smallest eigenvalue, and the code's 10-bit mantissa truncates by less than 2\ :sup:`−10`. Together these stay below 2\ :sup:`−9`.
 
-We state the accuracy as follows: each variance of a ray whose F is positive definite lies within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 at the coefficients of its last pass, which are its final coefficients once the fit has converged. The constant is measured, not proved: over 3,072 rays of two 512-pixel views of a three-basis test basis near their solution (κ from 2.0·10\ :sup:`3` to 1.4·10\ :sup:`5`), the largest error was 1.3%, and the largest error less 2\ :sup:`−9`, times 2\ :sup:`b` / κ with b the bit length of F's largest element, was 1.9 against 2 in the bound. Two-basis fits have κ below 10\ :sup:`3` and stay within 2\ :sup:`−9` + κ · 2\ :sup:`−21` as well. ``make numerics`` holds the model to this bound on such pixels, and the loop unit bench holds the RTL to the model.
+We state the accuracy as follows: each variance of a ray whose F is positive definite lies within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 at the coefficients of its last pass, which are its final coefficients once the fit has converged. The constant comes from that argument with λ\ :sub:`max` at least 2\ :sup:`21` (F's largest element at 22 bits) and an error of one unit of F's last place in the first-order term, and it is not proved. ``make numerics`` holds the model to the bound on three-basis pixels of a water, bone and iodine-like basis near their solution (runs/023): the thick pixel's largest error is 0.89% at κ = 1.6·10\ :sup:`5`, and over a 512-pixel view the largest error is 2.35% and the worst ray uses 30% of its bound. The loop unit bench holds the RTL to the model on the passes of those pixels. Two-basis fits are not compared with floating point.
 
 Failed rays and bounds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +785,7 @@ The RTL has one count that stands for a time, the link start's wait. The others 
      - Stands for
      - At 900 MHz
      - At 1 GHz
-   * - ``CFG_SETTLE`` in ``bde_axil`` (link start after the last ``PHY_CFG`` write)
+   * - ``CFG_SETTLE`` in ``bde_axil`` (link start after the last ``PHY_CFG`` write, write of 0 to ``PHY_CTRL`` or core reset)
      - 36 (31 in release 2.0)
      - two receiver clock periods, 32 ns
      - 41.1 ns at the PHY's pins (35.6 ns before)
@@ -1049,6 +1049,8 @@ Sign-off's power on the workload at TT is 118.18 mW at 900 MHz and 120.02 mW at 
 Revision 4.1: the first-view flag as a metal-only fix
 -----------------------------------------------------
 
+Revision 4.1 was signed off and never released. Its patches and its fix stage (``eco/first_view``, ``eco/eco.mk``) apply to release 4.0's layout only and run at commit 4d62868, and release 5.0 does not carry the flag: the locked testbench holds beat 0 bit 63 to 0.
+
 A result beat carries its ray's view index, the number of views started since the core reset modulo 128. After 128 views index 0 comes round again, so the stream cannot tell the readout which rays belong to the first view after a core reset, in which every pixel's fit starts from the cleared previous-result store. Revision 4.1 puts that in beat 0 bit 63, which is 0 in every earlier release: ``first_view`` is 1 on each ray of the first view after the core reset and 0 on every other ray. It is made on release 4.0's routed database in the metal layers alone, with the spare cells that release 4.0 placed, as a late change would be once the base layers are built.
 
 Function
@@ -1075,3 +1077,13 @@ Timing
 ~~~~~~
 
 The new register's setup and hold are local: its data comes from its own QN through the ``OAI22`` on the same leaf, and ``out_data[63]``'s new term comes from registers within 15 µm. Setup and hold may be repaired only with spare buffers, inverter pairs and wire. If that cannot close them, the fix has failed as a metal-only change and release 4.0 stays.
+
+Revision 5.0: loop numerics, link restart and the grid at the PHY
+-----------------------------------------------------------------
+
+Revision 5.0 is a new base layout of release 4.0's RTL with three mends, and it keeps the outline, pins, pin order, memories, PHY, spare cells and both grades.
+
+- The loop numerics keep the Fisher matrix of a three-basis fit (Numerics, Bin stage, Solver and Accuracy of the variances). The bin stage reads each bin from the ray's accumulators, which stay unchanged until its next pass, instead of queueing all four bins. That gives back the area that the new scales take, so the start utilization stays within the layout check's bound. The solver takes one cycle more, and the Newton loop is 42 cycles of the 64.
+- A write of 0 to ``PHY_CTRL`` restarts the link start's wait, so ``link_rst_n`` stays low for at least two receiver clock periods at every restart.
+- The M9 straps and their bump sites start east of the PHY's keep-out (Static drop).
+

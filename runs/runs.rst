@@ -267,3 +267,21 @@ One row per run that decided something. Through run 003 the slack figures are th
      -
      -
      -
+   * - `024 <024-revision-5.0.rst>`_ rec5
+     - 9d6b11d (working checkout)
+     - revision 5.0 with the link restart: whole sign-off at 900 MHz with ``--record`` (PASS); the test command on 7dedb1c failed the start utilization's margin (0.01%), own checks and 1 GHz stopped
+     - +27.3 (900 MHz)
+     - 0
+     - +5.9
+     -
+     - 0 router, sign-off DRC and LVS passed
+     - 12,577
+   * - `024 <024-revision-5.0.rst>`_ rec6
+     - cbe7ac6 (working checkout), record 7ffbdcb
+     - revision 5.0 after the loop area change, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS in both grades, every own check passed
+     - +37.7 (900 MHz), +25.6 (1 GHz)
+     - 0
+     - +5.6 (both grades)
+     - 152 tracks on 152 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,670
