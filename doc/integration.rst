@@ -511,8 +511,8 @@ A metal-only fix uses them as follows:
 
 - The changed logic is mapped by hand onto the types that the nearest cluster holds, in a map of the fix (``eco/NAME/spares.tcl``). Each spare input that the fix uses is taken off its tie net and put on the fix's net, and its output is connected. A spare flop's clock pin goes to an ungated leaf of its domain, never a clock gate's output or a memory branch, which adds a sink to that leaf, so the leaf's skew and hold must be timed again.
 - No cell is added, moved or resized, and fill stays where it is. The release's routed database must match its recorded digest first.
-- Only the nets whose pins change are routed, in a scratch session read from the routed DEF in which every other net is made special and its wiring held as special wiring, since the router otherwise moves neighbouring nets and clock trunks. Their wiring is spliced into the fix's DEF (``make fix-gds ECO=NAME``, flow/fix_spares.tcl, flow/fix_route.tcl, scripts/fix_splice.py). An existing net that gains a load is routed again whole, so its old wiring's layers change too: choose such nets among those with no wiring above the fix's layers where one exists.
-- The layout check and the clock report take the used spares and the new sinks from the fix's report (``make fix-check-layout``, ``make fix-clock-report``), and fail on a used spare or a clocked spare flop that the fix does not name.
+- Only the nets whose pins change are routed, in a scratch session read from the routed DEF in which every other net is made special and its wiring held as special wiring, since the router otherwise moves neighbouring nets and clock trunks. Their wiring is spliced into the fix's DEF (flow/fix_spares.tcl, flow/fix_route.tcl, scripts/fix_splice.py, run by the target ``fix-gds`` of ``eco/eco.mk``, which the build does not include; revision 4.1 ran it at commit 4d62868, and a fix of this layout needs its own start digest in ``eco/NAME``). An existing net that gains a load is routed again whole, so its old wiring's layers change too: choose such nets among those with no wiring above the fix's layers where one exists.
+- The layout check and the clock report take the used spares and the new sinks from the fix's report (the targets ``fix-check-layout`` and ``fix-clock-report`` of ``eco/eco.mk``), and fail on a used spare or a clocked spare flop that the fix does not name.
 
 What a metal-only fix cannot do: change a cell's Vt or size, which needs another cell; use a type that no cluster holds, such as a multiplexer, a three-input gate other than through an AOI or OAI, a scan flop or a clock gate; use more cells of a type than the clusters within reach hold; add a flop with an asynchronous clear away from the four clusters beside the ports and synchronizers; put a spare flop on a scan chain, since ``DFFHQNx1`` has no scan input; or add more buffers for timing or hold than the clusters hold.
 
