@@ -160,7 +160,7 @@ Bin stage
 1. s = max(0, bitlength(OR of all λ\ :sub:`b` and n\ :sub:`b` · 2\ :sup:`27`) − 23), and λ and n · 2\ :sup:`27` are shifted right by s. t = max(0, bitlength(OR of all D\ :sub:`bk`) − 23), and D is shifted right by t. The derivatives take a shift of their own because they lie 2 to 6 bits below the expected counts, which would cost them those bits.
 2. Residual r\ :sub:`b` = ⌊(n\ :sub:`b` − λ\ :sub:`b`) · 94,548 / 2\ :sup:`17`⌋, which carries the factor 1/(2 ln 2) of the step. When every r\ :sub:`b` fits in 18 signed bits, all are shifted left by q = 6, otherwise q = 0. Near the solution the residuals are small, and without q the gradient would keep only a few bits, too few to steer the fit along the weakly determined direction of a three-basis fit.
 3. A bin whose shifted λ is 0 is left out: its ratios are 0. This is the zero-divisor rule.
-4. For each bin in use with a non-zero derivative, the gap is the top bit index of its λ less t and less the top bit index of the OR of its three shifted derivatives. The ratio scale is ρ = (smallest gap) − 1, and 15 when no bin counts. Each bin's λ is normalised by a left shift z to [2\ :sup:`23`, 2\ :sup:`24`) and y is its reciprocal. Its derivatives are shifted right by h = (top bit index of λ) − t − ρ − 1 out of a window 22 bits up, x\ :sub:`bk` = ⌊D\ :sub:`bk` · 2\ :sup:`22 − h`⌋ < 2\ :sup:`23`, and E\ :sub:`bk` = ⌊x\ :sub:`bk` · y / 2\ :sup:`23`⌋, which is D\ :sub:`bk` / (16 λ\ :sub:`b`) · 2\ :sup:`28 + ρ` and below 2\ :sup:`24`. The scale gives the largest ratio 23 or 24 bits, where the plain quotient had 20 to 22.
+4. For each bin in use with a non-zero derivative, the gap is the top bit index of its λ less t and less the top bit index of the OR of its three shifted derivatives. The ratio scale is ρ = (smallest gap) − 1, and 15 when no bin counts. Each bin's λ is normalised by a left shift z to [2\ :sup:`23`, 2\ :sup:`24`) and y is its reciprocal. Its derivatives are shifted right by h = (top bit index of λ) − t − ρ − 1 out of a window 22 bits up, x\ :sub:`bk` = ⌊D\ :sub:`bk` · 2\ :sup:`22 − h`⌋ < 2\ :sup:`23`, and E\ :sub:`bk` = ⌊x\ :sub:`bk` · y / 2\ :sup:`23`⌋, which is D\ :sub:`bk` / (16 λ\ :sub:`b`) · 2\ :sup:`24 + ρ` and below 2\ :sup:`24`. The scale gives the largest ratio 23 or 24 bits, where the plain quotient had 20 to 22.
 5. F\ :sub:`kl` = ⌊Σ\ :sub:`b` D\ :sub:`bk` E\ :sub:`bl` / 2\ :sup:`25 − f`⌋ for k ≤ l, and g\ :sub:`k` = ⌊Σ\ :sub:`b` E\ :sub:`bk` r\ :sub:`b` / 2\ :sup:`26`⌋.
 
 That is 12 ratio products, 24 Fisher products and 12 gradient products, with 4 residual products.
