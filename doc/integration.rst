@@ -526,7 +526,7 @@ What a metal-only fix cannot do: change a cell's Vt or size, which needs another
 Release 5.0
 -----------
 
-Release 5.0 is a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0). For the top:
+Release 5.0, commit 7ffbdcb (run ``rel50``), is a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0). For the top:
 
 - The outline, the pins and their order, the layers, the obstructions and both grades' constraints are those of release 4.0. The abstract changes only in the VDD and VSS straps and bump sites: the M9 straps start at x = 49 µm, and the bump sites stand at x = 49 to 289 µm (VSS) and 59 to 299 µm (VDD), 5 µm east of release 4.0's (Power). The top's feeds must move with them.
 - A write of 0 to ``PHY_CTRL`` now restarts the link start's wait, so ``link_rst_n`` stays low for at least 37 core cycles at every restart (interface description, ``PHY_CTRL``).

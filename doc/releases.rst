@@ -40,9 +40,9 @@ We rebuild a release with ``make signoff SIGNOFF_ARGS=--release`` from a clean c
      - ``fv1``, ``fv1g`` (records), runs/021
      - 4d62868 (with the targets of ``eco/eco.mk``), never by a release run
    * - 5.0
-     - not yet released
-     - ``rec6`` (record), runs/024
-     - not yet released (both grades on one layout, not yet rebuilt by a release run)
+     - 7ffbdcb
+     - ``rel50``, runs/025
+     - 7ffbdcb (both grades on one layout, 1 h 15 min)
 
 On commit c52a0a5 the command builds release 1.0 from synthesis through its routed, filled GDS, then release 1.1's ECO on that routed database and the hand-off views of both, and signs off both configurations with the own checks on both layouts (runs/011). The head builds release 5.0 and no earlier release, and each earlier release is rebuilt from its own commit.
 
@@ -687,7 +687,7 @@ Revision 5.0 is a new base layout of release 4.0's RTL with three mends (plan, R
 - The interface description states what it had left open (the PHY model's feed, accesses at a core reset, reserved bits, STATUS's reset value, ``loop_max``, the first view index, the buffers counted in STATUS, the link start's wait after a core reset and the bounds of ``rx_ready``), and the PHY configuration exception's reason says when ``cfg`` and ``link_rst_n`` change (design review NB-5).
 - Beat 0 bit 63 stays 0, as the locked testbench holds it: revision 4.1's first-view flag is not carried.
 
-The figures of release 5.0 stand in the README's table. They are from run ``rec6``, ``make signoff SIGNOFF_ARGS=--record`` in the working checkout at commit cbe7ac6, recorded in runs/024, which gave SIGNOFF PASS for both configurations with their records written and every own check passing. No release run has been made of it yet.
+The figures of release 5.0 stand in the README's table. They are from run ``rec6``, ``make signoff SIGNOFF_ARGS=--record`` in the working checkout at commit cbe7ac6, recorded in runs/024, which gave SIGNOFF PASS for both configurations with their records written and every own check passing. The record is commit 7ffbdcb. The release run ``rel50`` on a clean checkout of 7ffbdcb built the one layout, identical to ``rec6``'s, and gave SIGNOFF PASS for both configurations with both records matched and every own check passed, in 1 h 15 min (runs/025).
 
 RTL freeze
 ----------

@@ -285,3 +285,12 @@ One row per run that decided something. Through run 003 the slack figures are th
      - 152 tracks on 152 edges (global route)
      - 0 router, sign-off DRC and LVS passed
      - 12,670
+   * - `025 <025-release-5.0.rst>`_ rel50
+     - 7ffbdcb (clean clone)
+     - release run, ``make signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS in both grades, both records matched, every own check passed, 6_final.def identical to rec6's
+     - +37.7 (900 MHz), +25.6 (1 GHz)
+     - 0
+     - +5.6 (both grades)
+     - 152 tracks on 152 edges (global route)
+     - 0 router, sign-off DRC and LVS passed
+     - 12,670

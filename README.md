@@ -6,9 +6,9 @@ Harissa-BDE is the basis decomposition engine of a photon-counting CT detector p
 
 The picture is the routed layout of revision 5.0 from run `rec6` (runs/024), with the memories in green, the clock nets in the colours of their layers and a yellow cross at each of the 35 spare clusters (`make layout-picture PICTURE_DEF=build/flow/results/asap7/harissa_bde/base/6_final.def PICTURE_ROUTING=clock PICTURE_MARK_PATTERN='spare_*'`).
 
-## Revision 5.0
+## Release 5.0
 
-This checkout is revision 5.0, a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0): the loop numerics keep the Fisher matrix of a three-basis fit, a write of 0 to `PHY_CTRL` restarts the link start's wait, and the M9 straps and bump sites stand east of the PHY's keep-out. One layout is signed off as `harissa_bde` at 900 MHz (`signoff/harissa_bde.toml`) and as `harissa_bde-1g` at 1 GHz (`signoff/harissa_bde_1g.toml`). The figures are from run `rec6`, `make signoff SIGNOFF_ARGS=--record` at commit cbe7ac6 (runs/024), which gave SIGNOFF PASS in both configurations with every own check passing. No release run has been made of it yet, so release 4.0 stays the current release. Figures that rest on the memories' typical-only views are estimates. The release notes (`doc/releases.rst`) give what changed and every earlier release's figures.
+This checkout is release 5.0, commit 7ffbdcb, a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0): the loop numerics keep the Fisher matrix of a three-basis fit, a write of 0 to `PHY_CTRL` restarts the link start's wait, and the M9 straps and bump sites stand east of the PHY's keep-out. One layout is signed off as `harissa_bde` at 900 MHz (`signoff/harissa_bde.toml`) and as `harissa_bde-1g` at 1 GHz (`signoff/harissa_bde_1g.toml`). The figures are from run `rec6`, `make signoff SIGNOFF_ARGS=--record` at commit cbe7ac6 (runs/024), which gave SIGNOFF PASS in both configurations with every own check passing. The release run `rel50` on a clean checkout of 7ffbdcb rebuilt the same layout, byte for byte, and gave SIGNOFF PASS in both configurations with each record check 17 of 17 matched and every own check passed (runs/025). Figures that rest on the memories' typical-only views are estimates. The release notes (`doc/releases.rst`) give what changed and every earlier release's figures.
 
 | Target | Specification | 900 MHz (`harissa_bde`) | 1 GHz (`harissa_bde-1g`) | Source |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ This checkout is revision 5.0, a new base layout of release 4.0's RTL with three
 
 ## Releases
 
-Each release is rebuilt by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of its own commit, with an empty `build/`, on the default 4 threads. The head builds revision 5.0 and no earlier release. The late-change targets of release 1.1 and revision 4.1 (`eco/eco.mk`, with the patches in `eco/`) are not part of the build; they run at c52a0a5 (release 1.1) and 4d62868 (revision 4.1), where the Makefile includes them.
+Each release is rebuilt by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of its own commit, with an empty `build/`, on the default 4 threads. The head builds release 5.0 and no earlier release. The late-change targets of release 1.1 and revision 4.1 (`eco/eco.mk`, with the patches in `eco/`) are not part of the build; they run at c52a0a5 (release 1.1) and 4d62868 (revision 4.1), where the Makefile includes them.
 
 | Release | Commit | Sign-off run | Change |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Each release is rebuilt by `make signoff SIGNOFF_ARGS=--release` from a clean ch
 | 3.0 | 9331c4f | `rel30`, runs/016 | the 1 GHz speed grade on one layout |
 | 4.0 | 0940ec4 | `rel40`, runs/019 | spare cells and a new clock tree |
 | 4.1 | not released | `fv1`, `fv1g` (records), runs/021 | the first-view flag as a metal-only fix on 4.0's layout |
-| 5.0 | not yet released | `rec6` (record), runs/024 | loop numerics, link restart, the grid out of the PHY's keep-out |
+| 5.0 | 7ffbdcb | `rel50`, runs/025 | loop numerics, link restart, the grid out of the PHY's keep-out |
 
 ## Building, testing and sign-off
 
@@ -60,13 +60,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs` and `make buffer-release`, the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code the record commit keeps.
+It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs` and `make buffer-release`, the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code release 5.0 keeps, and 23 min 16 s on 6bc11b9 beside the release run.
 
 The whole flow, the hand-off views and the sign-off of both grades, which CI does not run:
 
     make signoff
 
-It builds the routed, filled GDS (`make gds`) and the views (`make views`), runs the 900 MHz configuration in full, the own checks on the routed layout and the 1 GHz configuration on the same layout, and passes `SIGNOFF_ARGS` on to sign-off. Every step runs, and the target fails unless both configurations give SIGNOFF PASS and every own check passes. The record run `rec6` took 1 h 18 min from synthesis in the working checkout.
+It builds the routed, filled GDS (`make gds`) and the views (`make views`), runs the 900 MHz configuration in full, the own checks on the routed layout and the 1 GHz configuration on the same layout, and passes `SIGNOFF_ARGS` on to sign-off. Every step runs, and the target fails unless both configurations give SIGNOFF PASS and every own check passes. For release 5.0 it took 1 h 15 min on a clean checkout (`rel50`).
 
 The own checks cover what the sign-off command does not measure. Each must be seen to fail on a planted fault by the target of the same name with `-fails` added (for the clock report also `make clock-report-slew-fails`, for the unit benches `make unit-faults` and `tests/unit/memgate/run.sh faults`). The release notes (Own checks) list what each judges and plants.
 
