@@ -205,7 +205,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - NB-1
      - Three-basis fits lose the Fisher matrix. The derivatives shared the expected counts' block shift and the ratios kept 20 to 22 bits, so F had about 12 bits against a condition number of 10\ :sup:`4` to 10\ :sup:`5`. Rays near their solution failed on a determinant at or below zero, or reported variances 0.16 to 2.2 times (F\ :sup:`−1`)\ :sub:`kk` / ln² 2, and a fit wandered along the weakly determined direction because the gradient kept a few bits.
      - serious
-     - The derivatives take their own block shift, the ratios a common scale that gives the largest 23 or 24 bits, the residuals six bits more when all are small, and F two bits more when its sums allow (plan, Numerics). The variances are within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of the inverse Fisher diagonal (plan, Accuracy of the variances). The solver takes one cycle more, 42 cycles of the 64.
+     - The derivatives take their own block shift, the ratios a common scale that gives the largest 23 or 24 bits, the residuals six bits more when all are small, and F two bits more when its sums allow (plan, Numerics). The variances of a converged fit are within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of the inverse Fisher diagonal (plan, Accuracy of the variances). The solver takes one cycle more, 42 cycles of the 64.
      - ``make numerics`` (both single pixels and a 512-pixel view over six views, against the floating-point Fisher matrix, with five planted model faults in ``make numerics-fails``, runs/023); the loop unit bench's three sets, among them the passes of those pixels, RTL against the model
    * - NB-2
      - A write of 0 and a write of 1 to ``PHY_CTRL`` back to back, more than 36 core cycles after the last ``PHY_CFG`` write, held ``link_rst_n`` low for 10 core cycles, less than one period of the PHY's 16 ns receiver clock, so the PHY could miss the restart while the block's own receiver was reset.

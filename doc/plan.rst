@@ -181,7 +181,7 @@ Accuracy of the variances
 
 The basis functions of a realistic three-basis table are nearly collinear over the spectrum, so F of a three-basis ray has a condition number κ (largest over smallest eigenvalue) of 10\ :sup:`3` to 1.5·10\ :sup:`5`. An error δF in F changes (F\ :sup:`−1`)\ :sub:`kk` by −(F\ :sup:`−1` δF F\ :sup:`−1`)\ :sub:`kk`, which relative to (F\ :sup:`−1`)\ :sub:`kk` is at most ‖δF‖ / λ\ :sub:`min` = κ ‖δF‖ / λ\ :sub:`max` to first order. Every element of F carries the floor of its own sum and the floors of the derivatives and ratios that it is made of, each a few units of its last place at most, and the cofactors' shared shift puts an error of the same order into the determinant. The largest element of F has 22 bits or more: D and E fill their 23 and 24 bits, and F is taken two bits lower whenever its sums allow. Since λ\ :sub:`max` is at least that element, the relative error of a variance is of the order of κ · 2\ :sup:`−22` times a small constant. The per-bin errors of the reciprocal (2\ :sup:`−16`) and of the normalised λ scale F as a whole, not its smallest eigenvalue, and the code's 10-bit mantissa truncates by less than 2\ :sup:`−10`. Together these stay below 2\ :sup:`−9`.
 
-We state the accuracy as follows: each variance of a ray whose F is positive definite lies within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 at the coefficients of its last pass, which are its final coefficients once the fit has converged. The constant comes from that argument with λ\ :sub:`max` at least 2\ :sup:`21` (F's largest element at 22 bits) and an error of one unit of F's last place in the first-order term, and it is not proved. ``make numerics`` holds the model to the bound on three-basis pixels of a water, bone and iodine-like basis near their solution (runs/023): the thick pixel's largest error is 0.89% at κ = 1.6·10\ :sup:`5`, and over a 512-pixel view the largest error is 2.35% and the worst ray uses 30% of its bound. The loop unit bench holds the RTL to the model on the passes of those pixels. Two-basis fits are not compared with floating point.
+We state the accuracy as follows: each variance of a ray whose fit has converged, so that its last pass is at its solution, and whose F is positive definite lies within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of (F\ :sup:`−1`)\ :sub:`kk` / ln² 2 at the coefficients of its last pass. A ray whose last pass is far from its solution, with expected counts small against its counts, can miss the bound: there t keeps 23 − I bits after its shift by A's integer part I, the weights t m / 2\ :sup:`16` fewer, and λ loses bits to the block shift s that it shares with the counts, none of which the argument above counts. The constant comes from that argument with λ\ :sub:`max` at least 2\ :sup:`21` (F's largest element at 22 bits) and an error of one unit of F's last place in the first-order term, and it is not proved. ``make numerics`` holds the model to the bound on three-basis pixels of a water, bone and iodine-like basis near their solution (runs/023): the thick pixel's largest error is 0.89% at κ = 1.6·10\ :sup:`5`, and over a 512-pixel view the largest error is 2.35% and the worst ray uses 30% of its bound. The loop unit bench holds the RTL to the model on the passes of those pixels. Two-basis fits are not compared with floating point.
 
 Failed rays and bounds
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -681,7 +681,7 @@ Release 5.0
 
 Revision 5.0 is a new base layout of release 4.0's RTL with three mends (plan, Revision 5.0). The outline, the pins and their order, the spare cells, both grades and every target stay as in release 4.0. What changed:
 
-- The loop numerics keep the Fisher matrix of a three-basis fit. The derivatives take a block shift of their own, the ratios a common scale, the residuals six bits more near the solution and the Fisher matrix two bits more when its sums allow (plan, Numerics). Each variance is within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of the inverse Fisher diagonal, where release 4.0 failed rays near their solution and gave variances 0.16 to 2.2 times the true ones (runs/023, design review NB-1). The bin stage reads each bin from the accumulators instead of queueing all four, which gives back the area, and the solver takes one cycle more: the Newton loop is 42 cycles.
+- The loop numerics keep the Fisher matrix of a three-basis fit. The derivatives take a block shift of their own, the ratios a common scale, the residuals six bits more near the solution and the Fisher matrix two bits more when its sums allow (plan, Numerics). Each variance of a converged fit is within 2\ :sup:`−9` + κ · 2\ :sup:`−21` of the inverse Fisher diagonal (plan, Accuracy of the variances), where release 4.0 failed rays near their solution and gave variances 0.16 to 2.2 times the true ones (runs/023, design review NB-1). The bin stage reads each bin from the accumulators instead of queueing all four, which gives back the area, and the solver takes one cycle more: the Newton loop is 42 cycles.
 - A write of 0 to ``PHY_CTRL`` restarts the link start's wait, so ``link_rst_n`` stays low for at least 37 core cycles at every restart (design review NB-2).
 - The M9 straps and bump sites start at x = 49 µm, east of the PHY's keep-out, and the layout check's keep-out judge counts every layer (runs/022, design review NB-3 and NB-4).
 - The interface description states what it had left open (the PHY model's feed, accesses at a core reset, reserved bits, STATUS's reset value, ``loop_max``, the first view index, the buffers counted in STATUS, the link start's wait after a core reset and the bounds of ``rx_ready``), and the PHY configuration exception's reason says when ``cfg`` and ``link_rst_n`` change (design review NB-5).
@@ -767,7 +767,7 @@ Open items at release 5.0
 None of these concerns sign-off.
 
 - Revision 4.1's first-view flag is not in release 5.0. The interface description had given beat 0 bit 63 that meaning from release 4.1 on, but the locked testbench holds the bit to 0, so release 5.0 leaves it 0 and the interface description now says so.
-- The variance bound 2\ :sup:`−9` + κ · 2\ :sup:`−21` rests on a first-order argument with a measured constant, not on a proof. ``make numerics`` holds it on one basis, with noise-free counts and three-basis fits only; two-basis fits and noisy counts are not compared with floating point. In its 512-pixel view the Fisher matrix's largest element reaches exactly the 22 bits that the plan states, with no margin (runs/023).
+- The variance bound 2\ :sup:`−9` + κ · 2\ :sup:`−21` holds for a converged fit; a ray whose last pass is far from its solution, with expected counts small against its counts, can miss it (plan, Accuracy of the variances). The bound rests on a first-order argument with a measured constant, not on a proof. ``make numerics`` holds it on one basis, with noise-free counts and three-basis fits only; two-basis fits and noisy counts are not compared with floating point. In its 512-pixel view the Fisher matrix's largest element reaches exactly the 22 bits that the plan states, with no margin (runs/023).
 - The register-to-register margin at 900 MHz is +136.6 ps, against +144.8 ps in release 4.0 and more in release 3.0, so the new layout did not give back what release 4.0 lost (runs/020, runs/024). The tightest paths run through the loop's reciprocal and into the multiply-accumulates, one of them from the Fisher scale's select.
 
 - Spare cells. A metal-only fix has not been made on this layout, so the way that the integration notes describe has not been run. The layout check's spare judges would report the spares that such a fix uses, which its configuration must then name, and no target does that yet. The spare flops are on no scan chain, so a flop that a fix builds from one is not scanned. Only the four clusters beside the ports and the reset synchronizers hold a flop with an asynchronous clear. The farthest register lies 28.7 µm from a cluster, judged at 1.2 times the 30 µm reach.

@@ -14,7 +14,7 @@ This checkout is release 5.0, commit 7ffbdcb, a new base layout of release 4.0's
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at the release bars, and every own check passing | SIGNOFF PASS, 30 checks, record written | SIGNOFF PASS, 30 checks, record written | `make signoff SIGNOFF_ARGS=--record` |
 | Ray interval, Newton loop | 192 and 64 cycles at most | 192, 42 | 192, 42 | sign-off `bench` |
-| Variances of three-basis rays | the inverse Fisher diagonal, within the plan's 2^-9 + κ 2^-21 | largest error 0.89% on the thick pixel (κ 1.6·10^5), 2.35% over a 512-pixel view; no failed ray near its solution | the same RTL | `make numerics` (runs/023) |
+| Variances of three-basis rays | the inverse Fisher diagonal, within the plan's 2^-9 + κ 2^-21 for a converged fit (plan, Accuracy of the variances) | largest error 0.89% on the thick pixel (κ 1.6·10^5), 2.35% over a 512-pixel view; no failed ray near its solution | the same RTL | `make numerics` (runs/023) |
 | Setup, worst overall (both modes, SS, TT, FF, 5% OCV) | 0 ps | +37.7 ps (func SS, `axi_rst_n` to `s_axil_rvalid`, the raw reset's bound of 1,111 ps) | +25.6 ps (func SS, the register to register path below) | sign-off `slack` |
 | Setup, register to register (func SS) | 0 ps | +136.6 ps (`u_loop_mul.u_recip.product_rows[0][1]` to `u_loop_mul.u_recip.reciprocal[23]`) | +25.6 ps (the same path) | sign-off `slack` |
 | Hold, both modes, all corners | 0 ps, at least +5 ps at FF | +5.6 ps (FF, `u_count.macro_we[1]` to its memory's `we_in`) | +5.6 ps (the same path) | sign-off `slack` |
@@ -99,7 +99,7 @@ The tools must be installed as on the chip machine: the four tools named in `too
 None of these concerns sign-off. The release notes (Open items at release 5.0) explain each of them and a few older ones.
 
 - Revision 4.1's first-view flag (beat 0 bit 63) is not in revision 5.0, since the locked testbench holds that bit to 0. Its metal-only fix applies only to release 4.0's layout and runs at 4d62868.
-- The variance bound's constant is measured, not proved, and `make numerics` holds it on one basis, noise-free counts and three-basis fits only. Its 512-pixel view meets the bound on F's width (22 bits) with no margin.
+- The variance bound holds for a converged fit: a ray whose last pass is far from its solution, with expected counts small against its counts, can miss it (plan, Accuracy of the variances). Its constant is measured, not proved, and `make numerics` holds it on one basis, noise-free counts and three-basis fits only. Its 512-pixel view meets the bound on F's width (22 bits) with no margin.
 - Register-to-register setup at 900 MHz is +136.6 ps, against +144.8 ps in release 4.0, so the new layout did not give back the margin that release 4.0 lost (runs/020). The worst paths run through the loop's reciprocal and the multiply-accumulates, now also from the Fisher scale's select.
 - Sign-off's mutant check lists survivors 3 and 19, since it runs only the locked testbench; the loop unit bench catches 3, and `make mutant-proofs` proves 19 equivalent.
 - The memory lead is set on estimated wires and came out 13.5 to 25.8 ps at FF, which makes the skew over every sink 60.2 ps at SS (37.3 among the registers).
