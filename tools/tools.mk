@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults cal-access cal-access-fails FORCE
+.PHONY: synth synth-p4 eqcheck equivalence early tools-present unit unit-faults cal-access cal-access-fails exp-unit exp-unit-fails FORCE
 .PHONY: buffer-release buffer-release-fails
 
 # SYNTHESIS
@@ -142,6 +142,27 @@ buffer-release:
 
 buffer-release-fails:
 	SIMULATOR="sh tools/sim/unit.sh" OUT=$(RELEASE_DIR) sh tests/top/buffer_release/run.sh faults
+
+# The exponential's unit bench (every table index and fraction, each under two shifts) in both simulators;
+# exp-unit-fails plants EXP_UNIT_FAULT (by default tests/faults/exp_slope.patch, entry 5's slope one unit
+# steeper) in a copy of the RTL and passes only when the bench reports the mismatch in both.
+EXP_UNIT_DIR ?= build/unit-exp
+EXP_UNIT_FAULT ?= tests/faults/exp_slope.patch
+
+exp-unit:
+	SIMULATOR="sh tools/sim/unit.sh" OUT=$(EXP_UNIT_DIR) sh tests/unit/lane/run.sh tb_exp
+
+exp-unit-fails:
+	rm -rf $(EXP_UNIT_DIR)/fault; mkdir -p $(EXP_UNIT_DIR)/fault/copy/tests/unit
+	cp -r rtl model $(EXP_UNIT_DIR)/fault/copy/; cp -r tests/unit/lane $(EXP_UNIT_DIR)/fault/copy/tests/unit/
+	patch -s -p1 -d $(EXP_UNIT_DIR)/fault/copy < $(EXP_UNIT_FAULT)
+	status=0; SIMULATOR="sh $(CURDIR)/tools/sim/unit.sh" OUT=$(CURDIR)/$(EXP_UNIT_DIR)/fault/out \
+		sh $(EXP_UNIT_DIR)/fault/copy/tests/unit/lane/run.sh tb_exp > $(EXP_UNIT_DIR)/fault/run.log 2>&1 || status=$$?; \
+	for sim in verilator simulator; do \
+		if grep -q "^FAIL $$sim tb_exp" $(EXP_UNIT_DIR)/fault/run.log && grep -q "exp mismatch" $(EXP_UNIT_DIR)/fault/out/tb_exp.$$sim.log; then \
+			echo "PASS exp-unit-fails: $$sim caught $(basename $(notdir $(EXP_UNIT_FAULT))) ($$(grep -m 1 'exp mismatch' $(EXP_UNIT_DIR)/fault/out/tb_exp.$$sim.log))"; \
+		else echo "FAIL exp-unit-fails: $$sim did not catch $(basename $(notdir $(EXP_UNIT_FAULT))) (see $(EXP_UNIT_DIR)/fault)"; exit 1; fi; \
+	done; test $$status -eq 1
 
 # GATE-LEVEL SIMULATION
 # scan-shift traces the chains of a stitched netlist and shifts a pattern through each; xprop starts a netlist
