@@ -245,7 +245,31 @@ def numeric_case():
     for pixel, mean in zip((2, 4), lam):
         for view in range(case.views):
             case.frames[view][pixel] = [noisy(case.rng, m) for m in mean]
+    add_table_rays(case, nominal)
     return case
+
+
+# Rays of small attenuation (first coefficient 0.09 to 0.36) whose passes meet
+# the exponential table at entries and fractions where an entry's base or slope
+# one unit off changes a result at the ports. Pixel 300's first view and pixel
+# 301's second view each change when entry 5's slope is one unit steeper
+# (tests/faults/exp_slope.patch). Each pixel's response comes from a generator
+# of its own seed and its counts are given per view, so these rays draw nothing
+# from the case's generator.
+TABLE_RAYS = {
+    300: (1819, [[5677, 7005, 7612, 9774], [5678, 7010, 7610, 9689]]),
+    301: (1801, [[4118, 6169, 6936, 8203], [4018, 6194, 6965, 8082]]),
+    302: (1295, [[5328, 8121, 9000, 9957], [5270, 8205, 9102, 9958]]),
+    303: (599, [[7441, 9276, 10355, 13090], [7535, 9389, 10657, 13453]]),
+}
+
+
+def add_table_rays(case, nominal):
+    for pixel, (seed, views) in TABLE_RAYS.items():
+        case.response[pixel] = pixel_response(nominal, random.Random(seed))
+        for view in range(case.views):
+            case.frames[view][pixel] = list(views[min(view, len(views) - 1)])
+    case.pixels = sorted(case.pixels + list(TABLE_RAYS))
 
 
 def main():

@@ -82,6 +82,11 @@ fails = "bench"
 patch = "tests/faults/ray_flags_swap.patch"
 fails = "bench"
 
+# Entry 5 of the exponential table's slope one unit steeper.
+[[fault]]
+patch = "tests/faults/exp_slope.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models against those that make views writes
 # from the routed design.
