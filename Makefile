@@ -683,8 +683,9 @@ check-handoff-sdc-fails: $(HANDOFF_WORK)/signed_func_ss.tsv $(HANDOFF_WORK)/hand
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the model's numerics with their planted faults,
-# the bench, coverage and mutants at sign-off, the proof of surviving mutant
-# 19 and the bench that kills mutant 29, the flow through placement with its
+# the bench, coverage, mutants and planted faults at sign-off, the proof of
+# surviving mutant 19, the bench that kills mutant 29, the exponential's unit
+# bench with its planted table fault, the flow through placement with its
 # checks, equivalence of the placed netlist with the RTL, and the early
 # sign-off run on the placed design.
 SIGNOFF_JOBS ?= 8
@@ -703,7 +704,7 @@ function-1g:
 	signoff run $(SIGNOFF_CONFIG_1G) --only lock,design,bench --out build/signoff-function-1g -j $(SIGNOFF_JOBS)
 
 test: numerics numerics-fails function function-1g
-	$(MAKE) --no-print-directory mutant-proofs buffer-release
+	$(MAKE) --no-print-directory mutant-proofs buffer-release exp-unit exp-unit-fails
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow check-flow-fails
 	$(MAKE) --no-print-directory check-layout check-layout-fails

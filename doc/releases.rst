@@ -759,6 +759,8 @@ The test command runs the flow checks, which fail on an unconstrained endpoint, 
 
 Release 5.0 adds the model's numerics test (``make numerics``, planted model faults in ``make numerics-fails``), the keep-out judge on every layer and the bump sites judge of the layout check, and restarts in the link start bench (see Release 5.0).
 
+After release 5.0, the test command also runs the exponential's unit bench, every table index and fraction against the model in both simulators (``make exp-unit``), and ``make exp-unit-fails`` plants entry 5's slope one unit steeper (``tests/faults/exp_slope.patch``), which the bench must report in both. Sign-off's fault check plants the same fault against the testbench, whose numeric case now holds four rays of small attenuation (pixels 300 to 303) that meet the table where such faults show at the ports; release 5.0's sign-off run had neither.
+
 Flat timing across a hierarchy does not apply. The block is one level, with the PHY and the memories as black boxes timed by their Liberty views.
 
 Open items at release 5.0
@@ -775,6 +777,7 @@ None of these concerns sign-off.
 - The calibration path's margins are those of release 2.0 and thin (``tests/top/cal_access``). At a pair that starts from an idle sequencer, the read-modify-write's write-back comes one cycle before the engine's first line read. At a pair's end a channel 3 access may reload the line at the same edge at which the engine's last select reads it. Both are correct, and any later change that reads the AXI line earlier or selects later breaks them, as the bench's planted faults show. The interface description now gives the order-free rule per pass, and the bench checks writes that change a line under a ray in flight against each pass boundary. The rule that several writes to one line may be seen in part, in write order, is stated but not tested, and the bench's check of its own write planning (``in-flight plan``) has no planted fault.
 - The link start's wait is released one cycle after its count ends, so 36 cycles give 37.0 ns at the PHY's pins at 1 GHz. Release 2.0's 31 cycles gave 32.0 ns, not the 31 ns that the design review assumed.
 - The memory lead is set at FF on estimated wires. In revision 3.0 it came out 9 to 25 ps longer routed. With revision 4.0's tree it came out up to 5 ps shorter, so the aim was raised from 12 to 16 ps, which gives 6.0 to 20.3 ps routed at FF (runs/018). In revision 5.0 the same aim gives 13.5 to 25.8 ps at FF, which leaves 19 hold buffers at memory inputs but makes the skew over every sink 60.2 ps at SS, 37.3 ps among the registers (runs/024).
+- A fault of one unit in the base or slope of an exponential table entry shows at the block's ports only for rays whose passes meet that entry at fractions where the rounded product changes, and then only when the change reaches a coefficient or variance code. The testbench's cases reach only part of the 512 such faults: the numeric case's pixels 300 and 301 meet entry 5's slope, and the faults of entries that no checked pass meets at such a fraction pass the testbench. ``make exp-unit``, which the test command runs, catches each of the 512 at the exponential's ports.
 - The memory clock gate unit bench has a listed miss. A ``scan_en`` pulse, high or low, across exactly one rising edge and no falling edge makes the wrappers' own assertions fire although the macro gets the right edges, since the assertions see the test enable only at falling edges of the clock and miss a pulse between two of them. ``tests/unit/memgate/run.sh`` runs that case apart, reports it on a ``MISS`` line, and fails only when something else fails in it. No change was made for it.
 - Global route overflow. In releases 1.0 and 1.1, global routing still ends with 94 tracks over the adjusted capacity on 94 edges, at the mouth of the previous-result memories' pair in the band and at the field's mid-line, which detailed routing clears (0 markers). Three attempts were made (runs/006, runs/007): regions over the whole channel (kept, 381 to 99 tracks), channel feet left to the band (dropped), and fewer hold buffers (kept, to 94). Revision 2.0 ends global routing with 164 tracks on 164 edges, at the same previous-result memories (tightest gcell at x = 227 µm, y = 43 µm), which detailed routing clears. No fourth attempt was made, since it shows no new cause (runs/012). Revision 3.0 ends it with 100 tracks on 100 edges (runs/015), revision 4.0 with 143 on 143 (runs/018) and revision 5.0 with 152 on 152 (runs/024).
 - Hold at sign-off is +2.3 ps at FF in release 1.0. Its ECO rounds repair to 3 ps over the requirement on their own extraction, which reads some clock leaves a few ps earlier than sign-off's (runs/007). A 7 ps margin gave +3.7 ps on an earlier layout and was not taken. Release 1.1's ECO rounds are timed on sign-off's own extraction and repair to 5 ps, which gave +5.1 ps at sign-off for 30 hold buffers and 57 nets routed again (runs/010). Revision 2.0 runs rounds on sign-off's extraction after the flow's own, aimed at 6 ps, and sign-off reads +6.2 ps at FF (runs/012), +6.0 ps in revision 3.0 (runs/015), +5.6 ps in revision 4.0 (runs/018) and +5.6 ps in revision 5.0 (runs/024).

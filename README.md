@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs` and `make buffer-release`, the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code release 5.0 keeps, and 23 min 16 s on 6bc11b9 beside the release run.
+It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs`, `make buffer-release`, the exponential's unit bench and its planted table fault (`make exp-unit`, `make exp-unit-fails`), the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code release 5.0 keeps, and 23 min 16 s on 6bc11b9 beside the release run.
 
 The whole flow, the hand-off views and the sign-off of both grades, which CI does not run:
 
@@ -84,6 +84,7 @@ The own checks cover what the sign-off command does not measure. Each must be se
 | Unit benches (loop datapath against the model, memory clock gates, link start wait and restarts, resets) | `make unit` |
 | Calibration accesses beside the engine | `make cal-access` |
 | Count buffer release, which kills mutant 29 | `make buffer-release` |
+| Exponential table at every index and fraction, against the model | `make exp-unit` |
 | Mutant 19 equivalent by k-induction | `make mutant-proofs` |
 
 Each stage (`make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`) runs again only when the sum of its inputs changes. `make bench-random` runs the testbench from random register and memory values, `build/` is never committed.
@@ -106,6 +107,7 @@ None of these concerns sign-off. The release notes (Open items at release 5.0) e
 - Resets shorter than two rising edges of their clock are outside the specification and are reported apart by the resets bench.
 - The calibration path keeps release 2.0's thin margins. `make cal-access` checks several writes to one line against the per-pass rule, but no RTL fault can break their order, so the order check is seen to fail only on a bench fault.
 - The memory clock gate unit bench has a listed miss (a `scan_en` pulse across exactly one rising edge).
+- A fault of one unit in an exponential table entry's base or slope shows at the ports only for rays whose passes meet that entry at certain fractions. The numeric case holds rays that meet entry 5's slope (`tests/faults/exp_slope.patch`, which sign-off's fault check plants), but the testbench's cases reach only part of the 512 such faults; `make exp-unit` catches every one of them at the exponential's ports.
 - Global routing ends with 152 tracks of overflow, which detailed routing clears.
 - The timing models were not compared port by port with release 4.0's.
 - Equivalence runs with the control rule off, so glitches and crossings are left to the crossing check and the bench.
