@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs`, `make buffer-release`, the exponential's unit bench and its planted table fault (`make exp-unit`, `make exp-unit-fails`), the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code release 5.0 keeps, and 23 min 16 s on 6bc11b9 beside the release run.
+It runs the model's numerics test and its planted faults (`make numerics`, `make numerics-fails`, about 25 s), sign-off's `lock,design,bench,coverage,mutants,faults` on the 900 MHz configuration and its bench at 1 GHz (`make function-1g`), `make mutant-proofs`, `make buffer-release`, the exponential's unit bench and its planted table fault (`make exp-unit`, `make exp-unit-fails`), the flow through placement (`make place`), the flow and layout checks with their planted faults, equivalence of the placed netlist with the RTL (`make equivalence`) and the early sign-off run on the placed design (`make early`). It took 19 min 28 s on a clean clone of 41c9af1, whose code release 5.0 keeps, 23 min 16 s on 6bc11b9 beside the release run, and 20 min 43 s on c892719, which adds the exponential's unit bench and the table fault at sign-off, with an empty `build/`.
 
 The whole flow, the hand-off views and the sign-off of both grades, which CI does not run:
 
